@@ -1,0 +1,206 @@
+Boracite-TRIG design review
+===========================
+
+Each row below is a concrete case in which the design, as first planned,
+fails. The rows give the case, its severity, the fix that is now part of the
+specification (doc/specification.rst) and of doc/interface.rst, and the run or
+check that covers it. No target was relaxed to close a row. Rows R1 to R14
+concern the architecture, the floorplan and the budgets. Rows S1 to S6 concern
+the detail of the lane processing and the command link.
+
+None of the covering runs and checks has been made yet. The status column says
+so for each row, and it is updated when the run is recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 34 14 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - At 4.25 Gb/s a word spans exactly 4 UI. Edges near samples 0, 4, 8 and
+       12 plus a next edge 0.1 sample early give five crossings, about every
+       2,500 words at +100 ppm. The fifth edge was lost silently, and the next
+       edge's width and run length were taken from the wrong edge.
+     - serious
+     - Overflow is a violation kind and is flagged in the history word. The
+       first edge after an overflow word is unmeasured.
+     - bench runs overflow and workload
+     - not yet run
+   * - R2
+     - With only the width kind enabled, a word with an early violation at
+       position 64 and a width violation at 900 reported position 64, so the
+       time stamp pointed 13 samples early at the wrong edge.
+     - serious
+     - The kind enables are lane registers. The lane reports its first enabled
+       violating edge, and the top keeps only the lane mask.
+     - kinds
+     - not yet run
+   * - R3
+     - After a re-arm with a violation at cycle 40 and a post-trigger count of
+       100, the ring held about 150 new words behind about 362 from the
+       previous capture, with nothing to tell them apart.
+     - serious
+     - Each memory counts the entries written since the arm. An unload starts
+       with a header (lane, memory, entries, freeze stamp) and returns only
+       those entries.
+     - rearm
+     - not yet run
+   * - R4
+     - Edges 19.5 samples apart (4.9 UI) give a phase difference near 0 modulo
+       one UI, so no run length can be found, and adding it later would break
+       the 2% bound of the late change.
+     - minor
+     - The NCO keeps an 8-bit whole UI count, every detector gives its edge's
+       UI index, and every record carries the run length.
+     - runlength
+     - not yet run
+   * - R5
+     - From a random start, a register bank behind a clock gate opened only by
+       its write strobe gets no clock edge during reset and keeps its state. A
+       gated readout stage could hold ``rdo_valid`` high through reset.
+     - serious
+     - The clock gate wrapper's enable is the gate's enable OR the reset. The
+       minimum reset length covers the synchroniser, the reset tree, the lane
+       pin register and the gate's latch.
+     - reset, and the sign-off gate-level runs from random starts
+     - not yet run
+   * - R6
+     - UNLOAD of lane 3 followed by ARM with ``rdo_ready`` low: the lane starts
+       writing every cycle while pulls are still due, so single-port reads
+       return wrong words or writes are lost. An UNLOAD of an armed lane
+       blocked every later register read.
+     - serious
+     - ARM and FORCE wait until every earlier unload has sent its last word.
+       An UNLOAD of an armed lane is answered by one error word.
+     - unload
+     - not yet run
+   * - R7
+     - A reset after the header of a two-word write: the sender's held payload
+       word was decoded as a header, possibly an unload, arm or broadcast
+       write. An unknown opcode lost the framing in the same way.
+     - minor
+     - Headers carry a fixed check pattern and even parity. After a reset or a
+       bad header the decoder drops and counts words until a valid header. A
+       packet in flight at reset is lost.
+     - link
+     - not yet run
+   * - R8
+     - A ``scan_en`` registered at the lane pin breaks every chain, because
+       that flop itself shifts.
+     - minor
+     - ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not registered
+       at the pin. ``scan_en`` is a buffered net held by case analysis.
+     - scan shift simulation, floorplan check of the chains
+     - not yet run
+   * - R9
+     - The R270 SRAMs' M4 supply stripes (0.768 um pitch) run parallel to
+       M5. Uniform M5 straps slide across them, so a third to a half of the
+       placements leave VDD or VSS of a macro without a via.
+     - serious
+     - Each macro orientation has its own macro grid that lies on or crosses
+       the stripes with stacked vias and keeps the pins clear.
+     - SRAM via query script in the flow
+     - not yet run
+   * - R10
+     - The top's M8 runs parallel to the lanes' M6 power pins, so vias exist
+       only where straps overlap, and stacks there could block the M7 tracks
+       of the sample buses.
+     - serious
+     - Sparse vertical M7 straps over the lanes join M8 to the lanes' M6, at
+       about a tenth of the M7 tracks.
+     - top power grid, sign-off grid and IR checks
+     - not yet run
+   * - R11
+     - The kit's SRAM models OR each write into the old word. After the ring
+       wraps, 0x1234 then 0x4321 read back as 0x5335, so every unload
+       disagrees with the model.
+     - serious
+     - The project's own overwriting models stand behind the wrappers and are
+       named as the macros' models in sign-off.
+     - rearm, with the ring wrapped twice
+     - not yet run
+   * - R12
+     - Duplicated NCO registers with equal inputs are merged by synthesis, so
+       the copies drive nothing but the carried pipeline.
+     - minor
+     - The NCO is not duplicated. Only the last carried stage may be split per
+       detector, with keep attributes.
+     - netlist check of the NCO registers
+     - not yet written
+   * - R13
+     - A 20 ps window between lane and spine arrivals is tighter than the
+       lane's own skew, and hold on the about 2,800 spine-to-lane paths had no
+       owner. At FF about 41 ps of hold meets 38 to 44 ps of clock-to-QN.
+     - serious
+     - Lane mean arrival within 10 ps of the spine mean, any two flops of one
+       level within 40 ps. The top keeps 20 ps of hold margin at FF on those
+       paths and counts its hold buffers in its cells.
+     - top clock tree, flat timing
+     - not yet run
+   * - R14
+     - The control group of about 270 pins does not fit the 12 um centre
+       channel (187 M7 or 250 M5 tracks).
+     - minor
+     - The group spans about 60 um centred on the channel, and the wires
+       beyond it turn into the channel in the south margin on M4 and M6.
+     - top pin placement, floorplan check
+     - not yet run
+   * - S1
+     - At the rated rate an early edge becomes a fifth crossing in a word that
+       already has four, and the word was an overflow although the next word
+       has a free slot.
+     - serious
+     - One surplus crossing is carried into slot 0 of the next word with its
+       position re-expressed against that word. Only two or more surplus
+       crossings make an overflow word.
+     - overflow
+     - not yet run
+   * - S2
+     - On a long run without edges the 8-bit UI count wraps, so the run
+       length of the next edge reads as a short run.
+     - serious
+     - The run length saturates when the previous edge is 63 or more cycles
+       back, and the record field saturates at 31.
+     - runlength
+     - not yet run
+   * - S3
+     - A violation of a word judged before ARM took effect reaches the top
+       after it, and triggers on a word that is not in the history.
+     - serious
+     - Each lane qualifies its violation with the same armed state that
+       enables its history write. ARM waits until every earlier write has
+       reached the lanes.
+     - rearm, kinds
+     - not yet run
+   * - S4
+     - A word with ``smp_valid`` low had no defined effect on the NCO, the
+       history, a carried edge or the next edge's width.
+     - serious
+     - A lost word is lost time. The NCO advances without correction, the
+       history records a marked word, a carried edge is dropped and the next
+       edge is unmeasured.
+     - latency
+     - not yet run
+   * - S5
+     - With hysteresis, the sample pair at the hysteresis change need not
+       straddle the threshold, so the interpolation had no crossing to
+       measure.
+     - serious
+     - The edge is timed at the last crossing of T - 1/2 of its direction at
+       or before the hysteresis change, possibly in the previous word, with a
+       stated fallback when there is none.
+     - hysteresis
+     - not yet run
+   * - S6
+     - After a reset or a bad header, a payload word that happens to look
+       like a valid header is executed as a command.
+     - serious
+     - Bit 31 is set only in headers. Payload words carry 16 bits of data
+       with bit 31 clear.
+     - link
+     - not yet run

@@ -1,0 +1,667 @@
+Boracite-TRIG specification
+===========================
+
+Boracite-TRIG is the serial-data violation trigger of the eight-channel
+oscilloscope acquisition ASIC. It is built in the ASAP7 PDK and runs from one
+clock at 1.0625 GHz (941 ps), the rate at which the de-interleaver delivers a
+word of sixteen 8-bit samples per channel. Eight identical lanes each recover
+the clock of one channel's data and judge every edge against it. The top
+decodes the command link, merges the lanes' violations into one time-stamped
+trigger, carries the sample buses to the lanes and serves register reads and
+memory unloads on the readout bus.
+
+Everything that is visible at the ports and in the registers, with the record
+formats and the cycle timing of the ports, is defined in doc/interface.rst.
+This page describes how the design meets that interface, from the pipeline
+and its arithmetic to the floorplans and budgets. It is written for the
+engineers who build and verify the block.
+
+Levels
+------
+
+The design is hardened in two levels. The lane is placed and routed once and
+instantiated eight times in the top.
+
+============================= ================ ===================================
+Level                         Module           Sign-off level
+============================= ================ ===================================
+Lane, hardened, placed 8x     ``trig_lane``    ``trig_lane``
+Top                           ``trig_top``     ``trig_top``
+Lane after the late change    ``trig_lane``    ``trig_lane_eco``
+Top after the late change     ``trig_top``     ``trig_top_eco``
+============================= ================ ===================================
+
+Both levels have the SDC clock ``clk`` on port ``clk`` in two modes. In mode
+``func`` the period is 941 ps and ``scan_en`` is held at 0. In mode ``shift``
+the period is 10 ns and ``scan_en`` is held at 1. The parameter ``EDGE_SLOTS``
+(S below) sets the number of edge slots per word. It is 4, and 3 is the only
+other value that fits the 32-bit record format.
+
+The lane
+--------
+
+A lane takes one word of 16 samples per cycle from its channel. It finds the
+threshold crossings, packs up to S edges per word into slots, interpolates each
+edge to 1/64 sample and measures it against the phase of a numerically
+controlled oscillator (NCO). A proportional and integral loop filter steers the
+NCO, so the NCO follows the data's clock. The limit tester judges every edge
+against the early and late phase limits and the pulse-width limits, forms a
+32-bit record per edge, and reports the word's first enabled violation. Every
+cycle the lane writes the word's records into the history ring and the NCO's
+phase and frequency into the NCO log, while it is armed.
+
+A lane tracks data up to S x 1.0625 Gb/s, which is 4.25 Gb/s at four slots. At
+that rate a UI is four samples and a word spans exactly 4 UI.
+
+Pipeline
+^^^^^^^^
+
+A word that is on the lane's sample pins in cycle c is held by the register of
+stage k in cycle c + k. Stage 1 is the pin register.
+
+===== ======== ================= ==============================================
+Stage Cycle    Unit              Work
+===== ======== ================= ==============================================
+1     c + 1    input             ``smp_data`` and ``smp_valid`` registered at
+                                 the pins, ``CTRL.enable`` applied
+2     c + 2    threshold         samples compared with H, L and T, crossings
+                                 of T found against the previous sample
+3     c + 3    threshold         hysteresis resolved by a parallel prefix over
+                                 the 16 samples, with the state carried from
+                                 the previous word, and each event's crossing
+                                 picked
+4     c + 4    slots             events counted, carried edge and first events
+                                 placed in slots, carry and overflow decided
+5     c + 5    slots             sample pair of each slot fetched and measured
+6     c + 6    interpolation     upper three bits of the fraction
+7     c + 7    interpolation     lower three bits, position formed and clamped
+8     c + 8    phase detector    position times the word's NCO frequency, one
+                                 multiplier per slot
+9     c + 9    phase detector    word's NCO phase added, phase error and UI
+                                 index
+10    c + 10   loop filter,      sum of the slot errors. Width, run length and
+               limit tester      limit flags per edge
+11    c + 11   spare             proportional and integral terms registered,
+                                 records formed. The NCO adds the correction at
+                                 the end of this cycle
+12    c + 12   history           history word and NCO log entry written,
+                                 word's violation selected
+13    c + 13   output            ``vio_*`` on the lane's output pins
+===== ======== ================= ==============================================
+
+The loop latency is therefore 12 cycles. The NCO phase register is written at
+the end of cycle c + 11, so the first phase that includes the correction of the
+word is the one present in cycle c + 12. The NCO update itself is one cycle,
+in which the phase adds 16 x F and subtracts the proportional term in one
+40-bit three-input addition. Stage 11 is kept as the budget's spare stage. It holds
+the scaled terms so that the path from the filter to the NCO has a full cycle,
+and it can absorb a placement problem elsewhere in the loop.
+
+Each phase detector uses the NCO phase and frequency of its own word, not the
+NCO's present value. A carried pipeline beside the word delays the frequency to
+stage 8 and the phase to stage 9. The NCO, the carried pipeline and the S
+detectors are placed together because the NCO's outputs fan out to all S
+multipliers and the loop bound leaves no stage to absorb the distance. If the
+last carried stage must be split per detector, each copy carries a keep
+attribute, because synthesis merges registers with equal inputs and the copies
+would otherwise collapse back into one.
+
+Arithmetic
+^^^^^^^^^^
+
+=================== =========================================== ==============
+Quantity            Format                                      Width
+=================== =========================================== ==============
+Edge position p     signed, 1/64 sample from sample 0 of the    11 bits
+                    word, clamped at -1024
+NCO phase P         8-bit whole UI count and 32-bit fraction    40 bits
+NCO frequency F     UI per sample x 2^32                        32 bits
+Detector product    p x F, signed                               43 bits
+Phase error e16     signed, 2^-16 UI                            16 bits
+UI index u          whole UI, rounded to nearest                8 bits
+Integral I          signed, clamped to -R..R                    32 bits
+=================== =========================================== ==============
+
+The detector computes ``(p x F) >>> 6``, which is the distance in UI from
+sample 0 of the word to the edge, and adds it to the word's phase. One
+multiplier of 11 x 32 bits per slot is enough because the magnitude of p is at
+most 1024 and F is below 2^32, so the product is below 2^42 and fits in 43
+signed bits. At 4.25 Gb/s F is 2^30 and a word advances the phase by 4 UI.
+
+Positions are signed for three reasons. An edge whose crossing lies between
+the last sample of the previous word and sample 0 has p between -64 and -1. An
+edge found by the hysteresis may have its crossing in the previous word. A
+surplus edge carried into the next word has its position re-expressed against
+that word, which subtracts 1024. Positions before the
+start of the previous word are clamped at -1024, the edge of the 11-bit range.
+
+The carry exists because the rated rate leaves no spare slot. At 4.25 Gb/s a
+word spans exactly 4 UI, so a word with edges near samples 0, 4, 8 and 12 gets
+a fifth crossing whenever the next edge comes a fraction of a sample early.
+With a positive frequency offset of 100 ppm that happens about every 2,500
+words. The following word then has at most three of its own edges, so the
+surplus edge is carried into its slot 0. Only when two or more edges are left
+over is the word an overflow word.
+
+The run length is ``(u - u_prev) mod 256``. At 4.25 Gb/s 63 words span 252 UI,
+so the 8-bit count cannot wrap between two edges less than 63 cycles apart. The
+lane saturates the run length when the previous edge is 63 or more cycles
+back, and the record keeps ``min(r, 31)``.
+
+Loop and stability
+^^^^^^^^^^^^^^^^^^
+
+Each judged edge adds its phase error to the word's sum, and the proportional
+term subtracts ``sum x 2^-KP`` from the phase. With four edges per word and the
+reference setting KP = 7, a phase offset x is corrected by
+4 x 2^-7 x = x / 32 per cycle, so the loop gain is K = 2^-5 per cycle.
+
+The correction lands 12 cycles after the word, so the proportional loop is
+``x(n+1) = x(n) - K x(n-11)``. At a frequency of w radians per cycle its
+open-loop phase is -pi/2 - 11.5 w, and its gain is about K / w. These figures
+follow:
+
+================================================= =========================
+Figure                                            Value
+================================================= =========================
+Crossover frequency                               K = 1/32 rad per cycle,
+                                                  about 5.3 MHz
+Phase margin, proportional path only              69 degrees
+Critical gain K at which the loop oscillates      0.1365 per cycle
+Gain margin at K = 2^-5                           4.4 times (12.8 dB)
+Phase margin with KI = 18                         55 degrees
+Phase margin with KI = 17                         43 degrees
+================================================= =========================
+
+KP = 6 still leaves 49 degrees, and KP = 5 only 8 degrees, so you should never
+set KP below 6. The integral term adds phase lag, so keep KI at least KP + 11.
+Fewer edges per word lower the gain in proportion, which only raises the
+margins. The integral limit R must exceed the largest frequency offset to be
+tracked (2^30 x 10^-4 = 107,374 for 100 ppm at 4.25 Gb/s).
+
+Memories
+^^^^^^^^
+
+============= ================================== ==============================
+Memory        Macros                             Content
+============= ================================== ==============================
+History ring  2 x ``fakeram_256x128``            one 128-bit history word per
+                                                 cycle, 512 cycles
+NCO log       1 x ``fakeram_256x64``             ``{F, P[31:0]}`` per cycle,
+                                                 256 cycles
+============= ================================== ==============================
+
+The ring is written alternately, so entry j goes to macro j mod 2 at address
+(j / 2) mod 256. Each single-port macro is then written every second cycle,
+both macros carry the same activity, and together they hold 512 words of 128
+bits at one word per cycle. The log writes its one macro every cycle. Both
+memories write only while the lane is armed and stop on the freeze. Each keeps
+a count of entries written since the arm that saturates at 512 or 256, and an
+unload returns exactly those entries, oldest first, behind a lane header.
+
+Every macro sits behind a wrapper (``trig_sram_256x128``, ``trig_sram_256x64``).
+The kit's simulation models OR each write into the old word, so after the ring
+wraps a read returns a mix of two captures. The project simulates both macros
+with its own models in tb/models/, which replace the word on a write and return
+the old word on a read in the same cycle. Sign-off names these as the macros'
+models.
+
+Clock and clock gating
+----------------------
+
+There is one clock domain and no asynchronous clock. Scan shift runs at 100 MHz
+on the same port. Setup is signed off at SS (0.63 V, 100 C), hold at SS and FF
+(0.77 V, 0 C), with 28 ps setup and 8 ps hold uncertainty and 5% OCV.
+
+Clock gates are the kit's ICG cells behind the wrapper ``trig_clock_gate``. The
+wrapper's enable is the gate's own enable OR the local reset. Every reset past
+the synchroniser is synchronous, so a bank behind a closed gate would see no
+clock edge during reset and keep its old state. The gate's test enable is
+``scan_en``, so every gated bank shifts in scan mode.
+
+The gates cover these banks:
+
+* the history and NCO log write paths, closed while the lane is frozen
+* the readout path, closed while no unload is active
+* the lane and top register banks, each opened only by a write to it
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous to ``clk``. It may be asserted in any
+cycle, and it must stay low for at least 8 cycles of a running clock. The top
+samples it in a two-flop synchroniser behind a wrapper and sends the
+synchronised reset to the lanes through a register tree of equal depth, so
+every lane enters and leaves reset in the same cycle. At the lane's ``rst_n``
+the reset is synchronous, and inside the lane it is registered once at the pin
+like every other port.
+
+No flop past the synchroniser has an asynchronous reset. The ASAP7 scan flop
+has none, and every flop in the design is a scan flop.
+
+The minimum length is the sum of the cycles that the reset needs to reach the
+last flop it must clear, plus one cycle of margin:
+
+========================================================= ======
+Step                                                      Cycles
+========================================================= ======
+Two-flop synchroniser                                     2
+Reset tree in the top (centre, half of the spine, lane)   3
+Lane pin register                                         1
+Clock gate latch, before a gated bank sees its edge       1
+Margin                                                    1
+Total                                                     8
+========================================================= ======
+
+The assertion passes the same registers as the release, so the outputs go
+idle a few cycles after ``rst_n`` falls, within the 8-cycle minimum, and not at
+once. Because the design has one clock domain, this reset is the whole design's
+reset, and its effect is listed in doc/interface.rst. ``cmd_ready`` stays low
+until every lane has left reset, so no command can reach a lane that is still
+in reset.
+
+Scan
+----
+
+Every flop is a scan flop of the kit's SDFH family. These cells have only a QN
+output, so each stage of a chain inverts the data. A chain of odd length
+shifts out the complement of what went in, and the scan shift simulation
+expects exactly that.
+
+========== ============= ========================================================
+Chains     Owner         Path
+========== ============= ========================================================
+2k, 2k+1   lane k        ``scan_in[2k+1:2k]`` straight to the lane's
+                         ``scan_in[1:0]``, and the lane's ``scan_out[1:0]``
+                         straight to ``scan_out[2k+1:2k]``
+16, 17     top           the top's own flops
+========== ============= ========================================================
+
+There are 18 chains in all. ``clk``, ``scan_en``, ``scan_in`` and ``scan_out``
+are the lane ports that are not registered at the pin. ``scan_en`` is a
+buffered net that case analysis holds at 0 in ``func`` and at 1 in ``shift``.
+Registering it would break every chain, because that flop would itself shift.
+
+The top
+-------
+
+=================== ============================================================
+Unit                Work
+=================== ============================================================
+Sample pipeline     one register per bus in the spine, then the lane pins
+Command decoder     checks headers, frames packets, drops and counts bad words,
+                    orders commands as doc/interface.rst requires
+Configuration       pipelined register writes and reads along the spine
+fan-out
+Trigger merge       gathers the eight ``vio_*`` under ``LANE_MASK``, stamps the
+                    first violation while armed, schedules the freeze
+Readout arbiter     serves register replies and unloads in command order,
+                    bounds lane pulls by the credits of its output FIFO
+Reset               synchroniser and equal-depth register tree
+Time base           48-bit cycle counter
+=================== ============================================================
+
+``cmd_ready``, ``rdo_*`` and ``trg_*`` leave from registers. Because
+``cmd_ready`` is registered, the decoder decides from each header as it is
+accepted whether the link must wait, and lowers ``cmd_ready`` in the next
+cycle.
+
+Word timing in the top
+^^^^^^^^^^^^^^^^^^^^^^
+
+A word with cycle index m is on the top's ``smp<k>`` ports in cycle m and on
+the lane's sample pins in cycle m + 1, after the spine register. Its violation
+is on the lane's ``vio_*`` pins in cycle m + 14, and the merge recovers the
+index by subtracting that fixed latency from its counter.
+
+Freeze timing
+^^^^^^^^^^^^^
+
+After a trigger on word n the lanes record up to and including word
+n + ``POST_COUNT`` + 16. A freeze on the lane pins in cycle a stops the words in
+the history stage from cycle a + 2 on. Word n + ``POST_COUNT`` + 17 reaches the
+lane pins in cycle n + ``POST_COUNT`` + 18 and its history stage twelve cycles
+later, in cycle n + ``POST_COUNT`` + 30. The top therefore drives ``frz_freeze``
+so that it is on all eight lanes' pins in cycle n + ``POST_COUNT`` + 28.
+
+The fixed 16 words cover the top's own latency. The violation of word n is on
+the lane pins in cycle n + 14, so with ``POST_COUNT`` = 0 the merge, the freeze
+decision and the equal-depth register path to the eight lanes have 14 cycles.
+A FORCE uses the cycle in which its header is accepted as n.
+
+The ring keeps the trigger word only while ``POST_COUNT`` + 16 is below 512, and
+the log while it is below 256. Keep ``POST_COUNT`` at 495 or less to find the
+trigger word in the ring, and at 239 or less to find it in the log.
+
+Arm timing
+^^^^^^^^^^
+
+ARM waits until every earlier READ and UNLOAD has sent its last word and every
+earlier WRITE has reached the lanes. It then drives ``frz_arm`` to all eight
+lanes in one cycle, at most 32 cycles after its header was accepted. An arm on
+the lane pins in cycle a applies to the words in the history stage from cycle
+a + 2 on, which are the words that were on the lane's sample pins from cycle
+a - 10 on.
+
+Each lane qualifies its violation with the same armed state that enables its
+history write. A violation is therefore reported only for a recorded word, and
+a violation that is in flight when the arm takes effect is neither recorded nor
+reported.
+
+Floorplan
+---------
+
+Lane
+^^^^
+
+The lane is a 2:1 rectangle. Its size follows from the planned cell count and
+the 53% utilization target, where utilization counts standard cells and macros
+over the core:
+
+=============================================== ==============
+Item                                            Area
+=============================================== ==============
+Standard cells, 28,000 x 0.14 um2 (planned)     3,920 um2
+History SRAMs, 2 x 16.72 x 84 um                2,809 um2
+NCO log SRAM, 16.72 x 42 um                     702 um2
+Total                                           7,431 um2
+Core at 53%, 7,431 / 0.53                       14,021 um2
+Outline, 168 x 84 um                            14,112 um2
+=============================================== ==============
+
+At 168 x 84 um the utilization is 52.7%. The final core is set from the trial
+placement so that cells and macros fill 53% of it.
+
+The two history SRAMs form one block in the south-west corner. Macro A is
+rotated R270, so it lies 84 um wide and 16.72 um tall against the south edge
+with its pins facing north. Macro B is A mirrored, with its pins facing south,
+and a 12 um channel lies between them. The block is 84 x 46 um
+(16.72 + 12 + 16.72 = 45.44 um). The shared write data crosses the channel
+straight from pin to pin, and the read multiplexer and read registers sit in
+the channel.
+
+=============================== ===============================================
+Item                            Place
+=============================== ===============================================
+Pins                            north edge, M5
+History SRAM pair               south-west corner, 84 x 46 um
+NCO log                         south edge east of the pair, R270, pins north
+Front end                       north band under the sample pins
+Detectors, loop filter, NCO     centre to east, between the front end and the
+                                NCO log
+Limit tester, record former     east of the pair's channel, beside the SRAMs,
+                                under a density screen
+Routing                         M1 to M6
+=============================== ===============================================
+
+The lane has 357 pins on the 168 um north edge, which offers 3,500 M5 tracks at
+0.048 um pitch.
+
+=================================== ======= ==================================
+Group                               Pins    Place on the north edge
+=================================== ======= ==================================
+``rdo_*``                           133     west, over the SRAM pair
+``clk``, ``rst_n``, ``cfg_*``,      95      middle, ``clk`` at the centre
+``vio_*``, ``frz_*``, scan
+``smp_data``, ``smp_valid``         129     east, over the front end
+=================================== ======= ==================================
+
+The limit tester area keeps a partial placement blockage as a density screen,
+so that the late change finds room beside the history SRAMs, where placement is
+densest. The change needs at most 2% of 28,000 instances, or 560 cells of about
+0.14 um2, so the screen must leave at least 80 um2 free in that area.
+
+Lane power uses M1 and M2 rails along the rows, vertical M5 straps and
+horizontal M6 straps. The M6 straps are the lane's power pins. The SRAMs' M4
+supply stripes (0.768 um pitch) run horizontally in R0, but the rotated macros
+turn them vertical, parallel to M5. A uniform M5 grid would slide across the
+stripes and leave some macros without a via on one net. Each macro orientation
+therefore gets its own macro grid whose straps lie on or cross the stripes with
+stacked vias and keep clear of the pin band. A query script checks that every
+SRAM has vias on both VDD and VSS.
+
+Top
+^^^
+
+The top holds two rows of four lanes facing a central spine that carries the
+top logic. The south row is placed R0 with its pins north, and the north row MX
+with its pins south. Column c (c = 0..3, west to east) holds ch(2c) in the south
+row and ch(2c+1) in the north row.
+
+================================================= =====================
+Dimension                                         um
+================================================= =====================
+Width, 6 + 4 x 168 + 3 x 12 + 6                   720
+Height, 6 + 84 + 26 + 84 + 6                      206
+Aspect ratio 720 / 206                            3.50 : 1
+================================================= =====================
+
+The lanes sit with their lower-left corners at x = 6, 186, 366 and 546 um, at
+y = 6 um in the south row and y = 116 um in the north row. The spine runs from
+y = 90 to 116 um. The three plain channels between columns are 12 um wide, and
+the centre one runs from x = 354 to 366 um.
+
+Every top port is on the south edge, in the de-interleaver's order, channel by
+channel with ch0 at the west. Each channel's 129 sample pins lie under its
+column, so each bus runs straight north on M7 over the south lane to its
+register in the spine. A column's two buses take 258 of the 2,625 M7 tracks
+over the lane. The control group (``clk``, ``rst_n``, command, readout,
+trigger and scan) has 270 pins, which do not fit the centre channel's 187 M7
+tracks. It spans about 60 um centred on that channel (x = 330 to 390 um), and
+the wires beyond the channel turn into it in the south margin on M4 and M6.
+The list of pins in order is generated by the top's flow
+(flow/trig_top/pin_order.txt).
+
+The top routes signals on M2 to M7, and M8 and M9 carry the power mesh. The
+lanes' M6 straps run parallel to M8, so vertical M7 straps over the lanes join
+them to M8. These straps take about a tenth of the M7 tracks over a lane, which
+leaves room for the sample buses. The chip's bumps feed the M9 straps on a
+50 um grid for each rail.
+
+Clock tree
+----------
+
+The clock enters in the middle of the south edge and runs up the centre channel
+to the middle of the spine at x = 360 um. A balanced tree along the spine
+branches to x = 180 and 540 um and then to each column's centre at x = 90, 270,
+450 and 630 um, where the pins of both lanes of the column face each other
+across the spine. Every lane ``clk`` pin is therefore the same wire length from
+the root. The same tree drives the spine's flops.
+
+Each lane pin is clocked early by the lane's own insertion delay, so that the
+mean arrival at the lane's flops matches the mean arrival at the spine's flops.
+
+=============================================================== ==========
+Rule                                                            Limit
+=============================================================== ==========
+Mean arrival at a lane's flops against mean arrival in the      10 ps
+spine
+Arrival difference between any two flops of one level           40 ps
+Hold margin at FF on every path between a spine flop and a      20 ps
+lane port register
+Hold margin kept inside the lane, for flat timing               6 ps
+=============================================================== ==========
+
+The top owns hold on all of the roughly 2,800 paths between a spine flop and a
+lane port register, in both directions. At FF such a path needs about 41 ps of
+hold against a clock-to-QN of 38 to 44 ps, so the top adds hold buffers there,
+and they count in the top's cells. The lane keeps 6 ps beyond its hold
+uncertainty because its own tree is driven by the top's clock in flat timing
+instead of the ideal source of its block-level SDC.
+
+Budgets
+-------
+
+=========================== ========================= =========================
+Item                        Lane                      Top
+=========================== ========================= =========================
+Static IR drop per rail     1% of the supply          2% (the two add to 3%)
+SRAM power for IR           1.5 mW per 256x128,       each lane's power from
+                            0.8 mW per 256x64         the lane's own run
+SLVT share of cells         at most 28%               at most 28%
+Cells (planned estimate)    28,000                    15,000, hold buffers
+                                                      included
+Hold margin inside          6 ps                      none
+Routing layers              M1 to M6                  M2 to M7, M8 and M9 power
+Utilization                 53%                       plain channels at most
+                                                      12 um
+=========================== ========================= =========================
+
+As placed, the design has 239,000 cells (8 x 28,000 + 15,000) and 24 SRAMs.
+The lane's SRAMs draw 3.8 mW per lane, 30.4 mW over the eight lanes, for the
+IR analysis.
+
+Port budgets
+------------
+
+Lane
+^^^^
+
+Every lane port except ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` is
+registered at its pin, and every lane-to-top path ends on a register on the
+other side. Each such path is split evenly, so the lane's SDC gives every
+registered port an input or output delay of half the period, 470 ps in
+``func`` and 5 ns in ``shift``. The scan ports take 40%, as they do at the
+top's pins. The top's side of each path is timed against the lane's Liberty
+view. Minimum delays are 0.
+
+Top
+^^^
+
+All budgets count from the mean clock arrival at the registers. Minimum
+delays are 0. Every port is driven by ``BUFx4_ASAP7_75t_R``, and every output
+drives 5 fF.
+
+============== ================ ====== ========== =========== ============
+Group          Ports            Share  ``func``   ``shift``   Left inside
+============== ================ ====== ========== =========== ============
+Samples        ``smp<k>_*``     40%    376 ps     4.0 ns      537 ps
+Command link   ``cmd_*``        55%    518 ps     5.5 ns      395 ps
+Readout        ``rdo_*``        50%    470 ps     5.0 ns      443 ps
+Trigger        ``trg_*``        45%    423 ps     4.5 ns      490 ps
+Scan           ``scan_*``       40%    376 ps     4.0 ns      537 ps
+============== ================ ====== ========== =========== ============
+
+The last column is the 941 ps period less the budget and the 28 ps setup
+uncertainty, which is what the top has for its own wire and logic. A sample
+input crosses about 100 um of M7 to its spine register in that time.
+
+Reviewed risks
+--------------
+
+The failing cases, severities and covering runs are in doc/design_review.rst.
+This table names where the design answers each one.
+
+===== ============================================== ============================
+Id    Risk                                           Answered in
+===== ============================================== ============================
+R1    fifth crossing at the rated rate               overflow kind, `Arithmetic`_
+R2    kind masks in the top pick the wrong edge      kind enables in the lane
+R3    stale history after re-arm                     `Memories`_, entry counts
+R4    run length from a wrapped phase                UI count, `Arithmetic`_
+R5    gated banks miss a synchronous reset           `Clock and clock gating`_
+R6    arm and unload collide on the SRAMs            `Arm timing`_
+R7    packet cut by reset resumes as a header        command decoder framing
+R8    registered ``scan_en`` breaks the chains       `Scan`_
+R9    rotated SRAM stripes miss the M5 grid          lane power, per-orientation
+                                                     macro grids
+R10   top M8 parallel to lane M6                     top power, M7 straps
+R11   kit SRAM models OR writes                      own SRAM models
+R12   duplicated NCO registers merged                keep attributes, `Pipeline`_
+R13   spine-to-lane skew and hold unowned            `Clock tree`_
+R14   control group wider than the centre channel    top pins
+===== ============================================== ============================
+
+Late change
+-----------
+
+The serial-analysis use needs a violation to count only after at least N
+identical bits. N is held in ``RUN_CTRL[3:0]``, a reserved field that already
+exists, reads back and is forwarded by the top, so its flops are in the closed
+design. The run length is already in every record. The change adds, per slot,
+a compare of the record's run field against N and a gate on the slot's edge
+violation, so an edge counts as early, late, short or long only when its run
+field is at least N. N = 0, the reset value, leaves the lane as it is. The
+record's flags stay as measured, and overflow words are not affected.
+
+Four compares and four gates, with their buffering and resizing, stay well
+under 2% of the lane's instances (560). The change is made as an ECO on the
+closed lane database with outline, pins and top unchanged, beside the history
+SRAMs under the density screen, and flat timing is rerun. The frozen RTL and
+scripts stay as they are. The RTL and test change is a patch in eco/ that make
+applies to a copy, and the levels ``trig_lane_eco`` and ``trig_top_eco`` sign
+off against the same limits.
+
+Verification
+------------
+
+The verification starts from a bit-exact Python reference model,
+model/trig_model.py, which follows the lane processing of doc/interface.rst
+step by step. The case generator tests/gen_cases.py writes stimulus and
+expected results into tests/cases/. The self-checking SystemVerilog testbench
+drives the top with all eight lanes in place and compares every trigger,
+register reply and unload with the model. It is written from doc/interface.rst,
+independently of the RTL.
+
+The testbench has ten runs, within sign-off's limit of 12 runs of 40 seconds
+each.
+
+============== ==============================================================
+Run            Checks
+============== ==============================================================
+workload       all eight lanes take a word every cycle of 4.25 Gb/s data with
+               positive frequency offset and jitter. Prints the figure
+               ``samples_per_cycle`` (128 at full rate, held by sign-off as
+               ``bench_samples_per_cycle``), crossings generated, recorded and
+               overflowed, and gives the activity for power
+overflow       surplus carry, overflow words, unmeasured edge after overflow
+kinds          kind enables, first enabled violating edge, tie rules of the
+               merge
+runlength      run length across words, saturation at 63 cycles and at 31
+hysteresis     edges whose crossing lies before the hysteresis change,
+               including the previous word and the fallback
+latency        12-cycle loop latency, 13-cycle ``vio_*`` latency, lost words
+reset          8-cycle reset alone and in mid-traffic, a command in the first
+               cycle that ``cmd_ready`` is high
+link           bad headers, cut packets, payload words after reset, ``DROPPED``
+unload         unload ordering, back-pressure on ``rdo_ready``, unload while
+               armed
+rearm          re-arm with the ring wrapped twice, arm against pending
+               unloads, violations in flight at the arm
+============== ==============================================================
+
+The installed ``signoff`` command checks each level (``trig_lane``,
+``trig_top`` and the two ECO levels). It runs the testbench on the RTL and on
+the netlists from random starts, measures coverage and mutants, and proves
+equivalence. It times setup and hold in both modes at SS and FF with extracted
+parasitics and 5% OCV, and checks port budgets, clock skew at port registers,
+slew, capacitance and fanout. It also checks placement, routing, antennas, the
+power grid, static IR drop, DRC and LVS.
+
+The project's own scripts cover the rest.
+
+=============================== ===============================================
+Check                           What it does
+=============================== ===============================================
+Scan shift                      shifts a pattern through all 18 chains in the
+                                netlist and expects it back, inverted where a
+                                chain has odd length
+Reset, four-state               Icarus run in which no control output is
+                                unknown after an 8-cycle reset
+Flat timing                     reads each level's final netlist and
+                                parasitics, links the top and times both
+                                levels together
+Utilization                     cells and macros over the lane core, 53%
+Channel widths                  plain channels between lanes at most 12 um
+SLVT share                      at most 28% of the cells at each level
+Skew and insertion              the clock tree rules of `Clock tree`_
+SRAM vias                       every SRAM has vias on VDD and VSS
+NCO registers                   the netlist has no merged or duplicated NCO
+                                register
+Floorplan                       utilization, keep-outs, pin sides, macro
+                                orientation, chains and routing layers of the
+                                placed design
+=============================== ===============================================
+
+None of these runs has been made yet, so this page gives planned and derived
+figures only. Measured results will be recorded with the run that made them.
