@@ -111,7 +111,10 @@ Bits     Field        Meaning
 0        ``parity``   makes the number of ones in bits 31:0 even
 ======== ============ =========================================================
 
-Payload word: bit 31 is 0, bits 15:0 carry data, and bits 30:16 must be 0.
+Payload word: bit 31 is 0, bits 15:0 carry data, and bits 30:16 must be 0. A
+payload word with any of bits 30:16 set is dropped together with its packet.
+Fields that an opcode does not use are ignored: the memory bit except in UNLOAD,
+the address in ARM, FORCE and UNLOAD, and the target in ARM and FORCE.
 
 ================== ======== ===================================================
 Opcode             Payload  Action
@@ -145,6 +148,36 @@ Commands execute in link order. READ and UNLOAD replies leave the readout bus in
 the order of their headers. ARM and FORCE wait until every earlier READ and
 UNLOAD has sent its last readout word, and ARM also waits until every earlier
 WRITE has reached the lanes. ``cmd_ready`` is low while a command waits.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one register,
+memory or port. Where it says the order is free, a testbench must accept either.
+
+=========================================== ======================================================
+Case                                        Outcome
+=========================================== ======================================================
+ARM after an UNLOAD whose words wait on     ARM waits, with ``cmd_ready`` low, until the unload's
+``rdo_ready``                               last word has been taken. Nothing is lost.
+UNLOAD while armed, or between a trigger    One error word. The memories are not touched.
+and its freeze
+UNLOAD after an UNLOAD or READ              Replies leave in command order. ``cmd_ready`` may be
+                                            low while the earlier reply is pending.
+WRITE while an unload is pending            Executed in link order. It does not change the unload,
+                                            which reads the memories, not the registers.
+WRITE and READ of one register              Link order: a READ after a WRITE returns the new value.
+A violation while frozen or triggered       No trigger until the next ARM.
+FORCE and a violation in one word           The trigger is taken in cycle-index order. A violation
+                                            of the FORCE's own cycle index wins.
+Two lanes violating in one word             One trigger. ``trg_lanes`` has both, kind and time come
+                                            from the smallest position, then the lowest lane.
+``rdo_ready`` held low                      The reply waits. The lanes' pulls stop when the output
+                                            buffer is full. Samples, triggers and recording go on.
+Overflow word                               Kind 5 only when no edge of the word violates. The
+                                            first edge after it is unmeasured.
+A sample word during reset                  Discarded.
+=========================================== ======================================================
 
 Readout
 -------
