@@ -77,8 +77,9 @@ Reset
 Shorter pulses are not allowed. The assertion may be asynchronous. The top
 synchronises the release in two flip-flops and passes the reset to the lanes
 through a register tree of equal depth, so the assertion is synchronised too.
-From the sixth cycle after ``rst_n`` goes low at the latest, and until every lane
-has left reset, ``cmd_ready``, ``rdo_valid`` and ``trg_valid`` are low. After reset:
+From the seventh cycle in which ``rst_n`` is low, and until every lane has left
+reset, ``cmd_ready``, ``rdo_valid`` and ``trg_valid`` are low. A transfer in the
+first six cycles completes at the port but is lost with the reset. After reset:
 
 * every lane register is 0, the lanes are not armed, their entry counts are 0;
 * the top registers hold the values in `Top registers`_;
