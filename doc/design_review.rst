@@ -4,12 +4,14 @@ Boracite-TRIG design review
 Each row below is a concrete case in which the design, as first planned,
 fails. The rows give the case, its severity, the fix that is now part of the
 specification (doc/specification.rst) and of doc/interface.rst, and the run or
-check that covers it. No target was relaxed to close a row. Rows R1 to R14
+check that covers it. No target was relaxed to close a row. Rows R1 to R15
 concern the architecture, the floorplan and the budgets. Rows S1 to S6 concern
 the detail of the lane processing and the command link.
 
-None of the covering runs and checks has been made yet. The status column says
-so for each row, and it is updated when the run is recorded.
+The status column says which covering runs have been made and what they gave.
+The bench runs named there passed on the RTL in the sign-off command's bench
+check (record runs/bench-rtl.rst). Gate-level runs, layout checks and flat
+timing are marked where they have not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +32,7 @@ so for each row, and it is updated when the run is recorded.
      - Overflow is a violation kind and is flagged in the history word. The
        first edge after an overflow word is unmeasured.
      - bench runs overflow and workload
-     - not yet run
+     - passes on the RTL
    * - R2
      - With only the width kind enabled, a word with an early violation at
        position 64 and a width violation at 900 reported position 64, so the
@@ -39,7 +41,7 @@ so for each row, and it is updated when the run is recorded.
      - The kind enables are lane registers. The lane reports its first enabled
        violating edge, and the top keeps only the lane mask.
      - kinds
-     - not yet run
+     - passes on the RTL
    * - R3
      - After a re-arm with a violation at cycle 40 and a post-trigger count of
        100, the ring held about 150 new words behind about 362 from the
@@ -49,7 +51,7 @@ so for each row, and it is updated when the run is recorded.
        with a header (lane, memory, entries, freeze stamp) and returns only
        those entries.
      - rearm
-     - not yet run
+     - passes on the RTL
    * - R4
      - Edges 19.5 samples apart (4.9 UI) give a phase difference near 0 modulo
        one UI, so no run length can be found, and adding it later would break
@@ -58,7 +60,7 @@ so for each row, and it is updated when the run is recorded.
      - The NCO keeps an 8-bit whole UI count, every detector gives its edge's
        UI index, and every record carries the run length.
      - runlength
-     - not yet run
+     - passes on the RTL
    * - R5
      - From a random start, a register bank behind a clock gate opened only by
        its write strobe gets no clock edge during reset and keeps its state. A
@@ -68,7 +70,7 @@ so for each row, and it is updated when the run is recorded.
        minimum reset length covers the synchroniser, the reset tree, the lane
        pin register and the gate's latch.
      - reset, and the sign-off gate-level runs from random starts
-     - not yet run
+     - passes on the RTL; gate-level runs not yet run
    * - R6
      - UNLOAD of lane 3 followed by ARM with ``rdo_ready`` low: the lane starts
        writing every cycle while pulls are still due, so single-port reads
@@ -78,7 +80,7 @@ so for each row, and it is updated when the run is recorded.
      - ARM and FORCE wait until every earlier unload has sent its last word.
        An UNLOAD of an armed lane is answered by one error word.
      - unload
-     - not yet run
+     - passes on the RTL
    * - R7
      - A reset after the header of a two-word write: the sender's held payload
        word was decoded as a header, possibly an unload, arm or broadcast
@@ -88,7 +90,7 @@ so for each row, and it is updated when the run is recorded.
        bad header the decoder drops and counts words until a valid header. A
        packet in flight at reset is lost.
      - link
-     - not yet run
+     - passes on the RTL
    * - R8
      - A ``scan_en`` registered at the lane pin breaks every chain, because
        that flop itself shifts.
@@ -102,10 +104,11 @@ so for each row, and it is updated when the run is recorded.
        M5. Uniform M5 straps slide across them, so a third to a half of the
        placements leave VDD or VSS of a macro without a via.
      - serious
-     - Each macro orientation has its own macro grid that lies on or crosses
-       the stripes with stacked vias and keeps the pins clear.
+     - The SRAMs stand unrotated (see R15), so the M5 straps of one macro grid
+       cross the horizontal stripes. A query script checks vias on both nets of
+       every SRAM.
      - SRAM via query script in the flow
-     - not yet run
+     - passes on the lane's power grid
    * - R10
      - The top's M8 runs parallel to the lanes' M6 power pins, so vias exist
        only where straps overlap, and stacks there could block the M7 tracks
@@ -123,7 +126,7 @@ so for each row, and it is updated when the run is recorded.
      - The project's own overwriting models stand behind the wrappers and are
        named as the macros' models in sign-off.
      - rearm, with the ring wrapped twice
-     - not yet run
+     - passes on the RTL
    * - R12
      - Duplicated NCO registers with equal inputs are merged by synthesis, so
        the copies drive nothing but the carried pipeline.
@@ -150,6 +153,17 @@ so for each row, and it is updated when the run is recorded.
        beyond it turn into the channel in the south margin on M4 and M6.
      - top pin placement, floorplan check
      - not yet run
+   * - R15
+     - Found at the lane's first detailed route. With the history SRAMs rotated
+       R270, the router found no access to ``rd_out[0]`` of any macro
+       (DRT-0073), a 24 nm M4 pin beside the end of a VSS stripe that only a
+       via from M5 could reach.
+     - serious
+     - The SRAMs stand unrotated, a facing pair against the west edge (A MY,
+       B R0) with the 12 um channel between them, so every pin is reached
+       along M4.
+     - lane detailed routing, floorplan check of the orientations
+     - see runs/lane-sram-orientation.rst
    * - S1
      - At the rated rate an early edge becomes a fifth crossing in a word that
        already has four, and the word was an overflow although the next word
@@ -159,7 +173,7 @@ so for each row, and it is updated when the run is recorded.
        position re-expressed against that word. Only two or more surplus
        crossings make an overflow word.
      - overflow
-     - not yet run
+     - passes on the RTL
    * - S2
      - On a long run without edges the 8-bit UI count wraps, so the run
        length of the next edge reads as a short run.
@@ -167,7 +181,7 @@ so for each row, and it is updated when the run is recorded.
      - The run length saturates when the previous edge is 63 or more cycles
        back, and the record field saturates at 31.
      - runlength
-     - not yet run
+     - passes on the RTL
    * - S3
      - A violation of a word judged before ARM took effect reaches the top
        after it, and triggers on a word that is not in the history.
@@ -176,7 +190,7 @@ so for each row, and it is updated when the run is recorded.
        enables its history write. ARM waits until every earlier write has
        reached the lanes.
      - rearm, kinds
-     - not yet run
+     - passes on the RTL
    * - S4
      - A word with ``smp_valid`` low had no defined effect on the NCO, the
        history, a carried edge or the next edge's width.
@@ -185,7 +199,7 @@ so for each row, and it is updated when the run is recorded.
        history records a marked word, a carried edge is dropped and the next
        edge is unmeasured.
      - latency
-     - not yet run
+     - passes on the RTL
    * - S5
      - With hysteresis, the sample pair at the hysteresis change need not
        straddle the threshold, so the interpolation had no crossing to
@@ -195,7 +209,7 @@ so for each row, and it is updated when the run is recorded.
        or before the hysteresis change, possibly in the previous word, with a
        stated fallback when there is none.
      - hysteresis
-     - not yet run
+     - passes on the RTL
    * - S6
      - After a reset or a bad header, a payload word that happens to look
        like a valid header is executed as a command.
@@ -203,4 +217,4 @@ so for each row, and it is updated when the run is recorded.
      - Bit 31 is set only in headers. Payload words carry 16 bits of data
        with bit 31 clear.
      - link
-     - not yet run
+     - passes on the RTL

@@ -372,20 +372,27 @@ Outline, 168 x 84 um                            14,112 um2
 At 168 x 84 um the utilization is 52.7%. The final core is set from the trial
 placement so that cells and macros fill 53% of it.
 
-The two history SRAMs form one block in the south-west corner. Macro A is
-rotated R270, so it lies 84 um wide and 16.72 um tall against the south edge
-with its pins facing north. Macro B is A mirrored, with its pins facing south,
-and a 12 um channel lies between them. The block is 84 x 46 um
-(16.72 + 12 + 16.72 = 45.44 um). The shared write data crosses the channel
-straight from pin to pin, and the read multiplexer and read registers sit in
-the channel.
+The two history SRAMs form one block against the west edge. Both stand
+unrotated, 16.72 um wide and 84 um tall, so the pair spans the lane's height.
+Macro A is mirrored (MY) against the west edge with its pins facing east, macro
+B stands R0 east of it with its pins facing west, and a 12 um channel lies
+between them. The block is 45.44 x 84 um (16.72 + 12 + 16.72). The shared write
+data crosses the channel straight from pin to pin, the read multiplexer and read
+registers sit in the channel, and the rest of the lane reaches the channel over
+B on M5 and M6, because the macros block only M1 to M4.
+
+The first floorplan rotated the pair (R270, 84 x 46 um along the south edge).
+Detailed routing then found no access to ``rd_out[0]`` of any rotated macro:
+that pin is a 24 nm square at the macro's corner beside the end of a VSS stripe
+on M4, and once rotated it can only be reached by a via from M5, whose enclosure
+cannot clear the stripe. Unrotated, every pin is reached along M4.
 
 =============================== ===============================================
 Item                            Place
 =============================== ===============================================
 Pins                            north edge, M5
-History SRAM pair               south-west corner, 84 x 46 um
-NCO log                         south edge east of the pair, R270, pins north
+History SRAM pair               west edge, 45.44 x 84 um, pins into the channel
+NCO log                         south edge east of the pair, MY, pins east
 Front end                       north band under the sample pins
 Detectors, loop filter, NCO     centre to east, between the front end and the
                                 NCO log
@@ -413,11 +420,9 @@ densest. The change needs at most 2% of 28,000 instances, or 560 cells of about
 
 Lane power uses M1 and M2 rails along the rows, vertical M5 straps and
 horizontal M6 straps. The M6 straps are the lane's power pins. The SRAMs' M4
-supply stripes (0.768 um pitch) run horizontally in R0, but the rotated macros
-turn them vertical, parallel to M5. A uniform M5 grid would slide across the
-stripes and leave some macros without a via on one net. Each macro orientation
-therefore gets its own macro grid whose straps lie on or cross the stripes with
-stacked vias and keep clear of the pin band. A query script checks that every
+supply stripes (0.768 um pitch) run horizontally in the unrotated macros, so
+the vertical M5 straps of one macro grid cross every stripe, with their offset
+chosen to keep the vias clear of the pin edges. A query script checks that every
 SRAM has vias on both VDD and VSS.
 
 Top

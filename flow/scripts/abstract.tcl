@@ -1,0 +1,24 @@
+# Timing and physical views
+
+source flow/scripts/load.tcl
+set corner [string tolower $::env(CORNER)]
+set source $::env(SOURCE)
+load_stage $source.odb $corner
+
+# Leave the clock undriven and scan_en free, so that the view keeps every arc
+set ::timing_view 1
+set ::flow_scan_free 1
+set tree_built [expr {[string index $source 0] >= 5}]
+switch [string index $source 0] {
+  8 { read_spef $build/8_final.spef }
+  6 - 7 { estimate_parasitics -global_routing }
+  default { estimate_parasitics -placement }
+}
+read_constraints $tree_built
+check_constraints
+
+file mkdir $build/views
+write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
+if {$corner eq "tt"} {
+  write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+}

@@ -1,0 +1,60 @@
+# trig_top flow settings
+
+# Design
+set design trig_top
+set sdc flow/sdc/trig_top.sdc
+set clock_port clk
+set clock_period 941
+
+# Synthesis, with each lane a hardened block
+set vts {LVT RVT SLVT}
+set macro_masters {trig_lane}
+set macro_clock_pin clk
+set lane_views [file join [file dirname $::env(BUILD)] trig_lane views]
+
+# Take the lane's views from its own build, Liberty at the corner being read
+# The generic readers name no corner, so the corner is taken from the caller's loop, slow where there is none.
+proc macro_lefs {masters} {
+  global kit_dir lane_views
+  return [lmap master $masters {
+    expr {$master eq "trig_lane" ? "$lane_views/trig_lane.lef" : "$kit_dir/lef/$master.lef"}
+  }]
+}
+proc macro_libs {masters} {
+  global kit_dir lane_views
+  set corner ss
+  if {[uplevel 1 {info exists corner}]} {
+    set corner [uplevel 1 {set corner}]
+  }
+  return [lmap master $masters {
+    expr {$master eq "trig_lane" ? "$lane_views/trig_lane_$corner.lib" : "$kit_dir/lib/NLDM/$master.lib"}
+  }]
+}
+
+# Floorplan, sized from the lane in the level's own hook
+set core_utilization 0.5
+set core_aspect 3.5
+set core_margin 0.54
+set place_growth 1.10
+set macro_halo 1.08
+set pin_layer M7
+
+# Scan, the top's own flops on chains 16 and 17
+set scan_chains 2
+set scan_first_chain 16
+set scan_enable scan_en
+set scan_in scan_in
+set scan_out scan_out
+set scan_sync_pattern {*u_sync.first_stage*}
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set clock_rc_layer M5
+set clock_buffers {8 12}
+
+# Placement and repair
+set place_density 0.45
+set hold_margin 20
+set setup_margin 0

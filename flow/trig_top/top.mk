@@ -1,0 +1,48 @@
+# trig_top make rules
+
+# Leave the lane's RTL out, so that trig_lane is the black box of its Liberty view
+RTL_FILES := $(filter-out rtl/lane/%,$(RTL_FILES))
+
+# Build the lane's views with the lane's own flow
+LANE_VIEWS := $(BUILD_ROOT)/trig_lane/views
+LANE_VIEW_FILES := $(LANE_VIEWS)/trig_lane.lef $(foreach corner,ss ff tt,$(LANE_VIEWS)/trig_lane_$(corner).lib)
+
+$(LANE_VIEW_FILES):
+	$(MAKE) LEVEL=trig_lane views
+
+# Redo every stage when a view changes
+$(foreach stage,$(STAGES),$(eval $(stage)_inputs += $(LANE_VIEW_FILES) flow/trig_top/pin_order.txt))
+$(foreach stage,$(STAGES),$(eval $(BUILD)/$(stage).inputs: $(LANE_VIEW_FILES)))
+
+# Bump feed points for the IR drop analysis, from the built grid
+.PHONY: top-bumps check-top-lists check-top-selftest
+top-bumps: $(BUILD)/3_pdn.odb
+	$(OPENROAD_PYTHON) scripts/top_bumps.py $< flow/trig_top/power_sources.toml
+
+# Compare the committed pin order and bump list with their generators
+check-top-lists: $(BUILD)/3_pdn.odb
+	python3 scripts/top_pin_order.py --check flow/trig_top/pin_order.txt
+	$(OPENROAD_PYTHON) scripts/top_bumps.py --check $< flow/trig_top/power_sources.toml
+
+# Show that each check fails on a bad input
+SELFTEST := $(BUILD_ROOT)/trig_top_selftest
+check-top-selftest: $(BUILD)/1_synth.v $(BUILD)/3_pdn.odb
+	mkdir -p $(SELFTEST)/reports $(SELFTEST)/logs
+	cp $(BUILD)/1_synth.v $(SELFTEST)/
+	@echo "selftest: pin order generator against a bad list"
+	if python3 scripts/top_pin_order.py --check tests/cases/top_pin_order_bad.txt > $(SELFTEST)/logs/order.log 2>&1; \
+	  then echo "selftest: a bad pin order passed"; exit 1; fi
+	grep -q "differs from its generator" $(SELFTEST)/logs/order.log
+	@echo "selftest: floorplan against a pin order that misses a port"
+	if BUILD=$(SELFTEST) TOP_PIN_ORDER=tests/cases/top_pin_order_bad.txt $(OPENROAD) flow/scripts/floorplan.tcl \
+	  > $(SELFTEST)/logs/floorplan.log 2>&1; then echo "selftest: a bad pin order was placed"; exit 1; fi
+	grep -q "pin order and ports differ" $(SELFTEST)/logs/floorplan.log
+	@echo "selftest: bump list against a bad list"
+	if $(OPENROAD_PYTHON) scripts/top_bumps.py --check $(BUILD)/3_pdn.odb tests/cases/top_power_sources_bad.toml \
+	  > $(SELFTEST)/logs/bumps.log 2>&1; then echo "selftest: a bad bump list passed"; exit 1; fi
+	grep -q "differs from the grid" $(SELFTEST)/logs/bumps.log
+	@echo "selftest: power grid against a lane view without obstructions"
+	if $(OPENROAD) tests/cases/top_lane_bare.tcl > $(SELFTEST)/logs/lane_bare.log 2>&1; \
+	  then echo "selftest: a bare lane view passed"; exit 1; fi
+	grep -q "trig_lane view has no M5 obstruction" $(SELFTEST)/logs/lane_bare.log
+	@echo "selftest: every check failed on its bad input"

@@ -1,0 +1,52 @@
+# Boracite-TRIG lane partition: sign-off configuration
+include = "signoff/trig_lane.limits.toml"
+design = "designs/trig_lane.json"
+patience = 2
+
+[files]
+synth = "build/trig_lane/1_synth.v"
+odb = "build/trig_lane/8_final.odb"
+gds = "build/trig_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/trig_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/trig_lane.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+# Lane budgets: every lane port is registered at its pin, so each lane-to-top path is split evenly
+[[timing.port]]
+name = ["rst_n", "smp*", "cfg*", "frz*", "rdo*", "vio*"]
+modes = ["func", "shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# Scan ports as at the top
+[[timing.port]]
+name = ["scan*"]
+modes = ["func", "shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# Drive and load at every port
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
