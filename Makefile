@@ -198,3 +198,11 @@ check-flow-selftest: $(BUILD)/4_place.odb | $(KIT_LIBS)
 clean:
 	rm -rf $(BUILD)
 FORCE:
+
+# Project checks
+-include flow/checks.mk
+
+# Continuous integration, the README's test command
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -1,5 +1,5 @@
 # Boracite-TRIG top: sign-off configuration
-include = "signoff/trig_top.limits.toml"
+include = ["signoff/trig_top.limits.toml", "flow/trig_top/power_sources.toml"]
 design = "designs/trig_top.json"
 patience = 4
 

@@ -1,6 +1,6 @@
 // Boracite-TRIG lane
 
-module trig_lane #(parameter int EDGE_SLOTS = 4) (
+module trig_lane #(parameter int EDGE_SLOTS = trig_pkg::EDGE_SLOTS) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic [127:0] smp_data,
