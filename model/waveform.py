@@ -23,17 +23,20 @@ def prbs(order, seed, count):
     return bits
 
 
-def bit_transitions(bits, unit_interval, start=0.0, ppm=0.0, jitter=0.0, rng=None):
+def bit_transitions(bits, unit_interval, start=0.0, ppm=0.0, jitter=0.0, rng=None,
+                    wander=0.0, wander_period=1):
     """Return the first bit and the transition times, in samples, of an NRZ bit stream.
 
     unit_interval is the nominal UI in samples, ppm raises the bit rate, and jitter is the
-    rms random jitter in UI. Bit n starts at start + n * UI.
+    rms random jitter in UI. wander is the amplitude in UI of a sinusoidal phase modulation
+    with a period of wander_period bits. Bit n starts at start + n * UI.
     """
     interval = unit_interval / (1.0 + ppm * 1e-6)
     times = []
     for n in range(1, len(bits)):
         if bits[n] != bits[n - 1]:
             offset = rng.gauss(0.0, jitter) * interval if jitter else 0.0
+            offset += wander * math.sin(2.0 * math.pi * n / wander_period) * interval
             times.append(start + n * interval + offset)
     return bits[0], times
 

@@ -800,6 +800,36 @@ module trig_tb;
       end
     endtask
 
+    // Unload a memory a second time and compare it with the first unload
+    static task automatic recheck_memory(int lane, bit mem);
+      bit error_word;
+      int count;
+      longint stamp;
+      int shown;
+      count = mem ? log_count[lane] : ring_count[lane];
+      stamp = mem ? log_stamp[lane] : ring_stamp[lane];
+      unload(lane, mem, error_word);
+      if (error_word) begin
+        check_fail($sformatf("second UNLOAD of lane %0d memory %0d gives an error word", lane, mem));
+        return;
+      end
+      if (reply_words.size() != count || reply_stamp != stamp) begin
+        check_fail($sformatf("second UNLOAD of lane %0d memory %0d: %0d entries up to %0d, first gave %0d up to %0d",
+                             lane, mem, reply_words.size(), reply_stamp, count, stamp));
+        return;
+      end
+      shown = 0;
+      for (int j = 0; j < count; j++)
+        if (mem ? reply_words[j][63:0] != log_data[lane][j] : reply_words[j] != ring_data[lane][j]) begin
+          shown++;
+          if (shown <= 4)
+            check_fail($sformatf("second UNLOAD of lane %0d memory %0d: entry %0d reads %h, first gave %h",
+                                 lane, mem, j, reply_words[j],
+                                 mem ? {64'b0, log_data[lane][j]} : ring_data[lane][j]));
+        end
+      if (shown > 4) check_fail($sformatf("second UNLOAD of lane %0d memory %0d: %0d entries changed", lane, mem, shown));
+    endtask
+
     static function automatic void clear_captures();
       for (int l = 0; l < LANES; l++) begin
         ring_loaded[l] = 1'b0;
@@ -923,6 +953,7 @@ module trig_tb;
       ctrl = lane_reg[lane][CTRL];
       f0 = lane_reg[lane][NCO_FREQ];
       range = longint'({32'b0, lane_reg[lane][FREQ_RANGE]});
+      if (range > 64'h7FFF_FFFF) range = 64'h7FFF_FFFF;
       kp = int'(lane_reg[lane][LOOP_GAIN][4:0]);
       ki = int'(lane_reg[lane][LOOP_GAIN][12:8]);
       early_limit = int'(lane_reg[lane][PHASE_LIMIT][15:0]);
@@ -961,7 +992,7 @@ module trig_tb;
           ui_of[j][s] = int'(((e_full + 64'sh8000_0000) >>> 32) & 255);
           sum += e16_of[j][s];
         end
-        esum_of[j] = int'($signed(32'(sum << 16)));
+        esum_of[j] = int'($signed(18'(sum)));
       end
 
       // History ring against the expected words
@@ -1042,7 +1073,7 @@ module trig_tb;
         if (src_known) begin
           log_steps_checked++;
           dev = frac[j] - frac[j - 1] - (freq[j - 1] << 4);
-          want = loop_on ? -32'(src_esum >>> kp) : 32'd0;
+          want = loop_on ? -32'((longint'(src_esum) <<< 16) >>> kp) : 32'd0;
           if (dev != want) begin
             shown++;
             if (shown <= 6)
@@ -1062,7 +1093,7 @@ module trig_tb;
         if (src_known) begin
           for (int lag = 0; lag < 2; lag++) begin
             i_prev = longint'($signed(freq[j - 1] - f0));
-            i_next = loop_on ? i_prev - longint'(lag_esum[lag] >>> ki) : i_prev;
+            i_next = loop_on ? i_prev - ((longint'(lag_esum[lag]) <<< 16) >>> ki) : i_prev;
             if (i_next > range) i_next = range;
             if (i_next < -range) i_next = -range;
             lag_want[lag] = f0 + 32'(i_next);
@@ -1296,9 +1327,9 @@ module trig_tb;
     endtask
 
     // Capture a case: ARM, stimulus, trigger or FORCE, freeze, unload and check.
-    // full_lanes are unloaded with their NCO log, ring_lanes with the history only.
+    // full_lanes are unloaded with their NCO log, and reread_lanes once more after the checks.
     static task automatic run_case(string name, logic [7:0] mask, int post, logic [7:0] full_lanes,
-                            logic [7:0] ring_lanes, int force_cycle, output logic [7:0] lanes_seen);
+                            logic [7:0] reread_lanes, int force_cycle, output logic [7:0] lanes_seen);
       longint arm_t;
       longint force_t;
       longint trigger_index;
@@ -1329,7 +1360,7 @@ module trig_tb;
       write_reg(TARGET_TOP, POST_COUNT, post);
       wait_link_idle();
       for (int l = 0; l < LANES; l++)
-        if (!full_lanes[l] && !ring_lanes[l] && mask[l] && lane_reg[l][CTRL][8:4] != '0 && lane_has_edges(l))
+        if (!full_lanes[l] && mask[l] && lane_reg[l][CTRL][8:4] != '0 && lane_has_edges(l))
           fatal($sformatf("lane %0d may trigger but is not unloaded", l));
 
       arm(arm_t);
@@ -1351,10 +1382,11 @@ module trig_tb;
       end
       wait_frozen();
 
-      $display("[%s] unloading lanes %h with their NCO logs, lanes %h history only", test_name, full_lanes, ring_lanes);
+      $display("[%s] unloading lanes %h with their NCO logs", test_name, full_lanes);
       for (int l = 0; l < LANES; l++) begin
-        if (full_lanes[l] || ring_lanes[l]) unload_capture(l, 1'b0);
-        if (full_lanes[l]) unload_capture(l, 1'b1);
+        if (!full_lanes[l]) continue;
+        unload_capture(l, 1'b0);
+        unload_capture(l, 1'b1);
       end
       lanes_seen = '0;
       for (int l = 0; l < LANES; l++)
@@ -1366,6 +1398,16 @@ module trig_tb;
         end
       for (int l = 0; l < LANES; l++) if (ring_loaded[l]) check_lane(l, name == "latency");
       expect_status(2'b10, "after the freeze");
+
+      // Read both memories again, which must not have changed since the first unload
+      if (reread_lanes != '0)
+        $display("[%s] unloading lanes %h again, %0d cycles after the freeze", test_name, reread_lanes,
+                 now() - (trigger_index + post + 16));
+      for (int l = 0; l < LANES; l++) begin
+        if (!reread_lanes[l] || !ring_loaded[l] || !log_loaded[l]) continue;
+        recheck_memory(l, 1'b0);
+        recheck_memory(l, 1'b1);
+      end
 
       total_edges = 0;
       recorded_edges = 0;
@@ -1506,7 +1548,7 @@ module trig_tb;
       longint verified;
 
       read_id();
-      run_case("workload", 8'h0F, 0, 8'h0F, 8'h00, stim_len_of("workload") - 17, seen);
+      run_case("workload", 8'hFF, 0, 8'hFF, 8'h00, stim_len_of("workload") - 17, seen);
 
       // Every valid word is taken: the sample ports have no ready. A valid word that the
       // history shows as lost was not taken and does not count.
@@ -1546,7 +1588,7 @@ module trig_tb;
     static task automatic test_overflow();
       logic [7:0] seen;
       read_id();
-      run_case("overflow", 8'hFB, 200, 8'b0101_0011, 8'b1010_1000, -1, seen);
+      run_case("overflow", 8'hFB, 200, 8'hFF, 8'h00, -1, seen);
     endtask
 
     static task automatic test_kinds();
@@ -1563,19 +1605,19 @@ module trig_tb;
     static task automatic test_runlength();
       logic [7:0] seen;
       read_id();
-      run_case("runlength", 8'h11, 235, 8'b1001_0101, 8'h00, -1, seen);
+      run_case("runlength", 8'h11, 235, 8'hFF, 8'h00, -1, seen);
     endtask
 
     static task automatic test_hysteresis();
       logic [7:0] seen;
       read_id();
-      run_case("hysteresis", 8'hFF, 0, 8'b0111_1101, 8'h00, stim_len_of("hysteresis") - 17, seen);
+      run_case("hysteresis", 8'hFF, 0, 8'hFF, 8'hFF, stim_len_of("hysteresis") - 17, seen);
     endtask
 
     static task automatic test_latency();
       logic [7:0] seen;
       read_id();
-      run_case("latency", 8'hFF, 0, 8'b0101_0101, 8'h00, 239, seen);
+      run_case("latency", 8'hFF, 0, 8'hFF, 8'h00, 239, seen);
       if (latency_hits == 0) check_fail("no loop correction observed, latency not checked");
       else $display("[%s] %0d corrections appear exactly 12 words after their word and not before", test_name, latency_hits);
     endtask
@@ -1791,11 +1833,10 @@ module trig_tb;
       wait_until(stim_start + stim_len);
       force_trigger(force_t);
       wait_frozen();
-      unload_capture(0, 1'b0);
-      unload_capture(0, 1'b1);
-      unload_capture(5, 1'b0);
-      unload_capture(5, 1'b1);
-      unload_capture(6, 1'b0);
+      for (int l = 0; l < LANES; l++) begin
+        unload_capture(l, 1'b0);
+        unload_capture(l, 1'b1);
+      end
       check_pattern_capture(arm_t, arm_t, force_t, 0);
       for (int l = 0; l < LANES; l++)
         if (log_loaded[l] && log_data[l][0][63:32] != 32'h4000_0000)

@@ -6,6 +6,7 @@ import pathlib
 import random
 import sys
 import tempfile
+from dataclasses import replace
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
@@ -262,6 +263,27 @@ def overflow_script(sketch, base):
     put(base + 50, 4, HIGH)
     put(base + 53, 0, 40)
 
+    # Carry into a first event whose crossing lies in the previous word
+    carry_behind(sketch.samples, base + 56, base % 5)
+
+
+# Last two samples of the carrying words, as (top, above L) then (bottom, below H)
+CARRY_PAIRS = [(150, 113, 40, 128), (180, 120, 0, 135), (215, 127, 112, 143), (250, 118, 90, 131),
+               (144, 125, 60, 140), (200, 116, 20, 129), (160, 123, 100, 138), (235, 114, 75, 133)]
+
+
+def carry_behind(samples, word, variant):
+    """Carry a word's fifth event into a word whose first event crossed T at the end of the
+    word before, once falling and once rising."""
+    top, above_low, bottom, below_high = CARRY_PAIRS[variant]
+    rising_pulses = [LOW, HIGH, HIGH, LOW, LOW, HIGH, HIGH, LOW] + [LOW] * 6
+    falling_pulses = [HIGH, LOW, LOW, HIGH, HIGH, LOW, LOW, HIGH] + [HIGH] * 6
+    words = [[LOW] * WORD, rising_pulses + [top, above_low], [LOW] * WORD,
+             [HIGH] * WORD, falling_pulses + [bottom, below_high], [HIGH] * WORD, [LOW] * WORD]
+    for offset, values in enumerate(words):
+        start = (word + offset) * WORD
+        samples[start:start + WORD] = values
+
 
 def burst_lane(cycles, seed):
     """Random bursts of fast toggling, so that event counts per word vary from 0 to 8."""
@@ -300,6 +322,7 @@ def case_overflow():
         lanes.append(Stimulus(config, sketch.samples, sketch.valids, note=f"overflow script, {note}"))
     for lane in range(5, LANES):
         sketch = burst_lane(cycles, 1300 + lane)
+        carry_behind(sketch.samples, 130 + 7 * (lane - 5), lane)
         config = base_config(loop_enable=False, kinds=tm.ENABLE_OVERFLOW)
         lanes.append(Stimulus(config, sketch.samples, sketch.valids,
                               note="random toggle bursts and lost words, overflow enabled"))
@@ -423,34 +446,77 @@ def case_runlength():
     return cycles, lanes
 
 
-# Workload case with eight PRBS-15 lanes at 4.25 Gb/s, +100 ppm and random jitter
+# Workload case with eight PRBS-15 lanes at 4.25 Gb/s, a positive offset and random jitter
 
 WORKLOAD_PPM = 100.0
 WORKLOAD_JITTER = 0.03
+WORKLOAD_PHASES = [0.0, 0.06, -0.06, 0.08, -0.08, 0.03, -0.03, 0.07]
+
+# Lanes 0 and 4 keep the operating limits with every kind enabled. The other lanes flag edges
+# against limits inside the spread of their errors and widths, with no kind enabled, so that
+# every bit of the compares decides some flag while the run still expects no trigger.
+# Limits as (EARLY_LIMIT, LATE_LIMIT, WIDTH_MIN, WIDTH_MAX)
+WORKLOAD_LIMITS = {
+    1: (0x0808, 0x09AE, 0x0400, 0x06FF),
+    2: (0x06D0, 0x0560, 0x0307, 0x04FA),
+    3: (0x08FF, 0x0514, 0x0404, 0x0603),
+    5: (0x0A7E, 0x04A4, 0x03F5, 0x0601),
+    6: (0x1293, 0x0000, 0x04F9, 0x0706),
+    7: (0x11FF, 0x06A7, 0x0504, 0x0704),
+}
+
+# The lanes with tight limits run at higher offsets, so their edges drift across every sample
+# of the word. Lanes 6 and 7 get an integral range far below the offset, so the integral runs
+# into its bounds, and lane 7's phase wanders by 0.3 UI over 600 cycles, so that it reaches
+# both. Lane 4's range is above 2^31 and acts as 2^31 - 1.
+WORKLOAD_RANGES = {4: 0x8000_1000, 6: 0x0000_0A56, 7: 0x0000_05A9}
+WORKLOAD_OFFSETS = {1: 400.0, 2: 250.0, 3: 600.0, 5: 500.0, 6: 300.0}
+WORKLOAD_WANDER = {7: (0.3, 2400)}
 
 
-def workload_config():
-    return base_config(loop_enable=True, kinds=tm.ENABLE_ALL,
-                       early_limit=ui16(0.25), late_limit=ui16(0.25),
-                       width_min=128, width_max=4352)
+def workload_config(lane=0):
+    config = base_config(loop_enable=True, kinds=tm.ENABLE_ALL,
+                         early_limit=ui16(0.25), late_limit=ui16(0.25),
+                         width_min=128, width_max=4352)
+    if lane in WORKLOAD_LIMITS:
+        early, late, shortest, longest = WORKLOAD_LIMITS[lane]
+        config = replace(config, kinds=0, early_limit=early, late_limit=late,
+                         width_min=shortest, width_max=longest)
+    return replace(config, freq_range=WORKLOAD_RANGES.get(lane, FREQ_RANGE))
 
 
 def case_workload():
-    # The limits hold 0.25 UI of phase error, pulses from 0.5 UI to 17 UI and no overflow.
-    # The model breaks none of them in any lane, also during acquisition, so the workload
-    # is expected to give no trigger (info value [65] reads 0xFFFFFFFF).
+    # Lanes 0 and 4 hold 0.25 UI of phase error, pulses from 0.5 UI to 17 UI and no overflow.
+    # The model breaks none of them, also during acquisition, and no other lane has a kind
+    # enabled, so the workload is expected to give no trigger (info value [65] reads
+    # 0xFFFFFFFF).
     cycles = 1200
     rng = random.Random(1600)
-    phases = [0.0, 0.06, -0.06, 0.08, -0.08, 0.03, -0.03, 0.07]
     lanes = []
     for lane in range(LANES):
         seed = rng.randrange(1, 1 << 15)
+        ppm = WORKLOAD_OFFSETS.get(lane, WORKLOAD_PPM)
+        phase = WORKLOAD_PHASES[lane]
         bits = wf.prbs(15, seed, int(cycles * WORD / UI_SAMPLES) + 16)
-        first, times = wf.bit_transitions(bits, UI_SAMPLES, start=UI_SAMPLES * (phases[lane] - 4),
-                                          ppm=WORKLOAD_PPM, jitter=WORKLOAD_JITTER, rng=rng)
-        lanes.append(waveform_lane(workload_config(), first, times, cycles, rise=1.25,
-                                   noise=1.0, seed=1600 + lane, ppm=WORKLOAD_PPM,
-                                   note=f"PRBS-15 seed {seed:#06x}, phase {phases[lane]:+.3f} UI"))
+        wander, period = WORKLOAD_WANDER.get(lane, (0.0, 1))
+        first, times = wf.bit_transitions(bits, UI_SAMPLES, start=UI_SAMPLES * (phase - 4),
+                                          ppm=ppm, jitter=WORKLOAD_JITTER, rng=rng,
+                                          wander=wander, wander_period=period)
+        config = workload_config(lane)
+        note = f"PRBS-15 seed {seed:#06x}, phase {phase:+.3f} UI, {ppm:+.0f} ppm"
+        if wander:
+            note += f", {wander} UI wander over {period} bits"
+        if lane in WORKLOAD_LIMITS:
+            note += ", tight limits, no kind enabled"
+        if lane in WORKLOAD_RANGES:
+            note += f", FREQ_RANGE {config.freq_range:#010x}"
+
+        # Report the lock only where the range holds the offset with a margin
+        limit = min(config.freq_range, (1 << 31) - 1)
+        reachable = not wander and limit > 1.25 * NOMINAL_FREQUENCY * ppm * 1e-6
+        lanes.append(waveform_lane(config, first, times, cycles, rise=1.25,
+                                   noise=1.0, seed=1600 + lane, ppm=ppm if reachable else None,
+                                   note=note))
     return cycles, lanes
 
 

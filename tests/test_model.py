@@ -108,6 +108,17 @@ def test_carry_then_overflow():
     assert words[4].edges[0].unmeasured
 
 
+def test_carry_before_crossing_in_previous_word():
+    pulses = [LOW, HIGH, HIGH, LOW, LOW, HIGH, HIGH, LOW] + [LOW] * 6 + [215, 120]
+    words = tm.run_front(config(), [flat(), pulses, flat()])
+    assert words[1].carried and len(words[1].edges) == 4
+    carried, falling = words[2].edges
+    assert carried.rising
+    assert carried.position == 64 * (14 - 16 - 1) + tm.crossing_fraction(LOW, HIGH, 128, True)
+    assert not falling.rising
+    assert falling.position == 64 * (-1 - 1) + tm.crossing_fraction(215, 120, 128, False)
+
+
 def test_sixteen_events_overflow():
     words = tm.run_front(config(), [flat(), [HIGH, LOW] * 8, flat()])
     assert words[1].overflow and words[1].dropped == 12 and len(words[1].edges) == 4
@@ -306,6 +317,15 @@ def test_prbs_and_crossings():
     samples = wf.synthesize(first, times, 32, rise=1.0)
     assert samples[0] == LOW and samples[8] == HIGH and samples[20] == LOW
     assert wf.count_crossings([4.5, 12.5, 15.5, 20.0], [True, False]) == 2
+
+
+def test_phase_wander():
+    bits = [0, 1] * 8
+    _, plain = wf.bit_transitions(bits, 4.0)
+    _, moved = wf.bit_transitions(bits, 4.0, wander=0.5, wander_period=8)
+    shifts = [b - a for a, b in zip(plain, moved)]
+    assert abs(shifts[1] - 2.0) < 1e-9 and abs(shifts[5] + 2.0) < 1e-9
+    assert abs(shifts[3]) < 1e-9
 
 
 TESTS = [(name, item) for name, item in globals().items() if name.startswith("test_")]
