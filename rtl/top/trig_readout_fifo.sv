@@ -18,10 +18,14 @@ module trig_readout_fifo #(
 
   localparam int DEPTH = 1 << POINTER;
 
+  localparam int CONTROL = 7;
+
   logic [POINTER:0]   write_pointer;
   logic [POINTER:0]   read_pointer;
+  logic [DEPTH-1:0]   read_select;
   logic [DEPTH-1:0]   entry_clk;
   logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [WIDTH-1:0]   oldest;
   logic               stored;
   logic               load;
   logic               out_clk;
@@ -52,6 +56,7 @@ module trig_readout_fifo #(
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      read_select <= DEPTH'(1);
       out_valid <= 1'b0;
     end else begin
       if (write)
@@ -59,21 +64,39 @@ module trig_readout_fifo #(
       if (load)
         read_pointer <= read_pointer + 1'b1;
       if (load)
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      if (load)
         out_valid <= 1'b1;
       else if (out_ready)
         out_valid <= 1'b0;
     end
   end
 
+  // Select the oldest entry with a one-hot pointer
+  // A binary pointer fanned out to 135 sixteen-way muxes was the top's worst path after placement.
+  always_comb begin
+    oldest = '0;
+    for (int k = 0; k < DEPTH; k++)
+      oldest = oldest | (entry[k] & {WIDTH{read_select[k]}});
+  end
+
   trig_clock_gate u_out_gate (
     .clk        (clk),
     .enable     (load),
-    .reset      (1'b0),
+    .reset      (reset),
     .test_enable(scan_en),
     .clk_gated  (out_clk)
   );
 
+  // Clear the tag and last bits in reset, so they are never unknown
+  always_ff @(posedge out_clk) begin
+    if (reset)
+      out_data[WIDTH-1 -: CONTROL] <= '0;
+    else
+      out_data[WIDTH-1 -: CONTROL] <= oldest[WIDTH-1 -: CONTROL];
+  end
+
   always_ff @(posedge out_clk)
-    out_data <= entry[read_pointer[POINTER-1:0]];
+    out_data[WIDTH-CONTROL-1:0] <= oldest[WIDTH-CONTROL-1:0];
 
 endmodule

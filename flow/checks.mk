@@ -1,0 +1,64 @@
+# Project checks beyond sign-off
+
+FLAT_ESTIMATE ?= 0
+CHECKS := $(BUILD)/checks
+TOP_CHECKS := $(BUILD_ROOT)/trig_top/checks
+SCAN_SHIFT = python3 scripts/scan_shift.py --build-root $(BUILD_ROOT) --kit-lib-dir $(KIT_LIB_DIR) --threads $(THREADS)
+FLAT_TIMING = BUILD_ROOT=$(BUILD_ROOT) THREADS=$(THREADS) FLAT_ESTIMATE=$(FLAT_ESTIMATE) \
+  $(OPENROAD) scripts/flat_timing.tcl
+
+.PHONY: check-scan check-xprop check-slvt check-flat
+.PHONY: check-scan-selftest check-xprop-selftest check-slvt-selftest check-flat-selftest checks-selftest
+
+# Scan shift; at the top, the lane's own chains first
+check-scan: | $(KIT_LIBS)
+	$(if $(filter trig_top,$(LEVEL)),$(SCAN_SHIFT) --level trig_lane)
+	$(SCAN_SHIFT) --level $(LEVEL)
+
+# Four-state reset of the top RTL
+check-xprop:
+	python3 scripts/xprop_reset.py --work $(TOP_CHECKS)/xprop
+
+# SLVT share of the level's latest database
+check-slvt:
+	python3 scripts/slvt_share.py --level $(LEVEL) --build-root $(BUILD_ROOT)
+
+# Flat timing of both levels; FLAT_ESTIMATE=1 takes unfinished databases with estimated wires
+check-flat: | $(KIT_LIBS)
+	$(FLAT_TIMING)
+
+# Show each check failing on its bad input
+check-scan-selftest: | $(KIT_LIBS)
+	@echo "selftest: scan shift through a netlist with one chain link cut"
+	$(SCAN_SHIFT) --level $(LEVEL) --netlist-only
+	python3 tests/cases/scan_cut_link.py $(CHECKS)/scan_netlist.v $(BUILD)/reports/scan_chains.txt \
+	  $(CHECKS)/scan_cut_netlist.v
+	python3 scripts/expect_failure.py --says tests/cases/scan_cut_link.says -- \
+	  $(SCAN_SHIFT) --level $(LEVEL) --netlist $(CHECKS)/scan_cut_netlist.v > $(CHECKS)/scan_cut.log 2>&1 \
+	  || { tail -20 $(CHECKS)/scan_cut.log; exit 1; }
+	grep -E "^scan_shift: FAIL|^expect_failure" $(CHECKS)/scan_cut.log
+
+check-xprop-selftest:
+	@echo "selftest: four-state reset with the lane register bank's reset removed"
+	mkdir -p $(TOP_CHECKS)
+	python3 scripts/expect_failure.py --says tests/cases/xprop_bank_reset.says -- \
+	  python3 scripts/xprop_reset.py --work $(TOP_CHECKS)/xprop_bad --patch tests/cases/xprop_bank_reset.patch \
+	  > $(TOP_CHECKS)/xprop_bad.log 2>&1 || { tail -20 $(TOP_CHECKS)/xprop_bad.log; exit 1; }
+	grep -E "^xprop_reset: FAIL|^expect_failure" $(TOP_CHECKS)/xprop_bad.log
+
+check-slvt-selftest:
+	@echo "selftest: SLVT share of a netlist with 30% SLVT"
+	python3 scripts/expect_failure.py --says tests/cases/slvt_thirty.says -- \
+	  python3 scripts/slvt_share.py --level $(LEVEL) --netlist tests/cases/slvt_thirty.v
+
+check-flat-selftest: | $(KIT_LIBS)
+	@echo "selftest: flat timing with a lane instance renamed in the top netlist"
+	mkdir -p $(TOP_CHECKS)
+	FLAT_WRITE_ONLY=1 $(FLAT_TIMING)
+	sed -f tests/cases/flat_lane_rename.sed $(TOP_CHECKS)/flat_netlist.v > $(TOP_CHECKS)/flat_renamed_netlist.v
+	python3 scripts/expect_failure.py --says tests/cases/flat_lane_rename.says -- \
+	  env FLAT_TOP_NETLIST=$(TOP_CHECKS)/flat_renamed_netlist.v FLAT_CORNERS=ss FLAT_MODES=func $(FLAT_TIMING) \
+	  > $(TOP_CHECKS)/flat_renamed.log 2>&1 || { tail -20 $(TOP_CHECKS)/flat_renamed.log; exit 1; }
+	grep -E "^flat_timing: FAIL|^expect_failure" $(TOP_CHECKS)/flat_renamed.log
+
+checks-selftest: check-scan-selftest check-xprop-selftest check-slvt-selftest check-flat-selftest

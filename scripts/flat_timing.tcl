@@ -1,0 +1,256 @@
+# Flat timing of the top with every lane linked in
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set step [setting FLAT_STEP run]
+set build_root [setting BUILD_ROOT build]
+set estimate [setting FLAT_ESTIMATE 0]
+set script [info script]
+set levels {trig_lane trig_top}
+set lane_count 8
+set ::env(KIT_LIB_DIR) [setting KIT_LIB_DIR $build_root/kit/lib]
+source flow/scripts/asap7.tcl
+
+proc say {text} {
+  puts "flat: $text"
+  flush stdout
+}
+
+proc fail {text} {
+  puts "flat_timing: FAIL, $text"
+  exit 1
+}
+
+proc check_dir {level} {
+  return $::build_root/$level/checks
+}
+
+# Liberty of one corner: every flavour of the kit, and the SRAMs' single view
+proc corner_libs {corner} {
+  set libs [concat [kit_libs {LVT RVT SLVT} $corner] [macro_libs {fakeram_256x128 fakeram_256x64}]]
+  foreach lib $libs {
+    if {![file exists $lib]} {
+      fail "missing Liberty $lib"
+    }
+  }
+  return $libs
+}
+
+# Write one level's netlist, and its parasitics where asked (openroad)
+if {$step eq "write"} {
+  set level $::env(FLAT_LEVEL)
+  set work [check_dir $level]
+  read_db $::env(FLAT_ODB)
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $work/flat_netlist.v
+  if {$estimate} {
+    foreach lib [corner_libs ss] {
+      read_liberty $lib
+    }
+    source $rc_script
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement -spef_file $work/flat_estimated.spef
+  } elseif {[setting FLAT_EXTRACT 0]} {
+    # The kit has one extraction model, so both corners get the same file
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $work/ss.spef
+    file copy -force $work/ss.spef $work/ff.spef
+  }
+  exit 0
+}
+
+# Time one corner in one mode (sta)
+if {$step eq "session"} {
+  set corner $::env(FLAT_CORNER)
+  set mode $::env(SIGNOFF_MODE)
+  sta::set_thread_count [setting THREADS 4]
+  suppress_msg 1212 1111 1140
+
+  # Read the cells and link the lane netlist under the top
+  foreach lib [corner_libs $corner] {
+    read_liberty $lib
+  }
+  read_verilog $::env(FLAT_LANE_NETLIST)
+  read_verilog $::env(FLAT_TOP_NETLIST)
+  link_design trig_top
+
+  # Read each lane's parasitics at its own instance
+  # Look every lane instance up first, so that a renamed instance stops the run here with its name.
+  for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set instance [get_cells -quiet u_lane$lane]
+    if {![llength $instance] || [get_property $instance ref_name] ne "trig_lane"} {
+      error "the top netlist has no trig_lane instance u_lane$lane, so read_spef -path u_lane$lane matches nothing"
+    }
+    read_spef -path u_lane$lane $::env(FLAT_LANE_SPEF)
+  }
+  read_spef $::env(FLAT_TOP_SPEF)
+
+  # Count drivers without parasitics
+  # Unconnected dummy loads of the clock tree and nets that cross a lane pin are among them.
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "cannot read the parasitic annotation report"
+  }
+  set partial 0
+  regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+  puts "flat: $corner $mode: $unannotated drivers without parasitics, $partial partly annotated"
+
+  # Constrain with propagated clocks
+  set ::clock_tree_built 1
+  source flow/sdc/trig_top.sdc
+
+  # Report slack, and the worst paths through a lane pin
+  set boundary [get_pins -quiet u_lane*/*]
+  if {![llength $boundary]} {
+    error "no lane pins to report paths across"
+  }
+  set sides [expr {$corner eq "ss" ? {max min} : {min}}]
+  foreach side $sides {
+    set check [dict get {max setup min hold} $side]
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+    puts [format "flat: result %s %s %s %.1f %.1f" $corner $mode $check $worst $total]
+    puts "flat: $corner $mode $check, worst endpoints of paths through a lane pin"
+    sta::redirect_string_begin
+    report_checks -path_delay $side -through $boundary -group_path_count 5 -format end
+    foreach line [split [string trim [sta::redirect_string_end]] \n] {
+      puts "flat: | $line"
+    }
+    report_checks -path_delay $side -through $boundary -fields {capacitance slew}
+  }
+  puts "flat: session complete"
+  exit 0
+}
+
+# Find each level's database and parasitics
+set stages [expr {$estimate ? {8_final 7_route 5_cts 4_place} : {8_final}}]
+set corners [setting FLAT_CORNERS {ss ff}]
+set modes [setting FLAT_MODES {func shift}]
+set top_netlist [setting FLAT_TOP_NETLIST ""]
+if {$estimate} {
+  say "ESTIMATED parasitics: wires from placement by set_wire_rc, not extracted; for trial runs only"
+}
+foreach level $levels {
+  set build $build_root/$level
+  set odb ""
+  foreach stage $stages {
+    if {[file exists $build/$stage.odb]} {
+      set odb $build/$stage.odb
+      break
+    }
+  }
+  if {$odb eq ""} {
+    fail "$build/8_final.odb is missing, so $level is not finished (FLAT_ESTIMATE=1 times earlier stages)"
+  }
+  dict set databases $level $odb
+  if {[string match 4_* [file tail $odb]]} {
+    say "note: $odb has no clock tree, so its propagated clock times mean little"
+  }
+  file mkdir [check_dir $level]
+
+  # Take the newest parasitics that are not older than the layout
+  set extract 0
+  foreach corner $corners {
+    set spef ""
+    if {$estimate} {
+      set spef [check_dir $level]/flat_estimated.spef
+    } else {
+      foreach candidate [list $build_root/signoff/$level/parasitics/$corner.spef $build/8_final.spef \
+          [check_dir $level]/$corner.spef] {
+        if {[file exists $candidate] && [file mtime $candidate] >= [file mtime $odb]} {
+          set spef $candidate
+          break
+        }
+      }
+      if {$spef eq ""} {
+        set spef [check_dir $level]/$corner.spef
+        set extract 1
+      }
+    }
+    dict set parasitics $level $corner $spef
+  }
+
+  set ::env(FLAT_STEP) write
+  set ::env(FLAT_LEVEL) $level
+  set ::env(FLAT_ODB) $odb
+  set ::env(FLAT_EXTRACT) $extract
+  set log [check_dir $level]/flat_write.log
+  set action [expr {$estimate ? "estimating" : ($extract ? "extracting" : "reading")}]
+  say "writing the netlist of $odb, $action its parasitics"
+  if {[catch {exec openroad -no_init -no_splash -exit $script >& $log}]} {
+    fail "writing $level from $odb failed, see $log"
+  }
+}
+if {[setting FLAT_WRITE_ONLY 0]} {
+  say "netlists and parasitics written"
+  exit 0
+}
+set lane_netlist [check_dir trig_lane]/flat_netlist.v
+if {$top_netlist eq ""} {
+  set top_netlist [check_dir trig_top]/flat_netlist.v
+}
+
+# Run one session a corner and mode
+set work [check_dir trig_top]
+set results {}
+foreach corner $corners {
+  foreach mode $modes {
+    set ::env(FLAT_STEP) session
+    set ::env(FLAT_CORNER) $corner
+    set ::env(SIGNOFF_MODE) $mode
+    set ::env(FLAT_LANE_NETLIST) $lane_netlist
+    set ::env(FLAT_TOP_NETLIST) $top_netlist
+    set ::env(FLAT_LANE_SPEF) [dict get $parasitics trig_lane $corner]
+    set ::env(FLAT_TOP_SPEF) [dict get $parasitics trig_top $corner]
+    set log $work/flat_${corner}_$mode.log
+    say "timing $corner in $mode: $top_netlist with $lane_count x $lane_netlist, parasitics\
+      $::env(FLAT_TOP_SPEF) and $::env(FLAT_LANE_SPEF)"
+    set start [clock seconds]
+    set failed [catch {exec sta -no_init -no_splash -exit $script >& $log}]
+    set text [read [set channel [open $log]]][close $channel]
+    set found [regexp -all -inline -line {^flat: result .*$} $text]
+    if {$failed || ![llength $found] || ![regexp -line {^flat: session complete$} $text]} {
+      puts [join [lrange [split [string trim $text] \n] end-15 end] \n]
+      fail "the $corner $mode session stopped, see $log"
+    }
+    foreach line $found {
+      lappend results [lrange $line 2 end]
+    }
+    set summary {^flat: (?:\S+ \S+: \d+ drivers|\S+ \S+ \w+, worst endpoints|\|).*$}
+    foreach line [regexp -all -inline -line $summary $text] {
+      puts $line
+    }
+    say "$corner $mode took [expr {[clock seconds] - $start}] s, log $log"
+  }
+}
+
+# Tabulate and judge
+puts [format "%-6s %-6s %-6s %10s %12s" corner mode check "WNS ps" "TNS ps"]
+set negative 0
+set worst {}
+foreach result $results {
+  lassign $result corner mode check wns tns
+  puts [format "%-6s %-6s %-6s %10.1f %12.1f" $corner $mode $check $wns $tns]
+  if {$wns < 0} {
+    incr negative
+  }
+  if {![dict exists $worst $check] || $wns < [dict get $worst $check]} {
+    dict set worst $check $wns
+  }
+}
+set source [expr {$estimate ? "ESTIMATED parasitics" : "extracted parasitics"}]
+set figures "[join [lmap level $levels { file tail [dict get $databases $level] }] { and }], $source"
+dict for {check wns} $worst {
+  append figures ", worst $check [format %.1f $wns] ps"
+}
+if {$negative} {
+  fail "$negative of [llength $results] checks have negative slack; $figures"
+}
+puts "flat_timing: PASS, [llength $results] checks; $figures"
