@@ -615,7 +615,11 @@ each.
 Run            Checks
 ============== ==============================================================
 workload       all eight lanes take a word every cycle of 4.25 Gb/s data with
-               positive frequency offset and jitter. Prints the figure
+               jitter and a positive frequency offset (+100 ppm, and +250 to
+               +600 ppm in the lanes whose phase and width limits are set where
+               the recorded errors and widths straddle them; two lanes have a
+               small frequency range, so the integral meets both clamp bounds).
+               Every lane's history and NCO log are unloaded. Prints the figure
                ``samples_per_cycle`` (128 at full rate, held by sign-off as
                ``bench_samples_per_cycle``), crossings generated, recorded and
                overflowed, and gives the activity for power

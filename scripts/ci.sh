@@ -3,6 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# Drop what an outer make exported, so each level reads its own settings
+unset RTL_FILES LEVEL BUILD KIT_LIB_DIR MAKEFLAGS MFLAGS MAKELEVEL
+
 THREADS="${THREADS:-8}"
 OUT=build/ci
 mkdir -p "$OUT"

@@ -1,0 +1,10 @@
+run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,router_drc,core_um2,cells,note
+lane-trial-ripple,trig_lane,place,-226,-9600,,,,14448,25534,adders mapped as ripple chains; see lane-adder-mapping.rst
+lane-trial-kogge,trig_lane,place,0,0,-8.7,,,14448,26791,Kogge-Stone adder map; hold with ideal clock
+lane-rotated,trig_lane,grt,-1.5,-2.9,0,0,,14393,,detailed route stopped at DRT-0073; see lane-sram-orientation.rst
+lane-unrotated,trig_lane,place,0,0,-14.2,,,14320,27560,SRAMs unrotated; hold with ideal clock
+lane-unrotated,trig_lane,finish,0,0,-4.0,0,0,14320,31011,flow's own estimate at FF; utilization 55.3%
+lane-slots3,trig_lane,floorplan,,,,,,,22961,EDGE_SLOTS 3 trial: synthesized cells; 84 um SRAM taller than the 2:1 core
+top-place-1,trig_top,place,-12.1,-47.8,-46.7,,,,14956,die 731.376 x 213.3 um; lane views from placement; hold with ideal clock
+lane-unrotated,trig_lane,cts,0,0,0,,,14320,30857,hold repaired with 6 ps margin; utilization 55.2%
+lane-unrotated,trig_lane,grt,-2.9,-7.6,0,0,,14320,31011,
