@@ -154,7 +154,8 @@ $(BUILD)/final.gds: $(BUILD)/8_final.odb flow/scripts/stream.py
 	echo "$(LEVEL): gds took $$(( $$(date +%s) - start )) s"
 
 $(BUILD)/reports/$(LEVEL).png: $(BUILD)/final.gds flow/scripts/picture.py | $(BUILD)/reports
-	$(PYTHON_EXE) flow/scripts/picture.py --gds $< --layers $(KLAYOUT_DIR)/asap7.lyp --width 800 --output $@
+	$(PYTHON_EXE) flow/scripts/picture.py --gds $< --layers $(KLAYOUT_DIR)/asap7.lyp --width 800 \
+	  --show 30/0 40/0 50/0 60/0 235/0 --output $@
 
 .PHONY: gds picture
 gds: $(BUILD)/final.gds
@@ -206,3 +207,10 @@ FORCE:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Picture of the placed level, before any routing exists
+$(BUILD)/reports/$(LEVEL)_placed.png: $(BUILD)/4_place.odb flow/scripts/placed_picture.tcl | $(BUILD)/reports
+	DB=$< WIDTH=1200 OUT=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/scripts/placed_picture.tcl > $(BUILD)/logs/placed_picture.log 2>&1
+
+.PHONY: picture-placed
+picture-placed: $(BUILD)/reports/$(LEVEL)_placed.png

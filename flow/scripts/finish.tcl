@@ -1,15 +1,86 @@
-# Fill and final database
+# Hold repair, fill and final database
 
 source flow/scripts/load.tcl
 load_stage 7_route.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach pattern $dont_use {
+  set_dont_use [get_lib_cells */$pattern]
+}
 run_hook finish
+set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
+
+proc extract {} {
+  global build kit_dir
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $build/8_final.spef
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $build/8_final.spef
+  }
+}
+
+# Time the routed wires
+close [open $build/reports/finish_eco.rpt w]
+extract
+set ::flow_scan_free 1
+read_constraints 1
+check_constraints
+report_line $build/reports/finish_eco.rpt [format "routed hold WNS at ff %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]]
+
+# Repair hold on the extracted wires, moving only the new cells
+# The estimate at global route differs from the routed wires by up to 11 ps on
+# the SRAM write data, so hold is repaired again on the extracted wires.
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+set count [llength [$block getInsts]]
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+set added [expr {[llength [$block getInsts]] - $count}]
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+report_line $build/reports/finish_eco.rpt "hold repair added $added cells"
+
+# Route again from the updated guides
+# The router does not keep the wires of a database that it did not route in
+# the same session, so every signal wire is removed first.
+if {$added} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  file delete $build/reports/finish_drc.rpt
+  detailed_route -output_drc $build/reports/finish_drc.rpt -verbose 1
+  set violations 0
+  if {[file exists $build/reports/finish_drc.rpt]} {
+    set violations [llength [regexp -all -inline {violation type} [exec cat $build/reports/finish_drc.rpt]]]
+  }
+  report_line $build/reports/finish_eco.rpt "router violations after the repair $violations"
+  if {$violations} {
+    write_db $build/8_final_failed.odb
+    error "finish: $violations violations remain, see $build/reports/finish_drc.rpt"
+  }
+}
 
 # Fill the rows, then connect the supplies of the new cells
 # Decap cells carry M1 shapes that can break spacing to routed wires, so only
 # plain fillers go in after routing.
-filler_placement [lmap name {FILLER FILLERxp5} {
-  string cat ${name}_ASAP7_75t_[dict get $vt_suffix [lindex $vts 0]]
-}]
+set fillers {}
+foreach vt $vts {
+  foreach name {FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_[dict get $vt_suffix $vt]
+  }
+}
+filler_placement $fillers
 connect_supplies
 if {[catch check_placement message]} {
   write_db $build/8_final_failed.odb
@@ -21,14 +92,8 @@ write_stage 8_final.odb
 write_def $build/8_final.def.tmp
 file rename -force $build/8_final.def.tmp $build/8_final.def
 
-# Extract and report timing on the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build/8_final.spef
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $build/8_final.spef
-}
-set ::flow_scan_free 1
+# Report timing on the final wires
+extract
 read_constraints 1
 check_constraints
 stage_report finish

@@ -20,12 +20,22 @@ def main():
     view.load_layout(args.gds)
     view.load_layer_props(args.layers)
     view.max_hier()
+
+    # Show only the named layers, in colours of their own, since the kit's metals are all near white
     if args.show:
-        wanted = {tuple(int(part) for part in text.split("/")) for text in args.show}
+        palette = ["#4f81bd", "#c0504d", "#9bbb59", "#f79646", "#8064a2", "#d8d8d8"]
+        wanted = [tuple(int(part) for part in text.split("/")) for text in args.show]
         layer = view.begin_layers()
         while not layer.at_end():
             properties = layer.current()
-            properties.visible = (properties.source_layer, properties.source_datatype) in wanted
+            source = (properties.source_layer, properties.source_datatype)
+            properties.visible = source in wanted
+            if source in wanted:
+                colour = int(palette[wanted.index(source) % len(palette)][1:], 16)
+                properties.fill_color = colour
+                properties.frame_color = colour
+                properties.dither_pattern = 1
+            view.set_layer_properties(layer, properties)
             layer.next()
     view.zoom_fit()
 

@@ -64,7 +64,9 @@ def main():
     if errors:
         sys.exit(1)
 
-    output.write(args.output)
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    output.write(args.output, save)
     instances = sum(1 for _ in output.cell(args.design).each_inst())
     print(f"stream: wrote {args.output}, {output.cells()} cells, {instances} instances, {black_boxes} black boxes")
 

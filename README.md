@@ -11,7 +11,7 @@ from the command link, merges the lanes' violations into one time-stamped
 trigger, pipelines the sample buses and arbitrates readout. The lane is one
 hardened partition placed eight times under the top.
 
-![Placed top: two rows of four lanes facing the spine](runs/trig_top_placed.png)
+![Routed lane partition: the history SRAM pair at the west, the NCO log beside it](runs/trig_lane_routed.png)
 
 The design is **not signed off**. The RTL passes its testbench, coverage and
 mutation checks, and both levels are placed at the specification's clock. The
