@@ -55,7 +55,16 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=overflow",
+      "+test=kinds",
+      "+test=runlength",
+      "+test=hysteresis",
+      "+test=latency",
+      "+test=reset",
+      "+test=link",
+      "+test=unload",
+      "+test=rearm"
     ],
     "timescale": "1ns/1ps"
   },

@@ -70,7 +70,7 @@ timing are marked where they have not been run yet.
        minimum reset length covers the synchroniser, the reset tree, the lane
        pin register and the gate's latch.
      - reset, and the sign-off gate-level runs from random starts
-     - passes on the RTL; gate-level runs not yet run
+     - passes on the RTL and in the lane's gate-level runs from random starts (lane sign-off run)
    * - R6
      - UNLOAD of lane 3 followed by ARM with ``rdo_ready`` low: the lane starts
        writing every cycle while pulls are still due, so single-port reads

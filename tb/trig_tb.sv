@@ -1762,6 +1762,37 @@ module trig_tb;
       read_reg(TARGET_TOP, DROPPED, value);
       if (value != 1) check_fail($sformatf("DROPPED reads %0d after a packet cut by reset", value));
       ready_mode = READY_HIGH;
+      cmd_gaps = 1'b0;
+
+      long_post_count();
+    endtask
+
+    // FORCE with a POST_COUNT above 8192 and check the freeze from STATUS and one NCO log header
+    static task automatic long_post_count();
+      localparam int LONG_POST = 8201;
+      longint arm_t;
+      longint force_t;
+      trigger_t tr;
+
+      $display("[%s] capture with POST_COUNT %0d", test_name, LONG_POST);
+      write_reg(TARGET_TOP, POST_COUNT, LONG_POST);
+      arm(arm_t);
+      step(40);
+      force_trigger(force_t);
+      step(45);
+      if (trg_q.size() != 1) check_fail($sformatf("%0d triggers after FORCE", trg_q.size()));
+      else begin
+        tr = trg_q.pop_front();
+        if (tr.lanes != 0 || tr.kind != 0 || tr.stamp != 48'(1024 * force_t))
+          check_fail($sformatf("FORCE trigger lanes %h kind %0d time %0d, FORCE at %0d", tr.lanes, tr.kind, tr.stamp, force_t));
+      end
+      wait_until(force_t + LONG_POST + 16 - 60);
+      expect_status(2'b11, "60 cycles before the freeze");
+      wait_frozen();
+      clear_captures();
+      unload_capture(0, 1'b1);
+      check_window(arm_t, arm_t, force_t + LONG_POST + 16);
+      $display("[%s] frozen at cycle index %0d, %0d after the FORCE", test_name, log_stamp[0], log_stamp[0] - force_t);
     endtask
 
     static task automatic test_reset();
@@ -2013,6 +2044,114 @@ module trig_tb;
       if (ring_count[0] != RING_DEPTH - 1)
         $display("[%s] note: that capture holds %0d words, the ARM delay changed", test_name, ring_count[0]);
       stim_on = 1'b0;
+
+      arm_into_violations();
+    endtask
+
+    // Compare a pattern lane's history with the stimulus, leaving out the NCO fields
+    static function automatic void check_pattern_history(int lane);
+      logic [127:0] expected;
+      logic [127:0] care;
+      longint index;
+      int shown;
+      shown = 0;
+      for (int j = 0; j < ring_count[lane]; j++) begin
+        index = ring_stamp[lane] - (ring_count[lane] - 1 - j);
+        expected = front_at(lane, index);
+        care = '1;
+        for (int s = 0; s < slots; s++)
+          if (is_edge(expected[32 * s +: 32])) begin
+            care[32 * s + 14 +: 10] = '0;
+            care[32 * s + 27 +: 5] = '0;
+          end
+        if (((ring_data[lane][j] ^ expected) & care) != '0) begin
+          shown++;
+          if (shown <= 4)
+            check_fail($sformatf("lane %0d history entry %0d (cycle index %0d):\n    got      %h\n    expected %h",
+                                 lane, j, index, ring_data[lane][j], expected));
+        end
+      end
+    endfunction
+
+    // ARM while the frozen lanes judge a violation in every word. Each ARM must give one
+    // trigger, for the first recorded word, and never for a word judged before it took effect.
+    static task automatic arm_into_violations();
+      localparam logic [7:0] DRIVEN = 8'b0101_1110;
+      localparam logic [7:0] MASK = 8'b0101_0110;
+      int lanes_of_mask [4] = '{1, 2, 4, 6};
+      longint arm_t;
+      longint target;
+      longint trigger_index;
+      longint first;
+      longint delay_low;
+      longint delay_high;
+      logic [7:0] trigger_lanes;
+      logic [31:0] rec;
+      int lane;
+      int waited;
+      bit with_write;
+      string how;
+
+      $display("[%s] ARM while every word of lanes %h violates, mask %h", test_name, DRIVEN, MASK);
+
+      // Flag every measured edge short and long
+      write_reg(TARGET_ALL, WIDTH_LIMIT, 32'h0000_FFFF);
+      write_reg(TARGET_ALL, CTRL, 32'h0000_0083);
+      write_reg(1, CTRL, 32'h0000_0043);
+      write_reg(4, CTRL, 32'h0000_0043);
+      write_reg(4, DESKEW, 32'h0000_0738);
+      write_reg(6, DESKEW, 32'h0000_0064);
+      write_reg(TARGET_TOP, LANE_MASK, {24'b0, MASK});
+      write_reg(TARGET_TOP, POST_COUNT, 32'h0000_0002);
+      wait_link_idle();
+
+      make_pattern(1900, DRIVEN, 0, 1'b0);
+      for (int i = 0; i < stim_len; i++)
+        for (int l = 0; l < LANES; l++) begin
+          rec = front_mem[i * LANES + l][31:0];
+          if (!DRIVEN[l] || !is_edge(rec)) continue;
+          rec[24] = !rec[26];
+          rec[25] = !rec[26];
+          front_mem[i * LANES + l][31:0] = rec;
+        end
+      start_stimulus(now() + 2);
+      delay_low = 1000;
+      delay_high = -1000;
+
+      for (int n = 0; n < 12; n++) begin
+        with_write = n[0];
+        lane = lanes_of_mask[n % 4];
+
+        // Step the ARM header through six cycle offsets, each with and without a WRITE ahead
+        target = ((now() + 40) / 8) * 8 + n / 2;
+        wait_until(target - (with_write ? 4 : 1));
+        if (with_write) write_reg(n % LANES, SCRATCH0 + 2, next_random());
+        arm(arm_t);
+        how = with_write ? "behind a lane WRITE" : "alone";
+        $display("[%s] ARM %0d at cycle index %0d (stimulus %0d), %s", test_name, n, arm_t, arm_t - stim_start, how);
+
+        waited = 0;
+        while (trg_q.size() == 0 && waited < 80) begin
+          step(1);
+          waited++;
+        end
+        wait_frozen();
+        clear_captures();
+        unload_capture(lane, 1'b0);
+        if (!ring_loaded[lane]) continue;
+        first = ring_stamp[lane] - ring_count[lane] + 1;
+        if (first - arm_t < delay_low) delay_low = first - arm_t;
+        if (first - arm_t > delay_high) delay_high = first - arm_t;
+        check_trigger(MASK, 1'b0, 0, first, ring_stamp[lane], trigger_index, trigger_lanes);
+        if (trigger_index != first)
+          check_fail($sformatf("ARM %0d: trigger for cycle index %0d, the first recorded word is %0d",
+                               n, trigger_index, first));
+        check_window(arm_t, arm_t, trigger_index + 2 + 16);
+        check_pattern_history(lane);
+      end
+      $display("[%s] the first recorded word came %0d to %0d cycles after the ARM", test_name, delay_low, delay_high);
+      stim_on = 1'b0;
+      expect_status(2'b10, "after the last capture");
     endtask
 
   endclass

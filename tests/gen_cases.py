@@ -304,6 +304,44 @@ def burst_lane(cycles, seed):
     return sketch
 
 
+def pair_burst(sketch, first, last, seed, threshold=128, high=144, low=112):
+    """Toggle from LOW with a sample pair across T at every transition and holds of 0 to 20
+    samples. Half of the pairs are drawn from the whole range, so that their sizes run from
+    1 to 255, and half lie within 64 of each other, where the division's last steps turn on
+    single remainder bits. Words hold 0 to 8 events, 3 on average."""
+    rng = random.Random(seed)
+    samples = sketch.samples
+    position, end = first * WORD, last * WORD - 48
+    rising = True
+    while position < end:
+        close = rng.random() < 0.5
+        if close:
+            below = rng.randrange(threshold - 40, threshold)
+            above = rng.randrange(threshold, below + 64)
+        else:
+            below, above = rng.randrange(threshold), rng.randrange(threshold, 256)
+        hold_level = (high, 255) if rising else (0, low)
+        hold = rng.choice((1, 1, 2, 2, 3, rng.randint(6, 20)) if close else (0, 1, 2, 3))
+        if hold == 0:
+            below, above = (below, rng.randint(high, 255)) if rising else (rng.randint(0, low), above)
+        pair = [below, above] if rising else [above, below]
+        values = pair + [rng.randint(*hold_level) for _ in range(hold)]
+        samples[position:position + len(values)] = values
+        position += len(values)
+        rising = not rising
+    if not rising:
+        samples[position:position + 2] = [rng.randrange(threshold, 256), rng.randrange(threshold)]
+        position += 2
+    samples[position:last * WORD] = [LOW] * (last * WORD - position)
+
+
+# Loop gains and integral ranges of the overflow case, as (KI, FREQ_RANGE). The integral steps
+# are a few tens against a range of a few hundred, so the integral hits both bounds often and
+# often overshoots them by less than 32.
+OVERFLOW_LOOPS = [(24, 0x100), (25, 0x0C0), (25, 0x0A0), (24, 0x120),
+                  (25, 0x080), (26, 0x060), (26, 0x040), (25, 0x0E0)]
+
+
 def case_overflow():
     cycles = 200
     lanes = []
@@ -315,17 +353,37 @@ def case_overflow():
         (62, dict(kinds=tm.ENABLE_OVERFLOW, deskew=30), "overflow enabled, DESKEW 30"),
         (64, dict(kinds=tm.ENABLE_OVERFLOW, deskew=-1024), "overflow enabled, DESKEW -1024"),
     ]
-    for base, fields, note in variants:
+
+    # Fill the words around each script with random pairs and event counts
+    bursts = {0: [(72, 198)], 1: [(72, 198)], 2: [(4, 58), (132, 198)], 3: [(6, 58), (132, 198)],
+              4: [(6, 60), (132, 198)], 5: [(60, 128), (160, 198)], 6: [(60, 128), (160, 198)],
+              7: [(60, 128), (160, 198)]}
+
+    def loop(lane):
+        ki, freq_range = OVERFLOW_LOOPS[lane]
+        return dict(loop_enable=True, ki=ki, freq_range=freq_range)
+
+    def note_loop(lane):
+        ki, freq_range = OVERFLOW_LOOPS[lane]
+        return f", random pairs in words {bursts[lane]}, KI {ki}, FREQ_RANGE {freq_range:#x}"
+
+    for lane, (base, fields, note) in enumerate(variants):
         sketch = Sketch(cycles)
         overflow_script(sketch, base)
-        config = base_config(loop_enable=False, **fields)
-        lanes.append(Stimulus(config, sketch.samples, sketch.valids, note=f"overflow script, {note}"))
+        for first, last in bursts[lane]:
+            pair_burst(sketch, first, last, 1310 + 10 * lane + first)
+        config = base_config(**loop(lane), **fields)
+        lanes.append(Stimulus(config, sketch.samples, sketch.valids,
+                              note=f"overflow script, {note}{note_loop(lane)}"))
     for lane in range(5, LANES):
         sketch = burst_lane(cycles, 1300 + lane)
         carry_behind(sketch.samples, 130 + 7 * (lane - 5), lane)
-        config = base_config(loop_enable=False, kinds=tm.ENABLE_OVERFLOW)
+        for first, last in bursts[lane]:
+            pair_burst(sketch, first, last, 1310 + 10 * lane + first)
+        config = base_config(**loop(lane), kinds=tm.ENABLE_OVERFLOW)
         lanes.append(Stimulus(config, sketch.samples, sketch.valids,
-                              note="random toggle bursts and lost words, overflow enabled"))
+                              note="random toggle bursts and lost words, overflow enabled"
+                              + note_loop(lane)))
     return cycles, lanes
 
 
@@ -548,6 +606,10 @@ class Result:
         self.fallback = sum(edge.position == -1024 for edge in edges)
         self.violations = sum(word.violation is not None for word in self.words)
         self.error_sum = max((abs(word.error_sum) for word in self.words), default=0)
+        limit = min(config.freq_range, (1 << 31) - 1)
+        offsets = [(word.frequency - config.frequency + (1 << 31)) % (1 << 32) - (1 << 31)
+                   for word in self.words]
+        self.at_bounds = (offsets.count(limit), offsets.count(-limit)) if config.loop_enable else (0, 0)
         self.lock = self.lock_cycle() if stimulus.ppm is not None else None
 
     def lock_cycle(self, window=100, tolerance=0.25):
@@ -638,7 +700,7 @@ def describe(name, results, found):
               f"{result.overflows}, dropped {result.dropped}, lost words {result.lost}, "
               f"carry lost {result.carry_lost}, unmeasured {result.unmeasured}, "
               f"at -1024 {result.fallback}, violation words {result.violations}, "
-              f"max |e16 sum| {result.error_sum}")
+              f"max |e16 sum| {result.error_sum}, words at +R and -R {result.at_bounds}")
         if result.lock:
             cycle, ppm = result.lock
             late = max(abs(edge.error >> 16) for word in result.words[cycle:] for edge in word.edges)
