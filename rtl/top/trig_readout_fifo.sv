@@ -80,9 +80,11 @@ module trig_readout_fifo #(
       oldest = oldest | (entry[k] & {WIDTH{read_select[k]}});
   end
 
+  // Open the output gate whenever an entry waits, and let load select below
+  // rdo_ready comes from the port late in the cycle, so it must not reach the gate's enable.
   trig_clock_gate u_out_gate (
     .clk        (clk),
-    .enable     (load),
+    .enable     (stored),
     .reset      (reset),
     .test_enable(scan_en),
     .clk_gated  (out_clk)
@@ -92,11 +94,12 @@ module trig_readout_fifo #(
   always_ff @(posedge out_clk) begin
     if (reset)
       out_data[WIDTH-1 -: CONTROL] <= '0;
-    else
+    else if (load)
       out_data[WIDTH-1 -: CONTROL] <= oldest[WIDTH-1 -: CONTROL];
   end
 
   always_ff @(posedge out_clk)
-    out_data[WIDTH-CONTROL-1:0] <= oldest[WIDTH-CONTROL-1:0];
+    if (load)
+      out_data[WIDTH-CONTROL-1:0] <= oldest[WIDTH-CONTROL-1:0];
 
 endmodule
