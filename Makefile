@@ -71,7 +71,7 @@ synth_inputs = $(RTL_FILES) flow/scripts/asap7.tcl flow/scripts/synth.tcl $(call
 floorplan_inputs = $(FLOW_TCL) flow/scripts/floorplan.tcl flow/scripts/scan.tcl $(SDC) $(call hook,floorplan)
 pdn_inputs = $(FLOW_TCL) flow/scripts/pdn.tcl $(call hook,pdn)
 place_inputs = $(FLOW_TCL) flow/scripts/place.tcl flow/scripts/scan.tcl $(SDC) $(call hook,place)
-cts_inputs = $(FLOW_TCL) flow/scripts/cts.tcl $(SDC) $(call hook,cts)
+cts_inputs = $(FLOW_TCL) flow/scripts/cts.tcl flow/scripts/sram_clock.tcl $(SDC) $(call hook,cts)
 grt_inputs = $(FLOW_TCL) flow/scripts/grt.tcl $(SDC) $(call hook,grt)
 route_inputs = $(FLOW_TCL) flow/scripts/route.tcl $(SDC) $(call hook,route)
 finish_inputs = $(FLOW_TCL) flow/scripts/finish.tcl $(SDC) $(call hook,finish)
@@ -121,7 +121,7 @@ VIEWS := $(BUILD)/views/$(LEVEL).lef $(foreach corner,ss ff tt,$(BUILD)/views/$(
 
 $(BUILD)/views.inputs: $(BUILD)/$(ABSTRACT_SOURCE).odb FORCE | $(BUILD)/views
 	@python3 scripts/stamp.py $@ $(FLOW_TCL) flow/scripts/abstract.tcl $(SDC) $< \
-	  $(if $(filter 8_%,$(ABSTRACT_SOURCE)),$(BUILD)/8_final.spef) \
+	  $(if $(filter 8_% 9_%,$(ABSTRACT_SOURCE)),$(BUILD)/$(ABSTRACT_SOURCE).spef) \
 	  --config $(SETTINGS)/config.tcl --names "$(COMMON_SETTINGS) clock_rc_layer" --setting "tools $(TOOL_VERSIONS)"
 
 $(BUILD)/views/$(LEVEL)_%.lib: $(BUILD)/views.inputs | $(KIT_LIBS)
@@ -160,6 +160,23 @@ $(BUILD)/reports/$(LEVEL).png: $(BUILD)/final.gds flow/scripts/picture.py | $(BU
 .PHONY: gds picture
 gds: $(BUILD)/final.gds
 picture: $(BUILD)/reports/$(LEVEL).png
+
+# Clock ECO on the routed database, outside the stage chain
+eco_output := 9_eco.odb
+eco_previous := 8_final.odb
+eco_inputs = $(FLOW_TCL) flow/scripts/eco.tcl flow/scripts/sram_clock.tcl $(SDC) $(BUILD)/8_final.spef $(call hook,eco)
+eco_settings := $(grt_settings) macro_clock_pin clock_slew_limit
+$(eval $(call stage_rules,eco))
+
+$(BUILD)/9_eco.gds: $(BUILD)/9_eco.odb flow/scripts/stream.py
+	@echo "$(LEVEL): eco gds"
+	$(PYTHON_EXE) flow/scripts/stream.py --def $(BUILD)/9_eco.def --design $(LEVEL) \
+	  --tech $(KLAYOUT_DIR)/asap7.lyt --lef $(STREAM_LEFS) --gds $(STREAM_GDS) \
+	  --black-box fakeram_256x128 fakeram_256x64 --output $@.tmp > $(BUILD)/logs/eco_gds.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/eco_gds.log; exit 1; }
+	mv $@.tmp $@; tail -1 $(BUILD)/logs/eco_gds.log
+
+eco: $(BUILD)/9_eco.gds
 
 # Floorplan and power checks
 .PHONY: check-floorplan check-floorplan-selftest check-sram-vias check-sram-vias-selftest
@@ -214,3 +231,8 @@ $(BUILD)/reports/$(LEVEL)_placed.png: $(BUILD)/4_place.odb flow/scripts/placed_p
 
 .PHONY: picture-placed
 picture-placed: $(BUILD)/reports/$(LEVEL)_placed.png
+
+# Full rebuild and sign-off of every level, outside CI
+.PHONY: signoff
+signoff:
+	bash scripts/signoff_all.sh

@@ -5,8 +5,8 @@ patience = 2
 
 [files]
 synth = "build/trig_lane/1_synth.v"
-odb = "build/trig_lane/8_final.odb"
-gds = "build/trig_lane/final.gds"
+odb = "build/trig_lane/9_eco.odb"
+gds = "build/trig_lane/9_eco.gds"
 
 [[mode]]
 name = "func"

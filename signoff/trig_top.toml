@@ -27,7 +27,7 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "trig_lane"
 lef = "build/trig_lane/views/trig_lane.lef"
-gds = "build/trig_lane/final.gds"
+gds = "build/trig_lane/9_eco.gds"
 lib = { slow = "build/trig_lane/views/trig_lane_ss.lib", typical = "build/trig_lane/views/trig_lane_tt.lib", fast = "build/trig_lane/views/trig_lane_ff.lib" }
 
 # The reset is asynchronous at the port and enters only the two-flop synchroniser

@@ -10,7 +10,7 @@ set ::timing_view 1
 set ::flow_scan_free 1
 set tree_built [expr {[string index $source 0] >= 5}]
 switch [string index $source 0] {
-  8 { read_spef $build/8_final.spef }
+  8 - 9 { read_spef $build/$source.spef }
   6 - 7 { estimate_parasitics -global_routing }
   default { estimate_parasitics -placement }
 }

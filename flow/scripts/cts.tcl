@@ -1,6 +1,7 @@
 # Clock tree
 
 source flow/scripts/load.tcl
+source flow/scripts/sram_clock.tcl
 load_stage 4_place.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set ::flow_scan_free 1
@@ -29,7 +30,7 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx12_ASAP7_75t_$suffix -buf_list [lmap size $clock_buffers { string cat BUFx${size}_ASAP7_75t_$suffix }]
 
-# Hang each SRAM on the nearest ungated leaf of the register tree
+# Hang each SRAM beside the nearest ungated leaf of the register tree
 proc ungated {net clock_net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {$net eq $clock_net} {
@@ -52,6 +53,7 @@ foreach inst [$block getInsts] {
     dict set leaves [$net getName] $net
   }
 }
+set index 0
 foreach pin $sram_clocks {
   lassign [$pin getAvgXY] found x y
   set best ""
@@ -64,9 +66,10 @@ foreach pin $sram_clocks {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts [format "cts: %s on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
-    [expr {double($best_distance) / [[ord::get_db] getDbuPerMicron]}]]
+  buffer_sram_clock $pin $best $index
+  incr index
+  puts [format "cts: %s beside %s, %.1f um from its driver, on %s" [[$pin getInst] getName] [$best getName] \
+    [expr {double($best_distance) / [[ord::get_db] getDbuPerMicron]}] [[$pin getNet] getName]]
 }
 
 estimate_parasitics -placement

@@ -42,6 +42,9 @@ set clock_rc_layer M5
 # Clock tree buffers, by drive
 set clock_buffers {8 12}
 
+# Clock-pin slew at the typical corner, ps
+set clock_slew_limit 60
+
 # Placement and repair
 set place_density 0.62
 set screen_width 30.0

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Full rebuild and sign-off of both levels
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+# Drop what an outer make exported, so each level reads its own settings
+unset RTL_FILES LEVEL BUILD KIT_LIB_DIR MAKEFLAGS MFLAGS MAKELEVEL
+
+THREADS="${THREADS:-8}"
+OUT=build/signoff-all
+mkdir -p "$OUT"
+failures=()
+
+# Run one step and note a failure
+step() {
+  local name="$1"
+  shift
+  echo "signoff: $name"
+  if "$@" > "$OUT/$name.log" 2>&1; then
+    echo "signoff: $name passed"
+  else
+    failures+=("$name")
+    echo "signoff: $name FAILED, last lines:"
+    tail -15 "$OUT/$name.log"
+  fi
+}
+
+# Build the lane to its ECO database and write its views from it
+step lane-build make eco gds LEVEL=trig_lane THREADS="$THREADS"
+step lane-views make views LEVEL=trig_lane ABSTRACT_SOURCE=9_eco
+
+# Build the top on those views
+step top-build make finish gds LEVEL=trig_top THREADS="$THREADS"
+
+# Run the sign-off command at each level, the lane first
+step lane-signoff signoff run signoff/trig_lane.toml -j "$THREADS"
+step top-signoff signoff run signoff/trig_top.toml -j "$THREADS"
+
+# Run the project's own checks
+step lane-checks make check-scan check-slvt check-floorplan check-sram-vias LEVEL=trig_lane
+step top-checks make check-scan check-slvt check-top-clock LEVEL=trig_top
+step reset-check make check-xprop
+step flat-timing make check-flat
+
+echo "signoff: failed steps: ${failures[*]:-none}"
+[ "${#failures[@]}" -eq 0 ]
