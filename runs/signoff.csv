@@ -1,0 +1,15 @@
+name,figure,value
+trig_lane,bench_cycles,8004
+trig_lane,bench_samples_per_cycle,128
+trig_lane,cell_area_um2,4360.31
+trig_lane,core_area_um2,14320.4
+trig_lane,die_area_um2,14873
+trig_lane,excepted_endpoints,0
+trig_lane,exceptions,1
+trig_lane,hold_slack_ns,0.00481
+trig_lane,period_ns,0.941
+trig_lane,power_mw,30.6204
+trig_lane,setup_slack_ns,0.002262
+trig_lane,synth_cells,26355
+trig_lane,timed_endpoints,18976
+trig_lane,wire_length_um,174723
