@@ -8,3 +8,6 @@ lane-slots3,trig_lane,floorplan,,,,,,,22961,EDGE_SLOTS 3 trial: synthesized cell
 top-place-1,trig_top,place,-12.1,-47.8,-46.7,,,,14956,die 731.376 x 213.3 um; lane views from placement; hold with ideal clock
 lane-unrotated,trig_lane,cts,0,0,0,,,14320,30857,hold repaired with 6 ps margin; utilization 55.2%
 lane-unrotated,trig_lane,grt,-2.9,-7.6,0,0,,14320,31011,
+so_lane_full,trig_lane,signoff,2.9,0,4.1,0,0,14320,31112,whole run: clocks (TT slew 82.7 ps) and mutants fail
+lane-clock-eco,trig_lane,eco,2.3,0,4.8,0,0,14320,31114,SRAM clock buffers; see lane-clock-eco.rst
+so_lane_full2,trig_lane,signoff,2.3,0,4.8,0,0,14320,31114,whole run on 9_eco: 26 passed; mutants 25 of 30 at lane level

@@ -13,38 +13,51 @@ hardened partition placed eight times under the top.
 
 ![Routed lane partition: the history SRAM pair at the west, the NCO log beside it](runs/trig_lane_routed.png)
 
-The design is **not signed off**. The RTL passes its testbench, coverage and
-mutation checks, and both levels are placed at the specification's clock. The
-lane is routed; the top's clock tree, routing and the whole sign-off run at
-each level are still open (see Status).
+The design is **not signed off**. The lane partition passes every check of its
+whole sign-off run but one (mutants drawn at the lane level, 25 of 30 caught
+against 26 needed). The top is placed and has its clock tree but is not routed,
+so its layout and timing checks, flat timing across both levels and the late
+change are open (see Status and signoff/pending).
 
 ## Targets and measured results
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, functional mode | 941 ps | 941 ps in every run | all |
-| Lane setup slack at SS, placed | at least -47 ps (trial) | 0 ps | lane-unrotated, place |
-| Lane setup slack at SS, global route | 0 | -2.9 ps | lane-unrotated, grt |
-| Lane hold at FF, routed (flow's estimate) | 0 | -4.0 ps | lane-unrotated, finish |
-| Lane router violations | 0 | 0 | lane-unrotated, route |
-| Top setup slack at SS, placed | at least -47 ps (trial) | -12.1 ps | top-place-1 |
-| Lane utilization | 53% | 53.0% placed, 55.3% routed | lane-unrotated |
+| Lane setup slack, SS, extracted | 0 | +2.3 ps | so_lane_full2 |
+| Lane hold slack, FF, extracted | 0 | +4.8 ps | so_lane_full2 |
+| Lane clock-pin slew at TT | at most 60 ps | 47.0 ps | so_lane_full2 |
+| Lane clock skew, any two flops | at most 40 ps (plan) | 43.5 ps, open | so_lane_full2 |
+| Lane router violations, DRC, LVS | none | 0, pass, pass | so_lane_full2 |
+| Lane static IR drop | at most 1.0% | 0.35% (2.5 mV) | so_lane_full2 |
+| Lane power (workload) | none | 30.6 mW, SRAMs at the specification's figures | so_lane_full2 |
+| Lane utilization | 53% | 53.0% placed, 55.4% routed | lane-unrotated, so_lane_full2 |
+| Top setup slack, SS, placed | at least -47 ps (trial) | -12.1 ps | top-place-1 |
+| Top, routed and extracted | 0 | not run (top not routed) | |
+| Flat timing across both levels | 0 | not run (top not routed) | |
 | Channels between lanes | at most 12 um | 11.988 um | top-place-1 |
 | Top aspect ratio | about 3.5:1 | 3.43:1 (731.4 x 213.3 um) | top-place-1 |
-| SLVT share per level | at most 28% | lane 0.3%, top 0.2% | check-slvt on lane finish, top place |
+| SLVT share per level | at most 28% | lane 0.3%, top 0.2% | check-slvt |
 | Cells as placed, lane | about 28,000 | 27,560 | lane-unrotated, place |
 | Cells as placed, top | about 15,000 | 14,956 | top-place-1 |
 | Cells as placed, whole design | about 239,000 | 235,436 (8 x 27,560 + 14,956) | as above |
 | Sustained throughput | 128 samples a cycle | 128 | bench run workload |
 | Loop latency | at most 12 cycles | 12, asserted in the bench | bench run latency |
-| Mutants caught, all / control | 85% / 70% | 30 of 30 / 20 of 20 | signoff mutants, so_mut2 |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 98.7% | signoff coverage, so_mut2 |
-| Static IR drop, lane + top | 1% + 2% | not run | |
-| Hold and setup with extracted parasitics, flat | 0 | not run (top not routed) | |
+| Mutants caught at the top, all / control | 85% / 70% | 30 of 30 / 20 of 20 (seed 2 too) | so_mut3, so_mut_seed2_arm |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 98.4% | bench-rtl.rst |
+| Four-state reset run, scan shift through every chain | pass | pass (lane routed, top placed) | check-xprop, check-scan |
 
-Runs are named as in runs/runs.csv, which also gives each run's stage, slack,
-overflow, router violations and area, and runs/*.rst records each run that
-decided something.
+EDGE_SLOTS is 4. A trial at 3 synthesized 22,961 lane cells against 26,358 at
+4, which would bring the design to about 207,000 cells, further from the
+estimate, and the 84 um SRAMs no longer fit a 2:1 lane at 53%
+(runs/trial-sizing.rst).
+
+Runs are named as in runs/runs.csv, which gives each run's stage, slack,
+overflow, router violations and area; runs/*.rst records each run that decided
+something. The lane's sign-off figures are in runs/signoff.csv.
+
+The RTL is frozen at commit d9e6261 (the last change to rtl/). Later RTL changes
+need a reason from a report, a review or a failing test.
 
 ## Status
 
@@ -53,18 +66,24 @@ Closed:
 * Specification, interface and review table (doc/).
 * Bit-exact Python reference model and generated test cases (model/,
   tests/gen_cases.py, tests/cases/).
-* RTL of both levels at full size, EDGE_SLOTS 4 (rtl/).
+* RTL of both levels at full size (rtl/).
 * Self-checking testbench with ten runs (tb/trig_tb.sv), passing on the RTL
-  with every mutant of the sign-off draw caught.
-* Constraints by mode at both levels (flow/sdc/), and the flow through
-  placement at both levels, through routing at the lane.
+  and on the lane's netlists from random starts.
+* Constraints by mode at both levels (flow/sdc/), the flow through placement at
+  both levels, and the lane routed to GDS with one clock ECO.
 
-Open, each listed in signoff/pending:
+Open, each listed in signoff/pending with its figure:
 
-* The top's clock tree, routing and GDS.
-* A whole sign-off run at each level, flat timing across both levels, static IR
-  drop, DRC and LVS.
+* The top's routing, GDS and whole sign-off run. After its clock tree the flow
+  read -90.8 ps at SS on the rdo_ready path into the readout buffer's clock
+  gate; the RTL has since taken rdo_ready off that enable, not yet rerun.
+* Mutants drawn at the lane level: 25 of 30.
+* Flat timing across both levels, and the plan's 40 ps skew bound inside the
+  lane.
 * The late change (the minimum run length N) as an ECO.
+
+The sign-off command's checks are its own; where the project checks a target
+that the command does not measure, the script is named in the table above.
 
 ## Using the repository
 
@@ -78,7 +97,9 @@ in `$FLOW_HOME/platforms/asap7`.
 | `make ci` | The test command: model self-test, case check, bench with mutants, lane flow through placement, early sign-off at both levels, floorplan checks |
 | `make place LEVEL=trig_lane` | Runs the lane through synthesis, floorplan, power grid and placement; stages are `synth floorplan pdn place cts grt route finish` |
 | `make views LEVEL=trig_lane` | Writes the lane's LEF and Liberty views for the top, one corner a session |
+| `make eco LEVEL=trig_lane` | Runs the lane on to its clock ECO database and GDS |
 | `make place LEVEL=trig_top` | Runs the top through placement on the lane's views |
+| `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off command and the project's checks (hours, outside CI) |
 | `make check-scan check-xprop check-slvt check-flat` | The project's own checks (scan shift, four-state reset, SLVT share, flat timing) |
 | `signoff run signoff/trig_lane.toml` | The sign-off command at one level |
 
