@@ -15,26 +15,25 @@ chip and to drive it.
 Hand-off views
 --------------
 
-``make views LEVEL=NAME`` writes the views of level NAME into
-build/NAME/views/. The closed design's levels are ``trig_top`` and
-``trig_lane``, and the design after the late change has ``trig_top_eco`` and
-``trig_lane_eco``. None of these views has been built yet.
+``make handoff LEVEL=NAME`` writes the hand-off views of level NAME into
+build/NAME/handoff/, from the level's final database (``9_eco`` for the lane,
+whose routed database took one clock ECO, and ``8_final`` for the top). The
+closed design's levels are ``trig_top`` and ``trig_lane``. The lane's views
+have been built; the top's have not, because the top is not routed yet.
 
 =================== ========================================= ==================
 View                File                                      Corners or modes
 =================== ========================================= ==================
-Layout              ``trig_top.gds``
-Abstract            ``trig_top.lef``
-Timing model        ``trig_top_<corner>.lib``                 ss, tt, ff
-Netlist             ``trig_top.v``, with ``trig_lane.v``
-Parasitics          ``trig_top_<corner>.spef``                ss, tt, ff
-Constraints         ``trig_top_func.sdc``,                    func, shift
-                    ``trig_top_shift.sdc``
-Lane budgets        ``trig_lane_func.sdc``,                   func, shift
-                    ``trig_lane_shift.sdc``
-Flat timing         reports of both levels timed together     SS setup, SS and
-                                                              FF hold
+Layout              ``NAME.gds``
+Abstract            ``NAME.lef``
+Timing model        ``NAME_<corner>.lib``                     ss, tt, ff
+Netlist             ``NAME.v``
+Parasitics          ``NAME.spef`` (ASAP7 has one RC set)
+Constraints         ``NAME_func.sdc``, ``NAME_shift.sdc``     func, shift
 =================== ========================================= ==================
+
+Flat timing of both levels together is made by ``make check-flat`` once both
+are routed.
 
 The ECO keeps the outline and every pin, so its LEF matches the closed
 design's.
