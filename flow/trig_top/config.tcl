@@ -50,11 +50,16 @@ set scan_sync_pattern {*u_sync.first_stage*}
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
+set routing_adjustment 0.25
 set min_clock_layer M4
 set clock_rc_layer M5
 set clock_buffers {8 12}
 
 # Placement and repair
 set place_density 0.45
-set hold_margin 20
+set hold_margin 0
 set setup_margin 0
+
+# Hold uncertainty as the constraints give it, and the margin kept on the spine-to-lane paths
+set hold_uncertainty 8
+set lane_hold_margin 20

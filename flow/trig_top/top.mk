@@ -46,3 +46,30 @@ check-top-selftest: $(BUILD)/1_synth.v $(BUILD)/3_pdn.odb
 	  then echo "selftest: a bare lane view passed"; exit 1; fi
 	grep -q "trig_lane view has no M5 obstruction" $(SELFTEST)/logs/lane_bare.log
 	@echo "selftest: every check failed on its bad input"
+
+# Build the clock tree with the top's own stage, which gives the lanes an early branch
+# The generic stage hangs every macro's clock pin on a register leaf, which suits the SRAMs only.
+cts_command = $(OPENROAD) flow/trig_top/clock_tree.tcl
+cts_inputs += flow/trig_top/clock_tree.tcl flow/trig_top/lane_hold.tcl scripts/top_clock_latency.tcl \
+  $(BUILD_ROOT)/trig_lane/8_final.odb $(BUILD_ROOT)/trig_lane/8_final.spef
+
+# Clock skew and insertion delay of the top and its lanes
+.PHONY: check-top-clock check-top-clock-selftest
+check-top-clock: | $(KIT_LIBS)
+	python3 scripts/top_clock_check.py --build-root $(BUILD_ROOT) --threads $(THREADS)
+
+check-top-clock-selftest: $(BUILD)/5_cts.odb | $(KIT_LIBS)
+	mkdir -p $(SELFTEST)/logs
+	@echo "selftest: clock check against a lane hung on a register leaf"
+	GOOD_ODB=$(BUILD)/5_cts.odb BAD_ODB=$(SELFTEST)/clock_late_lane.odb $(OPENROAD) tests/cases/top_clock_late_lane.tcl \
+	  > $(SELFTEST)/logs/clock_late_lane.log 2>&1
+	python3 scripts/expect_failure.py --says tests/cases/top_clock_late_lane.says -- \
+	  python3 scripts/top_clock_check.py --build-root $(BUILD_ROOT) --threads $(THREADS) \
+	  --top-odb $(SELFTEST)/clock_late_lane.odb --work $(SELFTEST)/clock > $(SELFTEST)/logs/clock_check.log 2>&1 \
+	  || { tail -20 $(SELFTEST)/logs/clock_check.log; exit 1; }
+	grep -E "FAIL|^expect_failure" $(SELFTEST)/logs/clock_check.log
+grt_inputs += flow/trig_top/lane_hold.tcl
+finish_inputs += flow/trig_top/lane_hold.tcl
+cts_settings += hold_uncertainty lane_hold_margin
+grt_settings += hold_uncertainty lane_hold_margin
+finish_settings += hold_uncertainty lane_hold_margin

@@ -1,0 +1,301 @@
+# trig_top clock tree
+
+source flow/scripts/load.tcl
+load_stage 4_place.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set ::flow_scan_free 1
+read_constraints
+foreach pattern $dont_use {
+  set_dont_use [get_lib_cells */$pattern]
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set suffix [dict get $vt_suffix [lindex $vts 0]]
+set clock_buffer BUFx12_ASAP7_75t_$suffix
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# Place a clock buffer driven by a net, and return the net it drives
+proc clock_buffer {name x y input {master ""}} {
+  global block dbu clock_buffer
+  if {$master eq ""} { set master $clock_buffer }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Find the lanes and the spine between their rows
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "trig_lane"} {
+    regexp {(\d+)\D*$} [$inst getName] -> channel
+    dict set lanes [scan $channel %d] $inst
+  }
+}
+set south_top [um [[[dict get $lanes 0] getBBox] yMax]]
+set north_bottom [um [[[dict get $lanes 1] getBBox] yMin]]
+set spine_y [expr {($south_top + $north_bottom) / 2}]
+set columns {}
+for {set column 0} {$column < 4} {incr column} {
+  lassign [[[dict get $lanes [expr {2 * $column}]] findITerm $macro_clock_pin] getAvgXY] found x y
+  lappend columns [um $x]
+}
+set channel_x [expr {([um [[[dict get $lanes 2] getBBox] xMax]] + [um [[[dict get $lanes 4] getBBox] xMin]]) / 2}]
+
+# Take the lane clock pins off the net
+# Each lane gets a branch of its own, clocked early by the lane's own insertion delay.
+set clock_net [[$block findBTerm $clock_port] getNet]
+foreach channel [dict keys $lanes] {
+  [[dict get $lanes $channel] findITerm $macro_clock_pin] disconnect
+}
+
+# Build the register tree
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -root_buf $clock_buffer -buf_list [lmap size $clock_buffers { string cat BUFx${size}_ASAP7_75t_$suffix }]
+
+# Buffer the pin in the south margin
+set pin_buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $clock_buffer -net [get_nets [$clock_net getName]] \
+  -location [list $channel_x 2.7] -buffer_name clk_pin_buffer -net_name clk_root]]
+set root [[$pin_buffer findITerm Y] getNet]
+set register_heads [lmap iterm [$root getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+
+# Lay repeaters along a straight run, and return the net at its far end
+proc clock_run {name from to input step} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {max(1, int(ceil($length / $step - 1e-6)))}]
+  set net $input
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set share [expr {double($stage) / $stages}]
+    set net [clock_buffer ${name}_$stage [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}] $net]
+  }
+  return $net
+}
+
+# Run the lane branch up the centre channel, then as an H along the spine
+# Repeaters stand about 92 um apart, half a column pitch, which keeps the slew at the lane pins near 50 ps at SS.
+set step 92.0
+set centre [clock_run clk_lane_trunk [list $channel_x 2.7] [list $channel_x $spine_y] $root $step]
+set west_x [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}]
+set east_x [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]
+set west [clock_run clk_lane_west [list $channel_x $spine_y] [list $west_x $spine_y] $centre $step]
+set east [clock_run clk_lane_east [list $channel_x $spine_y] [list $east_x $spine_y] $centre $step]
+foreach column {0 1 2 3} side {west west east east} side_x [list $west_x $west_x $east_x $east_x] {
+  set column_x [lindex $columns $column]
+  set net [clock_run clk_lane_column_$column [list $side_x $spine_y] [list $column_x $spine_y] [set $side] $step]
+  foreach channel [list [expr {2 * $column}] [expr {2 * $column + 1}]] {
+    [[dict get $lanes $channel] findITerm $macro_clock_pin] connect $net
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+read_constraints 1
+
+# Rise arrival at a pin for each corner, midway between early and late
+proc clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> corner]} {
+        dict lappend found $corner [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+  }
+  return [dict map {corner times} $found { expr {([lindex $times 0] + [lindex $times end]) / 2} }]
+}
+
+proc mean_of {pins} {
+  sta::worst_slack_cmd max
+  set sums {}
+  foreach pin $pins {
+    dict for {corner time} [clock_arrival $pin] {
+      if {![dict exists $sums $corner]} { dict set sums $corner 0.0 }
+      dict set sums $corner [expr {[dict get $sums $corner] + $time}]
+    }
+  }
+  return [dict map {corner sum} $sums { expr {$sum / [llength $pins]} }]
+}
+
+set flop_pins {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "trig_lane"} { lappend flop_pins $pin }
+}
+set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name==trig_lane"] -filter "name==$macro_clock_pin"]
+
+# Measure the lane's own latency from its clk pin to its flops, in a session a corner, at the slew of its pins here
+sta::worst_slack_cmd max
+set lane_latency {}
+foreach corner [sta::scenes] {
+  set slews [lmap pin $lane_clock_pins {
+    [lindex [$pin vertices] 0] slew_scenes_string rise [sta::find_scene $corner] max 0 3
+  }]
+  set slew [expr {[tcl::mathop::+ {*}$slews] / [llength $slews]}]
+  set output $build/reports/cts_lane_latency_$corner.txt
+  exec env LEVEL=trig_lane BUILD=[file join [file dirname $build] trig_lane] CORNER=$corner \
+    CLOCK_ODB=[file join [file dirname $build] trig_lane 8_final.odb] \
+    CLOCK_PARASITICS=[file join [file dirname $build] trig_lane 8_final.spef] CLOCK_OUTPUT=$output CLOCK_PIN_SLEW=$slew \
+    openroad -no_init -no_splash -exit scripts/top_clock_latency.tcl > $build/logs/cts_lane_latency_$corner.log 2>@1
+  set sum 0.0
+  set count 0
+  foreach line [split [string trim [exec cat $output]] \n] {
+    if {[lindex $line 0] eq "flop"} {
+      set sum [expr {$sum + [lindex $line 2]}]
+      incr count
+    }
+  }
+  dict set lane_latency $corner [expr {$sum / $count}]
+  puts [format "cts: lane latency at %s %.1f ps over %d flops, pin slew %.1f ps" $corner [dict get $lane_latency $corner] \
+    $count $slew]
+}
+
+# Lane flops' mean less the top flops' mean, for each corner
+proc lane_offsets {} {
+  global flop_pins lane_clock_pins lane_latency
+  estimate_parasitics -placement
+  set top [mean_of $flop_pins]
+  set lanes [mean_of $lane_clock_pins]
+  return [dict map {corner time} $top { expr {[dict get $lanes $corner] + [dict get $lane_latency $corner] - $time} }]
+}
+
+proc worst {offsets} {
+  return [tcl::mathfunc::max {*}[lmap {corner offset} $offsets { expr {abs($offset)} }]]
+}
+
+proc report_offsets {label offsets} {
+  puts "cts: $label, lane mean less top mean [join [lmap {corner offset} $offsets { format {%s %+.1f ps} $corner $offset }] {, }]"
+}
+
+# Delay whichever side is early, the register tree or the lane branch, at its head
+# Stages go in one at a time, and the last one's size is trimmed for the best fit over all corners.
+proc sta_pins {iterms} {
+  return [lmap iterm $iterms { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+}
+
+proc remove_stage {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set lane_heads [lmap iterm [$root getITerms] {
+  expr {[$iterm isInputSignal] && [lsearch -exact $register_heads $iterm] < 0 ? $iterm : [continue]}
+}]
+set offsets [lane_offsets]
+report_offsets "lane branch built" $offsets
+if {[tcl::mathfunc::min {*}[dict values $offsets]] > 0} {
+  set side register
+  set heads $register_heads
+  set sign 1
+} else {
+  set side lane
+  set heads $lane_heads
+  set sign -1
+}
+proc add_stage {} {
+  global heads channel_x spine_y stage side clock_buffer
+  set net [[lindex $heads 0] getNet]
+  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $clock_buffer -net [get_nets [$net getName]] \
+    -load_pins [sta_pins $heads] -location [list [expr {$channel_x - 3.0}] [expr {$spine_y - 6.0 + 0.3 * $stage}]] \
+    -buffer_name clk_${side}_delay -net_name clk_${side}_delay]]
+  incr stage
+  return $inst
+}
+
+# Size the chain from the first stage's delay, then step one stage at a time
+set stage 0
+set last ""
+set before $offsets
+proc early {offsets} {
+  global sign
+  return [tcl::mathfunc::min {*}[lmap offset [dict values $offsets] { expr {$sign * $offset} }]]
+}
+if {[early $offsets] > 0} {
+  set last [add_stage]
+  set offsets [lane_offsets]
+  set step [tcl::mathfunc::min {*}[lmap {corner offset} $offsets { expr {abs([dict get $before $corner] - $offset)} }]]
+  set more [expr {int(floor([early $offsets] / $step))}]
+  for {set index 0} {$index < min($more, 40)} {incr index} {
+    set last [add_stage]
+  }
+  set offsets [lane_offsets]
+  report_offsets "$stage $side delay stages" $offsets
+}
+while {[early $offsets] > 0 && $stage < 60} {
+  set last [add_stage]
+  set offsets [lane_offsets]
+  report_offsets "$stage $side delay stages" $offsets
+}
+if {$stage} {
+  set best [worst $offsets]
+  set best_cell $clock_buffer
+  foreach cell [lmap size {2 3 4 6f 8} { string cat BUFx${size}_ASAP7_75t_$suffix }] {
+    replace_cell [$last getName] $cell
+    set trial [lane_offsets]
+    if {[worst $trial] < $best} {
+      set best [worst $trial]
+      set best_cell $cell
+    }
+  }
+  replace_cell [$last getName] $best_cell
+  remove_stage $last
+  incr stage -1
+  if {[worst [lane_offsets]] > $best} {
+    set last [add_stage]
+    replace_cell [$last getName] $best_cell
+  }
+}
+detailed_placement
+set offsets [lane_offsets]
+report_offsets "$stage $side delay stages" $offsets
+set channel [open $build/reports/cts_clock.rpt w]
+puts $channel "trig_top clock tree"
+puts $channel "$stage $side delay stages"
+dict for {corner offset} $offsets {
+  puts $channel [format "%s lane latency %.1f ps, lane flops' mean less the top's %+.1f ps" $corner \
+    [dict get $lane_latency $corner] $offset]
+}
+close $channel
+
+# Time against the built tree, with the port budgets from the registers' mean arrival
+estimate_parasitics -placement
+read_constraints 1
+check_constraints
+report_clock_skew > $build/reports/cts_skew.rpt
+report_clock_latency > $build/reports/cts_latency.rpt
+
+# Repair setup, then hold with the margin that the spine-to-lane paths keep
+source flow/trig_top/lane_hold.tcl
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+if {[catch check_placement message]} {
+  write_db $build/5_cts_failed.odb
+  error $message
+}
+connect_supplies
+estimate_parasitics -placement
+
+stage_report cts
+report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} > $build/reports/cts_paths.rpt
+report_checks -path_delay min -group_path_count 20 -scenes ff > $build/reports/cts_hold_paths.rpt
+write_stage 5_cts.odb

@@ -1,0 +1,3 @@
+# trig_top final repair
+
+source flow/trig_top/lane_hold.tcl

@@ -1,0 +1,3 @@
+# trig_top global route
+
+source flow/trig_top/lane_hold.tcl
