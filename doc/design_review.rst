@@ -98,7 +98,7 @@ timing are marked where they have not been run yet.
      - ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not registered
        at the pin. ``scan_en`` is a buffered net held by case analysis.
      - scan shift simulation, floorplan check of the chains
-     - not yet run
+     - the scan shift simulation passes on the routed lane and the placed top (make check-scan); the floorplan check counts two chains in the lane
    * - R9
      - The R270 SRAMs' M4 supply stripes (0.768 um pitch) run parallel to
        M5. Uniform M5 straps slide across them, so a third to a half of the
@@ -117,7 +117,7 @@ timing are marked where they have not been run yet.
      - Sparse vertical M7 straps over the lanes join M8 to the lanes' M6, at
        about a tenth of the M7 tracks.
      - top power grid, sign-off grid and IR checks
-     - not yet run
+     - the top's grid is built to M9 with M7 straps over the lanes; the sign-off grid and IR checks wait for the routed top
    * - R11
      - The kit's SRAM models OR each write into the old word. After the ring
        wraps, 0x1234 then 0x4321 read back as 0x5335, so every unload
@@ -134,7 +134,7 @@ timing are marked where they have not been run yet.
      - The NCO is not duplicated. Only the last carried stage may be split per
        detector, with keep attributes.
      - netlist check of the NCO registers
-     - not yet written
+     - not written; the RTL keeps one NCO and no per-detector copies
    * - R13
      - A 20 ps window between lane and spine arrivals is tighter than the
        lane's own skew, and hold on the about 2,800 spine-to-lane paths had no
@@ -144,7 +144,7 @@ timing are marked where they have not been run yet.
        level within 40 ps. The top keeps 20 ps of hold margin at FF on those
        paths and counts its hold buffers in its cells.
      - top clock tree, flat timing
-     - not yet run
+     - the top's tree meets the 10 ps bound on the means at SS and FF; the 40 ps spread bound is missed (runs/top-clock-tree.rst); flat timing not run
    * - R14
      - The control group of about 270 pins does not fit the 12 um centre
        channel (187 M7 or 250 M5 tracks).
@@ -152,7 +152,7 @@ timing are marked where they have not been run yet.
      - The group spans about 60 um centred on the channel, and the wires
        beyond it turn into the channel in the south margin on M4 and M6.
      - top pin placement, floorplan check
-     - not yet run
+     - the top's pins are placed by query in a generated order (flow/trig_top/pin_order.txt), checked by make check-top-lists
    * - R15
      - Found at the lane's first detailed route. With the history SRAMs rotated
        R270, the router found no access to ``rd_out[0]`` of any macro
