@@ -35,8 +35,8 @@ step() {
 step model-selftest python3 tests/test_model.py
 step cases-current python3 tests/gen_cases.py --check
 
-# Function at the top, where every lane stands
-step top-function signoff run signoff/trig_top.toml --only lock,design,bench,mutants -j "$THREADS" --out "$OUT/trig_top.function"
+# Function at the top, where every lane stands, with coverage since the RTL freeze
+step top-function signoff run signoff/trig_top.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/trig_top.function"
 step lane-design signoff run signoff/trig_lane.toml --only lock,design --out "$OUT/trig_lane.design"
 
 # Lane flow through placement, and its views for the top
