@@ -94,11 +94,12 @@ in `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, case check, bench with mutants, lane flow through placement, early sign-off at both levels, floorplan checks |
+| `make ci` | The test command: model self-test, case check, bench with coverage and mutants, lane flow through placement, early sign-off at both levels, floorplan checks |
 | `make place LEVEL=trig_lane` | Runs the lane through synthesis, floorplan, power grid and placement; stages are `synth floorplan pdn place cts grt route finish` |
 | `make views LEVEL=trig_lane` | Writes the lane's LEF and Liberty views for the top, one corner a session |
 | `make eco LEVEL=trig_lane` | Runs the lane on to its clock ECO database and GDS |
 | `make place LEVEL=trig_top` | Runs the top through placement on the lane's views |
+| `make handoff LEVEL=trig_lane` | Writes GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode into build/trig_lane/handoff |
 | `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off command and the project's checks (hours, outside CI) |
 | `make check-scan check-xprop check-slvt check-flat` | The project's own checks (scan shift, four-state reset, SLVT share, flat timing) |
 | `signoff run signoff/trig_lane.toml` | The sign-off command at one level |
