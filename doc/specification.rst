@@ -629,7 +629,10 @@ kinds          kind enables, first enabled violating edge, tie rules of the
 runlength      run length across words, saturation at 63 cycles and at 31
 hysteresis     edges whose crossing lies before the hysteresis change,
                including the previous word and the fallback
-latency        12-cycle loop latency, 13-cycle ``vio_*`` latency, lost words
+latency        12-cycle loop latency, 13-cycle ``vio_*`` latency, lost words,
+               and a second pass in which every lane runs a different NCO
+               frequency so the phase detectors' products are checked over
+               their bits
 reset          8-cycle reset alone and in mid-traffic, a command in the first
                cycle that ``cmd_ready`` is high
 link           bad headers, cut packets, payload words after reset, ``DROPPED``

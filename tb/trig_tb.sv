@@ -1620,6 +1620,12 @@ module trig_tb;
       run_case("latency", 8'hFF, 0, 8'hFF, 8'h00, 239, seen);
       if (latency_hits == 0) check_fail("no loop correction observed, latency not checked");
       else $display("[%s] %0d corrections appear exactly 12 words after their word and not before", test_name, latency_hits);
+
+      // Check the phase detectors over the NCO frequency range
+      $display("[%s] pass 2: phase errors of every slot at NCO frequencies across the range", test_name);
+      reset_dut(8);
+      read_id();
+      run_case("products", 8'hFF, 0, 8'hFF, 8'h00, stim_len_of("products") - 17, seen);
     endtask
 
     static task automatic test_link();

@@ -285,6 +285,34 @@ def carry_behind(samples, word, variant):
         samples[start:start + WORD] = values
 
 
+# Words whose events crowd samples 4 to 7, from LOW, with one event among samples 0 to 3.
+# Five events carry the last one, six overflow, and behind a carry five overflow.
+PACKED_FIVE = [40, 215, 215, 215, 40, 215, 40, 215] + [215] * 8
+PACKED_SIX = [40, 215, 215, 215, 40, 215, 40, 215, 215, 215] + [40] * 6
+FALL_AT_EIGHT = [215] * 8 + [40] * 8
+RISE_AT_EIGHT = [40] * 8 + [215] * 8
+
+# Five events whose last one, the carried edge, crosses T at sample 4, 5 or 6
+CARRY_AT_FOUR = [215, 40, 215, 40, 215] + [215] * 11
+CARRY_AT_FIVE = [215, 40, 215, 40, 40, 215] + [215] * 10
+CARRY_AT_SIX = [215, 40, 215, 40, 40, 40, 190] + [215] * 9
+CARRY_AT_SIX_FALLING = [40, 215, 40, 215, 215, 215, 60] + [40] * 9
+
+
+def packed_events(samples, word):
+    """Carry or overflow on words with four events in a row, starting and ending LOW."""
+    low, high = [LOW] * WORD, [HIGH] * WORD
+    words = [PACKED_FIVE, high, FALL_AT_EIGHT, low,
+             PACKED_SIX, low, RISE_AT_EIGHT, high,
+             FIVE_FROM_HIGH, PACKED_FIVE, high, FALL_AT_EIGHT, low,
+             CARRY_AT_FIVE, high, FALL_AT_EIGHT, low,
+             CARRY_AT_SIX, high, FALL_AT_EIGHT, low,
+             CARRY_AT_FOUR, high, CARRY_AT_SIX_FALLING, low]
+    for offset, values in enumerate(words):
+        start = (word + offset) * WORD
+        samples[start:start + WORD] = values
+
+
 def burst_lane(cycles, seed):
     """Random bursts of fast toggling, so that event counts per word vary from 0 to 8."""
     rng = random.Random(seed)
@@ -355,7 +383,7 @@ def case_overflow():
     ]
 
     # Fill the words around each script with random pairs and event counts
-    bursts = {0: [(72, 198)], 1: [(72, 198)], 2: [(4, 58), (132, 198)], 3: [(6, 58), (132, 198)],
+    bursts = {0: [(92, 198)], 1: [(92, 198)], 2: [(4, 58), (132, 198)], 3: [(6, 58), (132, 198)],
               4: [(6, 60), (132, 198)], 5: [(60, 128), (160, 198)], 6: [(60, 128), (160, 198)],
               7: [(60, 128), (160, 198)]}
 
@@ -370,6 +398,8 @@ def case_overflow():
     for lane, (base, fields, note) in enumerate(variants):
         sketch = Sketch(cycles)
         overflow_script(sketch, base)
+        if lane < 2:
+            packed_events(sketch.samples, 66)
         for first, last in bursts[lane]:
             pair_burst(sketch, first, last, 1310 + 10 * lane + first)
         config = base_config(**loop(lane), **fields)
@@ -504,6 +534,72 @@ def case_runlength():
     return cycles, lanes
 
 
+# Products case with NCO frequencies across the lane's range
+
+# Lanes 0 and 1 run a clock of four transitions a word, with the loop off, at a frequency with
+# no set bit below bit 13. Their phase then moves by -2^17 a word, so bits 16:0 of the phase
+# errors stay fixed. Slot 1 of lane 0 and slot 0 of lane 1 keep bits 15:0 at 0xFF80 and an odd
+# e16, whose bits 7:0 come to 0xFF once every 128 words. Whenever they do, an error of 2^8 in
+# the product reaches the recorded error field e[31:24].
+PINNED_FREQUENCY = (1 << 30) - (1 << 13)
+PINNED_FALL = (200, 40)
+PINNED_RISE = (100, 200)
+
+# Frequencies of lanes 2 to 7, with their loop gains as (KP, KI)
+PRODUCT_FREQUENCIES = [0x3FFFFFFF, 0x2AAAAAAB, 0x3C000001]
+PRODUCT_GAINS = [(4, 17), (7, 19), (9, 21), (5, 18), (8, 20), (6, 16)]
+
+
+def fraction(rising, pair, threshold=128):
+    """Interpolated fraction q of a crossing between the sample pair."""
+    before, after = pair
+    if rising:
+        return 32 * (2 * (threshold - before) - 1) // (after - before)
+    return 32 * (2 * (before - threshold) + 1) // (before - after)
+
+
+def pinned_clock(cycles, rise, fall):
+    """Rising crossings at samples 1 and 9, falling at 5 and 13, the same in every word."""
+    word = [rise[0], rise[1], HIGH, HIGH, fall[0], fall[1], LOW, LOW,
+            rise[0], rise[1], HIGH, HIGH, fall[0], fall[1], LOW, LOW]
+    return [LOW] * WORD + word * (cycles - 1)
+
+
+def case_products():
+    cycles = 270
+    rng = random.Random(1700)
+    lanes = []
+
+    # Pin slot 1 (falling) in lane 0 and slot 0 (rising) in lane 1
+    for lane, position in ((0, 256 + fraction(False, PINNED_FALL)), (1, fraction(True, PINNED_RISE))):
+        phase = (0xFF80 + 128 * position) & 0xFFFF | rng.randrange(1 << 15) << 17
+
+        # Make e16 odd
+        product = (position * PINNED_FREQUENCY) >> 6
+        if not (phase + product) >> 16 & 1:
+            phase |= 1 << 16
+
+        config = base_config(loop_enable=False, frequency=PINNED_FREQUENCY, phase=phase)
+        samples = pinned_clock(cycles, PINNED_RISE, PINNED_FALL)
+        lanes.append(Stimulus(config, samples,
+                              note=f"clock, F0 {PINNED_FREQUENCY:#010x}, loop off, "
+                                   f"odd e16 and bits 15:0 0xFF80 at position {position}"))
+
+    # PRBS-7 data at each lane's own rate, with jitter
+    frequencies = PRODUCT_FREQUENCIES + [rng.randrange(0x3800_0000, 0x4000_0000) for _ in range(3)]
+    for lane, (frequency, (kp, ki)) in enumerate(zip(frequencies, PRODUCT_GAINS), start=2):
+        unit_interval = (1 << 32) / frequency
+        bits = wf.prbs(7, 11 * lane + 1, int(cycles * WORD / unit_interval) + 16)
+        first, times = wf.bit_transitions(bits, unit_interval, start=unit_interval * (rng.random() - 4),
+                                          jitter=0.05, rng=rng)
+        config = base_config(loop_enable=True, frequency=frequency, phase=rng.randrange(1 << 32),
+                             kp=kp, ki=ki)
+        lanes.append(waveform_lane(config, first, times, cycles, rise=1.25, noise=1.0,
+                                   seed=1700 + lane,
+                                   note=f"PRBS-7, F0 {frequency:#010x}, KP {kp}, KI {ki}"))
+    return cycles, lanes
+
+
 # Workload case with eight PRBS-15 lanes at 4.25 Gb/s, a positive offset and random jitter
 
 WORKLOAD_PPM = 100.0
@@ -585,6 +681,7 @@ CASES = {
     "kinds": case_kinds,
     "runlength": case_runlength,
     "workload": case_workload,
+    "products": case_products,
 }
 
 
