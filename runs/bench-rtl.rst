@@ -35,8 +35,17 @@ Mutants caught, all modules      24 of 30     30 of 30 (seed 2: 30 of 30)
 Mutants caught, control logic    18 of 20     20 of 20 (seed 2: 20 of 20)
 Line coverage                    not run      99.4%
 Branch coverage                  not run      98.4%
-Bench cycles, all runs           33,732       59,186
+Bench cycles, all runs           33,732       64,446
 ================================ ============ ===========================
+
+The lane's own sign-off run draws its mutants inside trig_lane and first
+caught 25 of 30 (run so_lane_full2). Words packing five and six events and
+carried edges into lane 0, and a pass with one NCO frequency per lane (one at
+0x3FFFE000 with the loop off, so that a product error reaches the recorded
+error field in every 128 words), raised it to 28 of 30 and 20 of 20 (run
+so_lane_mut2). The two left only add reads of an idle SRAM (the NCO log's
+enable stuck on, the ring's read enable stuck on during headers and log
+unloads), which no output uses.
 
 The four-state Icarus reset run found ``rdo_last`` and ``rdo_tag`` unknown
 from the first cycle of ``cmd_ready`` until the first reply, because the

@@ -13,9 +13,10 @@ hardened partition placed eight times under the top.
 
 ![Routed lane partition: the history SRAM pair at the west, the NCO log beside it](runs/trig_lane_routed.png)
 
-The design is **not signed off**. The lane partition passes every check of its
-whole sign-off run but one (mutants drawn at the lane level, 25 of 30 caught
-against 26 needed). The top is placed and has its clock tree but is not routed,
+The design is **not signed off**. The lane partition's whole sign-off run
+(so_lane_full2) passed every check but its mutants, which a later run of that
+check with better tests passes (28 of 30, so_lane_mut2); a whole lane run with
+those tests has not been made yet. The top is placed and has its clock tree but is not routed,
 so its layout and timing checks, flat timing across both levels and the late
 change are open (see Status and signoff/pending).
 
@@ -44,6 +45,7 @@ change are open (see Status and signoff/pending).
 | Sustained throughput | 128 samples a cycle | 128 | bench run workload |
 | Loop latency | at most 12 cycles | 12, asserted in the bench | bench run latency |
 | Mutants caught at the top, all / control | 85% / 70% | 30 of 30 / 20 of 20 (seed 2 too) | so_mut3, so_mut_seed2_arm |
+| Mutants caught at the lane, all / control | 85% / 70% | 28 of 30 / 20 of 20 | so_lane_mut2 |
 | Coverage, lines / branches | 90% / 90% | 99.4% / 98.4% | bench-rtl.rst |
 | Four-state reset run, scan shift through every chain | pass | pass (lane routed, top placed) | check-xprop, check-scan |
 
@@ -77,7 +79,6 @@ Open, each listed in signoff/pending with its figure:
 * The top's routing, GDS and whole sign-off run. After its clock tree the flow
   read -90.8 ps at SS on the rdo_ready path into the readout buffer's clock
   gate; the RTL has since taken rdo_ready off that enable, not yet rerun.
-* Mutants drawn at the lane level: 25 of 30.
 * Flat timing across both levels, and the plan's 40 ps skew bound inside the
   lane.
 * The late change (the minimum run length N) as an ECO.
