@@ -52,3 +52,9 @@ inside the repair did not finish in 34 minutes and was stopped, so the top has
 not reached detailed routing. Only 17 of 1,403 M7 guides lie over a lane,
 although the lane LEF obstructs M1 to M6 only; the router prefers M2 and M4
 detours through the channels, and why is not found yet.
+
+After the RTL took ``rdo_ready`` off the clock gate's enable, the tree stage
+was run again (run top-cts-2): setup at SS read -41.0 ps (TNS -2.14 ns), now
+from ``rdo_ready`` through the load select of the 135 readout output registers,
+against the port's 470 ps input budget. Hold at FF read -0.3 ps with 18,272
+standard cells.

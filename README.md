@@ -77,8 +77,9 @@ Closed:
 Open, each listed in signoff/pending with its figure:
 
 * The top's routing, GDS and whole sign-off run. After its clock tree the flow
-  read -90.8 ps at SS on the rdo_ready path into the readout buffer's clock
-  gate; the RTL has since taken rdo_ready off that enable, not yet rerun.
+  reads -41.0 ps at SS from rdo_ready to the load select of the 135 readout
+  output registers (run top-cts-2), and the tree's hold buffers bring the top
+  to 18,272 cells against the 15,000 estimate.
 * Flat timing across both levels, and the plan's 40 ps skew bound inside the
   lane.
 * The late change (the minimum run length N) as an ECO.
