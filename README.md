@@ -13,25 +13,25 @@ hardened partition placed eight times under the top.
 
 ![Routed lane partition: the history SRAM pair at the west, the NCO log beside it](runs/trig_lane_routed.png)
 
-The design is **not signed off**. The lane partition's whole sign-off run
-(so_lane_full2) passed every check but its mutants, which a later run of that
-check with better tests passes (28 of 30, so_lane_mut2); a whole lane run with
-those tests has not been made yet. The top is placed and has its clock tree but is not routed,
-so its layout and timing checks, flat timing across both levels and the late
-change are open (see Status and signoff/pending).
+The design is **not signed off**. The lane partition is: its whole sign-off
+run gives SIGNOFF PASS (run so_lane_full3, on its routed ECO database). The top
+is placed and has its clock tree but is not routed, so its layout and timing
+checks, flat timing across both levels and the late change are open (see
+Status and signoff/pending).
 
 ## Targets and measured results
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, functional mode | 941 ps | 941 ps in every run | all |
-| Lane setup slack, SS, extracted | 0 | +2.3 ps | so_lane_full2 |
-| Lane hold slack, FF, extracted | 0 | +4.8 ps | so_lane_full2 |
-| Lane clock-pin slew at TT | at most 60 ps | 47.0 ps | so_lane_full2 |
-| Lane clock skew, any two flops | at most 40 ps (plan) | 43.5 ps, open | so_lane_full2 |
-| Lane router violations, DRC, LVS | none | 0, pass, pass | so_lane_full2 |
-| Lane static IR drop | at most 1.0% | 0.35% (2.5 mV) | so_lane_full2 |
-| Lane power (workload) | none | 30.6 mW, SRAMs at the specification's figures | so_lane_full2 |
+| Lane whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | so_lane_full3 |
+| Lane setup slack, SS, extracted | 0 | +2.3 ps | so_lane_full3 |
+| Lane hold slack, FF, extracted | 0 | +4.8 ps | so_lane_full3 |
+| Lane clock-pin slew at TT | at most 60 ps | 47.0 ps | so_lane_full3 |
+| Lane clock skew, any two flops | at most 40 ps (plan) | 43.5 ps, open | so_lane_full3 |
+| Lane router violations, DRC, LVS | none | 0, pass, pass | so_lane_full3 |
+| Lane static IR drop | at most 1.0% | 0.35% (2.5 mV) | so_lane_full3 |
+| Lane power (workload) | none | 30.6 mW, SRAMs at the specification's figures | so_lane_full3 |
 | Lane utilization | 53% | 53.0% placed, 55.4% routed | lane-unrotated, so_lane_full2 |
 | Top setup slack, SS, placed | at least -47 ps (trial) | -12.1 ps | top-place-1 |
 | Top, routed and extracted | 0 | not run (top not routed) | |
@@ -45,7 +45,7 @@ change are open (see Status and signoff/pending).
 | Sustained throughput | 128 samples a cycle | 128 | bench run workload |
 | Loop latency | at most 12 cycles | 12, asserted in the bench | bench run latency |
 | Mutants caught at the top, all / control | 85% / 70% | 30 of 30 / 20 of 20 (seed 2 too) | so_mut3, so_mut_seed2_arm |
-| Mutants caught at the lane, all / control | 85% / 70% | 28 of 30 / 20 of 20 | so_lane_mut2 |
+| Mutants caught at the lane, all / control | 85% / 70% | 28 of 30 / 20 of 20 | so_lane_full3 |
 | Coverage, lines / branches | 90% / 90% | 99.4% / 98.4% | bench-rtl.rst |
 | Four-state reset run, scan shift through every chain | pass | pass (lane routed, top placed) | check-xprop, check-scan |
 
@@ -56,7 +56,7 @@ estimate, and the 84 um SRAMs no longer fit a 2:1 lane at 53%
 
 Runs are named as in runs/runs.csv, which gives each run's stage, slack,
 overflow, router violations and area; runs/*.rst records each run that decided
-something. The lane's sign-off figures are in runs/signoff.csv.
+something. The lane's sign-off figures are in runs/signoff.csv (recorded by run so_lane_full2 and matched by so_lane_full3).
 
 The RTL is frozen at commit d9e6261 (the last change to rtl/). Later RTL changes
 need a reason from a report, a review or a failing test.
@@ -73,6 +73,7 @@ Closed:
   and on the lane's netlists from random starts.
 * Constraints by mode at both levels (flow/sdc/), the flow through placement at
   both levels, and the lane routed to GDS with one clock ECO.
+* The lane partition's sign-off: SIGNOFF PASS (so_lane_full3).
 
 Open, each listed in signoff/pending with its figure:
 
