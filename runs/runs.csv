@@ -15,3 +15,4 @@ top-cts-1,trig_top,cts,-40.2,-1760,-0.3,,,,18320,own tree; lane means within 2.6
 top-grt-trial,trig_top,grt,,,,0,,,,trial session only; incremental grt in repair stopped after 34 min
 top-cts-2,trig_top,cts,-41.0,-2140,-0.3,,,,18272,after rdo_ready left the output clock gate; rdo_ready to 135 load selects remains
 so_lane_full3,trig_lane,signoff,2.3,0,4.8,0,0,14320,31114,SIGNOFF PASS; lane mutants 28 of 30
+so_top_full,trig_top,signoff,,,,,,,,whole run on the unrouted top: design bench coverage mutants size goals lock pass; layout and timing checks have no database
