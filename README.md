@@ -13,7 +13,7 @@ hardened partition placed eight times under the top.
 
 ![Routed lane partition: the history SRAM pair at the west, the NCO log beside it](runs/trig_lane_routed.png)
 
-The design is **not signed off**. The lane partition is: its whole sign-off
+The design is **not signed off**. The lane partition is signed off: its whole sign-off
 run gives SIGNOFF PASS (run so_lane_full3, on its routed ECO database). The top
 is placed and has its clock tree but is not routed, so its layout and timing
 checks, flat timing across both levels and the late change are open (see
