@@ -133,8 +133,10 @@ timing are marked where they have not been run yet.
      - minor
      - The NCO is not duplicated. Only the last carried stage may be split per
        detector, with keep attributes.
-     - netlist check of the NCO registers
-     - not written; the RTL keeps one NCO and no per-detector copies
+     - netlist check of the NCO registers (make check-nco)
+     - passes on the lane's synthesis netlist: each of the NCO's register bits
+       appears once and no other flop shares its input logic; CI runs it and
+       shows it failing on a netlist with one phase bit duplicated
    * - R13
      - A 20 ps window between lane and spine arrivals is tighter than the
        lane's own skew, and hold on the about 2,800 spine-to-lane paths had no

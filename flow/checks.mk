@@ -4,11 +4,14 @@ FLAT_ESTIMATE ?= 0
 CHECKS := $(BUILD)/checks
 TOP_CHECKS := $(BUILD_ROOT)/trig_top/checks
 SCAN_SHIFT = python3 scripts/scan_shift.py --build-root $(BUILD_ROOT) --kit-lib-dir $(KIT_LIB_DIR) --threads $(THREADS)
+NCO_CHECK = python3 scripts/nco_register_check.py --build-root $(BUILD_ROOT)
+LANE_CHECKS := $(BUILD_ROOT)/trig_lane/checks
 FLAT_TIMING = BUILD_ROOT=$(BUILD_ROOT) THREADS=$(THREADS) FLAT_ESTIMATE=$(FLAT_ESTIMATE) \
   $(OPENROAD) scripts/flat_timing.tcl
 
-.PHONY: check-scan check-xprop check-slvt check-flat
-.PHONY: check-scan-selftest check-xprop-selftest check-slvt-selftest check-flat-selftest checks-selftest
+.PHONY: check-scan check-xprop check-slvt check-flat check-nco
+.PHONY: check-scan-selftest check-xprop-selftest check-slvt-selftest check-flat-selftest check-nco-selftest
+.PHONY: checks-selftest
 
 # Scan shift; at the top, the lane's own chains first
 check-scan: | $(KIT_LIBS)
@@ -22,6 +25,10 @@ check-xprop:
 # SLVT share of the level's latest database
 check-slvt:
 	python3 scripts/slvt_share.py --level $(LEVEL) --build-root $(BUILD_ROOT)
+
+# NCO registers of the lane's synthesis netlist, each bit once
+check-nco:
+	$(NCO_CHECK)
 
 # Flat timing of both levels; FLAT_ESTIMATE=1 takes unfinished databases with estimated wires
 check-flat: | $(KIT_LIBS)
@@ -61,4 +68,13 @@ check-flat-selftest: | $(KIT_LIBS)
 	  > $(TOP_CHECKS)/flat_renamed.log 2>&1 || { tail -20 $(TOP_CHECKS)/flat_renamed.log; exit 1; }
 	grep -E "^flat_timing: FAIL|^expect_failure" $(TOP_CHECKS)/flat_renamed.log
 
-checks-selftest: check-scan-selftest check-xprop-selftest check-slvt-selftest check-flat-selftest
+check-nco-selftest:
+	@echo "selftest: NCO registers of a lane netlist with one phase_sum flop duplicated"
+	mkdir -p $(LANE_CHECKS)
+	python3 tests/cases/nco_duplicate.py $(BUILD_ROOT)/trig_lane/1_synth.v $(LANE_CHECKS)/nco_duplicate_netlist.v
+	python3 scripts/expect_failure.py --says tests/cases/nco_duplicate.says -- \
+	  $(NCO_CHECK) --netlist $(LANE_CHECKS)/nco_duplicate_netlist.v > $(LANE_CHECKS)/nco_duplicate.log 2>&1 \
+	  || { tail -20 $(LANE_CHECKS)/nco_duplicate.log; exit 1; }
+	grep -E "^nco_register_check: FAIL|^expect_failure" $(LANE_CHECKS)/nco_duplicate.log
+
+checks-selftest: check-scan-selftest check-xprop-selftest check-slvt-selftest check-flat-selftest check-nco-selftest

@@ -1,3 +1,0 @@
-# trig_top global route
-
-source flow/trig_top/lane_hold.tcl
