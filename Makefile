@@ -143,11 +143,12 @@ STREAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach master,fakeram_256x128 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
 STREAM_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BUILD)/final.gds: $(BUILD)/8_final.odb flow/scripts/stream.py
+# A level's own make file may add hardened blocks: STREAM_BLOCK_LEFS and STREAM_BLOCK_GDS
+$(BUILD)/final.gds: $(BUILD)/8_final.odb flow/scripts/stream.py $(STREAM_BLOCK_LEFS) $(STREAM_BLOCK_GDS)
 	@echo "$(LEVEL): gds"
 	@start=$$(date +%s); \
 	$(PYTHON_EXE) flow/scripts/stream.py --def $(BUILD)/8_final.def --design $(LEVEL) \
-	  --tech $(KLAYOUT_DIR)/asap7.lyt --lef $(STREAM_LEFS) --gds $(STREAM_GDS) \
+	  --tech $(KLAYOUT_DIR)/asap7.lyt --lef $(STREAM_LEFS) $(STREAM_BLOCK_LEFS) --gds $(STREAM_GDS) $(STREAM_BLOCK_GDS) \
 	  --black-box fakeram_256x128 fakeram_256x64 --output $@.tmp > $(BUILD)/logs/gds.log 2>&1 \
 	  || { tail -30 $(BUILD)/logs/gds.log; exit 1; }; \
 	mv $@.tmp $@; tail -1 $(BUILD)/logs/gds.log; \

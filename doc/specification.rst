@@ -301,10 +301,18 @@ Reset               synchroniser and equal-depth register tree
 Time base           48-bit cycle counter
 =================== ============================================================
 
-``cmd_ready``, ``rdo_*`` and ``trg_*`` leave from registers. Because
-``cmd_ready`` is registered, the decoder decides from each header as it is
-accepted whether the link must wait, and lowers ``cmd_ready`` in the next
-cycle.
+``cmd_ready`` and ``trg_*`` leave from registers. Because ``cmd_ready`` is
+registered, the decoder decides from each header as it is accepted whether
+the link must wait, and lowers ``cmd_ready`` in the next cycle.
+
+The readout FIFO ends in a head register and a skid register, and
+``rdo_valid``, ``rdo_last``, ``rdo_tag`` and ``rdo_data`` leave through one
+2:1 mux behind them. The skid register copies the head word in every cycle in
+which it is empty, and keeps it when ``rdo_ready`` is low. ``rdo_ready`` then
+reaches only the skid register's valid flag and the arbiter's credit count, so
+it never selects the load of the 135-bit head register. Without the skid
+register, the flow read -28.3 ps at SS on that select after the top's clock
+tree, even with the output registers clocked 33 ps late (run top-cts-3).
 
 Word timing in the top
 ^^^^^^^^^^^^^^^^^^^^^^

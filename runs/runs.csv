@@ -16,3 +16,8 @@ top-grt-trial,trig_top,grt,,,,0,,,,trial session only; incremental grt in repair
 top-cts-2,trig_top,cts,-41.0,-2140,-0.3,,,,18272,after rdo_ready left the output clock gate; rdo_ready to 135 load selects remains
 so_lane_full3,trig_lane,signoff,2.3,0,4.8,0,0,14320,31114,SIGNOFF PASS; lane mutants 28 of 30
 so_top_full,trig_top,signoff,,,,,,,,whole run on the unrouted top: design bench coverage mutants size goals lock pass; layout and timing checks have no database
+top-cts-3,trig_top,cts,-28.3,-427.3,0.0,,,,18563,readout output registers clocked 32.9 ps after the mean; hold repair needed 3649 buffers (first try stopped at RSZ-0060 with the 20% limit)
+top-place-2,trig_top,place,0,0,-36.2,,,,14181,readout skid register; hold with ideal clock
+top-cts-4,trig_top,cts,0,0,0.0,,,,18469,readout skid register; hold repair 3199 buffers under the 40% limit
+top-grt-1,trig_top,grt,-255.4,-25281,-23.8,0,,,18469,no M7 over the lanes: sample buses routed round through the channels; detailed route stopped
+so_mut_skid,trig_top,signoff,,,,,,,,bench coverage mutants on the skid RTL: 30 of 30 and 20 of 20; lines 99.4% branches 98.4%

@@ -130,7 +130,7 @@ if {$step eq "session"} {
 }
 
 # Find each level's database and parasitics
-set stages [expr {$estimate ? {8_final 7_route 5_cts 4_place} : {8_final}}]
+set stages [expr {$estimate ? {9_eco 8_final 7_route 5_cts 4_place} : {9_eco 8_final}}]
 set corners [setting FLAT_CORNERS {ss ff}]
 set modes [setting FLAT_MODES {func shift}]
 set top_netlist [setting FLAT_TOP_NETLIST ""]
@@ -147,7 +147,7 @@ foreach level $levels {
     }
   }
   if {$odb eq ""} {
-    fail "$build/8_final.odb is missing, so $level is not finished (FLAT_ESTIMATE=1 times earlier stages)"
+    fail "$build/8_final.odb (or 9_eco.odb) is missing, so $level is not finished (FLAT_ESTIMATE=1 times earlier stages)"
   }
   dict set databases $level $odb
   if {[string match 4_* [file tail $odb]]} {
@@ -162,7 +162,7 @@ foreach level $levels {
     if {$estimate} {
       set spef [check_dir $level]/flat_estimated.spef
     } else {
-      foreach candidate [list $build_root/signoff/$level/parasitics/$corner.spef $build/8_final.spef \
+      foreach candidate [list $build_root/signoff/$level/parasitics/$corner.spef [file rootname $odb].spef \
           [check_dir $level]/$corner.spef] {
         if {[file exists $candidate] && [file mtime $candidate] >= [file mtime $odb]} {
           set spef $candidate

@@ -9,7 +9,7 @@ import subprocess
 import sys
 import time
 
-STAGES = ["8_final", "7_route", "5_cts", "4_place"]
+STAGES = ["9_eco", "8_final", "7_route", "5_cts", "4_place"]
 KIT_GROUPS = ["AO_{vt}_TT_nldm_211120", "INVBUF_{vt}_TT_nldm_220122", "OA_{vt}_TT_nldm_211120",
               "SIMPLE_{vt}_TT_nldm_211120", "SEQ_{vt}_TT_nldm_220123"]
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")

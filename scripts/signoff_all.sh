@@ -37,7 +37,7 @@ step lane-signoff signoff run signoff/trig_lane.toml -j "$THREADS"
 step top-signoff signoff run signoff/trig_top.toml -j "$THREADS"
 
 # Run the project's own checks
-step lane-checks make check-scan check-slvt check-floorplan check-sram-vias LEVEL=trig_lane
+step lane-checks make check-scan check-slvt check-floorplan check-sram-vias check-nco LEVEL=trig_lane
 step top-checks make check-scan check-slvt check-top-clock LEVEL=trig_top
 step reset-check make check-xprop
 step flat-timing make check-flat

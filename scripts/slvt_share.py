@@ -7,7 +7,7 @@ import re
 import subprocess
 import sys
 
-STAGES = ["8_final", "7_route", "5_cts", "4_place"]
+STAGES = ["9_eco", "8_final", "7_route", "5_cts", "4_place"]
 FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PHYSICAL_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}

@@ -145,8 +145,8 @@ foreach corner [sta::scenes] {
   set slew [expr {[tcl::mathop::+ {*}$slews] / [llength $slews]}]
   set output $build/reports/cts_lane_latency_$corner.txt
   exec env LEVEL=trig_lane BUILD=[file join [file dirname $build] trig_lane] CORNER=$corner \
-    CLOCK_ODB=[file join [file dirname $build] trig_lane 8_final.odb] \
-    CLOCK_PARASITICS=[file join [file dirname $build] trig_lane 8_final.spef] CLOCK_OUTPUT=$output CLOCK_PIN_SLEW=$slew \
+    CLOCK_ODB=[file join [file dirname $build] trig_lane $lane_final.odb] \
+    CLOCK_PARASITICS=[file join [file dirname $build] trig_lane $lane_final.spef] CLOCK_OUTPUT=$output CLOCK_PIN_SLEW=$slew \
     openroad -no_init -no_splash -exit scripts/top_clock_latency.tcl > $build/logs/cts_lane_latency_$corner.log 2>@1
   set sum 0.0
   set count 0
@@ -286,7 +286,7 @@ report_clock_latency > $build/reports/cts_latency.rpt
 # Repair setup, then hold with the margin that the spine-to-lane paths keep
 source flow/trig_top/lane_hold.tcl
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 if {[catch check_placement message]} {
   write_db $build/5_cts_failed.odb

@@ -11,6 +11,7 @@ set vts {LVT RVT SLVT}
 set macro_masters {trig_lane}
 set macro_clock_pin clk
 set lane_views [file join [file dirname $::env(BUILD)] trig_lane views]
+set lane_final 9_eco
 
 # Take the lane's views from its own build, Liberty at the corner being read
 # The generic readers name no corner, so the corner is taken from the caller's loop, slow where there is none.
@@ -59,6 +60,9 @@ set clock_buffers {8 12}
 set place_density 0.45
 set hold_margin 0
 set setup_margin 0
+
+# Hold buffers may reach 40% of the instances at the tree stage; the default 20% stopped repair (RSZ-0060, run top-cts-3)
+set hold_buffer_percent 40
 
 # Hold uncertainty as the constraints give it, and the margin kept on the spine-to-lane paths
 set hold_uncertainty 8

@@ -51,7 +51,7 @@ check-top-selftest: $(BUILD)/1_synth.v $(BUILD)/3_pdn.odb
 # The generic stage hangs every macro's clock pin on a register leaf, which suits the SRAMs only.
 cts_command = $(OPENROAD) flow/trig_top/clock_tree.tcl
 cts_inputs += flow/trig_top/clock_tree.tcl flow/trig_top/lane_hold.tcl scripts/top_clock_latency.tcl \
-  $(BUILD_ROOT)/trig_lane/8_final.odb $(BUILD_ROOT)/trig_lane/8_final.spef
+  $(BUILD_ROOT)/trig_lane/9_eco.odb $(BUILD_ROOT)/trig_lane/9_eco.spef
 
 # Clock skew and insertion delay of the top and its lanes
 .PHONY: check-top-clock check-top-clock-selftest
@@ -68,8 +68,14 @@ check-top-clock-selftest: $(BUILD)/5_cts.odb | $(KIT_LIBS)
 	  --top-odb $(SELFTEST)/clock_late_lane.odb --work $(SELFTEST)/clock > $(SELFTEST)/logs/clock_check.log 2>&1 \
 	  || { tail -20 $(SELFTEST)/logs/clock_check.log; exit 1; }
 	grep -E "FAIL|^expect_failure" $(SELFTEST)/logs/clock_check.log
-grt_inputs += flow/trig_top/lane_hold.tcl
+# Route the top globally with its own stage, which times but doesn't repair
+grt_command = $(OPENROAD) flow/trig_top/global_route.tcl
+grt_inputs += flow/trig_top/global_route.tcl flow/trig_top/lane_hold.tcl
 finish_inputs += flow/trig_top/lane_hold.tcl
-cts_settings += hold_uncertainty lane_hold_margin
+cts_settings += hold_uncertainty lane_hold_margin lane_final hold_buffer_percent
 grt_settings += hold_uncertainty lane_hold_margin
 finish_settings += hold_uncertainty lane_hold_margin
+
+# Stream the lanes from their routed layout
+STREAM_BLOCK_LEFS := $(LANE_VIEWS)/trig_lane.lef
+STREAM_BLOCK_GDS := $(BUILD_ROOT)/trig_lane/9_eco.gds

@@ -29,6 +29,12 @@ module trig_readout_fifo #(
   logic               stored;
   logic               load;
   logic               out_clk;
+  logic               head_valid;
+  logic               head_ready;
+  logic [WIDTH-1:0]   head_data;
+  logic               hold_valid;
+  logic [WIDTH-1:0]   hold_data;
+  logic               hold_clk;
 
   // Store each entry behind its own clock gate; the entries have no reset, so the gates stay shut in reset
   for (genvar k = 0; k < DEPTH; k++) begin : store
@@ -48,16 +54,17 @@ module trig_readout_fifo #(
     assign entry[k] = data;
   end
 
-  // Move the oldest entry to the output register
+  // Move the oldest entry to the head register while the skid register is empty
   assign stored = write_pointer != read_pointer;
-  assign load = stored & (~out_valid | out_ready);
+  assign head_ready = ~hold_valid;
+  assign load = stored & (~head_valid | head_ready);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
       read_select <= DEPTH'(1);
-      out_valid <= 1'b0;
+      head_valid <= 1'b0;
     end else begin
       if (write)
         write_pointer <= write_pointer + 1'b1;
@@ -66,9 +73,9 @@ module trig_readout_fifo #(
       if (load)
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       if (load)
-        out_valid <= 1'b1;
-      else if (out_ready)
-        out_valid <= 1'b0;
+        head_valid <= 1'b1;
+      else if (head_ready)
+        head_valid <= 1'b0;
     end
   end
 
@@ -80,11 +87,9 @@ module trig_readout_fifo #(
       oldest = oldest | (entry[k] & {WIDTH{read_select[k]}});
   end
 
-  // Open the output gate whenever an entry waits, and let load select below
-  // rdo_ready comes from the port late in the cycle, so it must not reach the gate's enable.
   trig_clock_gate u_out_gate (
     .clk        (clk),
-    .enable     (stored),
+    .enable     (load),
     .reset      (reset),
     .test_enable(scan_en),
     .clk_gated  (out_clk)
@@ -93,13 +98,38 @@ module trig_readout_fifo #(
   // Clear the tag and last bits in reset, so they are never unknown
   always_ff @(posedge out_clk) begin
     if (reset)
-      out_data[WIDTH-1 -: CONTROL] <= '0;
-    else if (load)
-      out_data[WIDTH-1 -: CONTROL] <= oldest[WIDTH-1 -: CONTROL];
+      head_data[WIDTH-1 -: CONTROL] <= '0;
+    else
+      head_data[WIDTH-1 -: CONTROL] <= oldest[WIDTH-1 -: CONTROL];
   end
 
   always_ff @(posedge out_clk)
-    if (load)
-      out_data[WIDTH-CONTROL-1:0] <= oldest[WIDTH-CONTROL-1:0];
+    head_data[WIDTH-CONTROL-1:0] <= oldest[WIDTH-CONTROL-1:0];
+
+  // Keep the head word in the skid register when the port doesn't take it
+  // out_ready arrives late in the cycle, so it reaches only hold_valid; hold_data copies the head every cycle
+  // in which the skid register is empty, and the head's own load waits on hold_valid alone.
+  always_ff @(posedge clk) begin
+    if (reset)
+      hold_valid <= 1'b0;
+    else if (!hold_valid)
+      hold_valid <= head_valid & ~out_ready;
+    else if (out_ready)
+      hold_valid <= 1'b0;
+  end
+
+  trig_clock_gate u_hold_gate (
+    .clk        (clk),
+    .enable     (head_valid & ~hold_valid),
+    .reset      (reset),
+    .test_enable(scan_en),
+    .clk_gated  (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk)
+    hold_data <= head_data;
+
+  assign out_valid = head_valid | hold_valid;
+  assign out_data = hold_valid ? hold_data : head_data;
 
 endmodule
