@@ -21,3 +21,6 @@ top-place-2,trig_top,place,0,0,-36.2,,,,14181,readout skid register; hold with i
 top-cts-4,trig_top,cts,0,0,0.0,,,,18469,readout skid register; hold repair 3199 buffers under the 40% limit
 top-grt-1,trig_top,grt,-255.4,-25281,-23.8,0,,,18469,no M7 over the lanes: sample buses routed round through the channels; detailed route stopped
 so_mut_skid,trig_top,signoff,,,,,,,,bench coverage mutants on the skid RTL: 30 of 30 and 20 of 20; lines 99.4% branches 98.4%
+top-grt-2,trig_top,grt,-80.4,,-31.7,0,,,18469,lanes route globally without their M6 obstruction: M7 21% of the wire; repair on the router's estimate took 5 min a pass and was stopped
+top-grt-3,trig_top,grt,-70.1,-392.6,-2.9,0,,,20182,repair on the written estimate in two rounds; scan_in[12] to lane 6 routed 290 um on M2 to M4
+top-grt-4,trig_top,grt,-7.7,-98.8,0.0,0,,,20182,resistance-aware global route with the 10% most critical nets first

@@ -52,6 +52,8 @@ set scan_sync_pattern {*u_sync.first_stage*}
 set min_routing_layer M2
 set max_routing_layer M7
 set routing_adjustment 0.25
+set grt_repair_rounds 2
+set critical_nets_percentage 10
 set min_clock_layer M4
 set clock_rc_layer M5
 set clock_buffers {8 12}

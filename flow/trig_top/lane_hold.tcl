@@ -3,14 +3,14 @@
 # Keep the extra hold margin on every path into or out of a lane, and none on the top's own paths
 # The margin is a larger hold uncertainty on the capturing clock pins, set in the flow's session only, so that
 # repair_timing buffers the lane paths alone and the constraints stay as signed off.
-set lanes [get_cells -filter "ref_name==trig_lane"]
+set lanes [get_cells -filter "ref_name=~trig_lane*"]
 set lane_uncertainty [expr {$hold_uncertainty + $lane_hold_margin}]
 set_clock_uncertainty -hold $lane_uncertainty [get_pins -of_objects $lanes -filter "name==$macro_clock_pin"]
 
 # Find the flops that capture from a lane, through at most eight gates
 set front {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne "trig_lane"} continue
+  if {![string match trig_lane* [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend front [$iterm getNet] }
   }

@@ -73,7 +73,8 @@ grt_command = $(OPENROAD) flow/trig_top/global_route.tcl
 grt_inputs += flow/trig_top/global_route.tcl flow/trig_top/lane_hold.tcl
 finish_inputs += flow/trig_top/lane_hold.tcl
 cts_settings += hold_uncertainty lane_hold_margin lane_final hold_buffer_percent
-grt_settings += hold_uncertainty lane_hold_margin
+grt_settings += hold_uncertainty lane_hold_margin hold_buffer_percent dont_use grt_repair_rounds \
+  critical_nets_percentage
 finish_settings += hold_uncertainty lane_hold_margin
 
 # Stream the lanes from their routed layout
