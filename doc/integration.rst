@@ -1,7 +1,7 @@
 Boracite-TRIG integration notes
 ===============================
 
-Boracite-TRIG is delivered as one hard block, ``trig_top``, of 720 x 206 um in
+Boracite-TRIG is delivered as one hard block, ``trig_top``, of 731.4 x 213.3 um in
 the ASAP7 PDK. It contains eight placed copies of the lane ``trig_lane`` and
 the top logic in a central spine. It runs from one clock at 1.0625 GHz and has
 one reset. Every pin is on the south edge, where the de-interleaver abuts it.

@@ -61,7 +61,7 @@ M7 share of the wire            2%           21%          21%          21%
 Setup WNS at SS                 -255.4 ps    -80.4 ps     -70.1 ps     -7.7 ps
 Setup TNS at SS                 -25.3 ns     n/a          -0.39 ns     -0.10 ns
 Hold WNS at FF                  -23.8 ps     -31.7 ps     -2.9 ps      0.0 ps
-Standard cells                  18,469       18,469       about 21,300 20,182
+Standard cells                  18,469       18,469       n/a          20,182
 =============================== ============ ============ ============ ============
 
 Run top-grt-2 was stopped in its repair, so its figures are from before it.

@@ -38,6 +38,10 @@ foreach inst [$block getInsts] {
     lappend fixed $inst
   }
 }
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 set count [llength [$block getInsts]]
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
@@ -50,10 +54,22 @@ global_route -end_incremental
 report_line $build/reports/finish_eco.rpt "hold repair added $added cells"
 
 # Route again from the updated guides
-# The router does not keep the wires of a database that it did not route in
-# the same session, so every signal wire is removed first.
+# The lane removes every signal wire first; a level that sets finish_reroute to "changed" removes only the wires of
+# the nets on the new cells, and the router keeps the rest.
 if {$added} {
-  foreach net [$block getNets] {
+  set nets [$block getNets]
+  if {[info exists finish_reroute] && $finish_reroute eq "changed"} {
+    set nets {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $before [$inst getName]]} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+      }
+    }
+    set nets [lsort -unique $nets]
+    report_line $build/reports/finish_eco.rpt "rerouting [llength $nets] nets on the new cells"
+  }
+  foreach net $nets {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }

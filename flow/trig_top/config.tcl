@@ -54,6 +54,9 @@ set max_routing_layer M7
 set routing_adjustment 0.25
 set grt_repair_rounds 2
 set critical_nets_percentage 10
+
+# After hold repair on the routed top, reroute only the nets on the new cells
+set finish_reroute changed
 set min_clock_layer M4
 set clock_rc_layer M5
 set clock_buffers {8 12}
