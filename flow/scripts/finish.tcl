@@ -30,46 +30,34 @@ report_line $build/reports/finish_eco.rpt [format "routed hold WNS at ff %.1f ps
 
 # Repair hold on the extracted wires, moving only the new cells
 # The estimate at global route differs from the routed wires by up to 11 ps on
-# the SRAM write data, so hold is repaired again on the extracted wires.
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
+# the SRAM write data, so hold is repaired again on the extracted wires. A level
+# that sets finish_hold_repair to 0 leaves that to an ECO stage instead.
+set added 0
+if {![info exists finish_hold_repair] || $finish_hold_repair} {
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
   }
+  set count [llength [$block getInsts]]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin
+  set added [expr {[llength [$block getInsts]] - $count}]
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  report_line $build/reports/finish_eco.rpt "hold repair added $added cells"
 }
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
-set count [llength [$block getInsts]]
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
-set added [expr {[llength [$block getInsts]] - $count}]
-detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
-}
-global_route -end_incremental
-report_line $build/reports/finish_eco.rpt "hold repair added $added cells"
 
 # Route again from the updated guides
-# The lane removes every signal wire first; a level that sets finish_reroute to "changed" removes only the wires of
-# the nets on the new cells, and the router keeps the rest.
+# The router does not keep the wires of a database that it did not route in
+# the same session, so every signal wire is removed first.
 if {$added} {
-  set nets [$block getNets]
-  if {[info exists finish_reroute] && $finish_reroute eq "changed"} {
-    set nets {}
-    foreach inst [$block getInsts] {
-      if {[dict exists $before [$inst getName]]} continue
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
-      }
-    }
-    set nets [lsort -unique $nets]
-    report_line $build/reports/finish_eco.rpt "rerouting [llength $nets] nets on the new cells"
-  }
-  foreach net $nets {
+  foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }

@@ -55,8 +55,10 @@ set routing_adjustment 0.25
 set grt_repair_rounds 2
 set critical_nets_percentage 10
 
-# After hold repair on the routed top, reroute only the nets on the new cells
-set finish_reroute changed
+# Leave hold on the routed top to an ECO stage
+# Rerouting only the nets of 352 new hold buffers met 436,039 violations in the router's first pass (run
+# top-finish-1), and a whole detailed route of the top takes 83 minutes.
+set finish_hold_repair 0
 set min_clock_layer M4
 set clock_rc_layer M5
 set clock_buffers {8 12}

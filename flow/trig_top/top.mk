@@ -75,7 +75,7 @@ finish_inputs += flow/trig_top/lane_hold.tcl
 cts_settings += hold_uncertainty lane_hold_margin lane_final hold_buffer_percent
 grt_settings += hold_uncertainty lane_hold_margin hold_buffer_percent dont_use grt_repair_rounds \
   critical_nets_percentage
-finish_settings += hold_uncertainty lane_hold_margin finish_reroute
+finish_settings += hold_uncertainty lane_hold_margin finish_hold_repair
 
 # Stream the lanes from their routed layout
 STREAM_BLOCK_LEFS := $(LANE_VIEWS)/trig_lane.lef
