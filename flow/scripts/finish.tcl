@@ -19,21 +19,20 @@ proc extract {} {
   }
 }
 
-# Time the routed wires
-close [open $build/reports/finish_eco.rpt w]
-extract
-set ::flow_scan_free 1
-read_constraints 1
-check_constraints
-report_line $build/reports/finish_eco.rpt [format "routed hold WNS at ff %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]]
-
 # Repair hold on the extracted wires, moving only the new cells
 # The estimate at global route differs from the routed wires by up to 11 ps on
 # the SRAM write data, so hold is repaired again on the extracted wires. A level
-# that sets finish_hold_repair to 0 leaves that to an ECO stage instead.
+# that sets finish_hold_repair to 0 leaves that to an ECO stage instead, and
+# extracts only after writing, since extraction drops the router's patches.
+close [open $build/reports/finish_eco.rpt w]
+set ::flow_scan_free 1
 set added 0
 if {![info exists finish_hold_repair] || $finish_hold_repair} {
+  extract
+  read_constraints 1
+  check_constraints
+  report_line $build/reports/finish_eco.rpt [format "routed hold WNS at ff %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]]
   set fixed {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {

@@ -78,5 +78,6 @@ grt_settings += hold_uncertainty lane_hold_margin hold_buffer_percent dont_use g
 finish_settings += hold_uncertainty lane_hold_margin finish_hold_repair
 
 # Stream the lanes from their routed layout
-STREAM_BLOCK_LEFS := $(LANE_VIEWS)/trig_lane.lef
-STREAM_BLOCK_GDS := $(BUILD_ROOT)/trig_lane/9_eco.gds
+# The DEF reader takes a relative LEF path from the DEF's own folder, and would place the lanes as empty dummies.
+STREAM_BLOCK_LEFS := $(abspath $(LANE_VIEWS)/trig_lane.lef)
+STREAM_BLOCK_GDS := $(abspath $(BUILD_ROOT)/trig_lane/9_eco.gds)
