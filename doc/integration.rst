@@ -19,7 +19,8 @@ Hand-off views
 build/NAME/handoff/, from the level's final database (``9_eco`` for the lane,
 whose routed database took one clock ECO, and ``8_final`` for the top). The
 closed design's levels are ``trig_top`` and ``trig_lane``. The lane's views
-have been built; the top's have not, because the top is not routed yet.
+have been built. The top is routed, but its views have not been written yet,
+and its timing is not closed (see the README's status).
 
 =================== ========================================= ==================
 View                File                                      Corners or modes

@@ -24,3 +24,10 @@ so_mut_skid,trig_top,signoff,,,,,,,,bench coverage mutants on the skid RTL: 30 o
 top-grt-2,trig_top,grt,-80.4,,-31.7,0,,,18469,lanes route globally without their M6 obstruction: M7 21% of the wire; repair on the router's estimate took 5 min a pass and was stopped
 top-grt-3,trig_top,grt,-70.1,-392.6,-2.9,0,,,20182,repair on the written estimate in two rounds; scan_in[12] to lane 6 routed 290 um on M2 to M4
 top-grt-4,trig_top,grt,-7.7,-98.8,0.0,0,,,20182,resistance-aware global route with the 10% most critical nets first
+top-route-1,trig_top,route,,,,0,0,,20182,83 min on 8 threads; 11510 violations after the first pass; see top-route.rst
+top-finish-1,trig_top,finish,,,-26.1,0,,,20534,352 hold buffers; rerouting their nets met 436039 violations in the first pass (patches dropped by extraction); stopped
+top-finish-2,trig_top,finish,-72.5,-9921,-26.1,0,0,,20182,no hold repair; extracted before writing, so the database lost the router's patches
+top-finish-3,trig_top,finish,-72.5,-9921,-26.1,0,0,,20182,no hold repair; extracted after writing; renamed 5 nets that shared a buffer's name
+so_top_routed1,trig_top,signoff,,,,,,,20182,stopped: netlist checks could not read a net named like a buffer
+so_top_routed2,trig_top,signoff,-72.5,-9828,-26.1,,,,20182,stopped: mirrored lanes misplaced in the GDS; 14748 M2 minimum-area errors from dropped patches
+flat-2,both,flat,-72.5,-9989,-26.1,,,,,make check-flat on trig_top 8_final and trig_lane 9_eco with extracted parasitics

@@ -27,17 +27,17 @@ Most of those were port and scan paths that the top's own skew makes hard, so
 the margin now sits only on the lane pins and the 398 registers that capture
 from lanes, as flow-only hold uncertainty.
 
-=============================== ==================== ====================
-Figure (trig_top, after the tree) SS                 FF
-=============================== ==================== ====================
-Top flops, mean and range       603.3 ps, 62.5 ps    371.2 ps, 56.4 ps
-Lane clk pins                   329.7 to 330.9 ps    about 209 ps
-Lane's own latency, mean        275.0 ps             164.5 ps
-Lane mean minus top mean        +2.4 to +2.6 ps      about +2.4 ps
-Setup WNS / TNS                 -40.2 ps / -1.76 ns
-Hold WNS                                             -0.3 ps
-Standard cells                  18,320 (about 3,400 hold buffers)
-=============================== ==================== ====================
+================================== ================================== ====================
+Figure (trig_top, after the tree)  SS                                 FF
+================================== ================================== ====================
+Top flops, mean and range          603.3 ps, 62.5 ps                  371.2 ps, 56.4 ps
+Lane clk pins                      329.7 to 330.9 ps                  about 209 ps
+Lane's own latency, mean           275.0 ps                           164.5 ps
+Lane mean minus top mean           +2.4 to +2.6 ps                    about +2.4 ps
+Setup WNS / TNS                    -40.2 ps / -1.76 ns
+Hold WNS                                                              -0.3 ps
+Standard cells                     18,320 (about 3,400 hold buffers)
+================================== ================================== ====================
 
 The 10 ps bound on the means holds at both corners. The 40 ps bound on the
 spread is missed at the top (62.5 ps, the sample registers at the outer

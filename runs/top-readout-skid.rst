@@ -30,15 +30,15 @@ depends on registers alone. The interface is unchanged: a word moves when
 ``rdo_valid`` and ``rdo_ready`` are both high, with no gap while
 ``rdo_ready`` stays high. The delay stages were taken out again.
 
-================================ ============ ============ ============
-Figure (trig_top, after the tree) top-cts-2    top-cts-3    top-cts-4
-================================ ============ ============ ============
-Setup WNS at SS                  -41.0 ps     -28.3 ps     0.0 ps
-Setup TNS at SS                  -2.14 ns     -0.43 ns     0
-Hold WNS at FF                   -0.3 ps      0.0 ps       0.0 ps
-Hold buffers                     3,348        3,649        3,199
-Standard cells                   18,272       18,563       18,469
-================================ ============ ============ ============
+================================== ============ ============ ============
+Figure (trig_top, after the tree)  top-cts-2    top-cts-3    top-cts-4
+================================== ============ ============ ============
+Setup WNS at SS                    -41.0 ps     -28.3 ps     0.0 ps
+Setup TNS at SS                    -2.14 ns     -0.43 ns     0
+Hold WNS at FF                     -0.3 ps      0.0 ps       0.0 ps
+Hold buffers                       3,348        3,649        3,199
+Standard cells                     18,272       18,563       18,469
+================================== ============ ============ ============
 
 The bench, coverage and mutants ran again on the new RTL (run so_mut_skid):
 all ten bench runs pass, 30 of 30 and 20 of 20 mutants are caught, and

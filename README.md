@@ -15,9 +15,13 @@ hardened partition placed eight times under the top.
 
 The design is **not signed off**. The lane partition is signed off: its whole sign-off
 run gives SIGNOFF PASS (run so_lane_full3, on its routed ECO database). The top
-is placed and has its clock tree but is not routed, so its layout and timing
-checks, flat timing across both levels and the late change are open (see
-Status and signoff/pending).
+is routed to GDS with no router violations, and its whole sign-off run
+(so_top_routed3) passes every check except setup and hold slack, pin slew,
+one clock-pin slew and static IR drop. Flat timing across both levels shows
+the same misses. Each open item is listed with its figure in signoff/pending
+and under Status below.
+
+![Routed top: eight lanes in two mirrored rows about the spine](runs/trig_top_routed.png)
 
 ## Targets and measured results
 
@@ -33,21 +37,27 @@ Status and signoff/pending).
 | Lane static IR drop | at most 1.0% | 0.35% (2.5 mV) | so_lane_full3 |
 | Lane power (workload) | none | 30.6 mW, SRAMs at the specification's figures | so_lane_full3 |
 | Lane utilization | 53% | 53.0% placed, 55.4% routed | lane-unrotated, so_lane_full2 |
-| Top setup slack, SS, placed | at least -47 ps (trial) | -12.1 ps | top-place-1 |
-| Top, routed and extracted | 0 | not run (top not routed) | |
-| Flat timing across both levels | 0 | not run (top not routed) | |
+| Top setup slack, SS, extracted | 0 | -72.5 ps, 505 endpoints (readout FIFO read select) | so_top_routed3 |
+| Top hold slack, FF, extracted | 0 | -26.1 ps, 323 endpoints (scan and lane paths) | so_top_routed3 |
+| Top pin slew, SS | at most 320 ps | 420 ps, 232 pins over | so_top_routed3 |
+| Top clock-pin slew at TT | at most 60 ps | 60.6 ps, 1 of 4,647 pins over | so_top_routed3 |
+| Top static IR drop | at most 2.0% | 3.50% VDD, 3.43% VSS, inside the lanes | so_top_routed3 |
+| Top router violations, DRC, LVS | none | 0, DRC_RESULT, pass | top-route-1, so_top_routed3 |
+| Flat timing across both levels, SS setup / FF hold | 0 | -72.5 ps / -26.1 ps | flat-2 |
+| Lane clock means against the top's (plan) | within 10 ps | +11.2 to +30.7 ps at SS | check-top-clock, top-finish-3 |
 | Channels between lanes | at most 12 um | 11.988 um | top-place-1 |
 | Top aspect ratio | about 3.5:1 | 3.43:1 (731.4 x 213.3 um) | top-place-1 |
-| SLVT share per level | at most 28% | lane 0.3%, top 0.2% | check-slvt |
+| SLVT share per level | at most 28% | lane 0.3%, top 0.4% routed | check-slvt |
 | Cells as placed, lane | about 28,000 | 27,560 | lane-unrotated, place |
-| Cells as placed, top | about 15,000 | 14,956 | top-place-1 |
-| Cells as placed, whole design | about 239,000 | 235,436 (8 x 27,560 + 14,956) | as above |
+| Cells as placed, top | about 15,000 | 14,181 placed, 20,182 routed (hold buffers) | top-place-2, top-finish-3 |
+| Cells as placed, whole design | about 239,000 | 234,661 (8 x 27,560 + 14,181) | as above |
 | Sustained throughput | 128 samples a cycle | 128 | bench run workload |
 | Loop latency | at most 12 cycles | 12, asserted in the bench | bench run latency |
-| Mutants caught at the top, all / control | 85% / 70% | 30 of 30 / 20 of 20 (seed 2 too) | so_mut3, so_mut_seed2_arm |
+| Mutants caught at the top, all / control | 85% / 70% | 30 of 30 / 20 of 20 | so_mut_skid, so_top_routed3 |
 | Mutants caught at the lane, all / control | 85% / 70% | 28 of 30 / 20 of 20 | so_lane_full3 |
 | Coverage, lines / branches | 90% / 90% | 99.4% / 98.4% | bench-rtl.rst |
-| Four-state reset run, scan shift through every chain | pass | pass (lane routed, top placed) | check-xprop, check-scan |
+| Four-state reset run, scan shift through every chain | pass | pass (both levels routed; 2 top, 2 lane and 16 wired lane chains) | check-xprop, check-scan |
+| NCO registers once each (design review R12) | pass | pass | check-nco |
 
 EDGE_SLOTS is 4. A trial at 3 synthesized 22,961 lane cells against 26,358 at
 4, which would bring the design to about 207,000 cells, further from the
@@ -58,8 +68,11 @@ Runs are named as in runs/runs.csv, which gives each run's stage, slack,
 overflow, router violations and area; runs/*.rst records each run that decided
 something. The lane's sign-off figures are in runs/signoff.csv (recorded by run so_lane_full2 and matched by so_lane_full3).
 
-The RTL is frozen at commit d9e6261 (the last change to rtl/). Later RTL changes
-need a reason from a report, a review or a failing test.
+The RTL is frozen at commit 6e1abde. It was first frozen at d9e6261; the one
+change since gave the readout FIFO a skid register, because the top's flow read
+-41.0 ps at SS from rdo_ready into the 135 output registers' load select (run
+top-cts-2, runs/top-readout-skid.rst). Later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Status
 
@@ -71,18 +84,25 @@ Closed:
 * RTL of both levels at full size (rtl/).
 * Self-checking testbench with ten runs (tb/trig_tb.sv), passing on the RTL
   and on the lane's netlists from random starts.
-* Constraints by mode at both levels (flow/sdc/), the flow through placement at
-  both levels, and the lane routed to GDS with one clock ECO.
+* Constraints by mode at both levels (flow/sdc/), the flow at both levels to
+  GDS, with one clock ECO on the lane.
+* The top's whole sign-off run on its routed database (so_top_routed3): function,
+  netlists, equivalence, crossings, placement, grid, routing, LVS and DRC pass.
 * The lane partition's sign-off: SIGNOFF PASS (so_lane_full3).
 
 Open, each listed in signoff/pending with its figure:
 
-* The top's routing, GDS and whole sign-off run. After its clock tree the flow
-  reads -41.0 ps at SS from rdo_ready to the load select of the 135 readout
-  output registers (run top-cts-2), and the tree's hold buffers bring the top
-  to 18,272 cells against the 15,000 estimate.
-* Flat timing across both levels, and the plan's 40 ps skew bound inside the
-  lane.
+* Top timing on the routed database: -72.5 ps of setup at SS from the readout
+  FIFO's one-hot read select into the 135 sixteen-way selects, and -26.1 ps of
+  hold at FF on scan and sample paths (so_top_routed3, flat-2). The finish
+  stage leaves hold to an ECO stage, which is not written yet: two trial
+  repairs on the routed database stopped in the tools (runs/top-route.rst).
+* Pin slew (232 pins over 320 ps at SS, among them the scan enable of the
+  FIFO's clock gates), one clock pin at 60.6 ps at TT, and static IR drop of
+  3.5% inside the lanes against the top's 2% share.
+* The plan's clock bounds: the lanes' flop means are 11 to 31 ps after the
+  top's at SS once routed (10 ps), and any two flops of one level spread over
+  66 ps at the top and 55 ps in a lane (40 ps).
 * The late change (the minimum run length N) as an ECO.
 
 The sign-off command's checks are its own; where the project checks a target
@@ -101,10 +121,11 @@ in `$FLOW_HOME/platforms/asap7`.
 | `make place LEVEL=trig_lane` | Runs the lane through synthesis, floorplan, power grid and placement; stages are `synth floorplan pdn place cts grt route finish` |
 | `make views LEVEL=trig_lane` | Writes the lane's LEF and Liberty views for the top, one corner a session |
 | `make eco LEVEL=trig_lane` | Runs the lane on to its clock ECO database and GDS |
-| `make place LEVEL=trig_top` | Runs the top through placement on the lane's views |
+| `make gds LEVEL=trig_top` | Runs the top to its routed database and GDS on the lane's views |
 | `make handoff LEVEL=trig_lane` | Writes GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode into build/trig_lane/handoff |
 | `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off command and the project's checks (hours, outside CI) |
-| `make check-scan check-xprop check-slvt check-flat` | The project's own checks (scan shift, four-state reset, SLVT share, flat timing) |
+| `make check-scan check-xprop check-slvt check-flat check-nco` | The project's own checks (scan shift, four-state reset, SLVT share, flat timing, NCO registers) |
+| `make check-top-clock LEVEL=trig_top` | Clock means and spread of the top and its lanes |
 | `signoff run signoff/trig_lane.toml` | The sign-off command at one level |
 
 Results go to build/, which can be a link to a cache folder. Stages are redone
