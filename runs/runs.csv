@@ -31,3 +31,4 @@ top-finish-3,trig_top,finish,-72.5,-9921,-26.1,0,0,,20182,no hold repair; extrac
 so_top_routed1,trig_top,signoff,,,,,,,20182,stopped: netlist checks could not read a net named like a buffer
 so_top_routed2,trig_top,signoff,-72.5,-9828,-26.1,,,,20182,stopped: mirrored lanes misplaced in the GDS; 14748 M2 minimum-area errors from dropped patches
 flat-2,both,flat,-72.5,-9989,-26.1,,,,,make check-flat on trig_top 8_final and trig_lane 9_eco with extracted parasitics
+so_top_routed3,trig_top,signoff,-72.5,-9828,-26.1,0,0,154190,20182,whole run on 8_final: 24 passed; ir slack clocks electrical levels record failed; DRC and LVS pass; mutants 30 of 30 and 20 of 20

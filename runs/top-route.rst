@@ -57,3 +57,10 @@ scripts of such a repair did not run: repair_timing stopped with EST-0104
 after an estimate was read over the extracted parasitics, with RSZ-0074 when
 the incremental global route was open, and the global router crashed in
 detailed placement without it.
+
+The whole sign-off run on that database (run so_top_routed3) passed 24
+checks, DRC (1,787 s) and LVS among them, and failed slack, electrical,
+clocks and ir with the figures above and in signoff/pending. It also failed
+levels, since the lane's passing run was made before the readout skid
+register changed rtl/top, and record, since runs/signoff.csv has no row for
+the top.

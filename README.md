@@ -16,9 +16,11 @@ hardened partition placed eight times under the top.
 The design is **not signed off**. The lane partition is signed off: its whole sign-off
 run gives SIGNOFF PASS (run so_lane_full3, on its routed ECO database). The top
 is routed to GDS with no router violations, and its whole sign-off run
-(so_top_routed3) passes every check except setup and hold slack, pin slew,
-one clock-pin slew and static IR drop. Flat timing across both levels shows
-the same misses. Each open item is listed with its figure in signoff/pending
+(so_top_routed3) passes 24 checks, DRC and LVS among them, and fails setup
+and hold slack, pin slew, one clock-pin slew and static IR drop. It also
+fails levels, because the lane's passing run predates the last RTL change,
+and record, because the top's figures are not recorded yet. Flat timing
+across both levels shows the same timing misses. Each open item is listed with its figure in signoff/pending
 and under Status below.
 
 ![Routed top: eight lanes in two mirrored rows about the spine](runs/trig_top_routed.png)
@@ -37,12 +39,14 @@ and under Status below.
 | Lane static IR drop | at most 1.0% | 0.35% (2.5 mV) | so_lane_full3 |
 | Lane power (workload) | none | 30.6 mW, SRAMs at the specification's figures | so_lane_full3 |
 | Lane utilization | 53% | 53.0% placed, 55.4% routed | lane-unrotated, so_lane_full2 |
+| Top whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; ir, slack, clocks, electrical, levels, record failed | so_top_routed3 |
+| Top power (workload), lanes included | none | 260.5 mW | so_top_routed3 |
 | Top setup slack, SS, extracted | 0 | -72.5 ps, 505 endpoints (readout FIFO read select) | so_top_routed3 |
 | Top hold slack, FF, extracted | 0 | -26.1 ps, 323 endpoints (scan and lane paths) | so_top_routed3 |
 | Top pin slew, SS | at most 320 ps | 420 ps, 232 pins over | so_top_routed3 |
 | Top clock-pin slew at TT | at most 60 ps | 60.6 ps, 1 of 4,647 pins over | so_top_routed3 |
 | Top static IR drop | at most 2.0% | 3.50% VDD, 3.43% VSS, inside the lanes | so_top_routed3 |
-| Top router violations, DRC, LVS | none | 0, DRC_RESULT, pass | top-route-1, so_top_routed3 |
+| Top router violations, DRC, LVS | none | 0, pass, pass | top-route-1, so_top_routed3 |
 | Flat timing across both levels, SS setup / FF hold | 0 | -72.5 ps / -26.1 ps | flat-2 |
 | Lane clock means against the top's (plan) | within 10 ps | +11.2 to +30.7 ps at SS | check-top-clock, top-finish-3 |
 | Channels between lanes | at most 12 um | 11.988 um | top-place-1 |
