@@ -32,3 +32,5 @@ so_top_routed1,trig_top,signoff,,,,,,,20182,stopped: netlist checks could not re
 so_top_routed2,trig_top,signoff,-72.5,-9828,-26.1,,,,20182,stopped: mirrored lanes misplaced in the GDS; 14748 M2 minimum-area errors from dropped patches
 flat-2,both,flat,-72.5,-9989,-26.1,,,,,make check-flat on trig_top 8_final and trig_lane 9_eco with extracted parasitics
 so_top_routed3,trig_top,signoff,-72.5,-9828,-26.1,0,0,154190,20182,whole run on 8_final: 24 passed; ir slack clocks electrical levels record failed; DRC and LVS pass; mutants 30 of 30 and 20 of 20
+so_lane_full4,trig_lane,signoff,2.3,0,4.8,0,0,14320,31114,SIGNOFF PASS on the RTL with the readout skid register; lane mutants 28 of 30
+so_top_levels,trig_top,signoff,,,,,,,,levels alone after so_lane_full4: passes

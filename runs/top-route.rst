@@ -64,3 +64,6 @@ clocks and ir with the figures above and in signoff/pending. It also failed
 levels, since the lane's passing run was made before the readout skid
 register changed rtl/top, and record, since runs/signoff.csv has no row for
 the top.
+The lane's whole run was then repeated on the current RTL and passed again
+(run so_lane_full4), and the top's levels check passed in a run of its own
+(so_top_levels).

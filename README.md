@@ -14,12 +14,14 @@ hardened partition placed eight times under the top.
 ![Routed lane partition: the history SRAM pair at the west, the NCO log beside it](runs/trig_lane_routed.png)
 
 The design is **not signed off**. The lane partition is signed off: its whole sign-off
-run gives SIGNOFF PASS (run so_lane_full3, on its routed ECO database). The top
+run gives SIGNOFF PASS (run so_lane_full3, on its routed ECO database, and again
+so_lane_full4 on the current RTL). The top
 is routed to GDS with no router violations, and its whole sign-off run
 (so_top_routed3) passes 24 checks, DRC and LVS among them, and fails setup
 and hold slack, pin slew, one clock-pin slew and static IR drop. It also
-fails levels, because the lane's passing run predates the last RTL change,
-and record, because the top's figures are not recorded yet. Flat timing
+failed levels, because the lane's passing run predated the last RTL change
+(levels passes after the lane's run so_lane_full4, run so_top_levels), and
+record, because the top's figures are not recorded yet. Flat timing
 across both levels shows the same timing misses. Each open item is listed with its figure in signoff/pending
 and under Status below.
 
@@ -39,7 +41,7 @@ and under Status below.
 | Lane static IR drop | at most 1.0% | 0.35% (2.5 mV) | so_lane_full3 |
 | Lane power (workload) | none | 30.6 mW, SRAMs at the specification's figures | so_lane_full3 |
 | Lane utilization | 53% | 53.0% placed, 55.4% routed | lane-unrotated, so_lane_full2 |
-| Top whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; ir, slack, clocks, electrical, levels, record failed | so_top_routed3 |
+| Top whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; ir, slack, clocks, electrical, levels, record failed; levels passes since | so_top_routed3, so_top_levels |
 | Top power (workload), lanes included | none | 260.5 mW | so_top_routed3 |
 | Top setup slack, SS, extracted | 0 | -72.5 ps, 505 endpoints (readout FIFO read select) | so_top_routed3 |
 | Top hold slack, FF, extracted | 0 | -26.1 ps, 323 endpoints (scan and lane paths) | so_top_routed3 |
