@@ -56,7 +56,14 @@ paths. Neither was repaired on the routed database in this pass. Two trial
 scripts of such a repair did not run: repair_timing stopped with EST-0104
 after an estimate was read over the extracted parasitics, with RSZ-0074 when
 the incremental global route was open, and the global router crashed in
-detailed placement without it.
+detailed placement when its callbacks were set up by an earlier region
+adjustment. A third trial, outside the flow and not yet a stage, repaired on
+the extracted parasitics with no global route in the session: 420 new or
+changed cells (365 hold buffers), and setup +3.2 ps and hold 0.0 ps with the
+new nets unestimated. A global route with the lanes' copied view and a
+detailed route of the 855 nets on those cells then went from 2,949 router
+violations after the first pass to 3 after the fifth, about 45 minutes in,
+with the other wires kept. Its extracted timing was not reached in this pass.
 
 The whole sign-off run on that database (run so_top_routed3) passed 24
 checks, DRC (1,787 s) and LVS among them, and failed slack, electrical,
