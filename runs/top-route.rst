@@ -62,8 +62,10 @@ the extracted parasitics with no global route in the session: 420 new or
 changed cells (365 hold buffers), and setup +3.2 ps and hold 0.0 ps with the
 new nets unestimated. A global route with the lanes' copied view and a
 detailed route of the 855 nets on those cells then went from 2,949 router
-violations after the first pass to 3 after the fifth, about 45 minutes in,
-with the other wires kept. Its extracted timing was not reached in this pass.
+violations after the first pass to none after about 55 minutes, with the
+other wires kept. On its extracted wires the trial read -40.8 ps of setup at
+SS and -13.8 ps of hold at FF, against -72.5 ps and -26.1 ps before, so one
+round does not close the top. Sign-off was not run on it.
 
 The whole sign-off run on that database (run so_top_routed3) passed 24
 checks, DRC (1,787 s) and LVS among them, and failed slack, electrical,
