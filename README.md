@@ -51,17 +51,17 @@ and under Status below.
 | Top router violations, DRC, LVS | none | 0, pass, pass | top-route-1, so_top_routed3 |
 | Flat timing across both levels, SS setup / FF hold | 0 | -72.5 ps / -26.1 ps | flat-2 |
 | Lane clock means against the top's (plan) | within 10 ps | +11.2 to +30.7 ps at SS | check-top-clock, top-finish-3 |
-| Channels between lanes | at most 12 um | 11.988 um | top-place-1 |
+| Channels between lanes | at most 12 um | 11.988 um, from the floorplan report (no check script at the top yet) | top-place-1 |
 | Top aspect ratio | about 3.5:1 | 3.43:1 (731.4 x 213.3 um) | top-place-1 |
 | SLVT share per level | at most 28% | lane 0.3%, top 0.4% routed | check-slvt |
 | Cells as placed, lane | about 28,000 | 27,560 | lane-unrotated, place |
 | Cells as placed, top | about 15,000 | 14,181 placed, 20,182 routed (hold buffers) | top-place-2, top-finish-3 |
 | Cells as placed, whole design | about 239,000 | 234,661 (8 x 27,560 + 14,181) | as above |
-| Sustained throughput | 128 samples a cycle | 128 | bench run workload |
+| Sustained throughput | 128 samples a cycle | 128 (bench run workload) | so_top_routed3 |
 | Loop latency | at most 12 cycles | 12, asserted in the bench | bench run latency |
 | Mutants caught at the top, all / control | 85% / 70% | 30 of 30 / 20 of 20 | so_mut_skid, so_top_routed3 |
 | Mutants caught at the lane, all / control | 85% / 70% | 28 of 30 / 20 of 20 | so_lane_full3 |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 98.4% | bench-rtl.rst |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 98.4% | so_mut_skid, so_top_routed3 |
 | Four-state reset run, scan shift through every chain | pass | pass (both levels routed; 2 top, 2 lane and 16 wired lane chains) | check-xprop, check-scan |
 | NCO registers once each (design review R12) | pass | pass | check-nco |
 
