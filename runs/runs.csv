@@ -34,3 +34,4 @@ flat-2,both,flat,-72.5,-9989,-26.1,,,,,make check-flat on trig_top 8_final and t
 so_top_routed3,trig_top,signoff,-72.5,-9828,-26.1,0,0,154190,20182,whole run on 8_final: 24 passed; ir slack clocks electrical levels record failed; DRC and LVS pass; mutants 30 of 30 and 20 of 20
 so_lane_full4,trig_lane,signoff,2.3,0,4.8,0,0,14320,31114,SIGNOFF PASS on the RTL with the readout skid register; lane mutants 28 of 30
 so_top_levels,trig_top,signoff,,,,,,,,levels alone after so_lane_full4: passes
+so_mut_rep,trig_top,signoff,,,,,,,,bench coverage mutants on the four read select copies: 30 of 30 and 20 of 20; lines 99.4% branches 98.4%

@@ -20,9 +20,14 @@ module trig_readout_fifo #(
 
   localparam int CONTROL = 7;
 
+  // Copies of the read select, each driving one slice of the word
+  // One select fanned out to all 135 bits ran through three buffer levels and missed setup by 72.5 ps once routed.
+  localparam int COPIES = 4;
+  localparam int SLICE = (WIDTH + COPIES - 1) / COPIES;
+
   logic [POINTER:0]   write_pointer;
   logic [POINTER:0]   read_pointer;
-  logic [DEPTH-1:0]   read_select;
+  (* keep *) logic [COPIES-1:0][DEPTH-1:0] read_select;
   logic [DEPTH-1:0]   entry_clk;
   logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [WIDTH-1:0]   oldest;
@@ -63,7 +68,7 @@ module trig_readout_fifo #(
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      read_select <= DEPTH'(1);
+      read_select <= {COPIES{DEPTH'(1)}};
       head_valid <= 1'b0;
     end else begin
       if (write)
@@ -71,7 +76,8 @@ module trig_readout_fifo #(
       if (load)
         read_pointer <= read_pointer + 1'b1;
       if (load)
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        for (int c = 0; c < COPIES; c++)
+          read_select[c] <= {read_select[c][DEPTH-2:0], read_select[c][DEPTH-1]};
       if (load)
         head_valid <= 1'b1;
       else if (head_ready)
@@ -83,8 +89,9 @@ module trig_readout_fifo #(
   // A binary pointer fanned out to 135 sixteen-way muxes was the top's worst path after placement.
   always_comb begin
     oldest = '0;
-    for (int k = 0; k < DEPTH; k++)
-      oldest = oldest | (entry[k] & {WIDTH{read_select[k]}});
+    for (int b = 0; b < WIDTH; b++)
+      for (int k = 0; k < DEPTH; k++)
+        oldest[b] = oldest[b] | (entry[k][b] & read_select[b / SLICE][k]);
   end
 
   trig_clock_gate u_out_gate (
