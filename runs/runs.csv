@@ -35,3 +35,5 @@ so_top_routed3,trig_top,signoff,-72.5,-9828,-26.1,0,0,154190,20182,whole run on 
 so_lane_full4,trig_lane,signoff,2.3,0,4.8,0,0,14320,31114,SIGNOFF PASS on the RTL with the readout skid register; lane mutants 28 of 30
 so_top_levels,trig_top,signoff,,,,,,,,levels alone after so_lane_full4: passes
 so_mut_rep,trig_top,signoff,,,,,,,,bench coverage mutants on the four read select copies: 30 of 30 and 20 of 20; lines 99.4% branches 98.4%
+ir-grid-A,trig_top,pdn,,,,,,,,trial grid on the top floorplan with the lanes' current alone: M8 and M9 2.0 um at 6 um; static drop 2.17% VDD (3.49% with the old grid)
+ir-grid-B,trig_top,pdn,,,,,,,,trial grid as ir-grid-A with M7 straps at 5.44 um; static drop 1.43% VDD

@@ -15,15 +15,18 @@ foreach layer {M5 M6} {
 }
 
 # Build the core grid up to M9, whose straps are the supply pins under the bumps
-# M7 straps cover about a tenth of the M7 tracks, so the sample buses can cross the lanes on M7.
+# The lanes draw 93% of the top's current through M7 straps onto their M6 straps. With M7 at a 10.88 um pitch and
+# M8 and M9 1.6 um wide at 10 um, the static drop read 3.50% on VDD (run so_top_routed3); in trial grids on the same
+# floorplan, with the lanes' current alone, M8 and M9 at 2.0 um on a 6 um pitch gave 2.17%, and M7 at 5.44 um as
+# well 1.43% (runs ir-grid-A and ir-grid-B). The M7 straps then take about a fifth of the M7 tracks over a lane.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.896 -pitch 10.88 -offset 2.72
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.176 -pitch 5.44 -offset 1.36
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -74,11 +74,15 @@ Runs are named as in runs/runs.csv, which gives each run's stage, slack,
 overflow, router violations and area; runs/*.rst records each run that decided
 something. The lane's sign-off figures are in runs/signoff.csv (recorded by run so_lane_full2 and matched by so_lane_full3).
 
-The RTL is frozen at commit 6e1abde. It was first frozen at d9e6261; the one
-change since gave the readout FIFO a skid register, because the top's flow read
--41.0 ps at SS from rdo_ready into the 135 output registers' load select (run
-top-cts-2, runs/top-readout-skid.rst). Later RTL changes need a reason from a
-report, a review or a failing test.
+The RTL is frozen at commit 8f1c2c8. It was first frozen at d9e6261. Two
+changes came since, each for a report: the readout FIFO got a skid register,
+because the top's flow read -41.0 ps at SS from rdo_ready into the 135 output
+registers' load select (run top-cts-2, runs/top-readout-skid.rst, frozen again
+at 6e1abde); and its one-hot read select became four copies, each driving a
+quarter of the word, because the routed top missed setup by 72.5 ps at SS
+through the one select's three buffer levels into the 135 sixteen-way selects
+(run so_top_routed3, runs/top-read-select.rst). Later RTL changes need a reason
+from a report, a review or a failing test.
 
 ## Status
 
