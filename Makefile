@@ -91,6 +91,12 @@ grt_settings := $(COMMON_SETTINGS) sdc clock_rc_layer min_routing_layer min_cloc
 route_settings := $(grt_settings)
 finish_settings := $(grt_settings)
 
+# ECO on the routed database: the generic stage buffers SRAM clock pins, and a level may replace it
+eco_output := 9_eco.odb
+eco_previous := 8_final.odb
+eco_inputs = $(FLOW_TCL) flow/scripts/eco.tcl flow/scripts/sram_clock.tcl $(SDC) $(BUILD)/8_final.spef $(call hook,eco)
+eco_settings := $(grt_settings) macro_clock_pin clock_slew_limit
+
 synth_command = $(YOSYS) flow/scripts/synth.tcl
 stage_command = $(OPENROAD) flow/scripts/$(1).tcl
 
@@ -162,17 +168,13 @@ $(BUILD)/reports/$(LEVEL).png: $(BUILD)/final.gds flow/scripts/picture.py | $(BU
 gds: $(BUILD)/final.gds
 picture: $(BUILD)/reports/$(LEVEL).png
 
-# Clock ECO on the routed database, outside the stage chain
-eco_output := 9_eco.odb
-eco_previous := 8_final.odb
-eco_inputs = $(FLOW_TCL) flow/scripts/eco.tcl flow/scripts/sram_clock.tcl $(SDC) $(BUILD)/8_final.spef $(call hook,eco)
-eco_settings := $(grt_settings) macro_clock_pin clock_slew_limit
+# ECO on the routed database, outside the stage chain
 $(eval $(call stage_rules,eco))
 
-$(BUILD)/9_eco.gds: $(BUILD)/9_eco.odb flow/scripts/stream.py
+$(BUILD)/9_eco.gds: $(BUILD)/9_eco.odb flow/scripts/stream.py $(STREAM_BLOCK_LEFS) $(STREAM_BLOCK_GDS)
 	@echo "$(LEVEL): eco gds"
 	$(PYTHON_EXE) flow/scripts/stream.py --def $(BUILD)/9_eco.def --design $(LEVEL) \
-	  --tech $(KLAYOUT_DIR)/asap7.lyt --lef $(STREAM_LEFS) --gds $(STREAM_GDS) \
+	  --tech $(KLAYOUT_DIR)/asap7.lyt --lef $(STREAM_LEFS) $(STREAM_BLOCK_LEFS) --gds $(STREAM_GDS) $(STREAM_BLOCK_GDS) \
 	  --black-box fakeram_256x128 fakeram_256x64 --output $@.tmp > $(BUILD)/logs/eco_gds.log 2>&1 \
 	  || { tail -30 $(BUILD)/logs/eco_gds.log; exit 1; }
 	mv $@.tmp $@; tail -1 $(BUILD)/logs/eco_gds.log

@@ -50,6 +50,7 @@ step lane-views make views LEVEL=trig_lane ABSTRACT_SOURCE=4_place
 # Top synthesis and its constraints
 step top-synth make synth LEVEL=trig_top THREADS="$THREADS"
 step top-early signoff run signoff/trig_top.toml --early build/trig_top/1_synth.v -j "$THREADS" --out "$OUT/trig_top.early"
+step top-floorplan make check-top-floorplan check-top-floorplan-selftest LEVEL=trig_top THREADS="$THREADS"
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -30,7 +30,7 @@ step lane-build make eco gds LEVEL=trig_lane THREADS="$THREADS"
 step lane-views make views LEVEL=trig_lane ABSTRACT_SOURCE=9_eco
 
 # Build the top on those views
-step top-build make finish gds LEVEL=trig_top THREADS="$THREADS"
+step top-build make eco LEVEL=trig_top THREADS="$THREADS"
 
 # Run the sign-off command at each level, the lane first
 step lane-signoff signoff run signoff/trig_lane.toml -j "$THREADS"
@@ -38,7 +38,7 @@ step top-signoff signoff run signoff/trig_top.toml -j "$THREADS"
 
 # Run the project's own checks
 step lane-checks make check-scan check-slvt check-floorplan check-sram-vias check-nco LEVEL=trig_lane
-step top-checks make check-scan check-slvt check-top-clock LEVEL=trig_top
+step top-checks make check-scan check-slvt check-top-clock check-top-floorplan LEVEL=trig_top THREADS="$THREADS"
 step reset-check make check-xprop
 step flat-timing make check-flat
 

@@ -51,8 +51,8 @@ def parasitics_of(odb):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build-root", default="build")
-    parser.add_argument("--top-odb", help="default: the latest of 8_final, 6_grt and 5_cts")
-    parser.add_argument("--lane-odb", help="default: the lane's 8_final")
+    parser.add_argument("--top-odb", help="default: the latest of 9_eco, 8_final, 6_grt and 5_cts")
+    parser.add_argument("--lane-odb", help="default: the lane's 9_eco, else its 8_final")
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
     parser.add_argument("--work", help="default: the top's checks folder")
     parser.add_argument("--threads", type=int, default=4)
@@ -61,11 +61,13 @@ def main():
     top_build = Path(args.build_root) / "trig_top"
     top_odb = args.top_odb
     if not top_odb:
-        found = [top_build / name for name in ("8_final.odb", "6_grt.odb", "5_cts.odb") if (top_build / name).exists()]
+        found = [top_build / name for name in ("9_eco.odb", "8_final.odb", "6_grt.odb", "5_cts.odb") if (top_build / name).exists()]
         if not found:
             sys.exit("top_clock_check: FAIL, the top has no clock tree yet")
         top_odb = found[0]
-    lane_odb = args.lane_odb or Path(args.build_root) / "trig_lane" / "8_final.odb"
+    lane_build = Path(args.build_root) / "trig_lane"
+    lane_odb = args.lane_odb or next((lane_build / name for name in ("9_eco.odb", "8_final.odb")
+                                      if (lane_build / name).exists()), lane_build / "8_final.odb")
     work = Path(args.work or top_build / "checks" / "clock")
     work.mkdir(parents=True, exist_ok=True)
     say(f"top {top_odb}, lane {lane_odb}")

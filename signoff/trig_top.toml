@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/trig_top/1_synth.v"
-odb = "build/trig_top/8_final.odb"
-gds = "build/trig_top/final.gds"
+odb = "build/trig_top/9_eco.odb"
+gds = "build/trig_top/9_eco.gds"
 
 [[mode]]
 name = "func"

@@ -59,6 +59,8 @@ set critical_nets_percentage 10
 # Rerouting only the nets of 352 new hold buffers met 436,039 violations in the router's first pass (run
 # top-finish-1), and a whole detailed route of the top takes 83 minutes.
 set finish_hold_repair 0
+# The ECO stage's setup target: the nets that it adds are timed without wires until they are routed
+set eco_setup_margin 30
 set min_clock_layer M4
 set clock_rc_layer M5
 set clock_buffers {8 12}
@@ -66,7 +68,9 @@ set clock_buffers {8 12}
 # Placement and repair
 set place_density 0.45
 set hold_margin 0
-set setup_margin 0
+# Routed wires read up to 65 ps slower than the global route's estimate on the readout buffer's select nets
+# (top-grt-4 against top-route-1), so repair aims 20 ps above zero.
+set setup_margin 20
 
 # Hold buffers may reach 40% of the instances at the tree stage; the default 20% stopped repair (RSZ-0060, run top-cts-3)
 set hold_buffer_percent 40

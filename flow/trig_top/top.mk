@@ -81,3 +81,22 @@ finish_settings += hold_uncertainty lane_hold_margin finish_hold_repair
 # The DEF reader takes a relative LEF path from the DEF's own folder, and would place the lanes as empty dummies.
 STREAM_BLOCK_LEFS := $(abspath $(LANE_VIEWS)/trig_lane.lef)
 STREAM_BLOCK_GDS := $(abspath $(BUILD_ROOT)/trig_lane/9_eco.gds)
+
+# Repair the routed top on its extracted wires with the top's own ECO stage
+# The finish stage leaves hold to it (finish_hold_repair), and it repairs slew and setup as well.
+eco_command = $(OPENROAD) flow/trig_top/timing_eco.tcl
+eco_inputs += flow/trig_top/timing_eco.tcl flow/trig_top/lane_view.tcl flow/trig_top/lane_hold.tcl flow/trig_top/finish.tcl
+eco_settings += hold_uncertainty lane_hold_margin hold_buffer_percent dont_use eco_setup_margin
+
+# Lane rows, plain channels and aspect ratio of the floorplan
+.PHONY: check-top-floorplan check-top-floorplan-selftest
+check-top-floorplan: $(BUILD)/2_floorplan.odb
+	$(OPENROAD_PYTHON) scripts/check_top_floorplan.py --odb $<
+
+check-top-floorplan-selftest: $(BUILD)/2_floorplan.odb
+	mkdir -p $(SELFTEST)/logs
+	@echo "selftest: floorplan check against a wide channel and a turned lane"
+	GOOD_ODB=$< BAD_ODB=$(SELFTEST)/floorplan_bad.odb $(OPENROAD) tests/cases/top_floorplan_bad.tcl \
+	  > $(SELFTEST)/logs/floorplan_bad.log 2>&1
+	python3 scripts/expect_failure.py --says tests/cases/top_floorplan_bad.says -- \
+	  $(OPENROAD_PYTHON) scripts/check_top_floorplan.py --odb $(SELFTEST)/floorplan_bad.odb

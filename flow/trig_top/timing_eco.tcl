@@ -1,0 +1,142 @@
+# trig_top timing ECO on the routed database
+#
+# Repairs slew, setup and hold on the extracted wires of 8_final, moves only the new and changed cells, and routes
+# again only the nets whose pins changed, keeping every other wire.
+
+source flow/scripts/load.tcl
+load_stage 8_final.odb {ss ff}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+foreach pattern $dont_use {
+  set_dont_use [get_lib_cells */$pattern]
+}
+set block [ord::get_db_block]
+set report $build/reports/eco_repair.rpt
+close [open $report w]
+
+proc report_slack {report when} {
+  report_line $report [format "%s: setup WNS at ss %.1f ps, hold WNS at ff %.1f ps, %d instances" $when \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]] [llength [[ord::get_db_block] getInsts]]]
+}
+
+# Time the routed top on its extracted wires
+# Nothing is estimated and nothing is globally routed in this session before the repair: repair_timing stopped with
+# EST-0104 where an estimate was read under the extracted parasitics, and with RSZ-0074 while an incremental global
+# route was open (runs/top-route.rst). The nets that repair adds have no parasitics until they are routed, and a
+# trial of this repair lost 44 ps of setup once they were (+3.2 ps before routing, -40.8 ps after), so setup is
+# repaired to eco_setup_margin above zero.
+set ::flow_scan_free 1
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/8_final.spef
+}
+read_constraints 1
+check_constraints
+source flow/trig_top/lane_hold.tcl
+report_slack $report before
+
+# Note each cell's master and place, to find what the repair changes
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair with every placed cell held, then free the changed ones for legalisation
+remove_fillers
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+report_slack $report "repaired, new nets unrouted"
+
+# Nets on a new, resized or moved cell
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+report_line $report "[llength $changed] new or resized cells, [dict size $touched] nets to route again"
+
+# Route globally with the lanes in their routing view, then in detail only the touched nets
+source flow/trig_top/lane_view.tcl
+lane_view_for_routing {ss ff}
+global_route -resistance_aware -congestion_report_file $build/reports/eco_congestion.rpt
+lane_view_restore
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+file delete $build/reports/eco_drc.rpt
+detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+set violations 0
+if {[file exists $build/reports/eco_drc.rpt]} {
+  set violations [llength [regexp -all -inline {violation type} [exec cat $build/reports/eco_drc.rpt]]]
+}
+report_line $report "router violations $violations"
+if {$violations} {
+  write_db $build/9_eco_failed.odb
+  error "eco: $violations violations remain, see $build/reports/eco_drc.rpt"
+}
+
+# Fill the rows again and connect the new cells' supplies
+set fillers {}
+foreach vt $vts {
+  foreach name {FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_[dict get $vt_suffix $vt]
+  }
+}
+filler_placement $fillers
+connect_supplies
+if {[catch check_placement message]} {
+  write_db $build/9_eco_failed.odb
+  error $message
+}
+source flow/trig_top/finish.tcl
+
+# Write before extraction, which drops the router's patches
+write_stage 9_eco.odb
+write_def $build/9_eco.def.tmp
+file rename -force $build/9_eco.def.tmp $build/9_eco.def
+
+# Extract and time the final wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/9_eco.spef
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $build/9_eco.spef
+}
+read_constraints 1
+check_constraints
+stage_report eco
+report_slack $report after
+report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} > $build/reports/eco_paths.rpt
+report_checks -path_delay min -group_path_count 20 -scenes ff > $build/reports/eco_hold_paths.rpt
