@@ -13,20 +13,13 @@ import sys
 
 import odb
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from check_floorplan import Check  # noqa: E402
+
 CHANNEL_MAX = 12.0
 TOP_ASPECT = 3.5
 LANE_ASPECT = 2.0
 ABOUT = 0.05
-
-
-class Check:
-    def __init__(self):
-        self.failures = 0
-
-    def report(self, group, passed, text):
-        print(f"{'ok  ' if passed else 'FAIL'} {group}: {text}")
-        if not passed:
-            self.failures += 1
 
 
 def main():

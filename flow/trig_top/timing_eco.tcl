@@ -15,9 +15,13 @@ set report $build/reports/eco_repair.rpt
 close [open $report w]
 
 proc report_slack {report when} {
-  report_line $report [format "%s: setup WNS at ss %.1f ps, hold WNS at ff %.1f ps, %d instances" $when \
-    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]] [llength [[ord::get_db_block] getInsts]]]
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} { incr cells }
+  }
+  report_line $report [format "%s: setup WNS at ss %.1f ps, hold WNS at ff %.1f ps, %d instances besides fillers" \
+    $when [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]] $cells]
 }
 
 # Time the routed top on its extracted wires
