@@ -37,3 +37,10 @@ so_top_levels,trig_top,signoff,,,,,,,,levels alone after so_lane_full4: passes
 so_mut_rep,trig_top,signoff,,,,,,,,bench coverage mutants on the four read select copies: 30 of 30 and 20 of 20; lines 99.4% branches 98.4%
 ir-grid-A,trig_top,pdn,,,,,,,,trial grid on the top floorplan with the lanes' current alone: M8 and M9 2.0 um at 6 um; static drop 2.17% VDD (3.49% with the old grid)
 ir-grid-B,trig_top,pdn,,,,,,,,trial grid as ir-grid-A with M7 straps at 5.44 um; static drop 1.43% VDD
+top-place-3,trig_top,place,0,0,-37.8,,,,14504,four read select copies; M7 straps at 5.44 um; setup margin 20 ps; hold with ideal clock
+top-cts-5,trig_top,cts,0,0,-0.2,,,,18717,own tree on the new grid
+top-grt-5,trig_top,grt,7.5,0,-15.0,0,,,20780,two repair rounds at a 20 ps setup margin; hold -15.0 ps after the last incremental route
+top-route-2,trig_top,route,,,,0,0,,20780,65 min on 8 threads; 12048 violations after the first pass; M7 111833 of 542211 um
+top-finish-4,trig_top,finish,-14.4,-141.2,-17.0,0,0,154195,20780,no hold repair; setup from the readout word_valid into the FIFO entries; hold on sample inputs
+top-eco-trial,trig_top,eco,-40.1,,-13.8,0,0,,,timing_eco.tcl on top-finish-3 (old RTL and grid): 455 cells; +31.9 ps before routing; 896 nets rerouted; 0 violations
+ir-routed-lanes,trig_top,finish,,,,,,,,static drop with the lanes' current alone on top-finish-4's grid: 1.43% VDD

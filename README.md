@@ -15,15 +15,15 @@ hardened partition placed eight times under the top.
 
 The design is **not signed off**. The lane partition is signed off: its whole sign-off
 run gives SIGNOFF PASS (run so_lane_full3, on its routed ECO database, and again
-so_lane_full4 on the current RTL). The top
-is routed to GDS with no router violations, and its whole sign-off run
-(so_top_routed3) passes 24 checks, DRC and LVS among them, and fails setup
-and hold slack, pin slew, one clock-pin slew and static IR drop. It also
-failed levels, because the lane's passing run predated the last RTL change
-(levels passes after the lane's run so_lane_full4, run so_top_levels), and
-record, because the top's figures are not recorded yet. Flat timing
-across both levels shows the same timing misses. Each open item is listed with its figure in signoff/pending
-and under Status below.
+so_lane_full4 on the current RTL). The top's last whole sign-off run
+(so_top_routed3, first pass) passed 24 checks, DRC and LVS among them, and
+failed setup and hold slack, pin slew, one clock-pin slew and static IR drop.
+A second pass since gave the readout FIFO four copies of its read select,
+made the top's grid denser and added an ECO stage: routed again with no
+violations, the flow reads -14.4 ps of setup at SS and -17.0 ps of hold at FF
+on the extracted wires (top-finish-4), and the lanes' current alone drops
+1.43% (ir-routed-lanes). Sign-off has not been run on the second pass. Each
+open item is listed with its figure in signoff/pending and under Status below.
 
 ![Routed top: eight lanes in two mirrored rows about the spine](runs/trig_top_routed.png)
 
@@ -43,25 +43,25 @@ and under Status below.
 | Lane utilization | 53% | 53.0% placed, 55.4% routed | lane-unrotated, so_lane_full2 |
 | Top whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; ir, slack, clocks, electrical, levels, record failed; levels passes since | so_top_routed3, so_top_levels |
 | Top power (workload), lanes included | none | 260.5 mW | so_top_routed3 |
-| Top setup slack, SS, extracted | 0 | -72.5 ps, 505 endpoints (readout FIFO read select) | so_top_routed3 |
-| Top hold slack, FF, extracted | 0 | -26.1 ps, 323 endpoints (scan and lane paths) | so_top_routed3 |
+| Top setup slack, SS, extracted | 0 | -72.5 ps, 505 endpoints (readout FIFO read select); second pass, flow's own extraction: -14.4 ps | so_top_routed3, top-finish-4 |
+| Top hold slack, FF, extracted | 0 | -26.1 ps, 323 endpoints (scan and lane paths); second pass, flow's own extraction: -17.0 ps | so_top_routed3, top-finish-4 |
 | Top pin slew, SS | at most 320 ps | 420 ps, 232 pins over | so_top_routed3 |
 | Top clock-pin slew at TT | at most 60 ps | 60.6 ps, 1 of 4,647 pins over | so_top_routed3 |
-| Top static IR drop | at most 2.0% | 3.50% VDD, 3.43% VSS, inside the lanes | so_top_routed3 |
-| Top router violations, DRC, LVS | none | 0, pass, pass | top-route-1, so_top_routed3 |
+| Top static IR drop | at most 2.0% | 3.50% VDD, 3.43% VSS, inside the lanes; denser grid since: 1.43% VDD with the lanes' current alone (not sign-off's run) | so_top_routed3, ir-routed-lanes |
+| Top router violations, DRC, LVS | none | 0, pass, pass; second pass 0 router violations, DRC and LVS not run | top-route-1, so_top_routed3, top-route-2 |
 | Flat timing across both levels, SS setup / FF hold | 0 | -72.5 ps / -26.1 ps | flat-2 |
 | Lane clock means against the top's (plan) | within 10 ps | +11.2 to +30.7 ps at SS | check-top-clock, top-finish-3 |
-| Channels between lanes | at most 12 um | 11.988 um, from the floorplan report (no check script at the top yet) | top-place-1 |
-| Top aspect ratio | about 3.5:1 | 3.43:1 (731.4 x 213.3 um) | top-place-1 |
+| Plain channels between lanes | at most 12 um | 11.664 um, every channel | check-top-floorplan on top-place-3 |
+| Top aspect ratio | about 3.5:1 | 3.45:1 (731.376 x 212.220 um) | check-top-floorplan on top-place-3 |
 | SLVT share per level | at most 28% | lane 0.3%, top 0.4% routed | check-slvt |
 | Cells as placed, lane | about 28,000 | 27,560 | lane-unrotated, place |
-| Cells as placed, top | about 15,000 | 14,181 placed, 20,182 routed (hold buffers) | top-place-2, top-finish-3 |
-| Cells as placed, whole design | about 239,000 | 234,661 (8 x 27,560 + 14,181) | as above |
+| Cells as placed, top | about 15,000 | 14,504 placed, 20,780 routed (hold buffers) | top-place-3, top-finish-4 |
+| Cells as placed, whole design | about 239,000 | 234,984 (8 x 27,560 + 14,504) | as above |
 | Sustained throughput | 128 samples a cycle | 128 (bench run workload) | so_top_routed3 |
 | Loop latency | at most 12 cycles | 12, asserted in the bench | bench run latency |
-| Mutants caught at the top, all / control | 85% / 70% | 30 of 30 / 20 of 20 | so_mut_skid, so_top_routed3 |
+| Mutants caught at the top, all / control | 85% / 70% | 30 of 30 / 20 of 20 | so_mut_rep |
 | Mutants caught at the lane, all / control | 85% / 70% | 28 of 30 / 20 of 20 | so_lane_full3 |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 98.4% | so_mut_skid, so_top_routed3 |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 98.4% | so_mut_rep |
 | Four-state reset run, scan shift through every chain | pass | pass (both levels routed; 2 top, 2 lane and 16 wired lane chains) | check-xprop, check-scan |
 | NCO registers once each (design review R12) | pass | pass | check-nco |
 
@@ -102,14 +102,16 @@ Closed:
 
 Open, each listed in signoff/pending with its figure:
 
-* Top timing on the routed database: -72.5 ps of setup at SS from the readout
-  FIFO's one-hot read select into the 135 sixteen-way selects, and -26.1 ps of
-  hold at FF on scan and sample paths (so_top_routed3, flat-2). The finish
-  stage leaves hold to an ECO stage, which is not written yet: two trial
-  repairs on the routed database stopped in the tools (runs/top-route.rst).
-* Pin slew (232 pins over 320 ps at SS, among them the scan enable of the
-  FIFO's clock gates), one clock pin at 60.6 ps at TT, and static IR drop of
-  3.5% inside the lanes against the top's 2% share.
+* Top timing on the routed database: the second pass reads -14.4 ps of setup
+  at SS and -17.0 ps of hold at FF on the flow's own extraction (top-finish-4;
+  the first pass's sign-off run read -72.5 ps and -26.1 ps, so_top_routed3).
+  The finish stage leaves hold to the top's ECO stage (make eco), whose trial
+  on the first pass closed neither (-40.1 ps / -13.8 ps, top-eco-trial), as
+  the nets that it adds are timed without wires until they are routed
+  (runs/top-read-select.rst).
+* Pin slew (232 pins over 320 ps at SS), one clock pin at 60.6 ps at TT, and
+  static IR drop of 3.5% against 2% in the first pass's sign-off run; the
+  second pass has a denser grid and has not been signed off.
 * The plan's clock bounds: the lanes' flop means are 11 to 31 ps after the
   top's at SS once routed (10 ps), and any two flops of one level spread over
   66 ps at the top and 55 ps in a lane (40 ps).
@@ -132,10 +134,12 @@ in `$FLOW_HOME/platforms/asap7`.
 | `make views LEVEL=trig_lane` | Writes the lane's LEF and Liberty views for the top, one corner a session |
 | `make eco LEVEL=trig_lane` | Runs the lane on to its clock ECO database and GDS |
 | `make gds LEVEL=trig_top` | Runs the top to its routed database and GDS on the lane's views |
+| `make eco LEVEL=trig_top` | Repairs the routed top on its extracted wires, routes the touched nets again, and writes 9_eco and its GDS, which sign-off reads |
 | `make handoff LEVEL=trig_lane` | Writes GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode into build/trig_lane/handoff |
 | `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off command and the project's checks (hours, outside CI) |
 | `make check-scan check-xprop check-slvt check-flat check-nco` | The project's own checks (scan shift, four-state reset, SLVT share, flat timing, NCO registers) |
 | `make check-top-clock LEVEL=trig_top` | Clock means and spread of the top and its lanes |
+| `make check-top-floorplan LEVEL=trig_top` | Lane rows and orientations, plain channels at most 12 um, aspect about 3.5:1 |
 | `signoff run signoff/trig_lane.toml` | The sign-off command at one level |
 
 Results go to build/, which can be a link to a cache folder. Stages are redone
