@@ -92,3 +92,21 @@ the first pass, then 560, 431, 52 and 0). On the extracted wires setup read -40.
 -13.8 ps, against -72.5 ps and -26.1 ps before: the 30 ps margin did not make
 up for the new nets, which repair times without wires (EST-0027, wire load
 models). One round closes neither.
+
+On the second pass the stage ran in the build (run top-eco-1): repair added or
+resized 789 cells and reached -0.1 ps of setup and 0.0 ps of hold with the new
+nets unrouted; the 1,564 touched nets routed with no violations (3,577 after
+the first pass, then 417, 369, 9 and 0), and the GDS was written.
+
+=============================== ============== ==============
+Figure (trig_top, extracted)    top-finish-4   top-eco-1
+=============================== ============== ==============
+Setup WNS / TNS at SS           -14.4 / -141.2 -2.4 / -5.9 ps
+Hold WNS / TNS at FF            -17.0 / -2627  -6.6 / -13.3 ps
+Standard cells                  20,780         21,536
+=============================== ============== ==============
+
+These are the flow's own extraction and timing. The worst setup path starts
+at the readout skid register's ``hold_valid``, the worst hold path at a lane
+return-data register. A second round of the stage on 9_eco, or a hold margin,
+is the next step.

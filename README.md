@@ -21,8 +21,9 @@ failed setup and hold slack, pin slew, one clock-pin slew and static IR drop.
 A second pass since gave the readout FIFO four copies of its read select,
 made the top's grid denser and added an ECO stage: routed again with no
 violations, the flow reads -14.4 ps of setup at SS and -17.0 ps of hold at FF
-on the extracted wires (top-finish-4), and the lanes' current alone drops
-1.43% (ir-routed-lanes). Sign-off has not been run on the second pass. Each
+on the extracted wires (top-finish-4), and -2.4 ps and -6.6 ps after one
+round of the ECO stage (top-eco-1); the lanes' current alone drops 1.43%
+(ir-routed-lanes). Sign-off has not been run on the second pass. Each
 open item is listed with its figure in signoff/pending and under Status below.
 
 ![Routed top: eight lanes in two mirrored rows about the spine](runs/trig_top_routed.png)
@@ -43,8 +44,8 @@ open item is listed with its figure in signoff/pending and under Status below.
 | Lane utilization | 53% | 53.0% placed, 55.4% routed | lane-unrotated, so_lane_full2 |
 | Top whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; ir, slack, clocks, electrical, levels, record failed; levels passes since | so_top_routed3, so_top_levels |
 | Top power (workload), lanes included | none | 260.5 mW | so_top_routed3 |
-| Top setup slack, SS, extracted | 0 | -72.5 ps, 505 endpoints (readout FIFO read select); second pass, flow's own extraction: -14.4 ps | so_top_routed3, top-finish-4 |
-| Top hold slack, FF, extracted | 0 | -26.1 ps, 323 endpoints (scan and lane paths); second pass, flow's own extraction: -17.0 ps | so_top_routed3, top-finish-4 |
+| Top setup slack, SS, extracted | 0 | -72.5 ps, 505 endpoints (readout FIFO read select); second pass, flow's own extraction: -14.4 ps, -2.4 ps after the ECO stage | so_top_routed3, top-finish-4, top-eco-1 |
+| Top hold slack, FF, extracted | 0 | -26.1 ps, 323 endpoints (scan and lane paths); second pass, flow's own extraction: -17.0 ps, -6.6 ps after the ECO stage | so_top_routed3, top-finish-4, top-eco-1 |
 | Top pin slew, SS | at most 320 ps | 420 ps, 232 pins over | so_top_routed3 |
 | Top clock-pin slew at TT | at most 60 ps | 60.6 ps, 1 of 4,647 pins over | so_top_routed3 |
 | Top static IR drop | at most 2.0% | 3.50% VDD, 3.43% VSS, inside the lanes; denser grid since: 1.43% VDD with the lanes' current alone (not sign-off's run) | so_top_routed3, ir-routed-lanes |
@@ -55,7 +56,7 @@ open item is listed with its figure in signoff/pending and under Status below.
 | Top aspect ratio | about 3.5:1 | 3.45:1 (731.376 x 212.220 um) | check-top-floorplan on top-place-3 |
 | SLVT share per level | at most 28% | lane 0.3%, top 0.4% routed | check-slvt |
 | Cells as placed, lane | about 28,000 | 27,560 | lane-unrotated, place |
-| Cells as placed, top | about 15,000 | 14,504 placed, 20,780 routed (hold buffers) | top-place-3, top-finish-4 |
+| Cells as placed, top | about 15,000 | 14,504 placed, 21,536 after the ECO (hold buffers) | top-place-3, top-eco-1 |
 | Cells as placed, whole design | about 239,000 | 234,984 (8 x 27,560 + 14,504) | as above |
 | Sustained throughput | 128 samples a cycle | 128 (bench run workload) | so_top_routed3 |
 | Loop latency | at most 12 cycles | 12, asserted in the bench | bench run latency |
@@ -105,9 +106,9 @@ Open, each listed in signoff/pending with its figure:
 * Top timing on the routed database: the second pass reads -14.4 ps of setup
   at SS and -17.0 ps of hold at FF on the flow's own extraction (top-finish-4;
   the first pass's sign-off run read -72.5 ps and -26.1 ps, so_top_routed3).
-  The finish stage leaves hold to the top's ECO stage (make eco), whose trial
-  on the first pass closed neither (-40.1 ps / -13.8 ps, top-eco-trial), as
-  the nets that it adds are timed without wires until they are routed
+  The finish stage leaves hold to the top's ECO stage (make eco), which left
+  -2.4 ps of setup and -6.6 ps of hold after one round (top-eco-1), as the
+  nets that it adds are timed without wires until they are routed
   (runs/top-read-select.rst).
 * Pin slew (232 pins over 320 ps at SS), one clock pin at 60.6 ps at TT, and
   static IR drop of 3.5% against 2% in the first pass's sign-off run; the
