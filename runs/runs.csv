@@ -45,3 +45,4 @@ top-finish-4,trig_top,finish,-14.4,-141.2,-17.0,0,0,154195,20780,no hold repair;
 top-eco-trial,trig_top,eco,-40.1,,-13.8,0,0,,,timing_eco.tcl on top-finish-3 (old RTL and grid): 455 cells; +31.9 ps before routing; 896 nets rerouted; 0 violations
 ir-routed-lanes,trig_top,finish,,,,,,,,static drop with the lanes' current alone on top-finish-4's grid: 1.43% VDD
 top-eco-1,trig_top,eco,-2.4,-5.9,-6.6,0,0,154195,21536,make eco on top-finish-4: 789 new or resized cells; -0.1 ps before routing; 1564 nets rerouted (3577 violations after the first pass then 417 369 9 0); hold TNS -13.3 ps
+so_top_eco1,trig_top,signoff,-2.4,-2.4,-1.8,0,0,154195,21536,--only slack electrical clocks ir on 9_eco: ir 1.42% VDD 1.41% VSS and clocks (45.5 ps TT) pass; 9 pins over slew; hold 61 endpoints

@@ -110,3 +110,11 @@ These are the flow's own extraction and timing. The worst setup path starts
 at the readout skid register's ``hold_valid``, the worst hold path at a lane
 return-data register. A second round of the stage on 9_eco, or a hold margin,
 is the next step.
+
+Sign-off's slack, electrical, clocks and ir checks on 9_eco (run
+so_top_eco1, the other checks not run) read -2.4 ps of setup at SS on
+``rdo_data[127]`` from ``hold_valid``, -1.8 ps of hold at FF on 61 of 10,807
+endpoints (sample inputs, 31 ps in all), 9 pins over the 320 ps slew limit
+at SS (worst 350 ps), and passed clocks (clock-pin slew 45.5 ps at TT, port
+skew 32 ps at SS) and static IR drop (1.42% on VDD, 1.41% on VSS, at the
+lanes).

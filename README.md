@@ -22,9 +22,12 @@ A second pass since gave the readout FIFO four copies of its read select,
 made the top's grid denser and added an ECO stage: routed again with no
 violations, the flow reads -14.4 ps of setup at SS and -17.0 ps of hold at FF
 on the extracted wires (top-finish-4), and -2.4 ps and -6.6 ps after one
-round of the ECO stage (top-eco-1); the lanes' current alone drops 1.43%
-(ir-routed-lanes). Sign-off has not been run on the second pass. Each
-open item is listed with its figure in signoff/pending and under Status below.
+round of the ECO stage (top-eco-1). Sign-off's slack, electrical, clocks and
+ir checks on that database (so_top_eco1) read -2.4 ps of setup at SS and
+-1.8 ps of hold at FF, 9 pins over the slew limit, and pass clocks (45.5 ps
+at TT) and IR drop (1.42% VDD, 1.41% VSS); its other checks, DRC and LVS
+among them, have not been run on the second pass. Each open item is listed
+with its figure in signoff/pending and under Status below.
 
 ![Routed top: eight lanes in two mirrored rows about the spine](runs/trig_top_routed.png)
 
@@ -44,11 +47,11 @@ open item is listed with its figure in signoff/pending and under Status below.
 | Lane utilization | 53% | 53.0% placed, 55.4% routed | lane-unrotated, so_lane_full2 |
 | Top whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; ir, slack, clocks, electrical, levels, record failed; levels passes since | so_top_routed3, so_top_levels |
 | Top power (workload), lanes included | none | 260.5 mW | so_top_routed3 |
-| Top setup slack, SS, extracted | 0 | -72.5 ps, 505 endpoints (readout FIFO read select); second pass, flow's own extraction: -14.4 ps, -2.4 ps after the ECO stage | so_top_routed3, top-finish-4, top-eco-1 |
-| Top hold slack, FF, extracted | 0 | -26.1 ps, 323 endpoints (scan and lane paths); second pass, flow's own extraction: -17.0 ps, -6.6 ps after the ECO stage | so_top_routed3, top-finish-4, top-eco-1 |
-| Top pin slew, SS | at most 320 ps | 420 ps, 232 pins over | so_top_routed3 |
-| Top clock-pin slew at TT | at most 60 ps | 60.6 ps, 1 of 4,647 pins over | so_top_routed3 |
-| Top static IR drop | at most 2.0% | 3.50% VDD, 3.43% VSS, inside the lanes; denser grid since: 1.43% VDD with the lanes' current alone (not sign-off's run) | so_top_routed3, ir-routed-lanes |
+| Top setup slack, SS, extracted | 0 | -2.4 ps, 1 output (was -72.5 ps, 505 endpoints, first pass) | so_top_eco1, so_top_routed3 |
+| Top hold slack, FF, extracted | 0 | -1.8 ps, 61 endpoints on sample inputs (was -26.1 ps, 323 endpoints, first pass) | so_top_eco1, so_top_routed3 |
+| Top pin slew, SS | at most 320 ps | 350 ps, 9 pins over (was 420 ps, 232 pins) | so_top_eco1, so_top_routed3 |
+| Top clock-pin slew at TT | at most 60 ps | 45.5 ps, pass (was 60.6 ps) | so_top_eco1, so_top_routed3 |
+| Top static IR drop | at most 2.0% | 1.42% VDD, 1.41% VSS, pass (was 3.50% / 3.43% before the denser grid) | so_top_eco1, so_top_routed3 |
 | Top router violations, DRC, LVS | none | 0, pass, pass; second pass 0 router violations, DRC and LVS not run | top-route-1, so_top_routed3, top-route-2 |
 | Flat timing across both levels, SS setup / FF hold | 0 | -72.5 ps / -26.1 ps | flat-2 |
 | Lane clock means against the top's (plan) | within 10 ps | +11.2 to +30.7 ps at SS | check-top-clock, top-finish-3 |
@@ -107,12 +110,13 @@ Open, each listed in signoff/pending with its figure:
   at SS and -17.0 ps of hold at FF on the flow's own extraction (top-finish-4;
   the first pass's sign-off run read -72.5 ps and -26.1 ps, so_top_routed3).
   The finish stage leaves hold to the top's ECO stage (make eco), which left
-  -2.4 ps of setup and -6.6 ps of hold after one round (top-eco-1), as the
+  -2.4 ps of setup and -6.6 ps of hold after one round (top-eco-1; sign-off
+  reads -2.4 ps and -1.8 ps, so_top_eco1), as the
   nets that it adds are timed without wires until they are routed
   (runs/top-read-select.rst).
-* Pin slew (232 pins over 320 ps at SS), one clock pin at 60.6 ps at TT, and
-  static IR drop of 3.5% against 2% in the first pass's sign-off run; the
-  second pass has a denser grid and has not been signed off.
+* Pin slew: 9 pins over 320 ps at SS, up to 350 ps (so_top_eco1).
+* The whole sign-off run of the second pass (DRC, LVS and the rest are not
+  run on it yet).
 * The plan's clock bounds: the lanes' flop means are 11 to 31 ps after the
   top's at SS once routed (10 ps), and any two flops of one level spread over
   66 ps at the top and 55 ps in a lane (40 ps).
