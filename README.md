@@ -99,9 +99,14 @@ Closed:
 * Self-checking testbench with ten runs (tb/trig_tb.sv), passing on the RTL
   and on the lane's netlists from random starts.
 * Constraints by mode at both levels (flow/sdc/), the flow at both levels to
-  GDS, with one clock ECO on the lane.
-* The top's whole sign-off run on its routed database (so_top_routed3): function,
-  netlists, equivalence, crossings, placement, grid, routing, LVS and DRC pass.
+  GDS, with one clock ECO on the lane and a timing ECO stage at the top
+  (top-eco-1).
+* The top's whole sign-off run on its first routed database (so_top_routed3):
+  function, netlists, equivalence, crossings, placement, grid, routing, LVS
+  and DRC pass. On the second pass's ECO database, sign-off's clocks (45.5 ps
+  at TT) and static IR drop (1.42% VDD, 1.41% VSS) pass (so_top_eco1).
+* The top's floorplan check: plain channels 11.664 um (at most 12), aspect
+  3.45:1 (about 3.5:1), on top-place-3 and on the routed top-finish-4.
 * The lane partition's sign-off: SIGNOFF PASS (so_lane_full3).
 
 Open, each listed in signoff/pending with its figure:
@@ -115,6 +120,12 @@ Open, each listed in signoff/pending with its figure:
   nets that it adds are timed without wires until they are routed
   (runs/top-read-select.rst).
 * Pin slew: 9 pins over 320 ps at SS, up to 350 ps (so_top_eco1).
+* Flat timing and the plan's clock bounds on the second pass (not rerun;
+  first-pass figures in signoff/pending).
+* Code shared with other stages: the top ECO stage's detailed-route count and
+  fill block repeats flow/scripts/eco.tcl, finish.tcl and route.tcl; one proc
+  in flow/scripts/load.tcl would rerun every stage of both levels, so it is
+  left for a rebuild.
 * The whole sign-off run of the second pass (DRC, LVS and the rest are not
   run on it yet).
 * The plan's clock bounds: the lanes' flop means are 11 to 31 ps after the
