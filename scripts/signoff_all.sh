@@ -26,7 +26,7 @@ step() {
 }
 
 # Build the lane to its ECO database and write its views from it
-step lane-build make eco gds LEVEL=trig_lane THREADS="$THREADS"
+step lane-build make eco gds LEVEL=trig_lane
 step lane-views make views LEVEL=trig_lane ABSTRACT_SOURCE=9_eco
 
 # Build the top on those views

@@ -30,3 +30,10 @@ top_supply_layer = "M6"
 # SRAM power assumed for IR drop
 [power]
 macro_mw = { fakeram_256x128 = 1.5, fakeram_256x64 = 0.8 }
+
+# Outline frozen with the RTL: the lane core sized for 53% utilization
+# (171.4 x 86.8 um die; cells, taps and SRAMs over the core as placed)
+[[goal]]
+figure = "die_area_um2"
+min = 14850
+max = 14900

@@ -71,3 +71,10 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 128
+
+# Outline frozen with the RTL: two rows of four lanes, 12 um channels and the
+# spine (731.376 x 212.220 um, 3.45:1)
+[[goal]]
+figure = "die_area_um2"
+min = 155000
+max = 155400

@@ -34,7 +34,13 @@ if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
 }
 
 # Drive and load every port
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views leave the clock undriven, because the view would otherwise
+# count the driver into every arc.
+set driven [all_inputs]
+if {[info exists ::timing_view] && $::timing_view} {
+  set driven [lsearch -all -inline -not -exact $driven [get_ports clk]]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 

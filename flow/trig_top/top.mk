@@ -8,7 +8,7 @@ LANE_VIEWS := $(BUILD_ROOT)/trig_lane/views
 LANE_VIEW_FILES := $(LANE_VIEWS)/trig_lane.lef $(foreach corner,ss ff tt,$(LANE_VIEWS)/trig_lane_$(corner).lib)
 
 $(LANE_VIEW_FILES):
-	$(MAKE) LEVEL=trig_lane views
+	$(MAKE) LEVEL=trig_lane THREADS=4 views
 
 # Redo every stage when a view changes
 $(foreach stage,$(STAGES),$(eval $(stage)_inputs += $(LANE_VIEW_FILES) flow/trig_top/pin_order.txt))
