@@ -6,12 +6,15 @@ fails. The rows give the case, its severity, the fix that is now part of the
 specification (doc/specification.rst) and of doc/interface.rst, and the run or
 check that covers it. No target was relaxed to close a row. Rows R1 to R15
 concern the architecture, the floorplan and the budgets. Rows S1 to S6 concern
-the detail of the lane processing and the command link.
+the detail of the lane processing and the command link. Rows L1 to L5 concern
+the late change, the minimum run length N.
 
 The status column says which covering runs have been made and what they gave.
 The bench runs named there passed on the RTL in the sign-off command's bench
 check (record runs/bench-rtl.rst). Gate-level runs, layout checks and flat
 timing are marked where they have not been run yet.
+The late change's rows are fixed in the change, and their runs belong to the
+late change's bench and its ECO database, which have not been run.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +223,69 @@ timing are marked where they have not been run yet.
        with bit 31 clear.
      - link
      - passes on the RTL
+   * - L1
+     - With every flag gated by the edge's own run, the short kind is gone
+       once N is 2 or more, because a short pulse's own run is 1 or less for
+       any ``WIDTH_MIN`` of 1 UI or less. At 4.25 Gb/s with ``WIDTH_MIN`` at
+       0.8 UI and N = 5, five 0 bits followed by a 1 bit narrowed to 0.75 UI
+       are never reported.
+     - serious
+     - Short and long are gated by the run before the pulse, which is the
+       previous judged edge's run, and early and late by the edge's own run.
+       For slot 0 a register holds the run of the last edge of the previous
+       word with edges, and it is cleared to an unknown run when that edge is
+       forgotten.
+     - gate (the pulse above at N = 5, and a runt at N = 1)
+     - fixed in the change
+   * - L2
+     - An unmeasured edge's run reads 0, so at N = 1 the first edge after a
+       reset, a lost word, a disabled word or an overflow word loses its
+       early and late violations. An edge 0.15 UI late against a
+       ``LATE_LIMIT`` of 0.094 UI after a lost word gives no trigger.
+     - serious
+     - An unknown run is not a short run, so an unmeasured edge passes the
+       gate, and so does a short or long edge whose previous edge is
+       unmeasured.
+     - gate (the first edge after a lost word at N = 0, 1 and 15)
+     - fixed in the change
+   * - L3
+     - The plan left overflow words out of the gate. A late edge at position
+       100 with a run of 2 then still triggers at N = 4 when it falls in an
+       overflow word, and in no other word.
+     - minor
+     - The gate applies in every word. An overflow word whose slot
+       violations are all gated reports overflow at position 1023 when the
+       overflow kind is enabled, as any overflow word without a slot
+       violation, and nothing when it is disabled. The trigger time then
+       moves within the word (late at 100 becomes overflow at 1023), and the
+       lane can lose the merge to another lane's earlier violation in that
+       word.
+     - gate_overflow
+     - fixed in the change
+   * - L4
+     - The plan named no word from which a ``RUN_CTRL`` write applies. It
+       also keeps the record's flags as measured, so the first flagged slot
+       of the trigger word's history entry can be an edge whose violation N
+       gated, and a host that takes that slot finds the wrong edge.
+     - serious
+     - N is read in the select logic beside the kind enables, so a write
+       applies from the same word as a write of ``CTRL``. N = 0, the reset
+       value, leaves the lane exactly as the closed design. The host finds
+       the trigger edge in the history by its position.
+     - gate (the first word after a ``RUN_CTRL`` write), and the ten existing
+       runs at N = 0
+     - fixed in the change
+   * - L5
+     - The plan put four gates on the slots' edge violations without saying
+       where. A gate after the word's pick drops the word's violation when
+       its first violating edge is gated, where a later slot or the overflow
+       should report.
+     - minor
+     - The gate goes on each slot's enabled flags, which feed the kind
+       priority, the found bit and the position select, in the select logic
+       that ends in the ``DESKEW`` adder. The saturated run field (31 for 31
+       or more) is compared with N there. About 16 flag branches and 60
+       cells, about 100 with the slot-0 register, under 2% of the lane's
+       31,114 instances.
+     - timing check of the ECO database (sign-off level ``trig_lane_eco``)
+     - fixed in the change

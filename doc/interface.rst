@@ -175,8 +175,8 @@ Two lanes violating in one word             One trigger. ``trg_lanes`` has both,
                                             from the smallest position, then the lowest lane.
 ``rdo_ready`` held low                      The reply waits. The lanes' pulls stop when the output
                                             buffer is full. Samples, triggers and recording go on.
-Overflow word                               Kind 5 only when no edge of the word violates. The
-                                            first edge after it is unmeasured.
+Overflow word                               Kind 5 only when no edge of the word violates after
+                                            the gate by N. The first edge after it is unmeasured.
 A sample word during reset                  Discarded.
 =========================================== ======================================================
 
@@ -249,6 +249,16 @@ commands give no trigger until the next ARM. A violation is reported only for a
 word recorded since the ARM (see `Arm and freeze`_), so a trigger's word is
 always recorded. It is still in the history ring when ``POST_COUNT`` is at most
 495, and in the NCO log when it is at most 239.
+
+The history keeps each edge's flags as measured, before the kind enables and
+the gate by N, so the trigger word's entry can show a flagged slot ahead of the
+edge that triggered. You therefore find that edge by its position. For a
+trigger of kind 1 to 4, the trigger word has cycle index
+``n = stamp - POST_COUNT - 16``, with the freeze stamp of the unload header.
+The lanes of ``trg_lanes`` each violated in that word, and in the entry of one
+of them the trigger's edge is the slot whose position field equals bits 10:0 of
+``trg_time - 1024 * n - DESKEW``, with that lane's ``DESKEW``. A trigger of kind
+5 has position ``1023 + DESKEW`` and no slot.
 
 After a trigger with index n (for FORCE, the header's cycle), the lanes record up
 to and including the word with cycle index ``n + POST_COUNT + 16`` and then
@@ -329,7 +339,7 @@ Address Name             Bits     Field
 \                        31:16    ``LATE_LIMIT``, unsigned, 2^-16 UI
 7       ``WIDTH_LIMIT``  15:0     ``WIDTH_MIN``, 1/64 sample
 \                        31:16    ``WIDTH_MAX``, 1/64 sample
-8       ``RUN_CTRL``     3:0      reserved for the minimum run length N
+8       ``RUN_CTRL``     3:0      minimum run length N, in bits
 \                        31:4     reserved
 9       ``DESKEW``       10:0     signed offset added to the violation position
 \                        31:11    reserved
@@ -339,6 +349,11 @@ Address Name             Bits     Field
 A write reaches the lane's pipeline in one cycle of the lane. Words already in
 the pipeline are judged with whatever value each stage sees. The host writes the
 configuration before ARM, and the link's ordering makes that safe.
+
+The kind enables and N are read in the same stage, so a write of either applies
+from the same word. A word with cycle index i is judged with the kind enables
+and N of the last WRITE whose second payload word was accepted in cycle i + 5 or
+earlier.
 
 Lane processing
 ---------------
@@ -471,6 +486,18 @@ is never short or long. Violation flags:
 * short: measured and ``W < WIDTH_MIN``;
 * long: measured and ``W > WIDTH_MAX``.
 
+The record keeps these flags as measured. Where the lane selects its violation,
+the minimum run length N gates each flag by a run, and the flag passes when
+that run is at least N or unknown:
+
+* early and late by the edge's own r;
+* short and long by the run before the pulse, which is the r of the previous
+  judged edge (for the first edge of a word, the last edge of the previous
+  word with edges).
+
+The run of an unmeasured edge is unknown, although its record holds 0. With
+N = 0 every flag passes.
+
 History word
 ^^^^^^^^^^^^
 
@@ -498,12 +525,13 @@ With S = 3, bits 127:96 hold 0.
 Lane violation
 ^^^^^^^^^^^^^^
 
-An edge violates when one of its flags is set with its kind enabled in
-``CTRL``. The word's violation is its first violating edge in slot order, with
-the lowest kind code among that edge's enabled flags, and position ``p +
-DESKEW`` (11-bit signed, wrapping). When no edge violates, an overflow word with
-the overflow kind enabled reports kind 5 at position 1023 + ``DESKEW``. Only a
-word recorded since the ARM reports a violation.
+An edge violates when one of its flags is set, passes the gate by N and has its
+kind enabled in ``CTRL``. The word's violation is its first violating edge in
+slot order, with the lowest kind code among that edge's passing enabled flags,
+and position ``p + DESKEW`` (11-bit signed, wrapping). When no edge violates,
+an overflow word with the overflow kind enabled reports kind 5 at position
+1023 + ``DESKEW``. This includes an overflow word whose flagged edges are all
+gated by N. Only a word recorded since the ARM reports a violation.
 
 Lost words
 ^^^^^^^^^^
@@ -565,6 +593,8 @@ earlier cycle. A word that is on ``smp_data`` in cycle c is in the lane's histor
 stage in cycle c + 12. An arm or freeze on the lane's pins in cycle a applies to
 the words in the history stage from cycle a + 2 on, so the word is recorded when
 the last ``frz_arm`` or ``frz_freeze`` on the pins up to cycle c + 10 was an arm.
+The word is judged with the kind enables and N of the last write on the ``cfg_*``
+pins up to cycle c + 8.
 ``vio_valid`` for a word is high only if the word is recorded.
 
 An unload starts with ``rdo_start`` (lane frozen). Each ``rdo_pull`` then returns

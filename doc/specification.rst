@@ -583,27 +583,85 @@ R11   kit SRAM models OR writes                      own SRAM models
 R12   duplicated NCO registers merged                keep attributes, `Pipeline`_
 R13   spine-to-lane skew and hold unowned            `Clock tree`_
 R14   control group wider than the centre channel    top pins
+L1    short pulse gated by its own run               `Late change`_
+L2    unmeasured edge loses early and late           `Late change`_
+L3    gated slot violations in an overflow word      `Late change`_
+L4    first word of N, gated flags in the history    `Late change`_
+L5    gate placement and its size                    `Late change`_
 ===== ============================================== ============================
 
 Late change
 -----------
 
-The serial-analysis use needs a violation to count only after at least N
-identical bits. N is held in ``RUN_CTRL[3:0]``, a reserved field that already
-exists, reads back and is forwarded by the top, so its flops are in the closed
-design. The run length is already in every record. The change adds, per slot,
-a compare of the record's run field against N and a gate on the slot's edge
-violation, so an edge counts as early, late, short or long only when its run
-field is at least N. N = 0, the reset value, leaves the lane as it is. The
-record's flags stay as measured, and overflow words are not affected.
+The serial-analysis use needs a violation to count only after a run of at
+least N identical bits. N is held in ``RUN_CTRL[3:0]``, a field that was
+reserved for it. The field already reads back and is forwarded by the top, so
+its flops are in the closed design, and the run length is already in every
+record. The change is therefore a gate in the lane's violation select. The
+records, the history, the loop and the top are not changed. With N = 0, the
+reset value, every flag passes and the lane behaves exactly as the closed
+design. The rule itself is given in the Boracite-TRIG interface, section
+Limits and records.
 
-Four compares and four gates, with their buffering and resizing, stay well
-under 2% of the lane's instances (560). The change is made as an ECO on the
-closed lane database with outline, pins and top unchanged, beside the history
-SRAMs under the density screen, and flat timing is rerun. The frozen RTL and
-scripts stay as they are. The RTL and test change is a patch in eco/ that make
-applies to a copy, and the levels ``trig_lane_eco`` and ``trig_top_eco`` sign
-off against the same limits.
+Each flag is gated by the run that leads into what it judges. Early and late
+judge the edge, so they take the edge's own run. Short and long judge the
+pulse that ends at the edge, so they take the run before that pulse, which is
+the run of the previous judged edge. A short pulse's own run is 1 or less for
+any ``WIDTH_MIN`` of 1 UI or less, and gating it by that run would remove the
+short kind for every N of 2 or more. For example, at 4.25 Gb/s with
+``WIDTH_MIN`` at 0.8 UI and N = 5, five 0 bits followed by a 1 bit narrowed to
+0.75 UI give a short falling edge whose own run is 1. The run before the
+pulse is 5, so the edge is reported.
+
+An unknown run is not a short run, so an unmeasured edge passes the gate. The
+first edge after a reset, a lost word, a disabled word or an overflow word
+keeps its early and late violations, and the edge after it keeps its short and
+long ones. Without this rule, an edge 0.15 UI late against a ``LATE_LIMIT`` of
+0.094 UI after a lost word would give no trigger at N = 1.
+
+The gate applies in every word, overflow words included. An overflow word
+whose slot violations are all gated reports the overflow kind at position
+1023 when that kind is enabled, as any overflow word without a slot violation
+does, and nothing when it is disabled. N can therefore move a trigger within
+its word. In an overflow word, a late edge at position 100 with a run of 2
+reports late at 100 for N up to 2. At N = 4 the word reports overflow at 1023
+instead, and a lane with an earlier violation in that word then wins the
+merge.
+
+N is read by the same select logic as the kind enables, so a write of
+``RUN_CTRL`` applies from the same word as a write of ``CTRL``. The record's
+flags in the history stay as measured. A history word can thus show a flagged
+slot ahead of the trigger edge whose violation N gated, and the host finds the
+trigger edge by its position, as the interface's section Trigger describes.
+
+Each slot's four flags, masked by the kind enables, feed the kind priority,
+the word's found bit and the position select. This logic lies between the
+record register and the violation register and ends in the ``DESKEW`` adder.
+The gate goes on the masked flags, so a gated slot passes the word's violation
+on to the next slot and then to the overflow, as a disabled kind does. Per
+slot, the record's 5-bit run field is compared with N in the same cycle. The
+saturated field reads 31, which means 31 or more and passes every N up to 15.
+The record's unmeasured bit passes the slot whatever its run field holds.
+Early and late take the slot's own compare, short and long the compare of the
+slot before. For slot 0 a 5-bit register holds the run of the last edge of
+the previous word with edges. It is loaded from the record register, takes 31
+for an unmeasured edge, and is set to 31 whenever the previous edge is
+forgotten (after a reset, a lost word or an overflow word), so that an unknown
+run passes.
+
+The gate has about 16 flag branches and about 60 cells, and about 100 with the
+slot-0 register. That is under 2% of the lane's 31,114 instances (622) and
+well inside the 560 cells that the density screen was sized for. The compare
+works on register outputs beside the kind enables, and its result joins the
+flags ahead of the kind priority, so it lengthens the path into the
+``DESKEW`` adder. The ECO database is timed on that path.
+
+The change is made as an ECO on the closed lane database with outline, pins
+and top unchanged, beside the history SRAMs under the density screen, and flat
+timing is rerun. The frozen RTL and scripts stay as they are. The RTL and test
+changes are patches in eco/. ``make eco-source`` copies the sources into the
+build folder and applies every patch there in name order, and the levels
+``trig_lane_eco`` and ``trig_top_eco`` sign off against the same limits.
 
 Verification
 ------------
@@ -648,6 +706,19 @@ unload         unload ordering, back-pressure on ``rdo_ready``, unload while
                armed
 rearm          re-arm with the ring wrapped twice, arm against pending
                unloads, violations in flight at the arm
+============== ==============================================================
+
+The bench of the late change adds two runs, which makes 12:
+
+============== ==============================================================
+Run            Checks
+============== ==============================================================
+gate           a short pulse after a run of five at N = 5 and a runt at
+               N = 1, the first edge after a lost word at N = 0, 1 and 15,
+               and the first word that a ``RUN_CTRL`` write applies to
+gate_overflow  an overflow word whose slot violations N gates, with the
+               overflow kind enabled and disabled, and a second lane with an
+               earlier violation in that word
 ============== ==============================================================
 
 The installed ``signoff`` command checks each level (``trig_lane``,
