@@ -80,14 +80,14 @@ finish_inputs = $(FLOW_TCL) flow/scripts/finish.tcl $(SDC) $(call hook,finish)
 # Settings each stage reads from the level's config.tcl
 COMMON_SETTINGS := design vts macro_masters
 synth_settings := $(COMMON_SETTINGS) clock_period
-floorplan_settings := $(COMMON_SETTINGS) sdc core_utilization core_aspect core_margin place_growth \
+floorplan_settings := $(COMMON_SETTINGS) sdc die_size core_utilization core_aspect core_margin place_growth \
   macro_halo sram_channel pin_layer scan_enable
 pdn_settings := $(COMMON_SETTINGS) macro_halo clock_rc_layer
-place_settings := $(COMMON_SETTINGS) sdc clock_rc_layer min_routing_layer max_routing_layer place_density \
-  screen_width screen_density macro_halo setup_margin scan_chains scan_in scan_out scan_sync_pattern
+place_settings := $(COMMON_SETTINGS) sdc slew_margin clock_rc_layer min_routing_layer max_routing_layer place_density \
+  screen_width screen_density macro_halo setup_margin scan_group_gates scan_chains scan_in scan_out scan_sync_pattern
 cts_settings := $(COMMON_SETTINGS) sdc clock_port clock_rc_layer min_routing_layer min_clock_layer \
   max_routing_layer macro_clock_pin clock_buffers setup_margin hold_margin
-grt_settings := $(COMMON_SETTINGS) sdc clock_rc_layer min_routing_layer min_clock_layer max_routing_layer \
+grt_settings := $(COMMON_SETTINGS) sdc slew_margin clock_rc_layer min_routing_layer min_clock_layer max_routing_layer \
   routing_adjustment setup_margin hold_margin
 route_settings := $(grt_settings)
 finish_settings := $(grt_settings)

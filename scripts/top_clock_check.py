@@ -41,7 +41,7 @@ def measure(level, odb, parasitics, corner, output, args, slew=None):
 
 def parasitics_of(odb):
     name = Path(odb).name
-    if name.startswith("8_"):
+    if name.startswith(("8_", "9_")):
         return str(Path(odb).with_suffix(".spef"))
     if name.startswith(("6_", "7_")):
         return "global"

@@ -10,15 +10,6 @@ run_hook finish
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 
-proc extract {} {
-  global build kit_dir
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-  write_spef $build/8_final.spef
-  foreach corner [sta::scenes] {
-    read_spef -corner $corner $build/8_final.spef
-  }
-}
-
 # Repair hold on the extracted wires, moving only the new cells
 # The estimate at global route differs from the routed wires by up to 11 ps on
 # the SRAM write data, so hold is repaired again on the extracted wires. A level
@@ -28,7 +19,7 @@ close [open $build/reports/finish_eco.rpt w]
 set ::flow_scan_free 1
 set added 0
 if {![info exists finish_hold_repair] || $finish_hold_repair} {
-  extract
+  extract_wires $build/8_final.spef
   read_constraints 1
   check_constraints
   report_line $build/reports/finish_eco.rpt [format "routed hold WNS at ff %.1f ps" \
@@ -61,42 +52,15 @@ if {$added} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  file delete $build/reports/finish_drc.rpt
-  detailed_route -output_drc $build/reports/finish_drc.rpt -verbose 1
-  set violations 0
-  if {[file exists $build/reports/finish_drc.rpt]} {
-    set violations [llength [regexp -all -inline {violation type} [exec cat $build/reports/finish_drc.rpt]]]
-  }
-  report_line $build/reports/finish_eco.rpt "router violations after the repair $violations"
-  if {$violations} {
-    write_db $build/8_final_failed.odb
-    error "finish: $violations violations remain, see $build/reports/finish_drc.rpt"
-  }
+  route_detail finish $build/reports/finish_eco.rpt 8_final_failed.odb "router violations after the repair"
 }
 
-# Fill the rows, then connect the supplies of the new cells
-# Decap cells carry M1 shapes that can break spacing to routed wires, so only
-# plain fillers go in after routing.
-set fillers {}
-foreach vt $vts {
-  foreach name {FILLER FILLERxp5} {
-    lappend fillers ${name}_ASAP7_75t_[dict get $vt_suffix $vt]
-  }
-}
-filler_placement $fillers
-connect_supplies
-if {[catch check_placement message]} {
-  write_db $build/8_final_failed.odb
-  error $message
-}
-
-# Write before extraction, which drops the router's patches
-write_stage 8_final.odb
-write_def $build/8_final.def.tmp
-file rename -force $build/8_final.def.tmp $build/8_final.def
+# Fill, write and extract
+fill_rows 8_final_failed.odb
+write_routed 8_final
 
 # Report timing on the final wires
-extract
+extract_wires $build/8_final.spef
 read_constraints 1
 check_constraints
 stage_report finish

@@ -29,6 +29,14 @@ set core_area [expr {($cell_area * $place_growth + $macro_area) / $core_utilizat
 set row_pair [expr {2 * $row_height}]
 set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $row_pair) * $row_pair}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+
+# Take a frozen outline where the level gives one
+# Synthesis then no longer moves the outline; the utilization above is only reported.
+if {[info exists die_size]} {
+  lassign $die_size die_width die_height
+  set core_width [expr {$die_width - 2 * $core_margin}]
+  set core_height [expr {$die_height - 2 * $core_margin}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 

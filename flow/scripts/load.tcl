@@ -210,3 +210,54 @@ proc write_stage {stage_file} {
   write_db $::build/$stage_file.tmp
   file rename -force $::build/$stage_file.tmp $::build/$stage_file
 }
+
+# Route in detail, and fail on any violation that the router leaves
+proc route_detail {name report failed {label "router violations"}} {
+  set drc $::build/reports/${name}_drc.rpt
+  file delete $drc
+  detailed_route -output_drc $drc -verbose 1
+  set violations 0
+  if {[file exists $drc]} {
+    set violations [llength [regexp -all -inline {violation type} [exec cat $drc]]]
+  }
+  report_line $report "$label $violations"
+  if {$violations} {
+    write_db $::build/$failed
+    error "$name: $violations violations remain, see $drc"
+  }
+}
+
+# Fill the rows, then connect the supplies of the new cells
+# Decap cells carry M1 shapes that can break spacing to routed wires, so only
+# plain fillers go in after routing.
+proc fill_rows {failed} {
+  global vts vt_suffix
+  set fillers {}
+  foreach vt $vts {
+    foreach name {FILLER FILLERxp5} {
+      lappend fillers ${name}_ASAP7_75t_[dict get $vt_suffix $vt]
+    }
+  }
+  filler_placement $fillers
+  connect_supplies
+  if {[catch check_placement message]} {
+    write_db $::build/$failed
+    error $message
+  }
+}
+
+# Write the database and DEF before extraction, which drops the router's patches
+proc write_routed {stage} {
+  write_stage $stage.odb
+  write_def $::build/$stage.def.tmp
+  file rename -force $::build/$stage.def.tmp $::build/$stage.def
+}
+
+# Extract the routed wires and read them at every corner
+proc extract_wires {spef} {
+  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
+}

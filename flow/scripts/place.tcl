@@ -31,8 +31,8 @@ foreach port $unbuffered {
   port_buffer $port BUFx2_ASAP7_75t_[dict get $vt_suffix [lindex $vts 0]]
 }
 
-# Repair slew, load and setup
-repair_design
+# Repair slew, load and setup, below the slew limit by the level's margin
+repair_design {*}[expr {[info exists slew_margin] ? [list -slew_margin $slew_margin] : {}}]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 

@@ -102,6 +102,30 @@ proc snake {flops columns band} {
 
 # Stitch the scan flops into chains by location and drive the scan outputs.
 # Returns the scan inputs that still need a port buffer.
+proc group_by_clock_gate {order} {
+  set groups [dict create]
+  foreach inst $order {
+    set gate ""
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq ""} break
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        set gate [$driver getName]
+        break
+      }
+      if {![string match BUF* $master]} break
+      set net [[$driver findITerm A] getNet]
+    }
+    dict lappend groups $gate $inst
+  }
+  return [concat {*}[dict values $groups]]
+}
+
 proc scan_stitch {chains scan_in scan_out sync_pattern report} {
   set block [ord::get_db_block]
   set flops {}
@@ -123,6 +147,13 @@ proc scan_stitch {chains scan_in scan_out sync_pattern report} {
   for {set chain 0} {$chain < $chains} {incr chain} {
     set members [lmap entry [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] { lindex $entry 0 }]
     set order [snake $members 2 $band]
+
+    # Keep each clock gate's registers together, where the level asks for it
+    # A hop between a gated branch and a free one shares only the tree's root, so its hold check carries the
+    # derates of two long uncommon paths.
+    if {[info exists ::scan_group_gates] && $::scan_group_gates} {
+      set order [group_by_clock_gate $order]
+    }
 
     # Keep a synchroniser's first stage off the chain's end
     if {$sync_pattern ne "" && [string match $sync_pattern [[lindex $order end] getName]]} {

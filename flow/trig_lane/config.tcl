@@ -13,6 +13,8 @@ set macro_masters {fakeram_256x128 fakeram_256x64}
 set macro_clock_pin clk
 
 # Floorplan: cells, taps and SRAMs over the core, width twice the height
+# The outline is frozen with the RTL at the size that 53% utilization gave.
+set die_size {171.072 86.940}
 set core_utilization 0.53
 set core_aspect 2.0
 set core_margin 1.08

@@ -135,6 +135,96 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_cl
 }
 set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name==trig_lane"] -filter "name==$macro_clock_pin"]
 
+# Delay the clock gates whose registers arrive early
+# The tree builder balances a gate's registers against the free ones only coarsely. The readout FIFO's entries were
+# clocked 52 ps before the sample registers at FF (so_top_eco1), and the port budgets count from the registers' mean,
+# so every sample input needed hold buffers. Each early gate gets delay stages at its clock pin until its registers'
+# mean is within half a stage of the free registers' mean at every corner.
+proc remove_stage {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc clock_gate_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { return $driver }
+    if {![string match BUF* $master]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc net_pattern {net} {
+  return [string map {[ \\[ ] \\]} [$net getName]]
+}
+
+estimate_parasitics -placement
+set gated [dict create]
+set free {}
+foreach pin $flop_pins {
+  set gate [clock_gate_of $pin]
+  if {$gate eq ""} {
+    lappend free $pin
+  } else {
+    dict lappend gated [$gate getName] $pin
+  }
+}
+set free_mean [mean_of $free]
+set gate_report {}
+dict for {name pins} $gated {
+  set gate [$block findInst $name]
+  set added 0
+  while {$added < 12} {
+    set mean [mean_of $pins]
+    set gap [tcl::mathfunc::min {*}[lmap {corner time} $mean { expr {[dict get $free_mean $corner] - $time} }]]
+    if {$added == 0} {
+      set first $gap
+    } elseif {$gap < $step / 2} {
+      break
+    }
+    if {$added == 0 && $gap < 8.0} break
+    set input [[$gate findITerm CLK] getNet]
+    lassign [$gate getLocation] x y
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $clock_buffer -net [get_nets [net_pattern $input]] \
+      -load_pins [list [sta::find_pin $name/CLK]] -location [list [um $x] [um $y]] \
+      -buffer_name clk_gate_delay -net_name clk_gate_delay]]
+    incr added
+    estimate_parasitics -placement
+    set after [tcl::mathfunc::min {*}[lmap {corner time} [mean_of $pins] { expr {[dict get $free_mean $corner] - $time} }]]
+    set step [expr {max(1.0, $gap - $after)}]
+    if {abs($after) > abs($gap)} {
+      remove_stage $buffer
+      incr added -1
+      estimate_parasitics -placement
+      break
+    }
+  }
+  if {$added} {
+    set final [tcl::mathfunc::min {*}[lmap {corner time} [mean_of $pins] { expr {[dict get $free_mean $corner] - $time} }]]
+    lappend gate_report [format "%s: %d registers, %d delay stages, %.1f ps early before, %.1f ps after" $name \
+      [llength $pins] $added $first $final]
+  }
+}
+detailed_placement
+puts "cts: [llength $free] free registers, [dict size $gated] clock gates, [llength $gate_report] delayed"
+foreach line $gate_report {
+  puts "cts: $line"
+}
+
 # Measure the lane's own latency from its clk pin to its flops, in a session a corner, at the slew of its pins here
 sta::worst_slack_cmd max
 set lane_latency {}
@@ -182,19 +272,6 @@ proc report_offsets {label offsets} {
 # Stages go in one at a time, and the last one's size is trimmed for the best fit over all corners.
 proc sta_pins {iterms} {
   return [lmap iterm $iterms { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
-}
-
-proc remove_stage {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
 }
 
 set lane_heads [lmap iterm [$root getITerms] {
@@ -270,6 +347,9 @@ report_offsets "$stage $side delay stages" $offsets
 set channel [open $build/reports/cts_clock.rpt w]
 puts $channel "trig_top clock tree"
 puts $channel "$stage $side delay stages"
+foreach line $gate_report {
+  puts $channel "clock gate $line"
+}
 dict for {corner offset} $offsets {
   puts $channel [format "%s lane latency %.1f ps, lane flops' mean less the top's %+.1f ps" $corner \
     [dict get $lane_latency $corner] $offset]

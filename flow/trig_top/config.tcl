@@ -32,7 +32,8 @@ proc macro_libs {masters} {
   }]
 }
 
-# Floorplan, sized from the lane in the level's own hook
+# Floorplan, frozen with the RTL: two rows of four lanes, 6 um edges, 26 um spine and channels under 12 um
+set die_size {731.376 212.220}
 set core_utilization 0.5
 set core_aspect 3.5
 set core_margin 0.54
@@ -47,6 +48,7 @@ set scan_enable scan_en
 set scan_in scan_in
 set scan_out scan_out
 set scan_sync_pattern {*u_sync.first_stage*}
+set scan_group_gates 1
 
 # Routing
 set min_routing_layer M2
@@ -67,6 +69,9 @@ set clock_buffers {8 12}
 
 # Placement and repair
 set place_density 0.45
+# Repair slew 20% under the limit: nine sample nets into the lanes' pins met the ECO's repair and still read up to
+# 350 ps at SS against 320 ps once routed (so_top_eco1).
+set slew_margin 20
 set hold_margin 0
 # Routed wires read up to 65 ps slower than the global route's estimate on the readout buffer's select nets
 # (top-grt-4 against top-route-1), so repair aims 20 ps above zero.

@@ -29,14 +29,18 @@ set lane_master [[dict get $lanes 0] getMaster]
 set lane_width [um [$lane_master getWidth]]
 set lane_height [um [$lane_master getHeight]]
 
-# Size the outline from the lane
+# Take the outline frozen with the RTL, and check that the lanes fill it
 # Columns step on a 0.432 um grid, the common multiple of the site and the M5 pitch, and round down so that
 # no channel is wider than 12 um.
 set edge 6.0
 set spine 26.0
 set column_pitch [snap [expr {$lane_width + 12.0}] 0.432]
-set die_width [snap [expr {2 * $edge + 3 * $column_pitch + $lane_width}] 0.432 ceil]
-set die_height [snap [expr {2 * $edge + 2 * $lane_height + $spine}] 0.54 ceil]
+lassign $die_size die_width die_height
+set fitted_width [snap [expr {2 * $edge + 3 * $column_pitch + $lane_width}] 0.432 ceil]
+set fitted_height [snap [expr {2 * $edge + 2 * $lane_height + $spine}] 0.54 ceil]
+if {abs($fitted_width - $die_width) > 1e-3 || abs($fitted_height - $die_height) > 1e-3} {
+  error "floorplan: lanes of $lane_width x $lane_height um need a die of $fitted_width x $fitted_height um, not $die_width x $die_height"
+}
 
 # Inset the core by two rows, so that the outer rails lie inside the die
 set inset 0.54

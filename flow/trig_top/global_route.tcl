@@ -36,7 +36,7 @@ for {set round 1} {$round <= $grt_repair_rounds} {incr round} {
     read_spef -corner $corner $build/grt_estimate_$corner.spef
   }
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   detailed_placement

@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set changed {}
@@ -99,45 +99,16 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-file delete $build/reports/eco_drc.rpt
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-set violations 0
-if {[file exists $build/reports/eco_drc.rpt]} {
-  set violations [llength [regexp -all -inline {violation type} [exec cat $build/reports/eco_drc.rpt]]]
-}
-report_line $report "router violations $violations"
-if {$violations} {
-  write_db $build/9_eco_failed.odb
-  error "eco: $violations violations remain, see $build/reports/eco_drc.rpt"
-}
+route_detail eco $report 9_eco_failed.odb
 
-# Fill the rows again and connect the new cells' supplies
-set fillers {}
-foreach vt $vts {
-  foreach name {FILLER FILLERxp5} {
-    lappend fillers ${name}_ASAP7_75t_[dict get $vt_suffix $vt]
-  }
-}
-filler_placement $fillers
-connect_supplies
-if {[catch check_placement message]} {
-  write_db $build/9_eco_failed.odb
-  error $message
-}
+# Fill, write and extract
+fill_rows 9_eco_failed.odb
 source flow/trig_top/finish.tcl
-
-# Write before extraction, which drops the router's patches
-write_stage 9_eco.odb
-write_def $build/9_eco.def.tmp
-file rename -force $build/9_eco.def.tmp $build/9_eco.def
-
-# Extract and time the final wires
+write_routed 9_eco
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build/9_eco.spef
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $build/9_eco.spef
-}
+extract_wires $build/9_eco.spef
+
+# Time the final wires
 read_constraints 1
 check_constraints
 stage_report eco

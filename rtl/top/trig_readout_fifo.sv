@@ -38,6 +38,7 @@ module trig_readout_fifo #(
   logic               head_ready;
   logic [WIDTH-1:0]   head_data;
   logic               hold_valid;
+  (* keep *) logic [COPIES-1:0] hold_select;
   logic [WIDTH-1:0]   hold_data;
   logic               hold_clk;
 
@@ -125,6 +126,17 @@ module trig_readout_fifo #(
       hold_valid <= 1'b0;
   end
 
+  // Keep copies of hold_valid for the output select, one for each slice of the word
+  // hold_valid alone drove the 135 output selects and missed setup at the readout pins by 2.4 ps once routed.
+  always_ff @(posedge clk) begin
+    if (reset)
+      hold_select <= '0;
+    else if (!hold_valid)
+      hold_select <= {COPIES{head_valid & ~out_ready}};
+    else if (out_ready)
+      hold_select <= '0;
+  end
+
   trig_clock_gate u_hold_gate (
     .clk        (clk),
     .enable     (head_valid & ~hold_valid),
@@ -137,6 +149,8 @@ module trig_readout_fifo #(
     hold_data <= head_data;
 
   assign out_valid = head_valid | hold_valid;
-  assign out_data = hold_valid ? hold_data : head_data;
+  always_comb
+    for (int b = 0; b < WIDTH; b++)
+      out_data[b] = hold_select[b / SLICE] ? hold_data[b] : head_data[b];
 
 endmodule
