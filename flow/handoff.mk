@@ -1,16 +1,117 @@
 # Hand-off views
 
-# Take the level's final database
-HANDOFF_SOURCE ?= $(if $(filter trig_lane,$(LEVEL)),9_eco,8_final)
-HANDOFF_GDS := $(if $(filter 9_eco,$(HANDOFF_SOURCE)),$(BUILD)/9_eco.gds,$(BUILD)/final.gds)
+# Take the level's final database from its build folder
+HANDOFF_BUILD ?= $(BUILD)
+HANDOFF_SOURCE ?= 9_eco
+HANDOFF ?= $(HANDOFF_BUILD)/handoff
+HANDOFF_DESIGN ?= $(patsubst %_eco,%,$(LEVEL))
+HANDOFF_GDS ?= $(HANDOFF_BUILD)/$(if $(filter 8_final,$(HANDOFF_SOURCE)),final,$(HANDOFF_SOURCE)).gds
+HANDOFF_SPEF ?= $(HANDOFF_BUILD)/$(HANDOFF_SOURCE).spef
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+SDC_HELPER := /opt/signoff/sdc.tcl
+
+# Carry the lane views into a top's folder, and flat timing into the closed top's
+HANDOFF_BLOCK_VIEWS ?= $(LANE_VIEW_FILES)
+HANDOFF_FLAT ?= $(filter trig_top,$(LEVEL))
+FLAT_CASES := $(foreach corner,ss ff,$(foreach mode,func shift,$(corner)_$(mode)))
+
+# Carry the port budgets into a lane's folder, at the latency that the top's tree gives its clk pin
+HANDOFF_BUDGETS ?= $(filter trig_lane%,$(LEVEL))
+HANDOFF_SIGNOFF ?= signoff/$(LEVEL).toml
+HANDOFF_CLOCK_REPORT ?= $(BUILD_ROOT)/$(subst lane,top,$(LEVEL))/reports/cts_clock.rpt
+
+handoff_name := $(HANDOFF_DESIGN)
+handoff_libs := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(handoff_name)_$(corner).lib)
+handoff_sdcs := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(handoff_name)_$(mode).sdc)
+handoff_clock_reports := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(handoff_name)_$(mode)_clock.rpt)
+handoff_budgets := $(if $(HANDOFF_BUDGETS),$(HANDOFF)/$(handoff_name)_budgets.sdc $(HANDOFF)/$(handoff_name)_budgets_shift.sdc)
+handoff_blocks := $(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_BLOCK_VIEWS)))
+handoff_flat := $(if $(HANDOFF_FLAT),$(HANDOFF)/flat_timing.txt $(foreach case,$(FLAT_CASES),$(HANDOFF)/flat_$(case).rpt))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(handoff_name),.gds .lef .v _power.v .spef) $(handoff_libs) $(handoff_sdcs) \
+  $(handoff_clock_reports) $(handoff_budgets) $(handoff_blocks) $(handoff_flat)
 
 .PHONY: handoff
-handoff: $(BUILD)/$(HANDOFF_SOURCE).odb | $(KIT_LIBS)
-	mkdir -p $(BUILD)/handoff
-	$(MAKE) views LEVEL=$(LEVEL) ABSTRACT_SOURCE=$(HANDOFF_SOURCE)
-	HANDOFF=$(BUILD)/handoff SOURCE=$(HANDOFF_SOURCE) $(OPENROAD) flow/scripts/handoff.tcl > $(BUILD)/logs/handoff.log 2>&1 \
-	  || { tail -30 $(BUILD)/logs/handoff.log; exit 1; }
-	cp $(HANDOFF_GDS) $(BUILD)/handoff/$(LEVEL).gds
-	cp $(BUILD)/$(HANDOFF_SOURCE).spef $(BUILD)/handoff/$(LEVEL).spef
-	cp $(VIEWS) $(BUILD)/handoff/
-	@echo "$(LEVEL): hand-off views in $(BUILD)/handoff"
+handoff: $(HANDOFF_VIEWS)
+	@echo "$(LEVEL): hand-off views of $(HANDOFF_SOURCE) in $(HANDOFF)"
+
+$(HANDOFF_LOGS):
+	mkdir -p $@
+
+# Stamp the database and the scripts
+# Read the database as a plain file and never name it as a prerequisite, so that a hand-off reruns no flow stage.
+$(HANDOFF_LOGS)/handoff.inputs: FORCE | $(HANDOFF_LOGS)
+	@python3 scripts/stamp.py $@ $(HANDOFF_BUILD)/$(HANDOFF_SOURCE).odb $(HANDOFF_SPEF) $(HANDOFF_GDS) \
+	  $(FLOW_TCL) flow/scripts/handoff.tcl $(SDC) $(SDC_HELPER) $(HANDOFF_BLOCK_VIEWS) \
+	  --config $(SETTINGS)/config.tcl --names "$(COMMON_SETTINGS) sdc" --setting "tools $(TOOL_VERSIONS)"
+
+handoff_run = LEVEL=$(LEVEL) BUILD=$(HANDOFF_BUILD) HANDOFF=$(HANDOFF) SOURCE=$(HANDOFF_SOURCE) $(1) \
+  $(OPENROAD) flow/scripts/handoff.tcl > $(HANDOFF_LOGS)/$(2).log 2>&1 || { tail -30 $(HANDOFF_LOGS)/$(2).log; exit 1; }; \
+  grep "^handoff:" $(HANDOFF_LOGS)/$(2).log
+
+# Copy the layout, parasitics and block views
+# Copy one SPEF for all corners, because the kit's extraction rules hold a single model.
+define handoff_copy
+$(2): $(HANDOFF_LOGS)/handoff.inputs
+	cp $(1) $$@.tmp
+	mv $$@.tmp $$@
+endef
+$(eval $(call handoff_copy,$(HANDOFF_GDS),$(HANDOFF)/$(handoff_name).gds))
+$(eval $(call handoff_copy,$(HANDOFF_SPEF),$(HANDOFF)/$(handoff_name).spef))
+$(foreach view,$(HANDOFF_BLOCK_VIEWS),$(eval $(call handoff_copy,$(view),$(HANDOFF)/$(notdir $(view)))))
+
+# Write the netlists
+$(HANDOFF)/$(handoff_name).v: $(HANDOFF_LOGS)/handoff.inputs
+	@echo "$(LEVEL): hand-off netlists"
+	@$(call handoff_run,STEP=netlist,netlist)
+
+$(HANDOFF)/$(handoff_name)_power.v: $(HANDOFF)/$(handoff_name).v
+	@test -s $@
+
+# Write the timing models, one corner a session, and the abstract
+$(handoff_libs): $(HANDOFF)/$(handoff_name)_%.lib: $(HANDOFF_LOGS)/handoff.inputs | $(KIT_LIBS)
+	@echo "$(LEVEL): hand-off timing model $*"
+	@$(call handoff_run,STEP=liberty CORNER=$*,liberty_$*)
+
+$(HANDOFF)/$(handoff_name).lef: $(HANDOFF)/$(handoff_name)_tt.lib
+	@test -s $@
+
+# Resolve the constraints, one mode a session
+$(handoff_sdcs): $(HANDOFF)/$(handoff_name)_%.sdc: $(HANDOFF_LOGS)/handoff.inputs | $(KIT_LIBS)
+	@echo "$(LEVEL): hand-off constraints $*"
+	@$(call handoff_run,STEP=constraints MODE=$*,constraints_$*)
+
+$(handoff_clock_reports): $(HANDOFF)/$(handoff_name)_%_clock.rpt: $(HANDOFF)/$(handoff_name)_%.sdc
+	@test -s $@
+
+# Write the lane budgets
+$(firstword $(handoff_budgets)): $(HANDOFF_SIGNOFF) $(HANDOFF)/$(handoff_name).v $(handoff_sdcs) $(HANDOFF_CLOCK_REPORT) \
+    scripts/lane_budgets.py
+	python3 scripts/lane_budgets.py --signoff $(HANDOFF_SIGNOFF) --netlist $(HANDOFF)/$(handoff_name).v \
+	  --design $(handoff_name) $(foreach mode,$(HANDOFF_MODES),--mode $(mode)=$(HANDOFF)/$(handoff_name)_$(mode).sdc) \
+	  --clock-report $(HANDOFF_CLOCK_REPORT) --output $(HANDOFF)/$(handoff_name)_budgets
+
+$(word 2,$(handoff_budgets)): $(firstword $(handoff_budgets))
+	@test -s $@
+
+# Time both levels flat with check-flat's script
+# Keep negative slack in the hand-off with its verdict, as it is a result. Stop on a run that breaks off or
+# that times estimated wires.
+FLAT_DATABASES = $(foreach level,trig_lane trig_top,$(firstword $(wildcard $(foreach stage,9_eco 8_final,\
+  $(BUILD_ROOT)/$(level)/$(stage).odb)) $(BUILD_ROOT)/$(level)/8_final.odb))
+
+$(HANDOFF_LOGS)/flat.inputs: FORCE | $(HANDOFF_LOGS)
+	@python3 scripts/stamp.py $@ $(FLAT_DATABASES) $(FLAT_DATABASES:.odb=.spef) scripts/flat_timing.tcl \
+	  flow/sdc/trig_top.sdc $(SDC_HELPER) --setting "tools $(TOOL_VERSIONS)"
+
+$(HANDOFF)/flat_timing.txt: $(HANDOFF_LOGS)/flat.inputs | $(KIT_LIBS)
+	@echo "$(LEVEL): flat timing of $(FLAT_DATABASES)"
+	@$(FLAT_TIMING) > $@.tmp 2> $(HANDOFF_LOGS)/flat_timing_errors.log || true
+	@if grep -q ESTIMATED $@.tmp || ! grep -Eq "^flat_timing: (PASS|FAIL, [0-9]+ of [0-9]+ checks have negative slack)" $@.tmp; \
+	  then tail -20 $@.tmp $(HANDOFF_LOGS)/flat_timing_errors.log; echo "$(LEVEL): flat timing stopped"; exit 1; fi
+	@tail -1 $@.tmp
+	@mv $@.tmp $@
+
+$(foreach case,$(FLAT_CASES),$(HANDOFF)/flat_$(case).rpt): $(HANDOFF)/flat_%.rpt: $(HANDOFF)/flat_timing.txt
+	cp $(BUILD_ROOT)/trig_top/checks/flat_$*.log $@

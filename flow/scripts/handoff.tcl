@@ -1,17 +1,73 @@
-# Hand-off netlist and constraints
+# Hand-off views
 
-# Load the level's final database
 source flow/scripts/load.tcl
-read_corners {ss}
-read_db $::build/$::env(SOURCE).odb
+set handoff $::env(HANDOFF)
+set source $::env(SOURCE)
+set step $::env(STEP)
 
-# Write the netlist
-write_verilog $::env(HANDOFF)/$level.v
+proc say {text} {
+  puts "handoff: $::level $text"
+  flush stdout
+}
 
-# Write the constraints of each mode as the tools read them
-foreach mode {func shift} {
+# Write the netlists, without and with supply pins
+# Leave the fillers out of both, as they hold no devices and number about 620,000 at the top.
+if {$step eq "netlist"} {
+  read_db $build/$source.odb
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $handoff/$design.v
+  say "netlist $design.v written"
+  write_verilog -include_pwr_gnd -remove_cells {FILLER*} $handoff/${design}_power.v
+  say "netlist ${design}_power.v written"
+  exit 0
+}
+
+# Write the timing model of one corner, and the abstract in the typical session
+# Load one corner only, since with several loaded the fast model takes the slow clock-to-output. Leave clk
+# undriven, or every arc counts its driver, and scan_en free, so that the scan arcs stay.
+if {$step eq "liberty"} {
+  set corner $::env(CORNER)
+  load_stage $source.odb [list $corner]
+  read_spef $build/$source.spef
+  set ::timing_view 1
+  set ::flow_scan_free 1
+  read_constraints 1
+  check_constraints
+  write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
+  say "timing model ${design}_$corner.lib written"
+  if {$corner eq "tt"} {
+    write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
+    say "abstract $design.lef written"
+  }
+  exit 0
+}
+
+# Write the constraints of one mode with the reference pin resolved
+# Load all three corners with the extracted wires, so that at_mean_arrival picks the register nearest the
+# mean at each of them. Sign-off picks one per corner and may name another register.
+if {$step eq "constraints"} {
+  set mode $::env(MODE)
+  set corners {ss tt ff}
+  read_corners $corners
+  read_db $build/$source.odb
+  foreach corner $corners {
+    read_spef -corner $corner $build/$source.spef
+  }
   set ::env(SIGNOFF_MODE) $mode
   read_constraints 1
-  write_sdc $::env(HANDOFF)/${level}_$mode.sdc
-  puts "handoff: $level $mode constraints written"
+  write_sdc -no_timestamp $handoff/${design}_$mode.sdc
+  say "constraints ${design}_$mode.sdc written"
+
+  # Report the mean register arrival
+  set report [open $handoff/${design}_${mode}_clock.rpt w]
+  puts $report "$design clock in mode $mode, $source with extracted parasitics"
+  set reference [lindex [at_mean_arrival clk] end]
+  puts $report "reference pin [get_full_name $reference]"
+  foreach corner $corners {
+    puts $report [format "%s mean register arrival %.1f ps" $corner [mean_clock_arrival clk $corner]]
+  }
+  close $report
+  say "clock report ${design}_${mode}_clock.rpt written"
+  exit 0
 }
+
+error "handoff: unknown step $step"
