@@ -63,6 +63,8 @@ set critical_nets_percentage 10
 set finish_hold_repair 0
 # The ECO stage's setup target: the nets that it adds are timed without wires until they are routed
 set eco_setup_margin 30
+# and its hold target, since one round left 61 sample inputs 1.8 ps short at FF once routed (so_top_eco1)
+set eco_hold_margin 5
 set min_clock_layer M4
 set clock_rc_layer M5
 set clock_buffers {8 12}

@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
 }
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
