@@ -32,7 +32,7 @@ handoff_flat := $(if $(HANDOFF_FLAT),$(HANDOFF)/flat_timing.txt $(foreach case,$
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(handoff_name),.gds .lef .v _power.v .spef) $(handoff_libs) $(handoff_sdcs) \
   $(handoff_clock_reports) $(handoff_budgets) $(handoff_blocks) $(handoff_flat)
 
-.PHONY: handoff
+.PHONY: handoff check-handoff check-handoff-selftest
 handoff: $(HANDOFF_VIEWS)
 	@echo "$(LEVEL): hand-off views of $(HANDOFF_SOURCE) in $(HANDOFF)"
 
@@ -115,3 +115,23 @@ $(HANDOFF)/flat_timing.txt: $(HANDOFF_LOGS)/flat.inputs | $(KIT_LIBS)
 
 $(foreach case,$(FLAT_CASES),$(HANDOFF)/flat_$(case).rpt): $(HANDOFF)/flat_%.rpt: $(HANDOFF)/flat_timing.txt
 	cp $(BUILD_ROOT)/trig_top/checks/flat_$*.log $@
+
+# Check the hand-off folder
+HANDOFF_CHECK_LIBS = $(foreach lib,$(KIT_LIBS),$(if $(findstring _SS_,$(lib)),$(lib))) \
+  $(foreach master,fakeram_256x128 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(master).lib)
+handoff_block_ss_libs = $(filter %_ss.lib,$(notdir $(HANDOFF_BLOCK_VIEWS)))
+
+check-handoff: | $(KIT_LIBS)
+	python3 scripts/check_handoff.py --folder $(HANDOFF) --design $(handoff_name) --views $(notdir $(HANDOFF_VIEWS)) \
+	  --libs $(HANDOFF_CHECK_LIBS) $(if $(handoff_block_ss_libs),--block-libs $(handoff_block_ss_libs))
+
+# Show the check failing on a bad lane folder
+HANDOFF_BAD := tests/cases/handoff_bad
+HANDOFF_BAD_VIEWS := $(addprefix trig_lane,.gds .lef .v _power.v .spef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc _$(mode)_clock.rpt) _budgets.sdc _budgets_shift.sdc)
+
+check-handoff-selftest: | $(KIT_LIBS)
+	@echo "selftest: hand-off check against $(HANDOFF_BAD)"
+	python3 scripts/expect_failure.py --says tests/cases/handoff_bad.says -- \
+	  python3 scripts/check_handoff.py --folder $(HANDOFF_BAD) --design trig_lane --views $(HANDOFF_BAD_VIEWS) \
+	  --libs $(HANDOFF_CHECK_LIBS)

@@ -1,0 +1,2 @@
+library (trig_lane_ss) {
+}
