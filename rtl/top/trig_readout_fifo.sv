@@ -128,13 +128,16 @@ module trig_readout_fifo #(
 
   // Keep copies of hold_valid for the output select, one for each slice of the word
   // hold_valid alone drove the 135 output selects and missed setup at the readout pins by 2.4 ps once routed.
+  // Each copy follows its own state, as hold_valid does, so that synthesis cannot merge the copies.
   always_ff @(posedge clk) begin
     if (reset)
       hold_select <= '0;
-    else if (!hold_valid)
-      hold_select <= {COPIES{head_valid & ~out_ready}};
-    else if (out_ready)
-      hold_select <= '0;
+    else
+      for (int c = 0; c < COPIES; c++)
+        if (!hold_select[c])
+          hold_select[c] <= head_valid & ~out_ready;
+        else if (out_ready)
+          hold_select[c] <= 1'b0;
   end
 
   trig_clock_gate u_hold_gate (
