@@ -378,7 +378,10 @@ Outline, 168 x 84 um                            14,112 um2
 =============================================== ==============
 
 At 168 x 84 um the utilization is 52.7%. The final core is set from the trial
-placement so that cells and macros fill 53% of it.
+placement so that cells and macros fill 53% of it. That gave a core of
+168.912 x 84.780 um inside a 1.08 um margin, and a die of 171.072 x 86.940 um
+(14,873 um2). The outline is frozen at these numbers with the RTL, so that a
+change to synthesis can no longer move it.
 
 The two history SRAMs form one block against the west edge. Both stand
 unrotated, 16.72 um wide and 84 um tall, so the pair spans the lane's height.
@@ -448,6 +451,12 @@ Width, 6 + 4 x 168 + 3 x 12 + 6                   720
 Height, 6 + 84 + 26 + 84 + 6                      206
 Aspect ratio 720 / 206                            3.50 : 1
 ================================================= =====================
+
+With the lane as built, 171.072 x 86.940 um, and columns stepped on the
+0.432 um grid that the site and the M5 pitch share, the column pitch is
+183.168 um, the plain channels are 11.664 um wide, the spine is 26.340 um and
+the die is 731.376 x 212.220 um (155,212 um2, 3.45:1). The outline is frozen
+at these numbers with the RTL. The figures below are the plan's.
 
 The lanes sit with their lower-left corners at x = 6, 186, 366 and 546 um, at
 y = 6 um in the south row and y = 116 um in the north row. The spine runs from
