@@ -85,7 +85,7 @@ def scan_sdc(sdc, folder):
 
 
 def read_session(sdc, folder, design, libs):
-    """Read the netlist and one SDC in a fresh sta session; return the warnings and errors of the SDC."""
+    """The warnings and errors of one SDC, read with the netlist in a fresh sta session."""
     script = "\n".join([
         "suppress_msg 1212 1111 1140",
         *[f"read_liberty {{{lib}}}" for lib in libs],
@@ -103,20 +103,20 @@ def read_session(sdc, folder, design, libs):
             result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(path)],
                                     capture_output=True, text=True, timeout=SESSION_TIMEOUT)
         except FileNotFoundError:
-            return None, ["sta is not on the PATH"]
+            return ["sta is not on the PATH"]
         except subprocess.TimeoutExpired:
-            return None, [f"the sta session ran over {SESSION_TIMEOUT} s"]
+            return [f"the sta session ran over {SESSION_TIMEOUT} s"]
     output = result.stdout + result.stderr
     lines = output.splitlines()
     if "check_handoff: session complete" not in lines or result.returncode:
         tail = [line for line in lines if line.strip()][-3:]
-        return output, [f"the sta session stopped (exit {result.returncode}): {' | '.join(tail)}"]
+        return [f"the sta session stopped (exit {result.returncode}): {' | '.join(tail)}"]
     after = lines[lines.index(f"check_handoff: reading {sdc.name}"):]
     problems = [line.strip() for line in after if re.search(r"\b(Warning|Error|WARNING|ERROR)\b", line)]
     clocks = re.search(r"^check_handoff: clocks (\d+)$", output, re.M)
     if not clocks or int(clocks.group(1)) == 0:
         problems.append("it defines no clock")
-    return output, problems
+    return problems
 
 
 def check_reports(folder, views):
@@ -156,7 +156,7 @@ def main():
         say(f"FAIL, {len(findings)} findings")
         sys.exit(1)
 
-    # Every listed view present and non-empty
+    # Check every listed view
     for name in args.views:
         path = folder / name
         if not path.is_file():
@@ -165,7 +165,7 @@ def main():
             fail(f"empty {name}")
     check_reports(folder, args.views)
 
-    # Each SDC plain, and read in a fresh session with the folder's netlist
+    # Read each plain SDC in a fresh session
     libs = list(args.libs) + [str(folder / name) for name in args.block_libs]
     for lib in libs:
         if not pathlib.Path(lib).is_file():
@@ -177,10 +177,10 @@ def main():
         if not scan_sdc(sdc, folder):
             fail(f"{sdc.name} is not read in sta, because it is not plain")
             continue
-        if findings and any(text.startswith("missing Liberty") for text in findings):
+        if any(text.startswith("missing Liberty") for text in findings):
             fail(f"{sdc.name} is not read in sta, because a Liberty file is missing")
             continue
-        output, problems = read_session(sdc, folder, args.design, libs)
+        problems = read_session(sdc, folder, args.design, libs)
         for problem in problems:
             fail(f"{sdc.name} in a fresh sta session: {problem}")
         if not problems:

@@ -114,7 +114,7 @@ def main():
                 continue
             share_max = period * high / 100
             share_min = period * low / 100
-            # Inputs arrive the latency later at the pin than at the mean flop, outputs are required that much earlier
+            # Move each delay to the pin, later for inputs and earlier for outputs, by the insertion delay
             if direction == "input":
                 late, early = share_max + latency["ss"], share_min + latency["ff"]
             else:
