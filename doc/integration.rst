@@ -1,206 +1,348 @@
-Boracite-TRIG integration notes
+Boracite-TRIG integration guide
 ===============================
 
-Boracite-TRIG is delivered as one hard block, ``trig_top``, of 731.4 x 213.3 um in
-the ASAP7 PDK. It contains eight placed copies of the lane ``trig_lane`` and
-the top logic in a central spine. It runs from one clock at 1.0625 GHz and has
-one reset. Every pin is on the south edge, where the de-interleaver abuts it.
-Signals are routed on M2 to M7, and M8 and M9 carry the block's power mesh.
+Boracite-TRIG is delivered as one hard block, ``trig_top``, of 731.376 x
+212.220 um in the ASAP7 PDK. It holds eight placed copies of the lane
+partition ``trig_lane`` (171.072 x 86.940 um) in two mirrored rows, and the
+top logic in the spine between them. The block runs from one clock at
+1.0625 GHz (941 ps) and has one reset. All 1,302 signal pins are on M7 at the
+south edge, where the de-interleaver abuts the block. Signals are routed on M2
+to M7, and M8 and M9 carry the block's power grid.
 
-The ports, registers, packet formats and cycle timing are defined in
-doc/interface.rst. The design, its floorplan and its budgets are described in
-doc/specification.rst. This page lists what you need to place the block in the
-chip and to drive it.
+The ports, registers and packet formats are defined in the Boracite-TRIG
+interface, and the floorplan, clock tree and budgets in the Boracite-TRIG
+specification. This guide tells you how to take the block into the chip. The
+top has not closed timing yet, and what is still open is listed under `Known
+misses`_.
 
 Hand-off views
 --------------
 
-``make handoff LEVEL=NAME`` writes the hand-off views of level NAME into
-build/NAME/handoff/, from the level's final database (``9_eco`` for the lane,
-whose routed database took one clock ECO, and ``8_final`` for the top). The
-closed design's levels are ``trig_top`` and ``trig_lane``. The lane's views
-have been built. The top is routed, but its views have not been written yet,
-and its timing is not closed (see the README's status).
+You write the views of a level with ``make handoff LEVEL=trig_top``, or with
+``LEVEL=trig_lane`` for the lane alone. They are written into
+build/LEVEL/handoff from the level's final database, ``9_eco``, which is the
+database that sign-off reads. The ECO levels of the late change are written
+the same way with ``LEVEL=trig_lane_eco`` and ``LEVEL=trig_top_eco``. If a
+level keeps its database elsewhere, you name the build folder with
+``HANDOFF_BUILD`` and the database with ``HANDOFF_SOURCE``, and ``HANDOFF``
+moves the output folder. A lane ECO level takes its budgets from its own
+sign-off configuration and the top ECO's clock report, unless
+``HANDOFF_SIGNOFF`` and ``HANDOFF_CLOCK_REPORT`` name others. The hand-off
+reads the database as a finished file and never reruns a flow stage, so a
+missing database stops it.
 
-=================== ========================================= ==================
-View                File                                      Corners or modes
-=================== ========================================= ==================
-Layout              ``NAME.gds``
-Abstract            ``NAME.lef``
-Timing model        ``NAME_<corner>.lib``                     ss, tt, ff
-Netlist             ``NAME.v``
-Parasitics          ``NAME.spef`` (ASAP7 has one RC set)
-Constraints         ``NAME_func.sdc``, ``NAME_shift.sdc``     func, shift
-=================== ========================================= ==================
+================ ================================= =============================================
+View             Files                             How integration uses it
+================ ================================= =============================================
+Layout           ``NAME.gds``                      merged into the chip layout
+Abstract         ``NAME.lef``                      placing the block and routing the chip
+                                                   around it
+Timing model     ``NAME_ss.lib``,                  chip timing with the block as one cell,
+                 ``NAME_tt.lib``,                  one file a corner
+                 ``NAME_ff.lib``
+Netlist          ``NAME.v``                        block timing and gate-level simulation
+Power netlist    ``NAME_power.v``                  LVS and simulation with supplies
+Parasitics       ``NAME.spef``                     block timing with the netlist, at every
+                                                   corner
+Constraints      ``NAME_func.sdc``,                block timing in each mode
+                 ``NAME_shift.sdc``
+Clock reports    ``NAME_func_clock.rpt``,          mean register arrival at each corner, and
+                 ``NAME_shift_clock.rpt``          the constraints' reference pin
+Lane views       ``trig_lane.lef``,                in the top's folder only, for the eight lane
+                 ``trig_lane_<corner>.lib``        instances of the top netlist
+Lane budgets     ``trig_lane_budgets.sdc``,        in the lane's folder only
+                 ``trig_lane_budgets_shift.sdc``
+Flat timing      ``flat_timing.txt``,              in the top's folder only
+                 ``flat_<corner>_<mode>.rpt``
+================ ================================= =============================================
 
-Flat timing of both levels together is made by ``make check-flat`` once both
-are routed.
+The kit has no layout for its SRAMs, so the GDS keeps ``fakeram_256x128`` and
+``fakeram_256x64`` as empty cells. You replace them with the memories'
+own layout before the chip's DRC and LVS. The lanes' layout is inside the
+top's GDS.
 
-The ECO keeps the outline and every pin, so its LEF matches the closed
-design's.
+Timing models
+^^^^^^^^^^^^^
 
-The Liberty views are written from an SDC without a driving cell on ``clk``,
-one corner per session. Otherwise every arc would include the delay of the
-clock port's driver (about 25 ps in ASAP7), and every view would carry the slow
-corner's clock-to-output.
+Each Liberty file is written in an OpenROAD session of its own with only its
+corner loaded, because with several corners loaded the fast model takes the
+slow corner's clock-to-output. The models are written from the extracted parasitics
+and the project's constraints with ``clk`` undriven, because a driving cell on
+the clock would add its delay, about 25 ps, to every arc. ``scan_en`` is left
+free, so the models keep the scan arcs.
+
+The lane's three models and its LEF are the same files as the views that the
+top was built and signed off on. The top's folder carries these files too,
+because its netlist instantiates ``trig_lane`` eight times.
+
+Parasitics
+^^^^^^^^^^
+
+Each level has one SPEF file, which you read for every corner. The kit's
+extraction rules hold a single model, and sign-off's own extraction writes the
+same file for SS, TT and FF. The hand-off SPEF is the flow's extraction of the
+final database. Apart from its date it is the file that sign-off extracted in
+runs so_lane_full4 and so_top_eco1.
+
+Constraints
+^^^^^^^^^^^
+
+The project's constraints count every port budget from the mean clock arrival
+at the block's registers. They take that mean from the sign-off command's
+helper ``at_mean_arrival``, which names the register nearest the mean as a
+reference pin. The hand-off SDC is written with ``write_sdc`` from a session
+that read the project's constraints with SS, TT and FF and the extracted
+parasitics loaded. It names the reference pin and reads no other file. The
+register is picked to be nearest the mean at all three corners, while sign-off
+picks one per corner and may name another. The table compares the worst slack
+in mode ``func`` that a fresh STA session reads from a level's hand-off
+netlist, SPEF and SDC with the figure of the level's last sign-off run. The
+top's hold differs by 1 ps because sign-off names another reference register
+at FF.
+
+======== =============== ============ ========== ============
+Level    Check           Hand-off     Sign-off   Sign-off run
+======== =============== ============ ========== ============
+Lane     setup at SS     +2.3 ps      +2.3 ps    so_lane_full4
+Lane     hold at FF      +4.8 ps      +4.8 ps    so_lane_full4
+Top      setup at SS     -2.4 ps      -2.4 ps    so_top_eco1
+Top      hold at FF      -0.8 ps      -1.8 ps    so_top_eco1
+======== =============== ============ ========== ============
+
+You check a hand-off folder with ``make check-handoff LEVEL=NAME``. It fails
+when a view is missing or empty, when a clock report or the flat timing
+summary lacks a section, when an SDC runs anything that is not a plain SDC
+command or names a path outside the folder, or when an SDC does not read
+cleanly in a fresh ``sta`` session with the folder's netlist and the kit's
+Liberty. ``make check-handoff-selftest`` runs it on a bad folder, which it must
+fail.
 
 Pins
 ----
 
-The pins follow the de-interleaver's order, channel by channel with ch0 at the
-west end. Each channel's 129 sample pins lie under the column of lanes that
-serves it (ch0 and ch1 under the west column, ch6 and ch7 under the east
-column). The control group of 270 pins (clock, reset, command link, readout,
-trigger and scan) spans about 60 um centred on the middle of the edge, from
-x = 330 to 390 um.
+The pins run west to east in the de-interleaver's order, channel by channel
+with ch0 at the west end. The control group sits in the middle of the edge,
+between ch3 and ch4. Each channel's 129 pins are ``smp<k>_data[0]`` to
+``smp<k>_data[127]`` followed by ``smp<k>_valid``, on a 0.512 um pitch under
+the column of lanes that serves the channel.
 
-The reference for the pin order is the list that the top's flow generates,
-flow/trig_top/pin_order.txt. The LEF gives each pin's layer and exact
-position. Sample word k holds sample 0, the earliest, in bits
-7:0.
+======== ================ ==========================================
+Group    Pins             x, um
+======== ================ ==========================================
+ch0      129              25.728 to 91.264
+ch1      129              91.776 to 157.312
+ch2      129              196.544 to 262.080
+ch3      129              262.592 to 328.128
+control  270              336.064 to 396.288
+ch4      129              403.648 to 469.184
+ch5      129              469.696 to 535.232
+ch6      129              573.952 to 639.488
+ch7      129              640.000 to 705.536
+======== ================ ==========================================
+
+The control group starts at its west end with ``scan_en``, ``scan_in``,
+``scan_out``, the trigger outputs, the command link and ``rst_n``. ``clk`` is
+next, at x = 365.632 um, and the readout bus follows on its east side, with
+``rdo_ready``, ``rdo_valid``, ``rdo_last``, ``rdo_tag`` and ``rdo_data``. The
+complete order is the list that the top's flow is built from,
+flow/trig_top/pin_order.txt, and the LEF gives each pin's exact shape.
 
 Clock
 -----
 
-``clk`` enters in the control group at the middle of the south edge. Inside the
-block it runs north to the middle of the spine and is balanced from there to
-every register, lanes included. The insertion delay from the pin to the mean
-register arrival is reported by the top's clock tree run, which has not been
-run yet. Balance your clock to the de-interleaver against that figure, because
-every port budget counts from the mean clock arrival at the block's registers.
+``clk`` enters at the middle of the south edge. Inside the block it runs north
+to the middle of the spine and is balanced from there to every register, the
+lanes' included. Every port budget counts from the mean clock arrival at the
+block's registers, so you balance the chip's clock to the de-interleaver
+against the block's latency in the table. It is the hand-off's clock report
+of the top-eco-1 database in mode ``func``, counted from ``clk`` driven by
+``BUFx4_ASAP7_75t_R`` as in sign-off.
+
+======== ==================================
+Corner   Mean register arrival from ``clk``
+======== ==================================
+SS       590.3 ps
+TT       442.2 ps
+FF       358.4 ps
+======== ==================================
 
 In scan shift the same pin carries 100 MHz. There is no other clock and no
 clock crossing inside the block.
 
-Reset
------
+Lane clock pins
+^^^^^^^^^^^^^^^
 
-``rst_n`` is active low and may be asserted in any cycle. Hold it low for at
-least 8 cycles of a running clock, because the block samples it in a two-flop
-synchroniser and passes it to the lanes through registers. The clock must run
-during reset. ``cmd_ready``, ``rdo_valid`` and ``trg_valid`` fall within the 8
-cycles, once the reset has passed those registers, and stay low until every
-lane has left reset. The first command can be sent in the first cycle in
-which ``cmd_ready`` is high, and the block's time base reads 0 in that cycle.
+The top's tree reaches each lane's ``clk`` pin ahead of the spine's registers
+by the lane's own insertion delay, so that the lane's registers are clocked
+with the spine's. The insertion delay is the mean arrival at the lane's 4,473
+flops from its ``clk`` pin, measured on the lane's extracted 9_eco database at
+the slew that the top gives the pin. The top's clock tree run top-cts-5
+measured it and balanced the tree against it with seven register delay stages.
 
-Scan
-----
+======== ================ =========== ===============================
+Corner   Insertion delay  Pin slew    Lane mean less the spine mean
+======== ================ =========== ===============================
+SS       275.2 ps         48.5 ps     +4.4 ps
+FF       164.7 ps         31.4 ps     +5.1 ps
+======== ================ =========== ===============================
 
-The block has 18 scan chains. Chains 2k and 2k+1 run through lane k, and chains
-16 and 17 through the top's own registers. Every flop is a scan flop with only
-an inverting output, so a chain of odd length returns the complement of the
-pattern shifted in. The chain lengths come from the scan report of the build.
-
-Hold ``scan_en`` at 0 in operation and at 1 during shift, at 100 MHz. The
-block's timing covers only these two states, and no capture mode is timed.
-
-Power
------
-
-The block's VDD and VSS mesh is on M8 and M9. Feed its M9 straps from the
-chip's bumps on a 50 um grid for each rail. The block's static IR drop budget
-is 3% per rail from the M9 feed points to the cells (1% inside each lane and 2%
-in the top), with the SRAMs counted at 1.5 mW per 256x128 and 0.8 mW per
-256x64. The drop from the bumps to the M9 straps is outside that budget. Do not
-route chip signals over the block on M1 to M9.
+These offsets are from the clock tree stage. Once routed, the lanes' means
+moved further from the spine's (see `Known misses`_). The lane's own clock
+report counts from a driven ``clk`` port and reads about 24 ps more at SS.
 
 Port budgets
 ------------
 
-The block's constraints give each group of ports a share of the 941 ps period,
-counted from the mean clock arrival at its registers. Minimum delays are 0.
-Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output into
-5 fF.
+The block's constraints give each group of ports a share of the period outside
+the block, counted from the mean clock arrival at its registers. Minimum
+delays are 0. Every input is timed as driven by ``BUFx4_ASAP7_75t_R``, and
+every port is loaded with 5 fF.
 
-=============== ======= ========================================================
-Ports           Budget  Meaning for the chip
-=============== ======= ========================================================
-``smp<k>_*``    376 ps  the de-interleaver's clock-to-output and wire may use
-                        up to 40% of the period
-``cmd_*``       518 ps  the link's sender and wire may use up to 55%, and
-                        ``cmd_ready`` is valid after at most 45%
-``rdo_*``       470 ps  outputs are valid after at most 50%, and
-                        ``rdo_ready`` may arrive up to 50% late
-``trg_*``       423 ps  outputs are valid after at most 55%, leaving 45% for the
-                        receiver
-``scan_*``      376 ps  inputs may use up to 40%, and outputs are valid after at
-                        most 60%, with the same shares of 10 ns in shift
-=============== ======= ========================================================
+============== ============================ ===== ========= ========= =========
+Group          Ports                        Dir   Share     ``func``  ``shift``
+============== ============================ ===== ========= ========= =========
+Samples        ``smp<k>_data``,             in    40%       376.4 ps  4.0 ns
+               ``smp<k>_valid``
+Command link   ``cmd_data``, ``cmd_valid``  in    55%       517.55 ps 5.5 ns
+Command ready  ``cmd_ready``                out   55%       517.55 ps 5.5 ns
+Readout ready  ``rdo_ready``                in    50%       470.5 ps  5.0 ns
+Readout        ``rdo_data``, ``rdo_valid``, out   50%       470.5 ps  5.0 ns
+               ``rdo_last``, ``rdo_tag``
+Trigger        ``trg_*``                    out   45%       423.45 ps 4.5 ns
+Scan in        ``scan_en``, ``scan_in``     in    40%       376.4 ps  4.0 ns
+Scan out       ``scan_out``                 out   40%       376.4 ps  4.0 ns
+============== ============================ ===== ========= ========= =========
 
-Command link
+For an input, the share is what the driver's clock-to-output and the wire may
+take. For an output, it is what the receiver's wire and setup may take, so the
+block's output is valid after the rest of the period. ``rst_n`` is
+asynchronous. It has one period to reach the reset synchroniser, counted
+without clock latency, and no hold check.
+
+Lane budgets
 ------------
 
-The host sends packets of 32-bit words on ``cmd_data`` with ``cmd_valid``, and
-a word moves in a cycle in which ``cmd_valid`` and ``cmd_ready`` are both high.
-A header has bit 31 set, the opcode in bits 30:28, the target in bits 27:24,
-the register address in bits 23:20, the memory select in bit 19, the check
-pattern ``7'b1011010`` in bits 7:1 and an even parity bit in bit 0. A WRITE
-header is followed by two payload words with bit 31 clear, the first carrying
-bits 15:0 of the value and the second bits 31:16.
+The lane's budgets are for a chip that places ``trig_lane`` on its own, or
+builds a top of its own around it. Sign-off holds the lane to the shares of
+its ``[[timing.port]]`` entries. Each registered port gets 0% to 50% of the
+period, because every lane-to-top path runs between a register at the lane pin
+and one in the spine and is split evenly. The scan ports get 0% to 40%, as at
+the top's pins. The period and the uncertainty of 28 ps for setup and 8 ps for
+hold are the top constraints' own.
 
-The check pattern alone sets four bits, so the header's parity bit is 1 when
-the fields in bits 31:8 hold an odd number of ones. The table shows a short
-capture sequence.
+These shares count from the mean arrival at the lane's flops. The top's tree
+reaches the lane's ``clk`` pin one insertion delay earlier (see `Lane clock
+pins`_), so at the pin an input delay grows by that delay and an output delay
+shrinks by it. The maximum delays take the SS insertion delay, 275.2 ps, and
+the minimum delays the FF one, 164.7 ps. ``trig_lane_budgets.sdc`` holds the
+``func`` column and ``trig_lane_budgets_shift.sdc`` the ``shift`` column, with
+an ideal clock on ``clk``, ``BUFx4_ASAP7_75t_R`` on every other input and 5 fF
+on every port. ``scripts/lane_budgets.py`` writes both during the hand-off.
 
-======= ================================== ================ =====================
-Step    Command                            Header           Payload
-======= ================================== ================ =====================
-1       WRITE lane 2 ``NCO_FREQ`` =        ``0x822000B5``   ``0x00000000``,
-        ``0x40000000`` (4.25 Gb/s)                          ``0x00004000``
-2       WRITE every lane ``LOOP_GAIN``,    ``0x884000B5``   ``0x00001207``,
-        KP = 7, KI = 18                                     ``0x00000000``
-3       WRITE top ``POST_COUNT`` = 100     ``0x8F2000B4``   ``0x00000064``,
-                                                            ``0x00000000``
-4       ARM                                ``0xA00000B4``   none
-5       UNLOAD lane 5 history ring         ``0xC50000B4``   none
-6       UNLOAD lane 5 NCO log              ``0xC50800B5``   none
-7       READ top ``DROPPED``               ``0x9F4000B5``   none
-======= ================================== ================ =====================
+================= ========================================= ===== ====== ========== ========= ==========
+Group             Ports                                     Dir   Share  ``func``   Pin min   ``shift``
+                                                                         pin max              pin max
+================= ========================================= ===== ====== ========== ========= ==========
+Registered inputs ``rst_n``, ``smp_data``, ``smp_valid``,   in    50%    745.7 ps   164.7 ps  5275.2 ps
+                  ``cfg_valid``, ``cfg_write``,
+                  ``cfg_addr``, ``cfg_wdata``, ``frz_arm``,
+                  ``frz_freeze``, ``rdo_start``,
+                  ``rdo_mem``, ``rdo_pull``
+Registered        ``cfg_rvalid``, ``cfg_rdata``,            out   50%    195.3 ps   -164.7 ps 4724.8 ps
+outputs           ``vio_valid``, ``vio_kind``, ``vio_pos``,
+                  ``rdo_valid``, ``rdo_last``, ``rdo_data``
+Scan inputs       ``scan_en``, ``scan_in``                  in    40%    651.6 ps   164.7 ps  4275.2 ps
+Scan outputs      ``scan_out``                              out   40%    101.2 ps   -164.7 ps 3724.8 ps
+================= ========================================= ===== ====== ========== ========= ==========
 
-As an example of the parity, the ARM header sets bit 31, bit 29 (opcode 2) and
-the four pattern bits 7, 5, 4 and 2. That is six ones, so bit 0 is 0 and the
-word is ``0xA00000B4``. The UNLOAD of lane 5 sets bits 31 and 30 (opcode 4) and
-bits 26 and 24 (target 5), which with the pattern gives eight ones. Selecting
-the NCO log adds bit 19 and makes the parity bit 1.
+The minimum delays are the same in both modes. Against the mean flop, a
+registered port's budget is 470.5 ps in ``func`` and 5.0 ns in ``shift``, and a
+scan port's 376.4 ps and 4.0 ns.
 
-A complete configuration also writes ``LEVELS``, ``PHASE_LIMIT``,
-``WIDTH_LIMIT``, ``FREQ_RANGE`` and ``CTRL`` of each lane used, and
-``LANE_MASK`` of the top, before the ARM. The link keeps commands in order, so
-the ARM takes effect only after every earlier write has reached the lanes.
+Flat timing
+-----------
 
-Words that do not form a valid packet are dropped and counted in ``DROPPED``.
-After a reset the block drops words until it sees a valid header, so a packet
-that was in flight at the reset is lost and must be sent again.
+The top's folder carries the flat timing of both levels, which ``make
+check-flat`` runs on the lane's and the top's final netlists with every lane
+linked in and both levels' extracted parasitics. ``flat_timing.txt`` is its
+summary, with the worst endpoints through a lane pin and the slack of each
+corner and mode, and ``flat_<corner>_<mode>.rpt`` are the four sessions' full
+reports, for setup at SS and hold at SS and FF in both modes. Negative slack
+does not stop the hand-off, and its verdict is kept in the summary. A run that
+stops, or one on estimated wires, stops the hand-off. Flat timing is made for
+``trig_top`` only, because ``check-flat`` times the levels of the closed
+design.
 
-Trigger and readout
--------------------
+Power
+-----
 
-``trg_valid`` is high for one cycle per capture. ``trg_time`` is 1024 times the
-cycle index of the violating word plus the violation's position in 1/64
-sample, counted on the block's time base. The lanes record ``POST_COUNT`` + 16
-more words after the trigger word and then freeze, and the block leaves the
-armed state, which you can read in ``STATUS``.
+The block's supply pins are its M9 straps, VDD and VSS, 2.0 um wide on a 6 um
+pitch. M8 runs under them at the same width and pitch. M7 straps, 0.544 um on
+a 5.44 um pitch, join M8 to the lanes' own M6 straps. You feed the M9 straps
+from the chip's bumps, which are 16 um pads on a 50 um grid for each rail.
 
-Replies leave on ``rdo_data`` with ``rdo_valid`` in the order of their
-commands, and ``rdo_last`` marks the final word of each. You can hold
-``rdo_ready`` low for any time without losing a word. ``rdo_tag`` tells the
-words apart:
+====== ====== ============== ================== ===========
+Rail   Bumps  First bump, um Grid               Feed points
+====== ====== ============== ================== ===========
+VDD    60     15.688, 15.688 15 columns, 4 rows 420
+VSS    56     40.688, 40.688 14 columns, 4 rows 384
+====== ====== ============== ================== ===========
 
-================ ============================================================
-``rdo_tag``      Word
-================ ============================================================
-``0x08``         register reply from the top, value in bits 31:0
-``0x00`` + lane  register reply from a lane
-``0x10`` + lane  unload header
-``0x20`` + lane  unload entry
-``0x30`` + lane  error word, UNLOAD of an armed lane
-================ ============================================================
+The VSS grid is offset from the VDD grid by half a pitch in both directions.
+The feed points are the points on the M9 straps under each pad that the static
+IR drop analysis feeds. flow/trig_top/power_sources.toml lists them, and
+``make check-top-lists`` compares it with the built grid.
 
-Step 5 of the sequence above returns a header with tag ``0x15`` and then the
-entries with tag ``0x25``. The header holds the entry count in bits 9:0 (at
-most 512), the lane in bits 18:16, the memory in bit 12 and the freeze stamp,
-the cycle index of the newest entry, in bits 127:80. Entry j, counted from 0
-for the oldest, belongs to the word with cycle index
-stamp - (count - 1 - j). Send the UNLOAD only after the trigger has frozen the
-lanes, because an UNLOAD while armed returns one error word and leaves the
-memories untouched.
+The block's static IR drop budget is 3% per rail from the M9 feed points to the
+cells, 1% inside each lane and 2% in the top. The drop from the bumps to the M9
+straps is outside that budget. Do not route chip signals over the block on M1
+to M9.
+
+Reset and scan
+--------------
+
+``rst_n`` is active low. Hold it low for at least 8 cycles of a running clock,
+because the block samples it in a two-flop synchroniser and passes it to the
+lanes through registers. The first command can be sent in the first cycle in
+which ``cmd_ready`` is high.
+
+The block has 18 scan chains. Chains 2k and 2k+1 run through lane k, and chains
+16 and 17 through the top's own registers. Every flop has only an inverting
+output, so a chain of odd length returns the complement of the pattern shifted
+in. Hold ``scan_en`` at 0 in operation and at 1 during shift at 100 MHz. The
+block's timing covers only these two states, and no capture mode is timed.
+
+Known misses
+------------
+
+The project's list of pending sign-off items holds these entries today. Each
+figure is from the run named beside it.
+
+================= ================================================ ==================
+Item              Figure                                           Run
+================= ================================================ ==================
+Top slack         setup -2.4 ps at SS, on ``rdo_data[127]`` from   so_top_eco1 on
+                  the readout skid register's ``hold_valid`` (1    top-eco-1
+                  of 215 output endpoints), and hold -1.8 ps at
+                  FF (61 of 10,807 endpoints, sample inputs into
+                  the spine's sample registers, 31 ps in all),
+                  after one round of the top's ECO stage
+Top pin slew      up to 350 ps at SS against 320 ps, on 9 pins     so_top_eco1
+                  (232 pins before), capacitance passes
+Flat timing       setup -72.5 ps at SS and hold -26.1 ps at FF on  flat-2
+                  the first pass, not run on the second pass
+Clock bounds      the lanes' flop means 11.2 to 30.7 ps after the  check-top-clock on
+                  top's at SS (bound 10 ps), the top's flops       top-finish-3,
+                  spread over 66.1 ps and one lane's over 55.5 ps  so_lane_full3
+                  at SS (bound 40 ps), and sign-off's lane clock
+                  skew 43.5 ps
+Late change       the minimum run length N is not built as an ECO, none
+                  and the levels ``trig_lane_eco`` and
+                  ``trig_top_eco`` have no configuration yet
+Top record        the top's sign-off figures are not recorded yet, so_top_routed3
+                  and are recorded once its timing closes
+================= ================================================ ==================
+
+The top's second ECO round is not run. Its whole sign-off run, DRC and LVS
+among its checks, has not been repeated on the second pass. The hand-off views
+of the ECO levels have not been written.
