@@ -20,27 +20,25 @@ echo "lane tests: generating the cases in $tree"
 python3 "$tree/tests/gen_cases.py" > "$scratch/cases.log"
 grep -c "^  lane " "$scratch/cases.log" | sed 's/^/lane tests: lanes generated: /'
 
-# Compare the frozen files with the changed ones
-mkdir -p "$scratch/a" "$scratch/b"
-git archive HEAD "${folders[@]}" | tar -x -C "$scratch/a"
-for folder in "${folders[@]}"; do
-  cp -r "$tree/$folder" "$scratch/b/"
-done
+# Diff each file of the tree, so that a file missing from it is never deleted
 echo "lane tests: writing $patch_file"
-status=0
-(cd "$scratch" && diff -ruN --exclude=__pycache__ a b) > "$scratch/raw.patch" || status=$?
-[ "$status" -le 1 ] || { echo "lane tests: diff failed" >&2; exit 1; }
-[ -s "$scratch/raw.patch" ] || { echo "lane tests: $tree does not differ from the frozen files" >&2; exit 1; }
-
-# Drop the time stamps, so the patch only changes with its content
-sed -E 's/^((---|\+\+\+) [^\t]+)\t.*/\1/' "$scratch/raw.patch" > "$patch_file"
-grep -c '^diff ' "$patch_file" | sed 's/^/lane tests: files changed: /'
+files=$(cd "$tree" && find "${folders[@]}" -type f -not -path '*/__pycache__/*' | LC_ALL=C sort)
+for file in $files; do
+  if git cat-file -e "HEAD:$file" 2>/dev/null; then
+    git show "HEAD:$file" | diff -u --label "a/$file" --label "b/$file" - "$tree/$file" || [ $? -eq 1 ]
+  else
+    diff -u --label /dev/null --label "b/$file" /dev/null "$tree/$file" || [ $? -eq 1 ]
+  fi
+done > "$scratch/lane_tests.patch"
+[ -s "$scratch/lane_tests.patch" ] || { echo "lane tests: $tree does not differ from the frozen files" >&2; exit 1; }
+mv "$scratch/lane_tests.patch" "$patch_file"
+grep -c '^+++ ' "$patch_file" | sed 's/^/lane tests: files changed: /'
 
 # Apply the patch to the frozen files and check the copy
 echo "lane tests: checking the patch on a fresh copy"
 mkdir -p "$scratch/check"
 git archive HEAD "${folders[@]}" | tar -x -C "$scratch/check"
-patch -p1 -s -d "$scratch/check" < "$patch_file"
+patch -p1 -s --fuzz=0 -d "$scratch/check" < "$patch_file"
 python3 "$scratch/check/tests/gen_cases.py" --check | tail -1
 python3 "$scratch/check/tests/test_model.py" | tail -1
 echo "lane tests: done"
