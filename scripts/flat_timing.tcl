@@ -79,28 +79,51 @@ if {$step eq "session"} {
   read_verilog $::env(FLAT_TOP_NETLIST)
   link_design trig_top
 
-  # Read each lane's parasitics at its own instance
+  # Check every lane instance before reading the flat parasitics
   # Look every lane instance up first, so that a renamed instance stops the run here with its name.
   for {set lane 0} {$lane < $lane_count} {incr lane} {
     set instance [get_cells -quiet u_lane$lane]
     if {![llength $instance] || [get_property $instance ref_name] ne "trig_lane"} {
-      error "the top netlist has no trig_lane instance u_lane$lane, so read_spef -path u_lane$lane matches nothing"
+      error "the top netlist has no trig_lane instance u_lane$lane, so the flat parasitics of u_lane$lane match nothing"
     }
-    read_spef -path u_lane$lane $::env(FLAT_LANE_SPEF)
   }
-  read_spef $::env(FLAT_TOP_SPEF)
+  read_spef $::env(FLAT_SPEF)
 
-  # Count drivers without parasitics
-  # Unconnected dummy loads of the clock tree and nets that cross a lane pin are among them.
+  # Check that every driver has its whole net's parasitics
+  # A driver whose output pin is left unconnected has no wire to extract, so it is left out; the clock tree's dummy
+  # loads are such drivers. Any other driver without parasitics, or with a net only partly annotated, stops the run.
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "cannot read the parasitic annotation report"
   }
-  set partial 0
-  regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-  puts "flat: $corner $mode: $unannotated drivers without parasitics, $partial partly annotated"
+  set listed [lmap line [split $annotation \n] {
+    expr {[regexp {^ (\S+)$} $line -> pin] ? $pin : [continue]}
+  }]
+  if {[llength $listed] != $unannotated + $partial} {
+    error "the parasitic annotation report lists [llength $listed] drivers, not $unannotated + $partial"
+  }
+  set unconnected 0
+  set missing {}
+  foreach name [lrange $listed 0 [expr {$unannotated - 1}]] {
+    # get_nets names an unconnected pin's net NULL
+    set pin [get_pins -quiet $name]
+    set nets [lsearch -all -inline -not -exact [get_nets -quiet -of_objects $pin] NULL]
+    if {[llength $pin] && ![llength $nets]} {
+      incr unconnected
+    } else {
+      lappend missing $name
+    }
+  }
+  set missing [concat $missing [lrange $listed $unannotated end]]
+  set wired [expr {$unannotated - $unconnected}]
+  puts "flat: $corner $mode: $wired drivers without parasitics, $partial partly annotated, $unconnected unconnected"
+  if {[llength $missing]} {
+    puts "flat: stop, [llength $missing] drivers of a load lack parasitics, first [lrange $missing 0 4]"
+    error "[llength $missing] drivers of a load lack parasitics"
+  }
 
   # Constrain with propagated clocks
   set ::clock_tree_built 1
@@ -134,6 +157,7 @@ set stages [expr {$estimate ? {9_eco 8_final 7_route 5_cts 4_place} : {9_eco 8_f
 set corners [setting FLAT_CORNERS {ss ff}]
 set modes [setting FLAT_MODES {func shift}]
 set top_netlist [setting FLAT_TOP_NETLIST ""]
+set given_spef [setting FLAT_SPEF ""]
 if {$estimate} {
   say "ESTIMATED parasitics: wires from placement by set_wire_rc, not extracted; for trial runs only"
 }
@@ -197,8 +221,37 @@ if {$top_netlist eq ""} {
   set top_netlist [check_dir trig_top]/flat_netlist.v
 }
 
-# Run one session a corner and mode
+# Stitch one flat SPEF for each pair of parasitics
+# A net through a lane pin has its driver's part in one level's SPEF and its loads' part in the other's, and
+# OpenSTA keeps only one of them. The stitched file has each lane's nets under its instance and each such net as
+# one, joined at the lane pin.
 set work [check_dir trig_top]
+set instances {}
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  lappend instances --instance u_lane$lane
+}
+set stitched {}
+foreach corner $corners {
+  set pair [list [dict get $parasitics trig_lane $corner] [dict get $parasitics trig_top $corner]]
+  if {$given_spef ne ""} {
+    say "taking $given_spef as the flat parasitics for $corner, without stitching"
+    dict set stitched $pair $given_spef
+  }
+  if {![dict exists $stitched $pair]} {
+    set flat $work/flat_$corner.spef
+    set log $work/flat_stitch_$corner.log
+    say "stitching [lindex $pair 1] and $lane_count x [lindex $pair 0] into $flat"
+    if {[catch {exec python3 scripts/stitch_spef.py --top [lindex $pair 1] --lane [lindex $pair 0] {*}$instances \
+        --output $flat >& $log}]} {
+      puts [join [lrange [split [string trim [read [set channel [open $log]]][close $channel]] \n] end-5 end] \n]
+      fail "stitching the flat parasitics for $corner failed, see $log"
+    }
+    dict set stitched $pair $flat
+  }
+  dict set flat_parasitics $corner [dict get $stitched $pair]
+}
+
+# Run one session a corner and mode
 set results {}
 foreach corner $corners {
   foreach mode $modes {
@@ -209,15 +262,19 @@ foreach corner $corners {
     set ::env(FLAT_TOP_NETLIST) $top_netlist
     set ::env(FLAT_LANE_SPEF) [dict get $parasitics trig_lane $corner]
     set ::env(FLAT_TOP_SPEF) [dict get $parasitics trig_top $corner]
+    set ::env(FLAT_SPEF) [dict get $flat_parasitics $corner]
     set log $work/flat_${corner}_$mode.log
-    say "timing $corner in $mode: $top_netlist with $lane_count x $lane_netlist, parasitics\
-      $::env(FLAT_TOP_SPEF) and $::env(FLAT_LANE_SPEF)"
+    say "timing $corner in $mode: $top_netlist with $lane_count x $lane_netlist, parasitics $::env(FLAT_SPEF)\
+      from $::env(FLAT_TOP_SPEF) and $::env(FLAT_LANE_SPEF)"
     set start [clock seconds]
     set failed [catch {exec sta -no_init -no_splash -exit $script >& $log}]
     set text [read [set channel [open $log]]][close $channel]
     set found [regexp -all -inline -line {^flat: result .*$} $text]
     if {$failed || ![llength $found] || ![regexp -line {^flat: session complete$} $text]} {
       puts [join [lrange [split [string trim $text] \n] end-15 end] \n]
+      if {[regexp -line {^flat: stop, (.*)$} $text -> reason]} {
+        fail "the $corner $mode session stopped: $reason; see $log"
+      }
       fail "the $corner $mode session stopped, see $log"
     }
     foreach line $found {
