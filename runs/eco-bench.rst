@@ -112,6 +112,9 @@ Not run or open
 
 * Gate-level simulation, equivalence and the ECO database's checks of either
   ECO level were not run.
+* CI does not run the ECO level yet, as its sign-off configuration is not
+  committed. make eco-source and the lane ECO level's five function checks
+  with that configuration took 108 s with ``-j 3`` (ecobench-ci).
 * The bench's gate and the model's are two readings of the same text. They
   agree on every capture, but a rule misread in both would pass.
 * The bench cannot gate a measured slot-0 short or long flag when the edge
