@@ -136,7 +136,9 @@ The command was ``FLAT_SPEF=<cut file> FLAT_CORNERS=ss FLAT_MODES=func``
 through scripts/expect_failure.py with tests/cases/flat_boundary_cut.says. It
 is not yet among the make selftests. The selftest of the renamed lane instance
 (``make check-flat-selftest``'s commands, run flat-selftest) still fails as it
-should.
+should. Given an instance ``u_lane9`` that the top does not have, the stitcher
+stops with ``stitch_spef: FAIL, ... has no instance u_lane9 in its name map``
+and writes no file.
 
 Not checked: ``FLAT_ESTIMATE=1`` with stitching; the SS shift hold and FF
 shift hold worst paths; the view's timing of the top-only FIFO path; a design
