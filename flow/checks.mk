@@ -67,6 +67,13 @@ check-flat-selftest: | $(KIT_LIBS)
 	  env FLAT_TOP_NETLIST=$(TOP_CHECKS)/flat_renamed_netlist.v FLAT_CORNERS=ss FLAT_MODES=func $(FLAT_TIMING) \
 	  > $(TOP_CHECKS)/flat_renamed.log 2>&1 || { tail -20 $(TOP_CHECKS)/flat_renamed.log; exit 1; }
 	grep -E "^flat_timing: FAIL|^expect_failure" $(TOP_CHECKS)/flat_renamed.log
+	@echo "selftest: flat timing with one boundary net left out of the stitched parasitics"
+	test -f $(TOP_CHECKS)/flat_ss.spef || FLAT_CORNERS=ss FLAT_MODES=func $(FLAT_TIMING) > $(TOP_CHECKS)/flat_stitch.log 2>&1 || true
+	python3 tests/cases/flat_boundary_cut.py $(TOP_CHECKS)/flat_ss.spef $(TOP_CHECKS)/flat_cut.spef
+	python3 scripts/expect_failure.py --says tests/cases/flat_boundary_cut.says -- \
+	  env FLAT_SPEF=$(TOP_CHECKS)/flat_cut.spef FLAT_CORNERS=ss FLAT_MODES=func $(FLAT_TIMING) \
+	  > $(TOP_CHECKS)/flat_cut.log 2>&1 || { tail -20 $(TOP_CHECKS)/flat_cut.log; exit 1; }
+	grep -E "^flat_timing: FAIL|^expect_failure" $(TOP_CHECKS)/flat_cut.log
 
 check-nco-selftest:
 	@echo "selftest: NCO registers of a lane netlist with one phase_sum flop duplicated"

@@ -52,6 +52,9 @@ step top-synth make synth LEVEL=trig_top THREADS="$THREADS"
 step top-early signoff run signoff/trig_top.toml --early build/trig_top/1_synth.v -j "$THREADS" --out "$OUT/trig_top.early"
 step top-floorplan make check-top-floorplan check-top-floorplan-selftest LEVEL=trig_top THREADS="$THREADS"
 
+# Hand-off check against a bad folder
+step handoff-selftest make check-handoff-selftest
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -42,5 +42,9 @@ step top-checks make check-scan check-slvt check-top-clock check-top-floorplan L
 step reset-check make check-xprop
 step flat-timing make check-flat
 
+# Write the hand-off views of both levels and check them
+step lane-handoff make handoff check-handoff LEVEL=trig_lane
+step top-handoff make handoff check-handoff LEVEL=trig_top THREADS="$THREADS"
+
 echo "signoff: failed steps: ${failures[*]:-none}"
 [ "${#failures[@]}" -eq 0 ]
