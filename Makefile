@@ -244,5 +244,8 @@ signoff:
 # Hand-off views
 -include flow/handoff.mk
 
+# Equivalence of the lane mutants that the bench cannot reach
+-include flow/mutants.mk
+
 # Late change, applied as patches to a copy of the sources
 -include $(wildcard eco/*.mk)

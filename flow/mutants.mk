@@ -1,7 +1,7 @@
 # Lane mutant equivalence
 
 MUTANT_WORK := $(BUILD_ROOT)/trig_lane/checks/mutants
-MUTANT_PROOF = python3 scripts/mutant_equivalence.py --netlist tests/cases/lane_mutated.v
+MUTANT_PROOF = python3 scripts/mutant_equivalence.py --netlist tests/fixtures/lane_mutated.v
 
 .PHONY: check-mutants check-mutants-selftest
 

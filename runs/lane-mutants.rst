@@ -43,7 +43,7 @@ Proof
 -----
 
 scripts/mutant_equivalence.py takes the mutated lane netlist of
-so_lane_full4 (kept as tests/cases/lane_mutated.v), builds the design with no
+so_lane_full4 (kept as tests/fixtures/lane_mutated.v, written by the sign-off command's mutants check), builds the design with no
 mutant and with one mutant on, and joins them on shared inputs with the
 project's SRAM models. Every lane port is compared in every cycle, and
 ``rdo_data`` in every cycle in which ``rdo_valid`` is high. Both copies start
