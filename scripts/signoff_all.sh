@@ -38,6 +38,7 @@ step top-signoff signoff run signoff/trig_top.toml -j "$THREADS"
 
 # Run the project's own checks
 step lane-checks make check-scan check-slvt check-floorplan check-sram-vias check-nco LEVEL=trig_lane
+step lane-mutant-proofs make check-mutants check-mutants-selftest
 step top-checks make check-scan check-slvt check-top-clock check-top-floorplan LEVEL=trig_top THREADS="$THREADS"
 step reset-check make check-xprop
 step flat-timing make check-flat
