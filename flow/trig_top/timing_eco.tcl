@@ -99,7 +99,37 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-route_detail eco $report 9_eco_failed.odb
+
+# Route again the nets of pins that lost their access points
+# A cell that the repair moves can take the access point of an untouched pin, and detailed_route then stops in its
+# second pass with DRT-1231 (run top-eco-2a, on the pins in eco_free_pins). Those nets are routed again too, and
+# the pins of a further stop are freed in the same way, twice at most.
+proc free_pin_nets {pins report} {
+  foreach name $pins {
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: no pin $name to free"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    report_line $report "route again [$net getName], the net of $name"
+  }
+}
+
+free_pin_nets $eco_free_pins $report
+for {set attempt 0} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {route_detail eco $report 9_eco_failed.odb} message options]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] { set pin }]
+  if {$attempt == 2 || ![llength $pins]} {
+    return -options $options $message
+  }
+  free_pin_nets $pins $report
+}
 
 # Fill, write and extract
 fill_rows 9_eco_failed.odb
