@@ -46,3 +46,14 @@ top-eco-trial,trig_top,eco,-40.1,,-13.8,0,0,,,timing_eco.tcl on top-finish-3 (ol
 ir-routed-lanes,trig_top,finish,,,,,,,,static drop with the lanes' current alone on top-finish-4's grid: 1.43% VDD
 top-eco-1,trig_top,eco,-2.4,-5.9,-6.6,0,0,154195,21536,make eco on top-finish-4: 789 new or resized cells; -0.1 ps before routing; 1564 nets rerouted (3577 violations after the first pass then 417 369 9 0); hold TNS -13.3 ps
 so_top_eco1,trig_top,signoff,-2.4,-2.4,-1.8,0,0,154195,21536,--only slack electrical clocks ir on 9_eco: ir 1.42% VDD 1.41% VSS and clocks (45.5 ps TT) pass; 9 pins over slew; hold 61 endpoints
+so_mut_hold,trig_top,signoff,,,,,,,,bench coverage mutants with hold_valid copies that synthesis merged: 13 of 13; lines 99.4% branches 98.5%; mutants 100% and 100%
+top-cts-6,trig_top,cts,0,0,0.0,,,,19280,third pass: clock gates delayed where early (14 of 18); 3390 hold buffers (scan 2241); the four hold_valid copies merged in synthesis
+top-cts-7,trig_top,cts,0,0,0.0,,,,17480,scan chains grouped by clock gate: 1612 hold buffers (scan 346); hold_valid copies still merged
+so_mut_hold2,trig_top,signoff,,,,,,,,bench coverage mutants with four hold_valid copies kept: 13 of 13; lines 99.4% branches 98.5%; mutants 30 of 30 and 20 of 20
+top-place-5,trig_top,place,0,0,-38.2,,,,14940,four hold_valid copies; slew margin 20%; chains grouped by clock gate
+top-cts-8,trig_top,cts,0,0,0.0,,,,17421,5 of 18 clock gates delayed one stage; lanes -3.9 ps SS and -0.4 ps FF from the top's mean; 1402 hold buffers
+top-grt-7,trig_top,grt,11.7,0,-13.2,0,,,17616,two repair rounds; worst setup 11.7 ps into dropped[10]; hold left to the ECO stage
+top-route-3,trig_top,route,,,,0,0,,17616,about 100 min on 8 threads beside other runs; 15086 violations after the first pass
+top-finish-5,trig_top,finish,-44.6,-412.7,-21.9,0,0,154195,17616,setup on the FIFO clock gate enables through weak AND3 cells on long wires
+top-eco-2a,trig_top,eco,11.5,,5.0,0,,,21257,1233 new or resized cells; detailed route stopped in its second pass with DRT-1231 on two untouched pins
+so_lane_full5,trig_lane,signoff,2.3,0,4.8,0,0,14320,31114,SIGNOFF PASS with the limits' frozen outline; --record wrote the same figures

@@ -1,0 +1,158 @@
+Top third pass: closure by class
+================================
+
+The second pass's ECO database (top-eco-1) missed sign-off's slack check by
+2.4 ps of setup at SS and 1.8 ps of hold at FF, and its electrical check by
+9 pins of slew, and carried about 7,000 cells beyond its 14,504 placed ones.
+This pass takes each class to its cause and runs the top again from
+synthesis (runs top-place-5 to top-eco-2).
+
+Setup at SS
+-----------
+
+The path of so_top_eco1 ran from the readout skid register's ``hold_valid``
+through three buffers into 73 loads, then over a long wire to one of the 135
+output selects:
+
+.. code-block:: none
+
+   u_readout.u_fifo.hold_valid/QN       2    2.08 fF    74.8   714.5
+   place3675/Y (BUFx6f)                16   24.55 fF    30.5   745.0
+   place3673/Y (BUFx24)                20   22.65 fF    51.1   796.1
+   wire5364/Y (BUFx24)                 73   72.24 fF    48.2   844.3
+   _11277_/Y (AO21x2)                   1    4.42 fF   164.7  1009.0
+   ... output1118/Y into rdo_data[127]                         1071.5
+   slack (VIOLATED)                                              -2.4
+
+``hold_valid`` alone selected all 135 bits of the word. The RTL now keeps four
+copies of it (``hold_select``), one for each quarter of the word, as the read
+select already was. The first try gave the copies a shared next state, and
+Yosys merged them into one flop despite the keep attribute; each copy now
+follows its own state, so all four are kept. The bench, coverage (99.4% of
+lines, 98.5% of branches) and mutants (30 of 30, 20 of 20) pass on the new RTL
+(run so_mut_hold2).
+
+Hold buffers by path class
+--------------------------
+
+scripts/hold_classes.py counts the hold buffers of a database by the path
+that they sit on, following buffers back to the driver and forward to the
+loads. Scan counts a buffer whose loads include a scan input.
+
+================ ========== ========== ========== ========== ==========
+Class            pass 2,    pass 2,    pass 3,    pass 3,    pass 3,
+                 tree       ECO        tree       tree       global
+                                                             route
+                 top-cts-5  top-eco-1  top-cts-6  top-cts-8  top-grt-7
+================ ========== ========== ========== ========== ==========
+Sample inputs    624        1564       757        745        745
+Other inputs     0          10         78         48         48
+Spine to lane    0          0          0          0          0
+Lane to spine    147        314        178        146        146
+Spine internal   129        399        136        131        131
+Scan             2309       3572       2241       332        350
+All              3209       5859       3390       1402       1420
+================ ========== ========== ========== ========== ==========
+
+top-cts-6 had the delayed clock gates alone, and top-cts-8 the grouped chains
+as well. The third pass's ECO adds its own hold buffers; its count is taken
+once its database is finished.
+
+Scan was the largest class. A hold path of a shift hop from a FIFO entry
+behind its clock gate to a free register shares only the tree's root and the
+register delay stages with its capture clock, so it carries the early and
+late derates of about 250 ps of uncommon clock path at FF, besides up to
+60 ps of real skew between the gated branch and the register tree:
+
+.. code-block:: none
+
+   u_readout.u_fifo.entry[1120]/CLK        348.63  (gated branch)
+   u_readout.return_data[190]/CLK          410.53  (register tree)
+   clock reconvergence pessimism           -16.72
+
+The stitcher ordered each chain by place alone, so hops crossed between
+gated and free branches all along the chain. The chains now keep each clock
+gate's registers together (``scan_group_gates``), and the scan class fell
+from 2241 to 332 buffers at the tree stage.
+
+The tree stage also gives a clock gate whose registers arrive early delay
+stages at its clock pin. Five of the 18 gates took one stage each, and came
+within 3.2 ps of the free registers' mean from 18.7 to 24.3 ps early
+(top-cts-8). This changed the counts little by itself (top-cts-6).
+
+Sample inputs are now the largest class. Their budgets count from the
+register nearest the mean arrival, whose clock path sign-off times early
+(0.95) while the capturing register's is timed late (1.05), and the two share
+no clock path that reconvergence pessimism removal could credit. At FF, with
+about 360 ps of top insertion, that costs about 36 ps, plus 8 ps of hold
+uncertainty, against about 20 ps of input path, so each input needs one or two
+buffers. The top's insertion delay follows from the lanes' own (about 165 ps
+at FF behind their pins), which the register delay stages match. These
+buffers are repaired, not removed.
+
+Pin slew
+--------
+
+The nine pins over 320 ps at SS in so_top_eco1 were INVx1 cells behind the
+sample registers (``SDFHx1`` has only QN), each driving one lane's sample pin
+from the spine's edge (worst ``_09703_/Y``, 350 ps, into ``u_lane2``). The
+ECO's repair had left them just under the limit on its own estimate, and the
+routed wire put them over. Every repair_design of the top now aims 20% under
+the limit (``slew_margin``), at placement, global route and the ECO.
+
+Routing and the ECO
+-------------------
+
+The third pass routed to no violations (top-route-3), and on the extracted
+wires read -44.6 ps of setup at SS, into the FIFO's clock gate enables through
+AND3x1 cells that drive about 20 fF of wire, and -21.9 ps of hold at FF
+(top-finish-5). The ECO stage's repair reached +11.5 ps and +5.0 ps before
+routing with 1,233 new or resized cells. Its detailed route then stopped in
+the second pass (top-eco-2a):
+
+.. code-block:: none
+
+   [ERROR DRT-1231] Pin u_readout.u_fifo.entry\[1601\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_lane4/cfg_wdata[24] does not have access point
+
+Neither net had been touched. A moved neighbour took their pins' access
+points. The stage now frees the nets of those pins before routing
+(``eco_free_pins``), and frees the pins of any further stop in the same way.
+
+Clock trees
+-----------
+
+scripts/top_clock_check.py reads the routed top with its extracted wires and
+the routed lane's insertion delay at each lane pin's slew (run check-top-clock
+on top-finish-5, against the second pass's ECO database):
+
+=============================== ============ ============ ==========
+Figure at SS                    pass 2       pass 3       Bound
+=============================== ============ ============ ==========
+Top flops, spread               125.1 ps     57.8 ps      40 ps
+Lanes 0 to 3, mean less top's   +13.2..+22.8 -2.5..-1.1   10 ps
+Lanes 4 to 7, mean less top's   +11.3..+18.4 +15.4..+23.4 10 ps
+Lane flops, spread in one lane  43.7 ps      43.7 ps      40 ps
+=============================== ============ ============ ==========
+
+At the tree stage every lane was within 3.2 ps of the top's mean. Routed, the
+lane pins of columns 2 and 3 are clocked 18 to 26 ps after those of columns 0
+and 1 (337.6 ps at u_lane4 against 311.7 ps at u_lane0), so the east arm of
+the lanes' H branch is slower once routed than its estimate. Its cause has
+not been found yet. The lane's own spread is the closed lane's tree.
+
+Flat timing
+-----------
+
+Flat timing dropped the wire of every net that crosses a lane pin, and read
+-21.1 ps of hold at FF on the second pass. With each boundary net stitched
+into one, the same databases read -11.2 ps of setup at SS and -0.7 ps of hold
+at FF (runs/flat-boundary-parasitics.rst, run flat-stitch-2). The third pass
+has not been timed flat yet.
+
+Not run
+-------
+
+The third pass's ECO route was running when this record was written. Sign-off
+has not read a third-pass database, so its slack, electrical, DRC, LVS and
+record are open, and so are flat timing and the hand-off on that pass.

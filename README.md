@@ -13,21 +13,21 @@ hardened partition placed eight times under the top.
 
 ![Routed lane partition: the history SRAM pair at the west, the NCO log beside it](runs/trig_lane_routed.png)
 
-The design is **not signed off**. The lane partition is signed off: its whole sign-off
-run gives SIGNOFF PASS (run so_lane_full3, on its routed ECO database, and again
-so_lane_full4 on the current RTL). The top's last whole sign-off run
-(so_top_routed3, first pass) passed 24 checks, DRC and LVS among them, and
-failed setup and hold slack, pin slew, one clock-pin slew and static IR drop.
-A second pass since gave the readout FIFO four copies of its read select,
-made the top's grid denser and added an ECO stage: routed again with no
-violations, the flow reads -14.4 ps of setup at SS and -17.0 ps of hold at FF
-on the extracted wires (top-finish-4), and -2.4 ps and -6.6 ps after one
-round of the ECO stage (top-eco-1). Sign-off's slack, electrical, clocks and
-ir checks on that database (so_top_eco1) read -2.4 ps of setup at SS and
--1.8 ps of hold at FF, 9 pins over the slew limit, and pass clocks (45.5 ps
-at TT) and IR drop (1.42% VDD, 1.41% VSS); its other checks, DRC and LVS
-among them, have not been run on the second pass. Each open item is listed
-with its figure in signoff/pending and under Status below.
+The design is **not signed off**. The lane partition is signed off: its whole
+sign-off run gives SIGNOFF PASS against the limits with the frozen outline
+(so_lane_full5, on its routed ECO database; figures recorded in
+runs/signoff.csv). The top is in its third pass, from synthesis on commit
+3c42bbf: the readout FIFO's skid register keeps four copies of its valid bit,
+the tree delays early clock gates, the scan chains keep each clock gate's
+registers together, and repair aims 20% under the slew limit. That pass routed
+with no violations (top-route-3) and read -44.6 ps of setup at SS and -21.9 ps
+of hold at FF on its extracted wires (top-finish-5). Its ECO stage repairs to
++11.5 ps and +5.0 ps before routing (top-eco-2a), and its detailed route of
+the touched nets is the run in progress; no sign-off run has read a
+third-pass database yet. The second pass's ECO database read -2.4 ps of setup
+at SS and -1.8 ps of hold at FF in sign-off's own slack check (so_top_eco1).
+Each open item is listed with its figure in signoff/pending and under Status
+below.
 
 ![Routed top: eight lanes in two mirrored rows about the spine](runs/trig_top_routed.png)
 
@@ -36,9 +36,9 @@ with its figure in signoff/pending and under Status below.
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, functional mode | 941 ps | 941 ps in every run | all |
-| Lane whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | so_lane_full3 |
-| Lane setup slack, SS, extracted | 0 | +2.3 ps | so_lane_full3 |
-| Lane hold slack, FF, extracted | 0 | +4.8 ps | so_lane_full3 |
+| Lane whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable, outline 14,873 um2 within the frozen 14,850 to 14,900 | so_lane_full5 |
+| Lane setup slack, SS, extracted | 0 | +2.3 ps | so_lane_full5 |
+| Lane hold slack, FF, extracted | 0 | +4.8 ps | so_lane_full5 |
 | Lane clock-pin slew at TT | at most 60 ps | 47.0 ps | so_lane_full3 |
 | Lane clock skew, any two flops | at most 40 ps (plan) | 43.5 ps, open | so_lane_full3 |
 | Lane router violations, DRC, LVS | none | 0, pass, pass | so_lane_full3 |
@@ -47,25 +47,27 @@ with its figure in signoff/pending and under Status below.
 | Lane utilization | 53% | 53.0% placed, 55.4% routed | lane-unrotated, so_lane_full2 |
 | Top whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; ir, slack, clocks, electrical, levels, record failed; levels passes since | so_top_routed3, so_top_levels |
 | Top power (workload), lanes included | none | 260.5 mW | so_top_routed3 |
-| Top setup slack, SS, extracted | 0 | -2.4 ps, 1 output (was -72.5 ps, 505 endpoints, first pass) | so_top_eco1, so_top_routed3 |
-| Top hold slack, FF, extracted | 0 | -1.8 ps, 61 endpoints on sample inputs (was -26.1 ps, 323 endpoints, first pass) | so_top_eco1, so_top_routed3 |
-| Top pin slew, SS | at most 320 ps | 350 ps, 9 pins over (was 420 ps, 232 pins) | so_top_eco1, so_top_routed3 |
+| Top setup slack, SS, extracted | 0 | third pass: -44.6 ps routed before the ECO, +11.5 ps after the ECO's repair before its route; second pass -2.4 ps in sign-off | top-finish-5, top-eco-2a, so_top_eco1 |
+| Top hold slack, FF, extracted | 0 | third pass: -21.9 ps routed before the ECO, +5.0 ps after the ECO's repair before its route; second pass -1.8 ps in sign-off | top-finish-5, top-eco-2a, so_top_eco1 |
+| Top hold buffers (scripts/hold_classes.py) | none | 1,402 at the tree stage (scan 332, sample inputs 745), from 3,209 in the second pass (scan 2,309) and 5,859 after its ECO | top-cts-8, top-cts-5, top-eco-1 |
+| Top pin slew, SS | at most 320 ps | second pass 350 ps, 9 pins over; third pass repairs 20% under the limit, not yet read by sign-off | so_top_eco1 |
 | Top clock-pin slew at TT | at most 60 ps | 45.5 ps, pass (was 60.6 ps) | so_top_eco1, so_top_routed3 |
 | Top static IR drop | at most 2.0% | 1.42% VDD, 1.41% VSS, pass (was 3.50% / 3.43% before the denser grid) | so_top_eco1, so_top_routed3 |
 | Top router violations, DRC, LVS | none | 0, pass, pass; second pass 0 router violations, DRC and LVS not run | top-route-1, so_top_routed3, top-route-2 |
-| Flat timing across both levels, SS setup / FF hold | 0 | -72.5 ps / -26.1 ps | flat-2 |
-| Lane clock means against the top's (plan) | within 10 ps | +11.2 to +30.7 ps at SS | check-top-clock, top-finish-3 |
+| Flat timing across both levels, SS setup / FF hold | 0 | -11.2 ps / -0.7 ps on the second pass with the boundary nets stitched (-12.6 / -21.1 ps unstitched); third pass not run | flat-stitch-2 |
+| Lane clock means against the top's (plan) | within 10 ps | third pass routed: -2.5 to -1.1 ps for lanes 0 to 3, +15.4 to +23.4 ps for lanes 4 to 7 at SS (-3.9 ps at the tree stage) | check-top-clock on top-finish-5 |
+| Any two flops of the top (plan) | within 40 ps | 57.8 ps at SS, 45.4 ps at FF, from 125.1 ps and 108.6 ps in the second pass | check-top-clock on top-finish-5 and top-eco-1 |
 | Plain channels between lanes | at most 12 um | 11.664 um, every channel | check-top-floorplan on top-place-3 |
 | Top aspect ratio | about 3.5:1 | 3.45:1 (731.376 x 212.220 um) | check-top-floorplan on top-place-3 |
 | SLVT share per level | at most 28% | lane 0.3%, top 0.4% routed | check-slvt |
 | Cells as placed, lane | about 28,000 | 27,560 | lane-unrotated, place |
-| Cells as placed, top | about 15,000 | 14,504 placed, 21,536 after the ECO (hold buffers) | top-place-3, top-eco-1 |
-| Cells as placed, whole design | about 239,000 | 234,984 (8 x 27,560 + 14,504) | as above |
+| Cells as placed, top | about 15,000 | 14,940 placed, 17,616 routed, 21,257 after the ECO's repair | top-place-5, top-finish-5, top-eco-2a |
+| Cells as placed, whole design | about 239,000 | 235,420 (8 x 27,560 + 14,940) | as above |
 | Sustained throughput | 128 samples a cycle | 128 (bench run workload) | so_top_routed3 |
 | Loop latency | at most 12 cycles | 12, asserted in the bench | bench run latency |
-| Mutants caught at the top, all / control | 85% / 70% | 30 of 30 / 20 of 20 | so_mut_rep |
-| Mutants caught at the lane, all / control | 85% / 70% | 28 of 30 / 20 of 20 | so_lane_full3 |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 98.4% | so_mut_rep |
+| Mutants caught at the top, all / control | 85% / 70% | 30 of 30 / 20 of 20 | so_mut_hold2 |
+| Mutants caught at the lane, all / control | 85% / 70% | 28 of 30 / 20 of 20; the two survivors (idle SRAM reads) equal the design at every lane port while rdo_valid is high, by proof (make check-mutants) | so_lane_full5, mut-equiv-1 |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 98.5% | so_mut_hold2 |
 | Four-state reset run, scan shift through every chain | pass | pass (both levels routed; 2 top, 2 lane and 16 wired lane chains) | check-xprop, check-scan |
 | NCO registers once each (design review R12) | pass | pass | check-nco |
 
@@ -78,60 +80,65 @@ Runs are named as in runs/runs.csv, which gives each run's stage, slack,
 overflow, router violations and area; runs/*.rst records each run that decided
 something. The lane's sign-off figures are in runs/signoff.csv (recorded by run so_lane_full2 and matched by so_lane_full3).
 
-The RTL is frozen at commit 8f1c2c8. It was first frozen at d9e6261. Two
+The RTL is frozen at commit 65af57d. It was first frozen at d9e6261. Three
 changes came since, each for a report: the readout FIFO got a skid register,
 because the top's flow read -41.0 ps at SS from rdo_ready into the 135 output
 registers' load select (run top-cts-2, runs/top-readout-skid.rst, frozen again
-at 6e1abde); and its one-hot read select became four copies, each driving a
+at 6e1abde); its one-hot read select became four copies, each driving a
 quarter of the word, because the routed top missed setup by 72.5 ps at SS
 through the one select's three buffer levels into the 135 sixteen-way selects
-(run so_top_routed3, runs/top-read-select.rst). Later RTL changes need a reason
-from a report, a review or a failing test.
+(run so_top_routed3, runs/top-read-select.rst, frozen again at 8f1c2c8); and
+the skid register's valid bit became four copies for the output select, because
+the one bit through 73 loads missed setup at rdo_data[127] by 2.4 ps (run
+so_top_eco1, runs/top-closure.rst). Later RTL changes need a reason from a
+report, a review or a failing test. The late change is not an RTL change: it
+is a patch in eco/ that make applies to a copy (make eco-source).
 
 ## Status
 
 Closed:
 
-* Specification, interface and review table (doc/).
+* Specification, interface and review table (doc/), the late change settled
+  in them with its review cases L1 to L5.
 * Bit-exact Python reference model and generated test cases (model/,
   tests/gen_cases.py, tests/cases/).
 * RTL of both levels at full size (rtl/).
 * Self-checking testbench with ten runs (tb/trig_tb.sv), passing on the RTL
   and on the lane's netlists from random starts.
 * Constraints by mode at both levels (flow/sdc/), the flow at both levels to
-  GDS, with one clock ECO on the lane and a timing ECO stage at the top
-  (top-eco-1).
-* The top's whole sign-off run on its first routed database (so_top_routed3):
-  function, netlists, equivalence, crossings, placement, grid, routing, LVS
-  and DRC pass. On the second pass's ECO database, sign-off's clocks (45.5 ps
-  at TT) and static IR drop (1.42% VDD, 1.41% VSS) pass (so_top_eco1).
+  GDS, with one clock ECO on the lane and a timing ECO stage at the top.
+  Both SDCs leave clk undriven for timing views.
+* The lane partition's sign-off: SIGNOFF PASS (so_lane_full5), its figures
+  recorded in runs/signoff.csv.
+* The lane's two surviving mutants are shown equal to the design at every
+  lane port while rdo_valid is high (runs/lane-mutants.rst, make
+  check-mutants); they stay listed as survivors.
 * The top's floorplan check: plain channels 11.664 um (at most 12), aspect
   3.45:1 (about 3.5:1), on top-place-3 and on the routed top-finish-4.
-* The lane partition's sign-off: SIGNOFF PASS (so_lane_full3).
+* Flat timing stitches each boundary net's top and lane parasitics into one
+  net, and fails where a driver is left without them
+  (runs/flat-boundary-parasitics.rst).
+* Hand-off views of both levels by make handoff, checked by make
+  check-handoff (doc/integration.rst); built on the second pass's databases.
+* The late change's patches, model and bench: both ECO levels pass bench,
+  coverage and mutants on the patched copy (runs/eco-bench.rst).
 
 Open, each listed in signoff/pending with its figure:
 
-* Top timing on the routed database: the second pass reads -14.4 ps of setup
-  at SS and -17.0 ps of hold at FF on the flow's own extraction (top-finish-4;
-  the first pass's sign-off run read -72.5 ps and -26.1 ps, so_top_routed3).
-  The finish stage leaves hold to the top's ECO stage (make eco), which left
-  -2.4 ps of setup and -6.6 ps of hold after one round (top-eco-1; sign-off
-  reads -2.4 ps and -1.8 ps, so_top_eco1), as the
-  nets that it adds are timed without wires until they are routed
-  (runs/top-read-select.rst).
-* Pin slew: 9 pins over 320 ps at SS, up to 350 ps (so_top_eco1).
-* Flat timing and the plan's clock bounds on the second pass (not rerun;
-  first-pass figures in signoff/pending).
-* Code shared with other stages: the top ECO stage's detailed-route count and
-  fill block repeats flow/scripts/eco.tcl, finish.tcl and route.tcl; one proc
-  in flow/scripts/load.tcl would rerun every stage of both levels, so it is
-  left for a rebuild.
-* The whole sign-off run of the second pass (DRC, LVS and the rest are not
-  run on it yet).
-* The plan's clock bounds: the lanes' flop means are 11 to 31 ps after the
-  top's at SS once routed (10 ps), and any two flops of one level spread over
-  66 ps at the top and 55 ps in a lane (40 ps).
-* The late change (the minimum run length N) as an ECO.
+* Top timing: the third pass's ECO database is not finished, so no sign-off
+  run has read it (runs/top-closure.rst). The second pass's read -2.4 ps of
+  setup at SS, -1.8 ps of hold at FF and 9 pins over the slew limit
+  (so_top_eco1). The whole sign-off run of the top, DRC and LVS included, and
+  its --record wait for the third pass.
+* Flat timing: on the second pass, with the boundary nets stitched, -11.2 ps
+  of setup at SS (the broadcast lane_cfg_wdata into lanes 6 and 7) and
+  -0.7 ps of hold at FF inside the readout FIFO (flat-stitch-2).
+* The plan's clock bounds on the routed third pass: lanes 4 to 7 (the east
+  half of the tree) land 15.4 to 23.4 ps after the top's mean at SS against
+  10 ps, lanes 0 to 3 within 2.5 ps; the top's flops spread over 57.8 ps and
+  one lane's over 43.7 ps against 40 ps (check-top-clock on top-finish-5).
+* The late change as a physical ECO and its sign-off levels trig_lane_eco and
+  trig_top_eco; the hand-off of the ECO; release 1.0.
 
 The sign-off command's checks are its own; where the project checks a target
 that the command does not measure, the script is named in the table above.
@@ -151,12 +158,19 @@ in `$FLOW_HOME/platforms/asap7`.
 | `make eco LEVEL=trig_lane` | Runs the lane on to its clock ECO database and GDS |
 | `make gds LEVEL=trig_top` | Runs the top to its routed database and GDS on the lane's views |
 | `make eco LEVEL=trig_top` | Repairs the routed top on its extracted wires, routes the touched nets again, and writes 9_eco and its GDS, which sign-off reads |
-| `make handoff LEVEL=trig_lane` | Writes GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode into build/trig_lane/handoff |
+| `make handoff LEVEL=trig_lane` (or `trig_top`) | Writes GDS, LEF, Liberty per corner, netlists, SPEF, a plain SDC per mode and, for the lane, its budgets, into the level's handoff folder; the top's also holds the flat timing reports |
+| `make check-handoff LEVEL=...` | Checks that every hand-off view is there and that each SDC reads alone in a fresh sta session |
+| `make eco-source` | Copies the sources to build/eco_source and applies the late change's patches in eco/ |
+| `make check-mutants` | Proves the lane's two surviving mutants equal to the design at every port while rdo_valid is high |
 | `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off command and the project's checks (hours, outside CI) |
 | `make check-scan check-xprop check-slvt check-flat check-nco` | The project's own checks (scan shift, four-state reset, SLVT share, flat timing, NCO registers) |
 | `make check-top-clock LEVEL=trig_top` | Clock means and spread of the top and its lanes |
+| `openroad -python scripts/hold_classes.py DB` | Counts a top database's hold buffers by path class |
 | `make check-top-floorplan LEVEL=trig_top` | Lane rows and orientations, plain channels at most 12 um, aspect about 3.5:1 |
 | `signoff run signoff/trig_lane.toml` | The sign-off command at one level |
 
 Results go to build/, which can be a link to a cache folder. Stages are redone
 when the content of their inputs changes.
+Each level runs at its own thread count (4 for the lane, 8 for the top),
+which is part of every stage's stamp, so that a rebuild repeats the routed
+results.
