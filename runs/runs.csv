@@ -57,3 +57,4 @@ top-route-3,trig_top,route,,,,0,0,,17616,about 100 min on 8 threads beside other
 top-finish-5,trig_top,finish,-44.6,-412.7,-21.9,0,0,154195,17616,setup on the FIFO clock gate enables through weak AND3 cells on long wires
 top-eco-2a,trig_top,eco,11.5,,5.0,0,,,21257,1233 new or resized cells; detailed route stopped in its second pass with DRT-1231 on two untouched pins
 so_lane_full5,trig_lane,signoff,2.3,0,4.8,0,0,14320,31114,SIGNOFF PASS with the limits' frozen outline; --record wrote the same figures
+top-eco-2b,trig_top,eco,11.5,,5.0,0,772,,21257,same repair; two more pins stopped the route with DRT-1231; the route again in the same session stalled at about 772 violations from its fifth pass and was stopped

@@ -119,6 +119,23 @@ Neither net had been touched. A moved neighbour took their pins' access
 points. The stage now frees the nets of those pins before routing
 (``eco_free_pins``), and frees the pins of any further stop in the same way.
 
+The next run (top-eco-2b) repeated the repair exactly (+11.5 ps, +5.0 ps,
+1,233 cells), freed the two nets, and stopped again in the second pass on two
+other untouched pins (``u_lane2/cfg_wdata[16]`` and
+``u_merge.row_best[7]/D``). The stage freed their nets and routed again in the
+same session. That route did not converge:
+
+.. code-block:: none
+
+   first pass 8265, then 1577 1408 826 785 773 773 ... 772 772 788
+
+It stood at about 772 violations from the fifth pass to the fifteenth and was
+stopped. A second detailed route in the session that met DRT-1231 may keep
+state from the first, so the four pins are now all freed before the first
+route (``eco_free_pins``), which the next run has to confirm. Three of the
+four pins are lane pins or sit beside the spine's edge, where the repair
+places new cells against the lanes' pin rows.
+
 Clock trees
 -----------
 
@@ -153,6 +170,7 @@ has not been timed flat yet.
 Not run
 -------
 
-The third pass's ECO route was running when this record was written. Sign-off
-has not read a third-pass database, so its slack, electrical, DRC, LVS and
-record are open, and so are flat timing and the hand-off on that pass.
+The third pass has no ECO database: top-eco-2b was stopped at about 772
+router violations. Sign-off has not read a third-pass database, so its slack,
+electrical, DRC, LVS and record are open, and so are flat timing and the
+hand-off on that pass.

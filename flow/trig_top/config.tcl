@@ -65,8 +65,10 @@ set finish_hold_repair 0
 set eco_setup_margin 30
 # and its hold target, since one round left 61 sample inputs 1.8 ps short at FF once routed (so_top_eco1)
 set eco_hold_margin 5
-# Pins whose access points the ECO's moved cells took in run top-eco-2a, so their nets are routed again
-set eco_free_pins {u_readout.u_fifo.entry\\[1601\\]$_DFF_P_/SE u_lane4/cfg_wdata[24]}
+# Pins whose access points the ECO's moved cells took in runs top-eco-2a and top-eco-2b, so their nets are
+# routed again
+set eco_free_pins {u_readout.u_fifo.entry\\[1601\\]$_DFF_P_/SE u_lane4/cfg_wdata[24] u_lane2/cfg_wdata[16]
+  u_merge.row_best\\[7\\]$_DFF_P_/D}
 set min_clock_layer M4
 set clock_rc_layer M5
 set clock_buffers {8 12}

@@ -22,9 +22,10 @@ the tree delays early clock gates, the scan chains keep each clock gate's
 registers together, and repair aims 20% under the slew limit. That pass routed
 with no violations (top-route-3) and read -44.6 ps of setup at SS and -21.9 ps
 of hold at FF on its extracted wires (top-finish-5). Its ECO stage repairs to
-+11.5 ps and +5.0 ps before routing (top-eco-2a), and its detailed route of
-the touched nets is the run in progress; no sign-off run has read a
-third-pass database yet. The second pass's ECO database read -2.4 ps of setup
++11.5 ps and +5.0 ps before routing (top-eco-2a), but its detailed route of
+the touched nets stopped on pins whose access points the new cells took
+(DRT-1231), and the route again in the same session stalled at about 772
+violations (top-eco-2b). No sign-off run has read a third-pass database yet. The second pass's ECO database read -2.4 ps of setup
 at SS and -1.8 ps of hold at FF in sign-off's own slack check (so_top_eco1).
 Each open item is listed with its figure in signoff/pending and under Status
 below.
@@ -125,8 +126,9 @@ Closed:
 
 Open, each listed in signoff/pending with its figure:
 
-* Top timing: the third pass's ECO database is not finished, so no sign-off
-  run has read it (runs/top-closure.rst). The second pass's read -2.4 ps of
+* Top timing: the third pass's ECO stage has not given a routed database
+  (top-eco-2b stalled at about 772 router violations), so no sign-off run has
+  read it (runs/top-closure.rst). The second pass's read -2.4 ps of
   setup at SS, -1.8 ps of hold at FF and 9 pins over the slew limit
   (so_top_eco1). The whole sign-off run of the top, DRC and LVS included, and
   its --record wait for the third pass.
