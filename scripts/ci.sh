@@ -40,11 +40,11 @@ step top-function signoff run signoff/trig_top.toml --only lock,design,bench,cov
 step lane-design signoff run signoff/trig_lane.toml --only lock,design --out "$OUT/trig_lane.design"
 
 # Lane flow through placement, and its views for the top
-step lane-place make place LEVEL=trig_lane
+step lane-place make place LEVEL=trig_lane THREADS="$THREADS"
 step lane-early signoff run signoff/trig_lane.toml --early build/trig_lane/4_place.odb -j "$THREADS" --out "$OUT/trig_lane.early"
 step lane-floorplan make check-floorplan check-floorplan-selftest check-sram-vias check-sram-vias-selftest LEVEL=trig_lane
 step lane-nco make check-nco check-nco-selftest LEVEL=trig_lane
-step lane-flow-selftest make check-flow-selftest LEVEL=trig_lane
+step lane-flow-selftest make check-flow-selftest LEVEL=trig_lane THREADS="$THREADS"
 step lane-views make views LEVEL=trig_lane ABSTRACT_SOURCE=4_place
 
 # Top synthesis and its constraints
