@@ -141,6 +141,24 @@ proc route_changed {before} {
     write_db $build/${::eco_output}_failed.odb
     error "$::eco_stage: $violations violations remain, see $build/reports/$::eco_stage\_drc.rpt"
   }
+
+  check_wires
+}
+
+# Fail on a net that has pins to join and no wires
+# The router skips a net that has no guide, and reports no violation for it.
+proc check_wires {} {
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend open [$net getName]
+    }
+  }
+  report_line $::report "nets without wires [llength $open]"
+  if {[llength $open]} {
+    error "$::eco_stage: [llength $open] nets have pins to join and no wires, first [lrange $open 0 4]"
+  }
 }
 
 # Fill the rows, write the database and DEF, then extract

@@ -72,3 +72,14 @@ check-eco-cones-selftest: $(BUILD)/9_patch.odb | $(KIT_LIBS)
 	  --liberty $(ECO_LIBERTY) --inserted 'scan_out*' > $(BUILD)/logs/unpatched.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/unpatched.log; exit 1; }
 	grep -E "FAIL|^expect_failure" $(BUILD)/logs/unpatched.log
+
+# Show the wire check failing on the placed patch, whose new nets have no wires yet
+.PHONY: check-eco-wires-selftest check-eco-selftest
+check-eco-wires-selftest: $(BUILD)/9_patch.odb | $(KIT_LIBS)
+	@echo "selftest: wire check against the placed patch before routing"
+	python3 scripts/expect_failure.py --says flow/trig_lane_eco/unrouted.says -- \
+	  $(OPENROAD) flow/trig_lane_eco/unrouted.tcl > $(BUILD)/logs/unrouted.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/unrouted.log; exit 1; }
+	grep -E "no wires|^expect_failure" $(BUILD)/logs/unrouted.log
+
+check-eco-selftest: check-eco-cones-selftest check-eco-wires-selftest

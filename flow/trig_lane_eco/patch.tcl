@@ -138,7 +138,12 @@ proc unloaded_cells {} {
 set unloaded_before [unloaded_cells]
 
 # Apply the patch with the rows free of fillers
+# The incremental global route opens first, so that it routes every new net:
+# a net made before it opens and left in place by the legalizer got no guide,
+# and the detailed router left 73 such nets open without a violation (run
+# lane-late-patch-1).
 remove_fillers
+global_route -start_incremental
 set eco_cells {}
 set eco_removed 0
 source $build/eco_patch.tcl
@@ -226,7 +231,6 @@ foreach inst $eco_cells {
 }
 
 # Legalize the new cells among the held closed ones
-global_route -start_incremental
 legalize_changed $closed_masters
 set inside 0
 foreach inst $eco_cells {
