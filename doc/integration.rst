@@ -89,7 +89,7 @@ Constraints
 
 The project's constraints count every port budget from the mean clock arrival
 at the block's registers. They take that mean from the sign-off command's
-helper ``at_mean_arrival``, which names the register nearest the mean as a
+procedure ``at_mean_arrival``, which names the register nearest the mean as a
 reference pin. The hand-off SDC is written with ``write_sdc`` from a session
 that read the project's constraints with SS, TT and FF and the extracted
 parasitics loaded. It names the reference pin and reads no other file. The

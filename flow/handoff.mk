@@ -126,12 +126,15 @@ check-handoff: | $(KIT_LIBS)
 	  --libs $(HANDOFF_CHECK_LIBS) $(if $(handoff_block_ss_libs),--block-libs $(handoff_block_ss_libs))
 
 # Show the check failing on a bad lane folder
-HANDOFF_BAD := tests/cases/handoff_bad
+HANDOFF_BAD := $(BUILD_ROOT)/handoff_bad
 HANDOFF_BAD_VIEWS := $(addprefix trig_lane,.gds .lef .v _power.v .spef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc _$(mode)_clock.rpt) _budgets.sdc _budgets_shift.sdc)
 
 check-handoff-selftest: | $(KIT_LIBS)
-	@echo "selftest: hand-off check against $(HANDOFF_BAD)"
+	@echo "selftest: hand-off check against a copy of tests/cases/handoff_bad"
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(BUILD_ROOT) && cp -r tests/cases/handoff_bad $(HANDOFF_BAD)
+	echo "placeholder layout of a bad hand-off folder" > $(HANDOFF_BAD)/trig_lane.gds
+	printf '*SPEF "ieee 1481-1999"\n*DESIGN "trig_lane"\n' > $(HANDOFF_BAD)/trig_lane.spef
 	python3 scripts/expect_failure.py --says tests/cases/handoff_bad.says -- \
 	  python3 scripts/check_handoff.py --folder $(HANDOFF_BAD) --design trig_lane --views $(HANDOFF_BAD_VIEWS) \
 	  --libs $(HANDOFF_CHECK_LIBS)

@@ -1,4 +1,4 @@
-# Constraints left as the project writes them, with the sign-off helper still sourced
+# Constraints left as the project writes them, with the sign-off procedure file still sourced
 create_clock -name clk -period 941 [get_ports clk]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
