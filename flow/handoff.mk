@@ -10,7 +10,7 @@ HANDOFF_SPEF ?= $(HANDOFF_BUILD)/$(HANDOFF_SOURCE).spef
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-SDC_HELPER := /opt/signoff/sdc.tcl
+SDC_PROCEDURES := /opt/signoff/sdc.tcl
 
 # Carry the lane views into a top's folder, and flat timing into the closed top's
 HANDOFF_BLOCK_VIEWS ?= $(LANE_VIEW_FILES)
@@ -43,7 +43,7 @@ $(HANDOFF_LOGS):
 # Read the database as a plain file and never name it as a prerequisite, so that a hand-off reruns no flow stage.
 $(HANDOFF_LOGS)/handoff.inputs: FORCE | $(HANDOFF_LOGS)
 	@python3 scripts/stamp.py $@ $(HANDOFF_BUILD)/$(HANDOFF_SOURCE).odb $(HANDOFF_SPEF) $(HANDOFF_GDS) \
-	  $(FLOW_TCL) flow/scripts/handoff.tcl $(SDC) $(SDC_HELPER) $(HANDOFF_BLOCK_VIEWS) \
+	  $(FLOW_TCL) flow/scripts/handoff.tcl $(SDC) $(SDC_PROCEDURES) $(HANDOFF_BLOCK_VIEWS) \
 	  --config $(SETTINGS)/config.tcl --names "$(COMMON_SETTINGS) sdc" --setting "tools $(TOOL_VERSIONS)"
 
 handoff_run = LEVEL=$(LEVEL) BUILD=$(HANDOFF_BUILD) HANDOFF=$(HANDOFF) SOURCE=$(HANDOFF_SOURCE) $(1) \
@@ -103,7 +103,7 @@ FLAT_DATABASES = $(foreach level,trig_lane trig_top,$(firstword $(wildcard $(for
 
 $(HANDOFF_LOGS)/flat.inputs: FORCE | $(HANDOFF_LOGS)
 	@python3 scripts/stamp.py $@ $(FLAT_DATABASES) $(FLAT_DATABASES:.odb=.spef) scripts/flat_timing.tcl \
-	  flow/sdc/trig_top.sdc $(SDC_HELPER) --setting "tools $(TOOL_VERSIONS)"
+	  flow/sdc/trig_top.sdc $(SDC_PROCEDURES) --setting "tools $(TOOL_VERSIONS)"
 
 $(HANDOFF)/flat_timing.txt: $(HANDOFF_LOGS)/flat.inputs | $(KIT_LIBS)
 	@echo "$(LEVEL): flat timing of $(FLAT_DATABASES)"
