@@ -27,6 +27,7 @@ proc clock_buffer {name x y input {master ""}} {
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
+  $output setNonDefaultRule $::lane_rule
   [$inst findITerm Y] connect $output
   return $output
 }
@@ -79,6 +80,14 @@ proc clock_run {name from to input step} {
     set net [clock_buffer ${name}_$stage [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}] $net]
   }
   return $net
+}
+
+# Space the lane branch as the tree's own nets
+# Without the rule, the east arm's two M6 nets took adjacent tracks beside signal nets once routed, and coupling
+# clocked lanes 4 to 7 16 to 24 ps late at SS (top-finish-5), while the estimate had every lane within 3.2 ps.
+set lane_rule [$block findNonDefaultRule CTS_NDR_0]
+if {$lane_rule eq "" || $lane_rule eq "NULL"} {
+  error "the clock tree left no non-default rule CTS_NDR_0 for the lane branch"
 }
 
 # Run the lane branch up the centre channel, then as an H along the spine
