@@ -11,7 +11,10 @@ set step [setting FLAT_STEP run]
 set build_root [setting BUILD_ROOT build]
 set estimate [setting FLAT_ESTIMATE 0]
 set script [info script]
-set levels {trig_lane trig_top}
+# Build folders of the two levels, the closed design's unless named
+set lane_level [setting FLAT_LANE_LEVEL trig_lane]
+set top_level [setting FLAT_TOP_LEVEL trig_top]
+set levels [list $lane_level $top_level]
 set lane_count 8
 set ::env(KIT_LIB_DIR) [setting KIT_LIB_DIR $build_root/kit/lib]
 source flow/scripts/asap7.tcl
@@ -216,23 +219,23 @@ if {[setting FLAT_WRITE_ONLY 0]} {
   say "netlists and parasitics written"
   exit 0
 }
-set lane_netlist [check_dir trig_lane]/flat_netlist.v
+set lane_netlist [check_dir $lane_level]/flat_netlist.v
 if {$top_netlist eq ""} {
-  set top_netlist [check_dir trig_top]/flat_netlist.v
+  set top_netlist [check_dir $top_level]/flat_netlist.v
 }
 
 # Stitch one flat SPEF for each pair of parasitics
 # A net through a lane pin has its driver's part in one level's SPEF and its loads' part in the other's, and
 # OpenSTA keeps only one of them. The stitched file has each lane's nets under its instance and each such net as
 # one, joined at the lane pin.
-set work [check_dir trig_top]
+set work [check_dir $top_level]
 set instances {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   lappend instances --instance u_lane$lane
 }
 set stitched {}
 foreach corner $corners {
-  set pair [list [dict get $parasitics trig_lane $corner] [dict get $parasitics trig_top $corner]]
+  set pair [list [dict get $parasitics $lane_level $corner] [dict get $parasitics $top_level $corner]]
   if {$given_spef ne ""} {
     say "taking $given_spef as the flat parasitics for $corner, without stitching"
     dict set stitched $pair $given_spef
@@ -260,8 +263,8 @@ foreach corner $corners {
     set ::env(SIGNOFF_MODE) $mode
     set ::env(FLAT_LANE_NETLIST) $lane_netlist
     set ::env(FLAT_TOP_NETLIST) $top_netlist
-    set ::env(FLAT_LANE_SPEF) [dict get $parasitics trig_lane $corner]
-    set ::env(FLAT_TOP_SPEF) [dict get $parasitics trig_top $corner]
+    set ::env(FLAT_LANE_SPEF) [dict get $parasitics $lane_level $corner]
+    set ::env(FLAT_TOP_SPEF) [dict get $parasitics $top_level $corner]
     set ::env(FLAT_SPEF) [dict get $flat_parasitics $corner]
     set log $work/flat_${corner}_$mode.log
     say "timing $corner in $mode: $top_netlist with $lane_count x $lane_netlist, parasitics $::env(FLAT_SPEF)\
