@@ -46,8 +46,9 @@ $(HANDOFF_LOGS)/handoff.inputs: FORCE | $(HANDOFF_LOGS)
 	  $(FLOW_TCL) flow/scripts/handoff.tcl $(SDC) $(SDC_PROCEDURES) $(HANDOFF_BLOCK_VIEWS) \
 	  --config $(SETTINGS)/config.tcl --names "$(COMMON_SETTINGS) sdc" --setting "tools $(TOOL_VERSIONS)"
 
-handoff_run = LEVEL=$(LEVEL) BUILD=$(HANDOFF_BUILD) HANDOFF=$(HANDOFF) SOURCE=$(HANDOFF_SOURCE) $(1) \
-  $(OPENROAD) flow/scripts/handoff.tcl > $(HANDOFF_LOGS)/$(2).log 2>&1 || { tail -30 $(HANDOFF_LOGS)/$(2).log; exit 1; }; \
+handoff_run = LEVEL=$(LEVEL) BUILD=$(HANDOFF_BUILD) HANDOFF=$(HANDOFF) SOURCE=$(HANDOFF_SOURCE) DESIGN=$(handoff_name) \
+  SDC=$(SDC) $(1) $(OPENROAD) flow/scripts/handoff.tcl > $(HANDOFF_LOGS)/$(2).log 2>&1 \
+  || { tail -30 $(HANDOFF_LOGS)/$(2).log; exit 1; }; \
   grep "^handoff:" $(HANDOFF_LOGS)/$(2).log
 
 # Copy the layout, parasitics and block views

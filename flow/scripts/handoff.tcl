@@ -5,6 +5,13 @@ set handoff $::env(HANDOFF)
 set source $::env(SOURCE)
 set step $::env(STEP)
 
+# Stop unless make names the level's own design and constraints
+# Make names the folder's files and stamps the constraints from its own variables, while this script reads the
+# level's config.tcl, which an ECO level takes from its closed level.
+if {$::env(DESIGN) ne $design || [file normalize $::env(SDC)] ne [file normalize $sdc]} {
+  error "handoff: make names $::env(DESIGN) with $::env(SDC), but flow/$level/config.tcl names $design with $sdc"
+}
+
 proc say {text} {
   puts "handoff: $::level $text"
   flush stdout
