@@ -13,8 +13,11 @@ HANDOFF_MODES := func shift
 SDC_PROCEDURES := /opt/signoff/sdc.tcl
 
 # Carry the lane views into a top's folder, and flat timing into the closed top's
+# A top ECO level names its own lane views, flat timing and level folders in its .mk.
 HANDOFF_BLOCK_VIEWS ?= $(LANE_VIEW_FILES)
 HANDOFF_FLAT ?= $(filter trig_top,$(LEVEL))
+FLAT_LANE_LEVEL ?= trig_lane
+FLAT_TOP_LEVEL ?= trig_top
 FLAT_CASES := $(foreach corner,ss ff,$(foreach mode,func shift,$(corner)_$(mode)))
 
 # Carry the port budgets into a lane's folder, at the latency that the top's tree gives its clk pin
@@ -99,8 +102,8 @@ $(word 2,$(handoff_budgets)): $(firstword $(handoff_budgets))
 # Time both levels flat with check-flat's script
 # Keep negative slack in the hand-off with its verdict, as it is a result. Stop on a run that breaks off or
 # that times estimated wires.
-FLAT_DATABASES = $(foreach level,trig_lane trig_top,$(firstword $(wildcard $(foreach stage,9_eco 8_final,\
-  $(BUILD_ROOT)/$(level)/$(stage).odb)) $(BUILD_ROOT)/$(level)/8_final.odb))
+FLAT_DATABASES = $(strip $(foreach level,$(FLAT_LANE_LEVEL) $(FLAT_TOP_LEVEL),\
+  $(firstword $(wildcard $(foreach stage,9_eco 8_final,$(BUILD_ROOT)/$(level)/$(stage).odb)) $(BUILD_ROOT)/$(level)/8_final.odb)))
 
 $(HANDOFF_LOGS)/flat.inputs: FORCE | $(HANDOFF_LOGS)
 	@python3 scripts/stamp.py $@ $(FLAT_DATABASES) $(FLAT_DATABASES:.odb=.spef) scripts/flat_timing.tcl \
@@ -108,14 +111,15 @@ $(HANDOFF_LOGS)/flat.inputs: FORCE | $(HANDOFF_LOGS)
 
 $(HANDOFF)/flat_timing.txt: $(HANDOFF_LOGS)/flat.inputs | $(KIT_LIBS)
 	@echo "$(LEVEL): flat timing of $(FLAT_DATABASES)"
-	@$(FLAT_TIMING) > $@.tmp 2> $(HANDOFF_LOGS)/flat_timing_errors.log || true
+	@FLAT_LANE_LEVEL=$(FLAT_LANE_LEVEL) FLAT_TOP_LEVEL=$(FLAT_TOP_LEVEL) $(FLAT_TIMING) > $@.tmp \
+	  2> $(HANDOFF_LOGS)/flat_timing_errors.log || true
 	@if grep -q ESTIMATED $@.tmp || ! grep -Eq "^flat_timing: (PASS|FAIL, [0-9]+ of [0-9]+ checks have negative slack)" $@.tmp; \
 	  then tail -20 $@.tmp $(HANDOFF_LOGS)/flat_timing_errors.log; echo "$(LEVEL): flat timing stopped"; exit 1; fi
 	@tail -1 $@.tmp
 	@mv $@.tmp $@
 
 $(foreach case,$(FLAT_CASES),$(HANDOFF)/flat_$(case).rpt): $(HANDOFF)/flat_%.rpt: $(HANDOFF)/flat_timing.txt
-	cp $(BUILD_ROOT)/trig_top/checks/flat_$*.log $@
+	cp $(BUILD_ROOT)/$(FLAT_TOP_LEVEL)/checks/flat_$*.log $@
 
 # Check the hand-off folder
 HANDOFF_CHECK_LIBS = $(foreach lib,$(KIT_LIBS),$(if $(findstring _SS_,$(lib)),$(lib))) \

@@ -83,3 +83,7 @@ check-eco-wires-selftest: $(BUILD)/9_patch.odb | $(KIT_LIBS)
 	grep -E "no wires|^expect_failure" $(BUILD)/logs/unrouted.log
 
 check-eco-selftest: check-eco-cones-selftest check-eco-wires-selftest
+
+# Hand-off budgets at the closed top's clock tree, which the top ECO level keeps unchanged
+CLOSED_TOP ?= $(BUILD_ROOT)/trig_top
+HANDOFF_CLOCK_REPORT ?= $(CLOSED_TOP)/reports/cts_clock.rpt

@@ -49,3 +49,9 @@ check-top-eco-selftest: $(CLOSED_LANE)/views/trig_lane.lef | $(KIT_LIBS)
 	  env BUILD=$(SELFTEST) LANE_ECO=$(SELFTEST)/trig_lane_eco $(OPENROAD) flow/trig_top_eco/take_top.tcl \
 	  > $(SELFTEST)/logs/lane_abstract.log 2>&1 || { tail -20 $(SELFTEST)/logs/lane_abstract.log; exit 1; }
 	grep -E "differs|^expect_failure" $(SELFTEST)/logs/lane_abstract.log
+
+# Hand-off views with the ECO lane's views as block views, and flat timing of the ECO lane under this top
+HANDOFF_BLOCK_VIEWS ?= $(LANE_ECO_VIEWS)
+HANDOFF_FLAT ?= $(LEVEL)
+FLAT_LANE_LEVEL ?= trig_lane_eco
+FLAT_TOP_LEVEL ?= $(LEVEL)
