@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full rebuild and sign-off of both levels
+# Full rebuild and sign-off of every level
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -29,12 +29,23 @@ step() {
 step lane-build make eco gds LEVEL=trig_lane
 step lane-views make views LEVEL=trig_lane ABSTRACT_SOURCE=9_eco
 
+# Build the late change on the closed lane, with its layout and views
+# The lane ECO level pins its own thread count, so none is passed.
+step lane-eco-source make eco-source
+step lane-eco-build make eco LEVEL=trig_lane_eco
+step lane-eco-views make eco-views LEVEL=trig_lane_eco
+
 # Build the top on those views
 step top-build make eco LEVEL=trig_top THREADS="$THREADS"
 
-# Run the sign-off command at each level, the lane first
+# Take the closed top with the ECO lane's views and layout
+step top-eco-build make eco LEVEL=trig_top_eco THREADS="$THREADS"
+
+# Run the sign-off command at each level, the lane first and the ECO levels last
 step lane-signoff signoff run signoff/trig_lane.toml -j "$THREADS"
 step top-signoff signoff run signoff/trig_top.toml -j "$THREADS"
+step lane-eco-signoff signoff run signoff/trig_lane_eco.toml -j "$THREADS"
+step top-eco-signoff signoff run signoff/trig_top_eco.toml -j "$THREADS"
 
 # Run the project's own checks
 step lane-checks make check-scan check-slvt check-floorplan check-sram-vias check-nco LEVEL=trig_lane
@@ -42,10 +53,13 @@ step lane-mutant-proofs make check-mutants check-mutants-selftest
 step top-checks make check-scan check-slvt check-top-clock check-top-floorplan LEVEL=trig_top THREADS="$THREADS"
 step reset-check make check-xprop
 step flat-timing make check-flat
+step eco-flat-timing make check-flat FLAT_LANE_LEVEL=trig_lane_eco FLAT_TOP_LEVEL=trig_top_eco
 
-# Write the hand-off views of both levels and check them
+# Write the hand-off views of every level and check them
 step lane-handoff make handoff check-handoff LEVEL=trig_lane
 step top-handoff make handoff check-handoff LEVEL=trig_top THREADS="$THREADS"
+step lane-eco-handoff make handoff check-handoff LEVEL=trig_lane_eco
+step top-eco-handoff make handoff check-handoff LEVEL=trig_top_eco THREADS="$THREADS"
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 [ "${#failures[@]}" -eq 0 ]
