@@ -25,11 +25,9 @@ database that sign-off reads. The ECO levels of the late change are written
 the same way with ``LEVEL=trig_lane_eco`` and ``LEVEL=trig_top_eco``. If a
 level keeps its database elsewhere, you name the build folder with
 ``HANDOFF_BUILD`` and the database with ``HANDOFF_SOURCE``, and ``HANDOFF``
-moves the output folder. A lane ECO level takes its budgets from its own
-sign-off configuration and the top ECO's clock report, unless
-``HANDOFF_SIGNOFF`` and ``HANDOFF_CLOCK_REPORT`` name others. The hand-off
-reads the database as a finished file and never reruns a flow stage, so a
-missing database stops it.
+moves the output folder. ``HANDOFF_SIGNOFF`` and ``HANDOFF_CLOCK_REPORT``
+name other sources for a lane's budgets. The hand-off reads the database as a
+finished file and never reruns a flow stage, so a missing database stops it.
 
 ================ ================================= =============================================
 View             Files                             How integration uses it
@@ -116,6 +114,31 @@ command or names a path outside the folder, or when an SDC does not read
 cleanly in a fresh ``sta`` session with the folder's netlist and the kit's
 Liberty. ``make check-handoff-selftest`` runs it on a bad folder, which it must
 fail.
+
+ECO design
+^^^^^^^^^^
+
+You write and check the views of the design with the late change with
+``make handoff check-handoff LEVEL=trig_lane_eco``, and then with
+``LEVEL=trig_top_eco``. They are written into build/trig_lane_eco/handoff and
+build/trig_top_eco/handoff from each level's ``9_eco`` database, which is the
+one that the level's sign-off configuration reads. The ECO levels build the
+designs ``trig_lane`` and ``trig_top``, so their folders hold the same views
+under the same file names as the closed design's.
+
+The top's folder carries the ECO lane's LEF and Liberty from
+build/trig_lane_eco/views, on which the top ECO level is timed. The top's own
+cells, wires, netlist and parasitics are the closed top's, and its GDS holds
+the ECO lane's layout in the eight lane sites. Its flat timing links the ECO lane's netlist under the top ECO
+level's with both levels' own parasitics. You run the same timing on its own
+with ``make check-flat FLAT_LANE_LEVEL=trig_lane_eco
+FLAT_TOP_LEVEL=trig_top_eco``.
+
+The lane's budgets follow signoff/trig_lane_eco.toml. They take the lane
+latency from the closed top's clock report,
+build/trig_top/reports/cts_clock.rpt, because the top ECO level keeps the
+closed top's clock tree. That latency was measured on the closed lane, not on
+the ECO lane.
 
 Pins
 ----
@@ -270,8 +293,8 @@ corner and mode, and ``flat_<corner>_<mode>.rpt`` are the four sessions' full
 reports, for setup at SS and hold at SS and FF in both modes. Negative slack
 does not stop the hand-off, and its verdict is kept in the summary. A run that
 stops, or one on estimated wires, stops the hand-off. Flat timing is made for
-``trig_top`` only, because ``check-flat`` times the levels of the closed
-design.
+the top levels only. In ``trig_top``'s folder it times the closed design, and
+in ``trig_top_eco``'s folder the ECO lane under the top ECO level.
 
 Power
 -----
@@ -345,4 +368,5 @@ Top record        the top's sign-off figures are not recorded yet, so_top_routed
 
 The top's second ECO round is not run. Its whole sign-off run, DRC and LVS
 among its checks, has not been repeated on the second pass. The hand-off views
-of the ECO levels have not been written.
+of the ECO levels have been written only on trial builds, whose top ECO level
+was taken from an earlier top database.
