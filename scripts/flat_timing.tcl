@@ -93,8 +93,9 @@ if {$step eq "session"} {
   read_spef $::env(FLAT_SPEF)
 
   # Check that every driver has its whole net's parasitics
-  # A driver whose output pin is left unconnected has no wire to extract, so it is left out; the clock tree's dummy
-  # loads are such drivers. Any other driver without parasitics, or with a net only partly annotated, stops the run.
+  # A driver whose output pin is left unconnected, or whose net has no load, has no wire to extract, so it is left
+  # out; the clock tree's dummy loads are such drivers. Any other driver without parasitics, or with a net only
+  # partly annotated, stops the run.
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
@@ -109,6 +110,7 @@ if {$step eq "session"} {
     error "the parasitic annotation report lists [llength $listed] drivers, not $unannotated + $partial"
   }
   set unconnected 0
+  set unloaded 0
   set missing {}
   foreach name [lrange $listed 0 [expr {$unannotated - 1}]] {
     # get_nets names an unconnected pin's net NULL
@@ -116,13 +118,24 @@ if {$step eq "session"} {
     set nets [lsearch -all -inline -not -exact [get_nets -quiet -of_objects $pin] NULL]
     if {[llength $pin] && ![llength $nets]} {
       incr unconnected
+      continue
+    }
+
+    # Count a driver whose net has no load, which has no wire and starts no path
+    set loads {}
+    if {[llength $nets]} {
+      set loads [get_pins -quiet -of_objects [lindex $nets 0] -filter "direction == input"]
+    }
+    if {[llength $pin] && ![llength $loads]} {
+      incr unloaded
     } else {
       lappend missing $name
     }
   }
   set missing [concat $missing [lrange $listed $unannotated end]]
-  set wired [expr {$unannotated - $unconnected}]
-  puts "flat: $corner $mode: $wired drivers without parasitics, $partial partly annotated, $unconnected unconnected"
+  set wired [expr {$unannotated - $unconnected - $unloaded}]
+  puts "flat: $corner $mode: $wired drivers without parasitics, $partial partly annotated,\
+    $unconnected unconnected, $unloaded without a load"
   if {[llength $missing]} {
     puts "flat: stop, [llength $missing] drivers of a load lack parasitics, first [lrange $missing 0 4]"
     error "[llength $missing] drivers of a load lack parasitics"
