@@ -65,6 +65,8 @@ set finish_hold_repair 0
 set eco_setup_margin 30
 # and its hold target, since one round left 61 sample inputs 1.8 ps short at FF once routed (so_top_eco1)
 set eco_hold_margin 5
+# Route every net again in detail after the ECO's repair, since its touched nets alone did not converge
+set eco_route_all 1
 # Pins whose access points the ECO's moved cells took in runs top-eco-2a and top-eco-2b, so their nets are
 # routed again
 set eco_free_pins {u_readout.u_fifo.entry\\[1601\\]$_DFF_P_/SE u_lane4/cfg_wdata[24] u_lane2/cfg_wdata[16]

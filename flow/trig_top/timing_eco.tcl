@@ -1,7 +1,7 @@
 # trig_top timing ECO on the routed database
 #
 # Repairs slew, setup and hold on the extracted wires of 8_final, moves only the new and changed cells, and routes
-# again only the nets whose pins changed, keeping every other wire.
+# again the nets whose pins changed, or every net.
 
 source flow/scripts/load.tcl
 load_stage 8_final.odb {ss ff}
@@ -94,11 +94,18 @@ source flow/trig_top/lane_view.tcl
 lane_view_for_routing {ss ff}
 global_route -resistance_aware -congestion_report_file $build/reports/eco_congestion.rpt
 lane_view_restore
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
+
+# Take the wires off the touched nets, or off every net where eco_route_all is set
+# Routing the touched nets alone among the kept wires stalled at about 772 router violations (top-eco-2b) and
+# stood at 730 in the third pass of top-eco-3, around 1,038 new hold buffers. The route stage routes the whole top
+# clean from its guides.
+set rerouted [expr {$eco_route_all ? [$block getNets] : [dict values $touched]}]
+foreach net $rerouted {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+report_line $report "[llength $rerouted] nets routed again in detail"
 
 # Route again the nets of pins that lost their access points
 # A cell that the repair moves can take the access point of an untouched pin, and detailed_route then stops in its
