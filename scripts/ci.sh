@@ -39,6 +39,11 @@ step cases-current python3 tests/gen_cases.py --check
 step top-function signoff run signoff/trig_top.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/trig_top.function"
 step lane-design signoff run signoff/trig_lane.toml --only lock,design --out "$OUT/trig_lane.design"
 
+# Function of the late change, on a copy of the sources with eco/ applied
+step eco-source make eco-source
+step eco-function signoff run signoff/trig_lane_eco.toml --only lock,design,bench,coverage,mutants -j "$THREADS" \
+  --out "$OUT/trig_lane_eco.function"
+
 # Lane flow through placement, and its views for the top
 step lane-place make place LEVEL=trig_lane THREADS="$THREADS"
 step lane-early signoff run signoff/trig_lane.toml --early build/trig_lane/4_place.odb -j "$THREADS" --out "$OUT/trig_lane.early"
