@@ -58,3 +58,14 @@ top-finish-5,trig_top,finish,-44.6,-412.7,-21.9,0,0,154195,17616,setup on the FI
 top-eco-2a,trig_top,eco,11.5,,5.0,0,,,21257,1233 new or resized cells; detailed route stopped in its second pass with DRT-1231 on two untouched pins
 so_lane_full5,trig_lane,signoff,2.3,0,4.8,0,0,14320,31114,SIGNOFF PASS with the limits' frozen outline; --record wrote the same figures
 top-eco-2b,trig_top,eco,11.5,,5.0,0,772,,21257,same repair; two more pins stopped the route with DRT-1231; the route again in the same session stalled at about 772 violations from its fifth pass and was stopped
+flat-p3-final,trig_top,flat,-44.6,-416.9,-18.1,,,,,flat timing of the third pass's routed top before its ECO: misses inside the top as its own report; through lane pins +24.5 ps setup at SS and -8.6 ps hold at FF into u_lane5 sample registers
+top-eco-3,trig_top,eco,11.5,,5.0,0,730,,21257,touched nets only with four pins freed: 7507 violations after the first pass then 819 and 730; the process was killed by the kernel when three runs needed more than the machine's 47 GB
+clock-east-1,trig_top,finish,,,,,,,,read-only analysis of top-finish-5: the east arm's two M6 branch nets lie on adjacent tracks beside signal nets; coupling of 18.8 and 20.2 fF against 7.9 and 9.3 west; branch nets carried no spacing rule
+rel-lane-1,trig_lane,signoff,2.3,0,4.8,0,0,14320,,signoff --release on the closed lane: SIGNOFF PASS with 29 checks
+rel-lane-eco-1,trig_lane_eco,signoff,3.3,0,3.9,0,0,14320,,signoff --release on the lane ECO level: every check passed but record (no row yet)
+rec-lane-eco-1,trig_lane_eco,signoff,3.3,0,3.9,0,0,14320,,signoff --record on the lane ECO level: SIGNOFF PASS with 29 checks; eco_cells 239 against 622
+clean-1,trig_lane,grt,-1.8,-4.6,0.0,0,0,14320,30760,make signoff on a clean clone of 91ae0e6 stopped in the lane's finish stage: the rebuilt lane differs from the signed-off one (31011 cells and -2.9 ps at global route); route 3428 s with 0 violations
+top-cts-9,trig_top,cts,0,0,0.0,,,,17421,fourth pass from top-place-5: the lane branch's nets take the double-spacing rule CTS_NDR_0; lanes -3.9 ps SS from the top's mean as in top-cts-8
+top-grt-8,trig_top,grt,0.0,0,-14.3,0,,,17595,two repair rounds; hold left to the ECO stage
+top-route-4,trig_top,route,,,,0,0,,17595,6570 s on 8 threads beside the third pass's ECO; 14493 violations after the first pass then 3234 and 1974
+top-finish-6,trig_top,finish,-50.1,-249.0,-20.8,0,0,154195,17595,lane pins within 5.5 ps of each other at SS (25.9 ps in top-finish-5); lanes -16.9 to -11.4 ps from the top's flop mean at SS

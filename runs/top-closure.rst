@@ -155,8 +155,54 @@ Lane flops, spread in one lane  43.7 ps      43.7 ps      40 ps
 At the tree stage every lane was within 3.2 ps of the top's mean. Routed, the
 lane pins of columns 2 and 3 are clocked 18 to 26 ps after those of columns 0
 and 1 (337.6 ps at u_lane4 against 311.7 ps at u_lane0), so the east arm of
-the lanes' H branch is slower once routed than its estimate. Its cause has
-not been found yet. The lane's own spread is the closed lane's tree.
+the lanes' H branch is slower once routed than its estimate. The lane's own
+spread is the closed lane's tree.
+
+The cause is coupling (analysis clock-east-1, on top-finish-5 at SS). Both
+arms have the same buffers, places, layers, lengths and loads, and the estimate
+had them within 0.5 ps at every segment. Routed, the east arm's two M6 nets
+lie on adjacent tracks (106.128 and 106.192 um) with a signal net on one side
+and the broadcast ``cfg_wdata`` bits to lanes 4 to 7 on the other. The west
+arm's nets are two tracks apart with free tracks beside them:
+
+=============== ========== ============ ============
+Net             Length     Ground C     Coupling C
+=============== ========== ============ ============
+west arm 1      92.1 um    5.8 fF       7.9 fF
+east arm 1      92.5 um    4.6 fF       18.8 fF
+west arm 2      183.3 um   15.6 fF      9.3 fF
+east arm 2      183.5 um   11.2 fF      20.2 fF
+=============== ========== ============ ============
+
+With coupling taken out of the same SPEF, every lane pin arrives within
+5.7 ps of the others. The branch's nets are made by the tree stage itself, so
+they carried none of the double-spacing rule that the tree builder gives its
+own nets. The fourth pass (top-cts-9 onwards, from the third pass's
+placement) gives them that rule, CTS_NDR_0.
+
+Routed (check-top-clock on top-finish-6), the eight lane pins now arrive
+within 5.5 ps of each other at SS (297.5 to 303.0 ps), against 25.9 ps in the
+third pass. The branch is faster overall, though, and every lane lands before
+the top's flop mean:
+
+=============================== ============ ============ ==========
+Figure                          pass 3       pass 4       Bound
+=============================== ============ ============ ==========
+Lane pins, spread at SS         25.9 ps      5.5 ps
+Lanes, mean less top's, SS      -2.5..+23.4  -16.9..-11.4 10 ps
+Lanes, mean less top's, FF      not kept     -10.0..-5.5  10 ps
+Top flops, spread at SS         57.8 ps      56.5 ps      40 ps
+Top flops, spread at FF         45.4 ps      45.0 ps      40 ps
+=============================== ============ ============ ==========
+
+The tree stage balances the branch against the registers on placement
+estimates at M5's resistance, while the branch is routed on M6 and M7 with
+double spacing. Its estimate was 331 ps at every lane pin, and it arrives at
+about 300 ps. The next change is to time the branch at the layers that it
+is routed on, or to set the tree stage's target from the routed offset. The
+register delay stages that match the registers to the branch are about 22 ps
+each at SS, so the target also needs a finer step. The top's own spread is
+unchanged by the rule and has not been taken further.
 
 Flat timing
 -----------
