@@ -4,7 +4,10 @@
 # again the nets whose pins changed, or every net.
 
 source flow/scripts/load.tcl
-load_stage 8_final.odb {ss ff}
+
+# Start from the routed top, or with ECO_RESUME from a detailed route that stopped on violations
+set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)}]
+load_stage [expr {$resume ? "9_eco_failed.odb" : "8_final.odb"}] {ss ff}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 foreach pattern $dont_use {
@@ -12,7 +15,9 @@ foreach pattern $dont_use {
 }
 set block [ord::get_db_block]
 set report $build/reports/eco_repair.rpt
-close [open $report w]
+if {!$resume} {
+  close [open $report w]
+}
 
 proc report_slack {report when} {
   set cells 0
@@ -22,6 +27,15 @@ proc report_slack {report when} {
   report_line $report [format "%s: setup WNS at ss %.1f ps, hold WNS at ff %.1f ps, %d instances besides fillers" \
     $when [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]] $cells]
+}
+
+# Route the violations' nets again, keeping every other wire
+if {$resume} {
+  set ::flow_scan_free 1
+  read_constraints 1
+  set resume_from_failed 1
+  source flow/trig_top/eco_route.tcl
+  exit 0
 }
 
 # Time the routed top on its extracted wires
@@ -107,48 +121,5 @@ foreach net $rerouted {
 }
 report_line $report "[llength $rerouted] nets routed again in detail"
 
-# Route again the nets of pins that lost their access points
-# A cell that the repair moves can take the access point of an untouched pin, and detailed_route then stops in its
-# second pass with DRT-1231 (run top-eco-2a, on the pins in eco_free_pins). Those nets are routed again too, and
-# the pins of a further stop are freed in the same way, twice at most.
-proc free_pin_nets {pins report} {
-  foreach name $pins {
-    set iterm [[ord::get_db_block] findITerm $name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: no pin $name to free"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    report_line $report "route again [$net getName], the net of $name"
-  }
-}
-
-free_pin_nets $eco_free_pins $report
-for {set attempt 0} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {route_detail eco $report 9_eco_failed.odb} message options]
-  set text [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] { set pin }]
-  if {$attempt == 2 || ![llength $pins]} {
-    return -options $options $message
-  }
-  free_pin_nets $pins $report
-}
-
-# Fill, write and extract
-fill_rows 9_eco_failed.odb
-source flow/trig_top/finish.tcl
-write_routed 9_eco
-define_process_corner -ext_model_index 0 X
-extract_wires $build/9_eco.spef
-
-# Time the final wires
-read_constraints 1
-check_constraints
-stage_report eco
-report_slack $report after
-report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} > $build/reports/eco_paths.rpt
-report_checks -path_delay min -group_path_count 20 -scenes ff > $build/reports/eco_hold_paths.rpt
+# Route the nets in detail, fill, write and extract
+source flow/trig_top/eco_route.tcl

@@ -85,7 +85,7 @@ STREAM_BLOCK_GDS := $(abspath $(BUILD_ROOT)/trig_lane/9_eco.gds)
 # Repair the routed top on its extracted wires with the top's own ECO stage
 # The finish stage leaves hold to it (finish_hold_repair), and it repairs slew and setup as well.
 eco_command = $(OPENROAD) flow/trig_top/timing_eco.tcl
-eco_inputs += flow/trig_top/timing_eco.tcl flow/trig_top/lane_view.tcl flow/trig_top/lane_hold.tcl flow/trig_top/finish.tcl
+eco_inputs += flow/trig_top/timing_eco.tcl flow/trig_top/eco_route.tcl flow/trig_top/lane_view.tcl flow/trig_top/lane_hold.tcl flow/trig_top/finish.tcl
 eco_settings += hold_uncertainty lane_hold_margin hold_buffer_percent dont_use eco_setup_margin eco_hold_margin eco_free_pins eco_route_all
 
 # Lane rows, plain channels and aspect ratio of the floorplan
@@ -100,3 +100,11 @@ check-top-floorplan-selftest: $(BUILD)/2_floorplan.odb
 	  > $(SELFTEST)/logs/floorplan_bad.log 2>&1
 	python3 scripts/expect_failure.py --says tests/cases/top_floorplan_bad.says -- \
 	  $(OPENROAD_PYTHON) scripts/check_top_floorplan.py --odb $(SELFTEST)/floorplan_bad.odb
+
+# Resume the ECO from a detailed route that stopped on violations, keeping its wires
+.PHONY: eco-resume
+eco-resume: | $(KIT_LIBS)
+	test -f $(BUILD)/9_eco_failed.odb
+	ECO_RESUME=1 $(OPENROAD) flow/trig_top/timing_eco.tcl > $(BUILD)/logs/eco_resume.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/eco_resume.log; exit 1; }
+	$(MAKE) $(BUILD)/9_eco.gds
