@@ -102,9 +102,11 @@ check-top-floorplan-selftest: $(BUILD)/2_floorplan.odb
 	  $(OPENROAD_PYTHON) scripts/check_top_floorplan.py --odb $(SELFTEST)/floorplan_bad.odb
 
 # Resume the ECO from a detailed route that stopped on violations, keeping its wires
+# The layout is streamed from the resumed database alone, since the stage's own stamp still names the stopped run.
 .PHONY: eco-resume
 eco-resume: | $(KIT_LIBS)
 	test -f $(BUILD)/9_eco_failed.odb
 	ECO_RESUME=1 $(OPENROAD) flow/trig_top/timing_eco.tcl > $(BUILD)/logs/eco_resume.log 2>&1 \
 	  || { tail -30 $(BUILD)/logs/eco_resume.log; exit 1; }
-	$(MAKE) $(BUILD)/9_eco.gds
+	rm -f $(BUILD)/9_eco.gds
+	$(MAKE) -o $(BUILD)/9_eco.odb $(BUILD)/9_eco.gds
