@@ -149,7 +149,7 @@ late change's bench and its ECO database, which have not been run.
        level within 40 ps. The top keeps 20 ps of hold margin at FF on those
        paths and counts its hold buffers in its cells.
      - top clock tree, flat timing
-     - the top's tree meets the 10 ps bound on the means at SS and FF; the 40 ps spread bound is missed (runs/top-clock-tree.rst); flat timing not run
+     - still open: at the tree stage the means are within 3.9 ps, but routed the lanes land 11.4 to 16.9 ps before the spine's mean at SS, and the 40 ps spread bound is missed (runs/top-closure.rst, check-top-clock on top-finish-6); flat timing on a finished pass not run
    * - R14
      - The control group of about 270 pins does not fit the 12 um centre
        channel (187 M7 or 250 M5 tracks).

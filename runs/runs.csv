@@ -69,3 +69,6 @@ top-cts-9,trig_top,cts,0,0,0.0,,,,17421,fourth pass from top-place-5: the lane b
 top-grt-8,trig_top,grt,0.0,0,-14.3,0,,,17595,two repair rounds; hold left to the ECO stage
 top-route-4,trig_top,route,,,,0,0,,17595,6570 s on 8 threads beside the third pass's ECO; 14493 violations after the first pass then 3234 and 1974
 top-finish-6,trig_top,finish,-50.1,-249.0,-20.8,0,0,154195,17595,lane pins within 5.5 ps of each other at SS (25.9 ps in top-finish-5); lanes -16.9 to -11.4 ps from the top's flop mean at SS
+rel-lane-eco-2,trig_lane_eco,signoff,3.3,0,3.9,0,0,14320,,signoff --release on the lane ECO level after its record: SIGNOFF PASS with 30 checks, figures equal to the record
+top-eco-3r,trig_top,eco,11.5,,5.0,0,20,,21257,third pass's ECO with every net routed again in detail on 7 threads: 15989 violations after the first pass then 3265 2174 207 87 30 28 and 8 to 20 until the 64th pass; 16 M6 shorts of three nets against u_lane2's obstruction and VSS at y 50.7 um
+top-eco-4,trig_top,eco,31.0,,5.0,0,52,,21277,fourth pass's ECO with every net routed again: 15593 3581 2222 161 52 violations; killed by the kernel in its fifth pass when the machine ran out of memory

@@ -13,64 +13,75 @@ hardened partition placed eight times under the top.
 
 ![Routed lane partition: the history SRAM pair at the west, the NCO log beside it](runs/trig_lane_routed.png)
 
-The design is **not signed off**. The lane partition is signed off: its whole
-sign-off run gives SIGNOFF PASS against the limits with the frozen outline
-(so_lane_full5, on its routed ECO database; figures recorded in
-runs/signoff.csv). The top is in its third pass, from synthesis on commit
-3c42bbf: the readout FIFO's skid register keeps four copies of its valid bit,
-the tree delays early clock gates, the scan chains keep each clock gate's
-registers together, and repair aims 20% under the slew limit. That pass routed
-with no violations (top-route-3) and read -44.6 ps of setup at SS and -21.9 ps
-of hold at FF on its extracted wires (top-finish-5). Its ECO stage repairs to
-+11.5 ps and +5.0 ps before routing (top-eco-2a), but its detailed route of
-the touched nets stopped on pins whose access points the new cells took
-(DRT-1231), and the route again in the same session stalled at about 772
-violations (top-eco-2b). No sign-off run has read a third-pass database yet. The second pass's ECO database read -2.4 ps of setup
-at SS and -1.8 ps of hold at FF in sign-off's own slack check (so_top_eco1).
-Each open item is listed with its figure in signoff/pending and under Status
-below.
+The design is **not signed off**, and release 1.0 is not made. The lane
+partition and the lane after the late change are signed off. The top has no
+finished routed database: its ECO stage, which repairs the routed top on its
+extracted wires, has not yet ended without router violations (runs
+top-eco-3r and top-eco-4, runs/top-closure.rst), so no sign-off run has read
+the third or fourth pass. One `make signoff` from a clean checkout has not
+run end to end. The figures below come from the databases named in the Run
+column, built at the commits given in runs/runs.csv and the run records; the
+flow at the current commit rebuilds a different lane database (run clean-1),
+which has not been signed off.
 
 ![Routed top: eight lanes in two mirrored rows about the spine](runs/trig_top_routed.png)
 
 ## Targets and measured results
 
+Closed design:
+
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, functional mode | 941 ps | 941 ps in every run | all |
 | Lane whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable, outline 14,873 um2 within the frozen 14,850 to 14,900 | so_lane_full5 |
-| Lane setup slack, SS, extracted | 0 | +2.3 ps | so_lane_full5 |
-| Lane hold slack, FF, extracted | 0 | +4.8 ps | so_lane_full5 |
+| Lane release run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | rel-lane-1 |
+| Lane setup slack, SS, extracted | 0 | +2.3 ps | so_lane_full5, rel-lane-1 |
+| Lane hold slack, FF, extracted | 0 | +4.8 ps | so_lane_full5, rel-lane-1 |
 | Lane clock-pin slew at TT | at most 60 ps | 47.0 ps | so_lane_full3 |
-| Lane clock skew, any two flops | at most 40 ps (plan) | 43.5 ps, open | so_lane_full3 |
-| Lane router violations, DRC, LVS | none | 0, pass, pass | so_lane_full3 |
+| Lane clock skew, any two flops | at most 40 ps (plan) | 43.7 ps, open | check-top-clock on top-finish-6 |
+| Lane router violations, DRC, LVS | none | 0, pass, pass | so_lane_full5 |
 | Lane static IR drop | at most 1.0% | 0.35% (2.5 mV) | so_lane_full3 |
-| Lane power (workload) | none | 30.6 mW, SRAMs at the specification's figures | so_lane_full3 |
+| Lane power (workload) | none | 30.6 mW, SRAMs at the specification's figures | rel-lane-1 |
 | Lane utilization | 53% | 53.0% placed, 55.4% routed | lane-unrotated, so_lane_full2 |
-| Top whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; ir, slack, clocks, electrical, levels, record failed; levels passes since | so_top_routed3, so_top_levels |
+| Top whole sign-off run | SIGNOFF PASS | not run on the third or fourth pass; the first pass gave SIGNOFF FAIL (24 passed; ir, slack, clocks, electrical, levels, record failed) | so_top_routed3 |
 | Top power (workload), lanes included | none | 260.5 mW | so_top_routed3 |
-| Top setup slack, SS, extracted | 0 | third pass: -44.6 ps routed before the ECO, +11.5 ps after the ECO's repair before its route; second pass -2.4 ps in sign-off | top-finish-5, top-eco-2a, so_top_eco1 |
-| Top hold slack, FF, extracted | 0 | third pass: -21.9 ps routed before the ECO, +5.0 ps after the ECO's repair before its route; second pass -1.8 ps in sign-off | top-finish-5, top-eco-2a, so_top_eco1 |
-| Top hold buffers (scripts/hold_classes.py) | none | 1,402 at the tree stage (scan 332, sample inputs 745), from 3,209 in the second pass (scan 2,309) and 5,859 after its ECO | top-cts-8, top-cts-5, top-eco-1 |
-| Top pin slew, SS | at most 320 ps | second pass 350 ps, 9 pins over; third pass repairs 20% under the limit, not yet read by sign-off | so_top_eco1 |
-| Top clock-pin slew at TT | at most 60 ps | 45.5 ps, pass (was 60.6 ps) | so_top_eco1, so_top_routed3 |
-| Top static IR drop | at most 2.0% | 1.42% VDD, 1.41% VSS, pass (was 3.50% / 3.43% before the denser grid) | so_top_eco1, so_top_routed3 |
-| Top router violations, DRC, LVS | none | 0, pass, pass; second pass 0 router violations, DRC and LVS not run | top-route-1, so_top_routed3, top-route-2 |
-| Flat timing across both levels, SS setup / FF hold | 0 | -11.2 ps / -0.7 ps on the second pass with the boundary nets stitched (-12.6 / -21.1 ps unstitched); third pass not run | flat-stitch-2 |
-| Lane clock means against the top's (plan) | within 10 ps | third pass routed: -2.5 to -1.1 ps for lanes 0 to 3, +15.4 to +23.4 ps for lanes 4 to 7 at SS (-3.9 ps at the tree stage) | check-top-clock on top-finish-5 |
-| Any two flops of the top (plan) | within 40 ps | 57.8 ps at SS, 45.4 ps at FF, from 125.1 ps and 108.6 ps in the second pass | check-top-clock on top-finish-5 and top-eco-1 |
+| Top setup slack, SS, extracted | 0 | fourth pass -50.1 ps routed, +31.0 ps after the ECO's repair before its route; third pass -44.6 ps and +11.5 ps; second pass -2.4 ps in sign-off | top-finish-6, top-eco-4, top-finish-5, top-eco-3r, so_top_eco1 |
+| Top hold slack, FF, extracted | 0 | fourth pass -20.8 ps routed, +5.0 ps after the ECO's repair before its route; third pass -21.9 ps and +5.0 ps; second pass -1.8 ps in sign-off | top-finish-6, top-eco-4, top-finish-5, top-eco-3r, so_top_eco1 |
+| Top hold buffers (scripts/hold_classes.py) | none | 1,402 at the tree stage (scan 332, sample inputs 745), from 3,209 in the second pass (scan 2,309); the third pass's ECO repair added 1,038 | top-cts-8, top-cts-5, top-eco-3r |
+| Top pin slew, SS | at most 320 ps | second pass 350 ps, 9 pins over; later passes repair 20% under the limit, not yet read by sign-off | so_top_eco1 |
+| Top clock-pin slew at TT | at most 60 ps | 45.5 ps, pass | so_top_eco1 |
+| Top static IR drop | at most 2.0% | 1.42% VDD, 1.41% VSS, pass | so_top_eco1 |
+| Top router violations, DRC, LVS | none | route stage 0 in every pass (DRC and LVS pass on the first); the ECO stage's route has not ended clean in the third or fourth pass | top-route-3, top-route-4, so_top_routed3 |
+| Flat timing across both levels, SS setup / FF hold | 0 | third pass before its ECO: -44.6 ps / -18.1 ps, the top's own misses; through lane pins +24.5 ps / -8.6 ps | flat-p3-final |
+| Lane clock means against the top's (plan) | within 10 ps | fourth pass routed: -16.9 to -11.4 ps at SS, -10.0 to -5.5 ps at FF; lane pins within 5.5 ps of each other (25.9 ps in the third pass) | check-top-clock on top-finish-6 |
+| Any two flops of the top (plan) | within 40 ps | 56.5 ps at SS, 45.0 ps at FF | check-top-clock on top-finish-6 |
 | Plain channels between lanes | at most 12 um | 11.664 um, every channel | check-top-floorplan on top-place-3 |
 | Top aspect ratio | about 3.5:1 | 3.45:1 (731.376 x 212.220 um) | check-top-floorplan on top-place-3 |
-| SLVT share per level | at most 28% | lane 0.3%, top 0.4% routed | check-slvt |
+| SLVT share per level | at most 28% | lane 0.3%, top 0.6% routed | check-slvt, top-finish-6 |
 | Cells as placed, lane | about 28,000 | 27,560 | lane-unrotated, place |
-| Cells as placed, top | about 15,000 | 14,940 placed, 17,616 routed, 21,257 after the ECO's repair | top-place-5, top-finish-5, top-eco-2a |
+| Cells as placed, top | about 15,000 | 14,940 placed, 17,595 routed, 21,277 after the ECO's repair | top-place-5, top-finish-6, top-eco-4 |
 | Cells as placed, whole design | about 239,000 | 235,420 (8 x 27,560 + 14,940) | as above |
-| Sustained throughput | 128 samples a cycle | 128 (bench run workload) | so_top_routed3 |
+| Sustained throughput | 128 samples a cycle | 128 (bench run workload) | rel-lane-1 |
 | Loop latency | at most 12 cycles | 12, asserted in the bench | bench run latency |
 | Mutants caught at the top, all / control | 85% / 70% | 30 of 30 / 20 of 20 | so_mut_hold2 |
 | Mutants caught at the lane, all / control | 85% / 70% | 28 of 30 / 20 of 20; the two survivors (idle SRAM reads) equal the design at every lane port while rdo_valid is high, by proof (make check-mutants) | so_lane_full5, mut-equiv-1 |
 | Coverage, lines / branches | 90% / 90% | 99.4% / 98.5% | so_mut_hold2 |
 | Four-state reset run, scan shift through every chain | pass | pass (both levels routed; 2 top, 2 lane and 16 wired lane chains) | check-xprop, check-scan |
 | NCO registers once each (design review R12) | pass | pass | check-nco |
+
+Late change, as an ECO on the closed lane:
+
+| Target (specification) | Limit | Measured | Run |
+|---|---|---|---|
+| Lane ECO whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, figures recorded | rec-lane-eco-1 |
+| Lane ECO release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, figures equal to the record | rel-lane-eco-2 |
+| New or resized cells (eco_cells) | under 2% of 31,114, at most 622 | 239 (237 new, 2 resized) | rec-lane-eco-1 |
+| Outline, pins and pin order | unchanged | unchanged (frozen check) | rec-lane-eco-1 |
+| Lane ECO setup / hold slack | 0 | +3.3 ps at SS / +3.9 ps at FF | rec-lane-eco-1 |
+| Select stage setup at SS | 0 | +21.6 ps | lane-late-eco-3 |
+| Bench with the new runs, mutants, coverage | as the closed lane | 12 of 12 runs, 28 of 30 and 20 of 20, 100% and 99.4% | ecobench-lane2 |
+| Top ECO whole sign-off run | SIGNOFF PASS | not run: it takes the closed top's final database, which is not finished; frozen passed on a second-pass copy | ecophys-top2 |
+| Flat timing with the ECO lane | 0 | second pass only: -11.2 ps / -0.7 ps, as with the closed lane | flat-eco-1 |
 
 EDGE_SLOTS is 4. A trial at 3 synthesized 22,961 lane cells against 26,358 at
 4, which would bring the design to about 207,000 cells, further from the
