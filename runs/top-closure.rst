@@ -213,6 +213,36 @@ into one, the same databases read -11.2 ps of setup at SS and -0.7 ps of hold
 at FF (runs/flat-boundary-parasitics.rst, run flat-stitch-2). The third pass
 has not been timed flat yet.
 
+ECO route from scratch
+----------------------
+
+With the four pins freed, the touched nets alone met 7,507 violations after
+the first pass, then 819 and 730 (top-eco-3). That run was killed by the
+kernel in its third pass, when it, the fourth pass's route and a lane build
+together needed more than the machine's 47 GB.
+
+The ECO stage now takes the wires off every net after its global route
+(``eco_route_all``), as the route stage starts. On the third pass
+(top-eco-3r, 7 threads) the router went 15,989, 3,265, 2,174, 207, 87, 30
+and 28, and then stood between 8 and 20 to its 64th pass:
+
+.. code-block:: none
+
+   violation type: Short
+   	srcs: inst:u_lane2 net:net432
+   	bbox = (340.7890, 50.6880) - (351.0830, 50.7200) on Layer M6
+   violation type: Short
+   	srcs: net:net608 net:VSS
+   	bbox = (388.8530, 50.8160) - (391.9790, 50.8480) on Layer M6
+
+All 20 are on three nets (net432, net608 and net620), on M6 along the top
+edge of the south lane row, against u_lane2's obstruction and the VSS
+straps. The stage now routes the nets of the router's report again, twice at
+most, and ``make eco-resume`` takes a stopped route's database on from there.
+The fourth pass's ECO (top-eco-4) repaired to +31.0 ps of setup and +5.0 ps
+of hold before routing and went 15,593, 3,581, 2,222, 161 and 52, and was
+killed by the kernel in its fifth pass, again for memory.
+
 Not run
 -------
 

@@ -121,7 +121,7 @@ Closed:
   GDS, with one clock ECO on the lane and a timing ECO stage at the top.
   Both SDCs leave clk undriven for timing views.
 * The lane partition's sign-off: SIGNOFF PASS (so_lane_full5), its figures
-  recorded in runs/signoff.csv.
+  recorded in runs/signoff.csv, and its release run (rel-lane-1).
 * The lane's two surviving mutants are shown equal to the design at every
   lane port while rdo_valid is high (runs/lane-mutants.rst, make
   check-mutants); they stay listed as survivors.
@@ -130,28 +130,39 @@ Closed:
 * Flat timing stitches each boundary net's top and lane parasitics into one
   net, and fails where a driver is left without them
   (runs/flat-boundary-parasitics.rst).
-* Hand-off views of both levels by make handoff, checked by make
-  check-handoff (doc/integration.rst); built on the second pass's databases.
+* Hand-off views by make handoff, checked by make check-handoff
+  (doc/integration.rst): the lane and the lane ECO on their signed-off
+  databases; the top and the top ECO on trial databases of the second pass.
 * The late change's patches, model and bench: both ECO levels pass bench,
-  coverage and mutants on the patched copy (runs/eco-bench.rst).
+  coverage and mutants on the patched copy (runs/eco-bench.rst), and CI runs
+  the lane ECO level's bench.
+* The late change as an ECO on the closed lane: SIGNOFF PASS with its record
+  and its release run (rec-lane-eco-1, rel-lane-eco-2), 239 new or resized
+  cells against 622 (runs/lane-late-change-eco.rst).
 
 Open, each listed in signoff/pending with its figure:
 
-* Top timing: the third pass's ECO stage has not given a routed database
-  (top-eco-2b stalled at about 772 router violations), so no sign-off run has
-  read it (runs/top-closure.rst). The second pass's read -2.4 ps of
-  setup at SS, -1.8 ps of hold at FF and 9 pins over the slew limit
-  (so_top_eco1). The whole sign-off run of the top, DRC and LVS included, and
-  its --record wait for the third pass.
-* Flat timing: on the second pass, with the boundary nets stitched, -11.2 ps
-  of setup at SS (the broadcast lane_cfg_wdata into lanes 6 and 7) and
-  -0.7 ps of hold at FF inside the readout FIFO (flat-stitch-2).
-* The plan's clock bounds on the routed third pass: lanes 4 to 7 (the east
-  half of the tree) land 15.4 to 23.4 ps after the top's mean at SS against
-  10 ps, lanes 0 to 3 within 2.5 ps; the top's flops spread over 57.8 ps and
-  one lane's over 43.7 ps against 40 ps (check-top-clock on top-finish-5).
-* The late change as a physical ECO and its sign-off levels trig_lane_eco and
-  trig_top_eco; the hand-off of the ECO; release 1.0.
+* Top timing and the top's whole sign-off run: no pass has a finished ECO
+  database yet. Routed from scratch after its repair, the third pass's ECO
+  stood at 8 to 20 router violations on three nets over u_lane2's edge
+  (top-eco-3r); the fourth pass's ECO was killed for memory at 52
+  (top-eco-4). The stage now routes the nets of the router's report again,
+  and make eco-resume continues a stopped route (runs/top-closure.rst).
+* Flat timing on a finished pass: before its ECO, the third pass reads the
+  top's own misses flat, and -8.6 ps of hold at FF into u_lane5's sample
+  registers (flat-p3-final).
+* The plan's clock bounds: the spacing rule on the lane branch brought the
+  lane pins within 5.5 ps of each other, but every lane lands 11.4 to 16.9 ps
+  before the top's flop mean at SS (bound 10 ps), and the top's flops spread
+  over 56.5 ps and one lane's over 43.7 ps (bound 40 ps; check-top-clock on
+  top-finish-6).
+* The top ECO level's sign-off and hand-off on a finished top, flat timing
+  with the ECO lane on a finished pass, one make signoff end to end, and
+  release 1.0.
+* The flow at this commit rebuilds a lane that differs from the signed-off
+  one (30,760 cells at global route against 31,011, run clean-1), because the
+  SRAM clock buffers are now placed in the tree stage rather than by ECO on
+  the routed lane. The rebuilt lane has not been signed off.
 
 The sign-off command's checks are its own; where the project checks a target
 that the command does not measure, the script is named in the table above.
@@ -165,13 +176,18 @@ in `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, case check, bench with coverage and mutants, lane flow through placement, early sign-off at both levels, floorplan checks |
+| `make ci` | The test command: model self-test, case check, bench with coverage and mutants on the RTL and on the late change's patched copy, lane flow through placement, early sign-off at both levels, floorplan checks |
 | `make place LEVEL=trig_lane` | Runs the lane through synthesis, floorplan, power grid and placement; stages are `synth floorplan pdn place cts grt route finish` |
 | `make views LEVEL=trig_lane` | Writes the lane's LEF and Liberty views for the top, one corner a session |
 | `make eco LEVEL=trig_lane` | Runs the lane on to its clock ECO database and GDS |
 | `make gds LEVEL=trig_top` | Runs the top to its routed database and GDS on the lane's views |
-| `make eco LEVEL=trig_top` | Repairs the routed top on its extracted wires, routes the touched nets again, and writes 9_eco and its GDS, which sign-off reads |
-| `make handoff LEVEL=trig_lane` (or `trig_top`) | Writes GDS, LEF, Liberty per corner, netlists, SPEF, a plain SDC per mode and, for the lane, its budgets, into the level's handoff folder; the top's also holds the flat timing reports |
+| `make eco LEVEL=trig_top` | Repairs the routed top on its extracted wires, routes every net again in detail (then the nets of any violations left), and writes 9_eco and its GDS, which sign-off reads |
+| `make eco-resume LEVEL=trig_top` | Continues an ECO whose detailed route stopped on violations, from 9_eco_failed.odb, routing only the violations' nets again |
+| `make eco LEVEL=trig_lane_eco` | Applies the late change to the closed lane: synthesizes the patched RTL, copies the changed cones in, places, repairs and routes them |
+| `make eco-views LEVEL=trig_lane_eco` | Writes the ECO lane's LEF and Liberty views for the top ECO level |
+| `make eco LEVEL=trig_top_eco` | Takes the closed top unchanged with the ECO lane's views and layout |
+| `signoff run signoff/trig_lane_eco.toml` (or `trig_top_eco`) | The sign-off command at an ECO level, with its [frozen] table on the closed database |
+| `make handoff LEVEL=trig_lane` (or `trig_top`, `trig_lane_eco`, `trig_top_eco`) | Writes GDS, LEF, Liberty per corner, netlists, SPEF, a plain SDC per mode and, for the lane, its budgets, into the level's handoff folder; the top's also holds the flat timing reports |
 | `make check-handoff LEVEL=...` | Checks that every hand-off view is there and that each SDC reads alone in a fresh sta session |
 | `make eco-source` | Copies the sources to build/eco_source and applies the late change's patches in eco/ |
 | `make check-mutants` | Proves the lane's two surviving mutants equal to the design at every port while rdo_valid is high |
