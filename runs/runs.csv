@@ -72,3 +72,4 @@ top-finish-6,trig_top,finish,-50.1,-249.0,-20.8,0,0,154195,17595,lane pins withi
 rel-lane-eco-2,trig_lane_eco,signoff,3.3,0,3.9,0,0,14320,,signoff --release on the lane ECO level after its record: SIGNOFF PASS with 30 checks, figures equal to the record
 top-eco-3r,trig_top,eco,11.5,,5.0,0,20,,21257,third pass's ECO with every net routed again in detail on 7 threads: 15989 violations after the first pass then 3265 2174 207 87 30 28 and 8 to 20 until the 64th pass; 16 M6 shorts of three nets against u_lane2's obstruction and VSS at y 50.7 um
 top-eco-4,trig_top,eco,31.0,,5.0,0,52,,21277,fourth pass's ECO with every net routed again: 15593 3581 2222 161 52 violations; killed by the kernel in its fifth pass when the machine ran out of memory
+top-eco-3r-resume,trig_top,eco,,,,0,390,,21257,make eco-resume on top-eco-3r's stopped route with its three nets freed on 7 threads: 589 violations after the first pass and 390 at 80% of the second; stopped unfinished

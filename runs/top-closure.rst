@@ -246,7 +246,10 @@ killed by the kernel in its fifth pass, again for memory.
 Not run
 -------
 
-The third pass has no ECO database: top-eco-2b was stopped at about 772
-router violations. Sign-off has not read a third-pass database, so its slack,
-electrical, DRC, LVS and record are open, and so are flat timing and the
-hand-off on that pass.
+No pass has a finished ECO database, so sign-off has not read the third or
+fourth pass: its slack, electrical, DRC, LVS and record are open, and so are
+flat timing, the hand-off and the top ECO level on a finished pass. A resume
+of top-eco-3r with the three nets freed (top-eco-3r-resume) met 589
+violations in its first pass and 390 at 80% of its second, and was
+stopped unfinished. Whether freeing a stubborn route's nets among the kept
+wires converges on this top is therefore not known yet.
