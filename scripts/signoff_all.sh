@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Full rebuild and sign-off of every level
+# The lane's sign-off, checks, hand-off and late change run beside the top's build, which takes most of the time.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -7,22 +8,26 @@ cd "$(dirname "$0")/.."
 # Leave THREADS unset, since each level's stamps pin its own count and make exports the lane's
 unset RTL_FILES LEVEL BUILD KIT_LIB_DIR MAKEFLAGS MFLAGS MAKELEVEL THREADS
 
+# Cores for the sign-off command: the top's runs take SIGNOFF_CORES, the lane's runs beside the top's build fewer
 CORES="${SIGNOFF_CORES:-8}"
+SIDE_CORES="${SIGNOFF_SIDE_CORES:-4}"
 OUT=build/signoff-all
+rm -rf "$OUT"
 mkdir -p "$OUT"
-failures=()
 
-# Run one step and note a failure
+# Run one step, note its result in a file of its own, and return its status
 step() {
   local name="$1"
   shift
-  echo "signoff: $name"
+  echo "signoff: $name started $(date -u +%H:%M:%S)"
   if "$@" > "$OUT/$name.log" 2>&1; then
-    echo "signoff: $name passed"
+    echo passed > "$OUT/$name.result"
+    echo "signoff: $name passed $(date -u +%H:%M:%S)"
   else
-    failures+=("$name")
-    echo "signoff: $name FAILED, last lines:"
+    echo failed > "$OUT/$name.result"
+    echo "signoff: $name FAILED $(date -u +%H:%M:%S), last lines:"
     tail -15 "$OUT/$name.log"
+    return 1
   fi
 }
 
@@ -30,37 +35,51 @@ step() {
 step lane-build make eco gds LEVEL=trig_lane
 step lane-views make views LEVEL=trig_lane ABSTRACT_SOURCE=9_eco
 
-# Build the late change on the closed lane, with its layout and views
+# Beside the top's build: the lane's sign-off, checks and hand-off, then the late change on the closed lane
 # The lane ECO level pins its own thread count, so none is passed.
-step lane-eco-source make eco-source
-step lane-eco-build make eco LEVEL=trig_lane_eco
-step lane-eco-views make eco-views LEVEL=trig_lane_eco
+(
+  step lane-signoff signoff run signoff/trig_lane.toml -j "$SIDE_CORES"
+  step lane-checks make check-scan check-slvt check-floorplan check-sram-vias check-nco LEVEL=trig_lane
+  step lane-mutant-proofs make check-mutants check-mutants-selftest
+  step reset-check make check-xprop
+  step lane-handoff make handoff check-handoff LEVEL=trig_lane
+  step lane-eco-source make eco-source
+  step lane-eco-build make eco LEVEL=trig_lane_eco
+  step lane-eco-views make eco-views LEVEL=trig_lane_eco
+  step lane-eco-signoff signoff run signoff/trig_lane_eco.toml -j "$SIDE_CORES"
+  step lane-eco-handoff make handoff check-handoff LEVEL=trig_lane_eco
+) &
+lane_side=$!
 
-# Build the top on those views
+# Build the top on the lane's views
 step top-build make eco LEVEL=trig_top
+wait "$lane_side"
 
 # Take the closed top with the ECO lane's views and layout
 step top-eco-build make eco LEVEL=trig_top_eco
 
-# Run the sign-off command at each level, the lane first and the ECO levels last
-step lane-signoff signoff run signoff/trig_lane.toml -j "$CORES"
+# Run the sign-off command at the top levels
 step top-signoff signoff run signoff/trig_top.toml -j "$CORES"
-step lane-eco-signoff signoff run signoff/trig_lane_eco.toml -j "$CORES"
 step top-eco-signoff signoff run signoff/trig_top_eco.toml -j "$CORES"
 
-# Run the project's own checks
-step lane-checks make check-scan check-slvt check-floorplan check-sram-vias check-nco LEVEL=trig_lane
-step lane-mutant-proofs make check-mutants check-mutants-selftest
+# Run the project's own checks at the top, and flat timing across both levels
 step top-checks make check-scan check-slvt check-top-clock check-top-floorplan LEVEL=trig_top
-step reset-check make check-xprop
 step flat-timing make check-flat
 step eco-flat-timing make check-flat FLAT_LANE_LEVEL=trig_lane_eco FLAT_TOP_LEVEL=trig_top_eco
 
-# Write the hand-off views of every level and check them
-step lane-handoff make handoff check-handoff LEVEL=trig_lane
+# Write the top levels' hand-off views and check them
 step top-handoff make handoff check-handoff LEVEL=trig_top
-step lane-eco-handoff make handoff check-handoff LEVEL=trig_lane_eco
 step top-eco-handoff make handoff check-handoff LEVEL=trig_top_eco
 
+# A step that never ran (its group stopped or crashed) counts as failed too
+expected=(lane-build lane-views lane-signoff lane-checks lane-mutant-proofs reset-check lane-handoff lane-eco-source
+  lane-eco-build lane-eco-views lane-eco-signoff lane-eco-handoff top-build top-eco-build top-signoff top-eco-signoff
+  top-checks flat-timing eco-flat-timing top-handoff top-eco-handoff)
+failures=()
+for name in "${expected[@]}"; do
+  if [ "$(cat "$OUT/$name.result" 2>/dev/null)" != passed ]; then
+    failures+=("$name")
+  fi
+done
 echo "signoff: failed steps: ${failures[*]:-none}"
 [ "${#failures[@]}" -eq 0 ]
