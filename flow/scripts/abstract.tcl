@@ -5,16 +5,14 @@ set corner [string tolower $::env(CORNER)]
 set source $::env(SOURCE)
 load_stage $source.odb $corner
 
-# Leave the clock undriven and scan_en free, so that the view keeps every arc
-set ::timing_view 1
-set ::flow_scan_free 1
+source flow/scripts/view_constraints.tcl
 set tree_built [expr {[string index $source 0] >= 5}]
 switch [string index $source 0] {
   8 - 9 { read_spef $build/$source.spef }
   6 - 7 { estimate_parasitics -global_routing }
   default { estimate_parasitics -placement }
 }
-read_constraints $tree_built
+read_view_constraints $tree_built
 check_constraints
 
 file mkdir $build/views

@@ -30,14 +30,13 @@ if {$step eq "netlist"} {
 
 # Write the timing model of one corner, and the abstract in the typical session
 # Load one corner only, since with several loaded the fast model takes the slow clock-to-output. Leave clk
-# undriven, or every arc counts its driver, and scan_en free, so that the scan arcs stay.
+# undriven, every input without its driving cell and load, and scan_en free (view_constraints.tcl).
 if {$step eq "liberty"} {
+  source flow/scripts/view_constraints.tcl
   set corner $::env(CORNER)
   load_stage $source.odb [list $corner]
   read_spef $build/$source.spef
-  set ::timing_view 1
-  set ::flow_scan_free 1
-  read_constraints 1
+  read_view_constraints
   check_constraints
   write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
   say "timing model ${design}_$corner.lib written"
