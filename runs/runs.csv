@@ -73,3 +73,8 @@ rel-lane-eco-2,trig_lane_eco,signoff,3.3,0,3.9,0,0,14320,,signoff --release on t
 top-eco-3r,trig_top,eco,11.5,,5.0,0,20,,21257,third pass's ECO with every net routed again in detail on 7 threads: 15989 violations after the first pass then 3265 2174 207 87 30 28 and 8 to 20 until the 64th pass; 16 M6 shorts of three nets against u_lane2's obstruction and VSS at y 50.7 um
 top-eco-4,trig_top,eco,31.0,,5.0,0,52,,21277,fourth pass's ECO with every net routed again: 15593 3581 2222 161 52 violations; killed by the kernel in its fifth pass when the machine ran out of memory
 top-eco-3r-resume,trig_top,eco,,,,0,390,,21257,make eco-resume on top-eco-3r's stopped route with its three nets freed on 7 threads: 589 violations after the first pass and 390 at 80% of the second; stopped unfinished
+view-drive-1,trig_lane,views,,,,,,,,FF view of the rebuilt lane's final database written with and without the inputs' driving cells and loads: hold arcs of smp_data[73] cfg_wdata[3] rdo_pull 111.97/109.53/92.98 against 121.17/118.67/104.49 ps; pin capacitance 5 fF lower; rdo_data[5] clock-to-output 221.0 against 214.0 ps
+cts-trial-1,trig_top,cts,,,,,,,,register tree alone on the fourth pass's placement at SS with placement estimates: top registers spread 77.2 ps (free registers 72.6 ps); clustering size 10 and diameter 30 gave 92.4; buffer distance 60 gave 77.0; balance levels and obstruction awareness and two clustering levels gave 77.2
+cts-trial-2,trig_top,cts,,,,,,,,register tree with leaf delay stages to the latest leaf and leaf drivers sized for both corners: spread 29.7 ps at SS and 32.0 ps at FF (free registers 19.9 and 24.1) with 1252 stages; to the 97th percentile leaf 28.9 and 37.8 ps with 833
+top-grt-p5-1,trig_top,grt,0.0,0.0,-6.1,0,,154195,18685,fourth pass's placement with leaf delay stages in the tree: 1088 leaf stages; hold TNS at FF -34.1 ps against -2112.7 (top-grt-8 of the fourth pass); registers spread 27.7 ps at FF and 58.5 at SS on global-route estimates against 44.7 and 55.8; the clock gates' registers sit 28 ps after the free ones at SS and 11 at FF; hold buffers 1404 against 1418 (sample inputs 855 against 745)
+so-clean-lane-1,trig_lane,signoff,4.0,,3.8,,,14320,26355,whole sign-off run of the lane rebuilt by the flow at HEAD (clean clone): SIGNOFF PASS 28 checks

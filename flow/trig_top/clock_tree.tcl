@@ -144,6 +144,107 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_cl
 }
 set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name==trig_lane"] -filter "name==$macro_clock_pin"]
 
+# Balance the register tree's leaves by delay stages at their heads
+# The tree builder left the top's registers spread over 77 ps at SS on placement estimates, 73 ps among the free
+# registers alone, and no clustering, buffer distance or balance setting changed that by more than 5 ps (trials on
+# the fourth pass's placement). Each leaf net's registers whose mean arrival is early against the latest leaf at SS
+# get a copy of the leaf's driver ahead of them, one stage a round, until every leaf is within half a stage. Each
+# leaf driver is then sized for the mean nearest the target at every corner, the fast corner's target being its
+# median leaf mean. The registers behind clock gates are leaves too, so the gate step below finds little to do.
+proc leaf_groups {pins} {
+  set groups [dict create]
+  foreach pin $pins {
+    dict lappend groups [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+  }
+  return $groups
+}
+
+proc leaf_mean {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [dict get [clock_arrival $pin] $corner]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc leaf_driver {net_name} {
+  foreach iterm [[$::block findNet $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+set leaf_report {}
+set leaf_stages 0
+set leaf_step 0.0
+for {set round 1} {$round <= $leaf_rounds} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set groups [leaf_groups $flop_pins]
+  set means [dict map {net pins} $groups { leaf_mean $pins ss }]
+  set sorted [lsort -real [dict values $means]]
+  if {$round == 1} {
+    set leaf_target [lindex $sorted end]
+  } else {
+    # One stage's delay is the median that the previous round's stages added
+    set deltas [lsort -real [lmap {net before} $delayed { expr {[dict get $means $net] - $before} }]]
+    set leaf_step [lindex $deltas [expr {[llength $deltas] / 2}]]
+  }
+  lappend leaf_report [format "round %d: %d leaves at %.1f to %.1f ps at SS, target %.1f ps" $round [dict size $means] \
+    [lindex $sorted 0] [lindex $sorted end] $leaf_target]
+  set threshold [expr {$round == 1 ? 10.0 : max(4.0, $leaf_step / 2)}]
+  set delayed {}
+  dict for {net mean} $means {
+    if {$leaf_target - $mean <= $threshold} continue
+    set driver [leaf_driver $net]
+    if {$driver eq ""} continue
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master]} { set master $clock_buffer }
+    lassign [$driver getLocation] x y
+    set pins [dict get $groups $net]
+    insert_buffer -buffer_cell $master -net [get_nets [string map {[ \\[ ] \\]} $net]] -load_pins $pins \
+      -location [list [um $x] [um $y]] -buffer_name clk_leaf_delay -net_name clk_leaf_delay
+    incr leaf_stages
+    dict set delayed [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getName] $mean
+  }
+  if {![dict size $delayed]} break
+}
+
+# Size each leaf's driver for the means nearest the targets
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set groups [leaf_groups $flop_pins]
+set fast [lsort -real [lmap {net pins} $groups { leaf_mean $pins ff }]]
+set leaf_targets [dict create ss $leaf_target ff [lindex $fast [expr {[llength $fast] / 2}]]]
+set leaf_sizes [lmap size $leaf_trim_sizes { string cat BUFx${size}_ASAP7_75t_$suffix }]
+set leaf_resized 0
+dict for {net pins} $groups {
+  set driver [leaf_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set name [$driver getName]
+  set original [[$driver getMaster] getName]
+  set best $original
+  set best_error 1e9
+  foreach cell $leaf_sizes {
+    replace_cell $name $cell
+    sta::worst_slack_cmd max
+    set error [tcl::mathfunc::max {*}[lmap {corner goal} $leaf_targets { expr {abs([leaf_mean $pins $corner] - $goal)} }]]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $cell
+    }
+  }
+  replace_cell $name $best
+  sta::worst_slack_cmd max
+  if {$best ne $original} { incr leaf_resized }
+}
+lappend leaf_report "$leaf_stages leaf delay stages, $leaf_resized leaf drivers resized"
+detailed_placement
+estimate_parasitics -placement
+foreach line $leaf_report {
+  puts "cts: $line"
+}
+
 # Delay the clock gates whose registers arrive early
 # The tree builder balances a gate's registers against the free ones only coarsely. The readout FIFO's entries were
 # clocked 52 ps before the sample registers at FF (so_top_eco1), and the port budgets count from the registers' mean,
@@ -356,6 +457,9 @@ report_offsets "$stage $side delay stages" $offsets
 set channel [open $build/reports/cts_clock.rpt w]
 puts $channel "trig_top clock tree"
 puts $channel "$stage $side delay stages"
+foreach line $leaf_report {
+  puts $channel "register leaves $line"
+}
 foreach line $gate_report {
   puts $channel "clock gate $line"
 }

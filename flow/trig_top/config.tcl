@@ -74,6 +74,9 @@ set eco_free_pins {u_readout.u_fifo.entry\\[1601\\]$_DFF_P_/SE u_lane4/cfg_wdata
 set min_clock_layer M4
 set clock_rc_layer M5
 set clock_buffers {8 12}
+# Register leaves: rounds of delay stages, and the buffer sizes that trim each leaf to its target
+set leaf_rounds 6
+set leaf_trim_sizes {4 6f 8 12 16f}
 
 # Placement and repair
 set place_density 0.45

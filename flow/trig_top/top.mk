@@ -72,7 +72,7 @@ check-top-clock-selftest: $(BUILD)/5_cts.odb | $(KIT_LIBS)
 grt_command = $(OPENROAD) flow/trig_top/global_route.tcl
 grt_inputs += flow/trig_top/global_route.tcl flow/trig_top/lane_hold.tcl
 finish_inputs += flow/trig_top/lane_hold.tcl
-cts_settings += hold_uncertainty lane_hold_margin lane_final hold_buffer_percent
+cts_settings += hold_uncertainty lane_hold_margin lane_final hold_buffer_percent leaf_rounds leaf_trim_sizes
 grt_settings += hold_uncertainty lane_hold_margin hold_buffer_percent dont_use grt_repair_rounds \
   critical_nets_percentage
 finish_settings += hold_uncertainty lane_hold_margin finish_hold_repair
