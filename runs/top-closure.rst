@@ -253,3 +253,72 @@ of top-eco-3r with the three nets freed (top-eco-3r-resume) met 589
 violations in its first pass and 390 at 80% of its second, and was
 stopped unfinished. Whether freeing a stubborn route's nets among the kept
 wires converges on this top is therefore not known yet.
+
+Register leaves and the lane's views (fifth pass, to global route)
+------------------------------------------------------------------
+
+The top's own register spread (56.5 ps at SS, 45.0 ps at FF on the routed
+fourth pass) is already in the tree builder's output. On the fourth pass's
+placement, the register tree alone spread the top's registers over 77.2 ps at
+SS on placement estimates, 72.6 ps among the free registers, and none of its
+settings moved that by more than 5 ps (cts-trial-1):
+
+=========================================== ==========
+Register tree setting                        Spread, SS
+=========================================== ==========
+stock (-sink_clustering_enable)             77.2 ps
+-balance_levels                             77.2 ps
+-sink_clustering_size 10, diameter 30 um    92.4 ps
+-distance_between_buffers 60                77.0 ps
+-obstruction_aware                          77.2 ps
+-sink_clustering_levels 2                   77.2 ps
+=========================================== ==========
+
+The tree stage now gives every early register leaf copies of its driver ahead
+of its registers, a stage a round, up to the latest leaf at SS, and then sizes
+each leaf's driver for the means nearest the targets at SS and FF (the fast
+corner's target is its median leaf). With the latest leaf as the target the
+registers spread 29.7 ps at SS and 32.0 ps at FF on placement estimates, with
+1,252 stages; with the 97th percentile leaf, 28.9 and 37.8 ps with 833
+(cts-trial-2). Swapping the clock gates' RVT cell for its LVT twin gained
+2 ps at SS and nothing at FF, and was left out.
+
+On the fourth pass's placement through global route (top-grt-p5-1), with
+1,088 leaf stages:
+
+================================= =============== ===============
+Figure at global route            fourth pass     leaf stages
+                                  top-grt-8       top-grt-p5-1
+================================= =============== ===============
+Register spread, FF               44.7 ps         27.7 ps
+Register spread, SS               55.8 ps         58.5 ps
+Hold WNS / TNS at FF              -14.3 / -2112.7 -6.1 / -34.1 ps
+Hold buffers                      1,418           1,404
+Standard cells                    17,595          18,685
+================================= =============== ===============
+
+At SS the spread stays, because the registers behind the 18 clock gates land
+28 ps after the free ones there and 11 ps after at FF: the gate is an RVT cell
+in a tree of LVT buffers, and no size of one leaf driver matches both corners.
+Nothing is routed with the leaf stages yet.
+
+The lane's timing views were written from the lane's constraints with every
+input driven by a BUFx4 and loaded with 5 fF. write_timing_model counts both
+into the view, while at the top the top's own driver and wire stand in front
+of the pin as well. On the rebuilt lane's final database at FF (view-drive-1):
+
+================================= =============== ===============
+Arc at FF                         driven, loaded  undriven
+================================= =============== ===============
+smp_data[73] hold                 111.97 ps       121.17 ps
+cfg_wdata[3] hold                 109.53 ps       118.67 ps
+rdo_pull hold                     92.98 ps        104.49 ps
+rdo_data[5] clock to output       221.01 ps       213.97 ps
+data input capacitance            5.74 fF         0.74 fF
+================================= =============== ===============
+
+Every difference hides hold misses at the top by 7 to 12 ps. The views are now
+written with both commands left out (flow/scripts/view_constraints.tcl). The
+fourth pass and its ECO were built and repaired on the old views, with the
+20 ps lane hold margin on every path into or out of a lane; flat timing on
+that pass reads the lanes' own netlists and is the check on it.
