@@ -66,10 +66,14 @@ unsuppress_message STA 1551
 # Repair setup and hold into the patch's registers, then free the rest again
 # Pins are not swapped, since a swapped pin is timed on an extracted wire that
 # ends at the other pin: the first two rounds, with swaps, read 34 and 20 ps
-# better into the select stage than their routed wires.
+# better into the select stage than their routed wires. Setup is repaired by
+# sizing alone: on the lane that the flow rebuilds, buffering stopped the round
+# with RSZ-0074 (a patch net's global route reached 1 of its 12 pins), and
+# sizing alone took the select stage from -175.7 to +21.8 ps (run
+# lane-eco-skipbuf-1).
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
 unset_path_exceptions -to $other_ends
 foreach net $held {
