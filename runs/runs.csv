@@ -79,3 +79,4 @@ cts-trial-2,trig_top,cts,,,,,,,,register tree with leaf delay stages to the late
 top-grt-p5-1,trig_top,grt,0.0,0.0,-6.1,0,,154195,18685,fourth pass's placement with leaf delay stages in the tree: 1088 leaf stages; hold TNS at FF -34.1 ps against -2112.7 (top-grt-8 of the fourth pass); registers spread 27.7 ps at FF and 58.5 at SS on global-route estimates against 44.7 and 55.8; the clock gates' registers sit 28 ps after the free ones at SS and 11 at FF; hold buffers 1404 against 1418 (sample inputs 855 against 745)
 so-clean-lane-1,trig_lane,signoff,4.0,,3.8,,,14320,26355,whole sign-off run of the lane rebuilt by the flow at HEAD (clean clone): SIGNOFF PASS 28 checks
 lane-eco-skipbuf-1,trig_lane_eco,repair,3.2,,4.5,,,,,late change's repair round on the lane rebuilt at HEAD: with buffering it stopped with RSZ-0074 on eco_net08528 (global route to 1 of 12 pins); by sizing alone the select stage went from -175.7 to +21.8 ps repaired and +21.5 ps routed; 226 new and 2 resized cells against 622
+top-eco-5,trig_top,eco,31.0,,5.0,0,18,,21277,fourth pass's ECO alone on the machine (8 threads): 15593 3581 2222 161 52 15 10 6 then 21 and 18 violations to the 64th pass; all 18 M6 shorts on net608 and net620 over u_lane4 at y 50.7 to 51.1 um against its obstruction and the supply vias, where the repair had put their hold buffers in the channel 48 um above their input buffers; the stage's second route of the two nets stood at 24 to 32 and was stopped

@@ -69,6 +69,9 @@ set eco_hold_margin 5
 set eco_route_all 1
 # Pins whose access points the ECO's moved cells took in runs top-eco-2a and top-eco-2b, so their nets are
 # routed again
+# Nets whose hold buffers a resumed ECO route moves beside their drivers and routes again: the router's 18 M6
+# shorts over u_lane4 in top-eco-5, read from its stopped database (its report was written over by the next attempt)
+set eco_route_nets {net608 net620}
 set eco_free_pins {u_readout.u_fifo.entry\\[1601\\]$_DFF_P_/SE u_lane4/cfg_wdata[24] u_lane2/cfg_wdata[16]
   u_merge.row_best\\[7\\]$_DFF_P_/D}
 set min_clock_layer M4

@@ -21,7 +21,7 @@ proc free_pin_nets {pins report} {
 # Route again the nets of the router's last violations
 # Routed from scratch after the repair, the third pass met 28 violations, 16 of them M6 shorts, that 20 more
 # passes moved about without clearing (top-eco-3r). Their nets alone route again among the kept wires.
-proc violation_nets {drc report} {
+proc violation_net_list {drc} {
   set names {}
   if {[file exists $drc]} {
     set names [lsort -unique [regexp -all -inline {net:\S+} [exec cat $drc]]]
@@ -36,6 +36,11 @@ proc violation_nets {drc report} {
       lappend nets $net
     }
   }
+  return $nets
+}
+
+proc violation_nets {drc report} {
+  set nets [violation_net_list $drc]
   report_line $report "route again [llength $nets] nets of the router's violations"
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
@@ -45,10 +50,83 @@ proc violation_nets {drc report} {
   return [llength $nets]
 }
 
-if {[info exists resume_from_failed]} {
-  if {![violation_nets $build/reports/eco_drc.rpt $report]} {
-    error "eco: $build/reports/eco_drc.rpt names no net to route again"
+# Move the hold buffers that load a net beside the net's driver, and return the nets to route again
+# In top-eco-5 the repair put the hold buffers of two sample inputs (net608, net620) in the channel beside u_lane4,
+# 48 um above their input buffers in the south pin strip. The global route reached them over the lane on M6, which
+# the lane's view obstructs, and 18 M6 shorts stood there through 64 passes of the detailed router (net432, net608
+# and net620 did the same in the third pass). Beside its driver, a hold buffer's input net stays in the pin strip,
+# and its output net runs to the sample register as the input net did before the repair. Every other cell stays.
+proc hold_cells_to_drivers {nets report} {
+  set block [ord::get_db_block]
+  set moved {}
+  foreach net $nets {
+    set driver ""
+    set holds {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[string match hold* [[$iterm getInst] getName]]} {
+        lappend holds [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] x y
+    foreach inst $holds {
+      $inst setLocation $x $y
+      lappend moved $inst
+      report_line $report "move [$inst getName] beside [$driver getName]"
+    }
   }
+  set nets_out $nets
+  if {[llength $moved]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach inst $moved {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend nets_out $net }
+      }
+    }
+  }
+  return [lsort -unique $nets_out]
+}
+
+# A resumed route takes the nets of the stopped route's report and of eco_route_nets, moves their hold buffers
+# beside their drivers, routes those nets globally again with the lanes in their routing view, and frees them
+if {[info exists resume_from_failed]} {
+  set nets [violation_net_list $build/reports/eco_drc.rpt]
+  foreach name $eco_route_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name of eco_route_nets"
+    }
+    lappend nets $net
+  }
+  if {![llength $nets]} {
+    error "eco: neither $build/reports/eco_drc.rpt nor eco_route_nets names a net to route again"
+  }
+  source flow/trig_top/lane_view.tcl
+  lane_view_for_routing {ss ff}
+  global_route -resistance_aware
+  global_route -start_incremental
+  set freed [hold_cells_to_drivers [lsort -unique $nets] $report]
+  global_route -end_incremental
+  lane_view_restore
+  foreach net $freed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  report_line $report "route again [llength $freed] nets"
 } else {
   free_pin_nets $eco_free_pins $report
 }
@@ -57,6 +135,10 @@ for {set attempt 0} {1} {incr attempt} {
   set failed [catch {route_detail eco $report 9_eco_failed.odb} message options]
   set text [utl::teeStringEnd]
   if {!$failed} break
+  # Keep each attempt's report, since the next attempt writes the same file
+  if {[file exists $build/reports/eco_drc.rpt]} {
+    file copy -force $build/reports/eco_drc.rpt $build/reports/eco_drc_[expr {$attempt + 1}].rpt
+  }
   if {$attempt == 2} {
     return -options $options $message
   }

@@ -86,7 +86,7 @@ STREAM_BLOCK_GDS := $(abspath $(BUILD_ROOT)/trig_lane/9_eco.gds)
 # The finish stage leaves hold to it (finish_hold_repair), and it repairs slew and setup as well.
 eco_command = $(OPENROAD) flow/trig_top/timing_eco.tcl
 eco_inputs += flow/trig_top/timing_eco.tcl flow/trig_top/eco_route.tcl flow/trig_top/lane_view.tcl flow/trig_top/lane_hold.tcl flow/trig_top/finish.tcl
-eco_settings += hold_uncertainty lane_hold_margin hold_buffer_percent dont_use eco_setup_margin eco_hold_margin eco_free_pins eco_route_all
+eco_settings += hold_uncertainty lane_hold_margin hold_buffer_percent dont_use eco_setup_margin eco_hold_margin eco_free_pins eco_route_all eco_route_nets
 
 # Lane rows, plain channels and aspect ratio of the floorplan
 .PHONY: check-top-floorplan check-top-floorplan-selftest
