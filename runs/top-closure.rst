@@ -322,3 +322,31 @@ written with both commands left out (flow/scripts/view_constraints.tcl). The
 fourth pass and its ECO were built and repaired on the old views, with the
 20 ps lane hold margin on every path into or out of a lane; flat timing on
 that pass reads the lanes' own netlists and is the check on it.
+
+The ECO route's last shorts (fourth pass)
+-----------------------------------------
+
+Alone on the machine, the fourth pass's ECO with every net routed again
+(top-eco-5, 8 threads) went 15,593, 3,581, 2,222, 161, 52, 15, 10 and 6
+violations, then stood at 18 to 21 until the router's 64th pass. The stage's
+second route of the report's two nets, on the same guides, stood at 24 to 32
+and was stopped. The router's report was written over by that second route, so
+the shorts were found again from the stopped database, by intersecting every
+signal net's M6 shapes and vias with the supply shapes and the lanes'
+obstructions: all lie on net608 and net620, on M6 at y 50.7 to 51.1 um over
+u_lane4 (x 372.5 to 413.3 um), against the lane's M6 obstruction and the VDD
+and VSS vias of its supply straps.
+
+Both nets run from a sample input's buffer in the south pin strip (input609
+at y 1.3 um, under u_lane4) to a hold buffer that the repair had placed in the
+channel west of u_lane4, 48 um up (hold8371 at x 370.1, y 49.0 um). The global
+route reached the channel over the lane: up on M7, which may cross a lane, then
+west on M6, which may not. The router could not leave those guides. The third
+pass's 20 stuck shorts (net432, net608, net620) were of the same kind.
+
+A resumed ECO route now moves the hold buffers on the stuck nets beside their
+drivers, so that the buffer's input net stays in the pin strip and its output
+net runs to the sample register as the input net ran before the repair; it
+routes those nets globally again with the lanes in their routing view and
+frees them (eco_route_nets, flow/trig_top/eco_route.tcl). Each attempt's
+report is now kept.

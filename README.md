@@ -16,13 +16,19 @@ hardened partition placed eight times under the top.
 The design is **not signed off**, and release 1.0 is not made. The lane
 partition and the lane after the late change are signed off. The top has no
 finished routed database: its ECO stage, which repairs the routed top on its
-extracted wires, has not yet ended without router violations (runs
-top-eco-3r and top-eco-4, runs/top-closure.rst), so no sign-off run has read
-the third or fourth pass. One `make signoff` from a clean checkout has not
-run end to end. The figures below come from the databases named in the Run
-column, built at the commits given in runs/runs.csv and the run records; the
-flow at the current commit rebuilds a different lane database (run clean-1),
-which has not been signed off.
+extracted wires, has not yet ended without router violations. The fourth
+pass's ECO (top-eco-5) stood at 18 M6 shorts on two nets whose hold buffers
+the repair had put 48 um up a channel, reached over a lane on M6; a resumed
+route with those buffers moved beside their drivers (top-eco-5-resume) is
+the latest attempt (runs/top-closure.rst). No sign-off run has read the third
+or fourth pass. One `make signoff` from a clean checkout has not run end to
+end. The figures below come from the databases named in the Run column, built
+at the commits given in runs/runs.csv and the run records. The flow at the
+current commit rebuilds a different lane database, which gives SIGNOFF PASS in
+a whole run (so-clean-lane-1), and a different late change on it
+(so-clean-lane-eco-1); a top on that lane, with the tree's leaf stages and the
+corrected lane views, has been built to global route only (clean clone,
+top-grt-p5c-1).
 
 ![Routed top: eight lanes in two mirrored rows about the spine](runs/trig_top_routed.png)
 
