@@ -82,3 +82,4 @@ lane-eco-skipbuf-1,trig_lane_eco,repair,3.2,,4.5,,,,,late change's repair round 
 top-eco-5,trig_top,eco,31.0,,5.0,0,18,,21277,fourth pass's ECO alone on the machine (8 threads): 15593 3581 2222 161 52 15 10 6 then 21 and 18 violations to the 64th pass; all 18 M6 shorts on net608 and net620 over u_lane4 at y 50.7 to 51.1 um against its obstruction and the supply vias, where the repair had put their hold buffers in the channel 48 um above their input buffers; the stage's second route of the two nets stood at 24 to 32 and was stopped
 top-grt-p5c-1,trig_top,grt,0.0,0.0,-5.6,0,,154195,19193,top on the lane rebuilt at HEAD with views written without input drive and load and with the tree's leaf stages (clean clone): hold WNS -7.3 ps at SS and -5.6 ps at FF (TNS -110.3) on lane-to-spine paths with the 20 ps lane margin; 1001 hold buffers at the tree and 628 at global route; not routed
 so-clean-lane-eco-1,trig_lane_eco,signoff,4.0,,4.4,,,14320,26586,whole sign-off run of the late change on the lane rebuilt at HEAD with the repair sizing alone: every check passes but record (eco_cells 228 against the recorded 239 within 4.78)
+rec-clean-lane-eco-1,trig_lane_eco,signoff,4.0,,4.4,,,14320,26586,whole sign-off run with --record of the late change on the lane rebuilt at HEAD: SIGNOFF PASS 28 checks; runs/signoff.csv takes its figures (eco_cells 228 against 239 before)
