@@ -83,3 +83,4 @@ top-eco-5,trig_top,eco,31.0,,5.0,0,18,,21277,fourth pass's ECO alone on the mach
 top-grt-p5c-1,trig_top,grt,0.0,0.0,-5.6,0,,154195,19193,top on the lane rebuilt at HEAD with views written without input drive and load and with the tree's leaf stages (clean clone): hold WNS -7.3 ps at SS and -5.6 ps at FF (TNS -110.3) on lane-to-spine paths with the 20 ps lane margin; 1001 hold buffers at the tree and 628 at global route; not routed
 so-clean-lane-eco-1,trig_lane_eco,signoff,4.0,,4.4,,,14320,26586,whole sign-off run of the late change on the lane rebuilt at HEAD with the repair sizing alone: every check passes but record (eco_cells 228 against the recorded 239 within 4.78)
 rec-clean-lane-eco-1,trig_lane_eco,signoff,4.0,,4.4,,,14320,26586,whole sign-off run with --record of the late change on the lane rebuilt at HEAD: SIGNOFF PASS 28 checks; runs/signoff.csv takes its figures (eco_cells 228 against 239 before)
+top-eco-5-resume,trig_top,eco,26.6,0.0,-8.2,0,0,154195,18837,make eco-resume on top-eco-5's stopped route with hold8371 and hold8023 moved beside input609 and input621 and their four nets routed globally again (8 threads): 326 323 323 22 then 5 1 0 violations; hold WNS at FF against the flow's 20 ps lane margin (TNS -31.2 ps); 2492 hold buffers (sample inputs 1579, other inputs 67, lane to spine 184, spine internal 157, scan 505); stages to finish from eb90354, ECO scripts from a6d7d06
