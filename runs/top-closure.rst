@@ -350,3 +350,31 @@ net runs to the sample register as the input net ran before the repair; it
 routes those nets globally again with the lanes in their routing view and
 frees them (eco_route_nets, flow/trig_top/eco_route.tcl). Each attempt's
 report is now kept.
+
+The resumed route (top-eco-5-resume, make eco-resume with the two nets in
+eco_route_nets) moved hold8371 beside input609 and hold8023 beside input621,
+routed their four nets globally again, and went 326, 323, 323, 22, 5, 1 and 0
+violations. Its stages up to finish are those of commit eb90354; the ECO
+scripts are those of commit a6d7d06. On its extracted wires it reads +26.6 ps
+of setup at SS and -8.2 ps of hold at FF against the flow's 20 ps lane margin
+(TNS -31.2 ps; the worst is a scan hop between two readout registers that
+capture from the lanes, which is +11.8 ps at the constraints' own 8 ps).
+
+=================== ======= =============
+Hold buffers        routed  after the ECO
+                    pass 4  top-eco-5-
+                    (grt)   resume
+=================== ======= =============
+Sample inputs       745     1,579
+Other inputs        48      67
+Spine to lane       0       0
+Lane to spine       146     184
+Spine internal      131     157
+Scan                348     505
+All                 1,418   2,492
+=================== ======= =============
+
+The sample inputs' class doubled in the ECO: on the routed wires their
+registers sat up to 24 ps after the top's mean at FF (the tree's spread), and
+the port budgets count from the mean. The register tree's leaf stages
+(above) are the change aimed at that class; they have not been routed.
