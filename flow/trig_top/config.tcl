@@ -69,6 +69,8 @@ set eco_hold_margin 5
 set eco_route_all 1
 # Pins whose access points the ECO's moved cells took in runs top-eco-2a and top-eco-2b, so their nets are
 # routed again
+# Hold target of the Vt swaps at FF alone on the finished ECO database (hold_swap.tcl)
+set hold_swap_margin 2.0
 # Nets whose hold buffers a resumed ECO route moves beside their drivers and routes again: the router's 18 M6
 # shorts over u_lane4 in top-eco-5, read from its stopped database (its report was written over by the next attempt)
 set eco_route_nets {net608 net620}

@@ -103,6 +103,17 @@ check-top-floorplan-selftest: $(BUILD)/2_floorplan.odb
 
 # Resume the ECO from a detailed route that stopped on violations, keeping its wires
 # The layout is streamed from the resumed database alone, since the stage's own stamp still names the stopped run.
+# Mend hold misses at FF by Vt swaps on the finished ECO database, check setup at SS, and stream the GDS again
+.PHONY: eco-hold-swap
+eco-hold-swap: | $(KIT_LIBS)
+	test -f $(BUILD)/9_eco.odb
+	SWAP_CORNER=ff $(OPENROAD) flow/trig_top/hold_swap.tcl > $(BUILD)/logs/hold_swap_ff.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/hold_swap_ff.log; exit 1; }
+	SWAP_CORNER=ss $(OPENROAD) flow/trig_top/hold_swap.tcl > $(BUILD)/logs/hold_swap_ss.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/hold_swap_ss.log; exit 1; }
+	rm -f $(BUILD)/9_eco.gds
+	$(MAKE) -o $(BUILD)/9_eco.odb $(BUILD)/9_eco.gds
+
 .PHONY: eco-resume
 eco-resume: | $(KIT_LIBS)
 	test -f $(BUILD)/9_eco_failed.odb
