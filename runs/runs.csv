@@ -84,3 +84,6 @@ top-grt-p5c-1,trig_top,grt,0.0,0.0,-5.6,0,,154195,19193,top on the lane rebuilt 
 so-clean-lane-eco-1,trig_lane_eco,signoff,4.0,,4.4,,,14320,26586,whole sign-off run of the late change on the lane rebuilt at HEAD with the repair sizing alone: every check passes but record (eco_cells 228 against the recorded 239 within 4.78)
 rec-clean-lane-eco-1,trig_lane_eco,signoff,4.0,,4.4,,,14320,26586,whole sign-off run with --record of the late change on the lane rebuilt at HEAD: SIGNOFF PASS 28 checks; runs/signoff.csv takes its figures (eco_cells 228 against 239 before)
 top-eco-5-resume,trig_top,eco,26.6,0.0,-8.2,0,0,154195,18837,make eco-resume on top-eco-5's stopped route with hold8371 and hold8023 moved beside input609 and input621 and their four nets routed globally again (8 threads): 326 323 323 22 then 5 1 0 violations; hold WNS at FF against the flow's 20 ps lane margin (TNS -31.2 ps); 2492 hold buffers (sample inputs 1579, other inputs 67, lane to spine 184, spine internal 157, scan 505); stages to finish from eb90354, ECO scripts from a6d7d06
+rec-top-p4,trig_top,signoff,,,-5.2,,,154195,18837,whole sign-off run with --record on top-eco-5-resume (8 cores): every check read passes but electrical (the pending row for pin slew, now met, has nothing left to hold) and slack (hold at FF -5.2 ps on 4 of 10815 endpoints, smp6_data[118] into lane_smp_data[886], budget from u_readout.u_fifo.entry[2149] at 335.0 ps); stopped at the start of drc once the swapped database was ready
+flat-p4-eco,trig_top,flat,4.8,,-17.9,,,,,make check-flat on top-eco-5-resume with the closed lane: setup +4.8 ps at SS; hold -17.9 ps at FF (TNS -1613.6) -18.1 at SS func -21.5 at SS shift on top-level paths from sample inputs, with budgets from a register at 322.2 ps at FF; through lane pins setup +16.1 ps at SS and hold +8.6 ps at FF; FAIL
+hold-swap-1,trig_top,eco,1.4,,0.1,,,,,make eco-hold-swap on a copy of top-eco-5-resume: input849 input643 input632 to BUFx2 RVT, u_readout.u_fifo.hold_valid and lane_smp_data[886] to SDFHx1 RVT; hold at FF alone -5.2 to +0.1 ps; setup at SS alone +1.4 ps before and after
