@@ -49,23 +49,23 @@ Closed design:
 | Lane static IR drop | at most 1.0% | 0.35% (2.5 mV) | so_lane_full3 |
 | Lane power (workload) | none | 30.6 mW, SRAMs at the specification's figures | rel-lane-1 |
 | Lane utilization | 53% | 53.0% placed, 55.4% routed | lane-unrotated, so_lane_full2 |
-| Top whole sign-off run | SIGNOFF PASS | not run on the third or fourth pass; the first pass gave SIGNOFF FAIL (24 passed; ir, slack, clocks, electrical, levels, record failed) | so_top_routed3 |
+| Top whole sign-off run | SIGNOFF PASS | fourth pass after its ECO and hold swaps: see the status above; the run before the swaps read every check but slack (hold -5.2 ps at FF on 4 endpoints) and a pending row left for met pin slew | rec-top-p4swap, rec-top-p4 |
 | Top power (workload), lanes included | none | 260.5 mW | so_top_routed3 |
-| Top setup slack, SS, extracted | 0 | fourth pass -50.1 ps routed, +31.0 ps after the ECO's repair before its route; third pass -44.6 ps and +11.5 ps; second pass -2.4 ps in sign-off | top-finish-6, top-eco-4, top-finish-5, top-eco-3r, so_top_eco1 |
-| Top hold slack, FF, extracted | 0 | fourth pass -20.8 ps routed, +5.0 ps after the ECO's repair before its route; third pass -21.9 ps and +5.0 ps; second pass -1.8 ps in sign-off | top-finish-6, top-eco-4, top-finish-5, top-eco-3r, so_top_eco1 |
-| Top hold buffers (scripts/hold_classes.py) | none | 1,402 at the tree stage (scan 332, sample inputs 745), from 3,209 in the second pass (scan 2,309); the third pass's ECO repair added 1,038 | top-cts-8, top-cts-5, top-eco-3r |
-| Top pin slew, SS | at most 320 ps | second pass 350 ps, 9 pins over; later passes repair 20% under the limit, not yet read by sign-off | so_top_eco1 |
-| Top clock-pin slew at TT | at most 60 ps | 45.5 ps, pass | so_top_eco1 |
-| Top static IR drop | at most 2.0% | 1.42% VDD, 1.41% VSS, pass | so_top_eco1 |
-| Top router violations, DRC, LVS | none | route stage 0 in every pass (DRC and LVS pass on the first); the ECO stage's route has not ended clean in the third or fourth pass | top-route-3, top-route-4, so_top_routed3 |
-| Flat timing across both levels, SS setup / FF hold | 0 | third pass before its ECO: -44.6 ps / -18.1 ps, the top's own misses; through lane pins +24.5 ps / -8.6 ps | flat-p3-final |
+| Top setup slack, SS, extracted | 0 | fourth pass after its ECO: met at every corner in sign-off; +1.4 ps at SS timed alone, +26.6 ps with both corners loaded on the flow's extraction; routed before the ECO -50.1 ps | rec-top-p4swap, hold-swap-1, top-eco-5-resume, top-finish-6 |
+| Top hold slack, FF, extracted | 0 | fourth pass: met in sign-off after five Vt swaps (+0.1 ps at FF alone on the flow's extraction); -5.2 ps on 4 of 10,815 endpoints before them | rec-top-p4swap, hold-swap-1, rec-top-p4 |
+| Top hold buffers (scripts/hold_classes.py) | none | fourth pass 1,418 at global route, 2,492 after its ECO (sample inputs 1,579, scan 505); the second pass had 3,209 at the tree stage | top-grt-8, top-eco-5-resume, top-cts-5 |
+| Top pin slew, SS | at most 320 ps | met: every electrical item passes on the fourth pass after its ECO (second pass: 350 ps on 9 pins) | rec-top-p4, so_top_eco1 |
+| Top clock-pin slew at TT | at most 60 ps | clocks check passes on the fourth pass | rec-top-p4swap |
+| Top static IR drop | at most 2.0% | 1.42% VDD, 1.41% VSS, pass | rec-top-p4swap |
+| Top router violations, DRC, LVS | none | fourth pass: 0 after the resumed ECO route; LVS pass; DRC as in the status above | top-eco-5-resume, rec-top-p4swap |
+| Flat timing across both levels, SS setup / FF hold | 0 | fourth pass after its ECO: +4.8 ps / -17.9 ps, on top-level paths from sample inputs, whose budgets flat timing counts from a lane register 12.8 ps before the top's own reference; through lane pins hold is met by 8.6 ps at FF | flat-p4-eco |
 | Lane clock means against the top's (plan) | within 10 ps | fourth pass routed: -16.9 to -11.4 ps at SS, -10.0 to -5.5 ps at FF; lane pins within 5.5 ps of each other (25.9 ps in the third pass) | check-top-clock on top-finish-6 |
 | Any two flops of the top (plan) | within 40 ps | 56.5 ps at SS, 45.0 ps at FF | check-top-clock on top-finish-6 |
 | Plain channels between lanes | at most 12 um | 11.664 um, every channel | check-top-floorplan on top-place-3 |
 | Top aspect ratio | about 3.5:1 | 3.45:1 (731.376 x 212.220 um) | check-top-floorplan on top-place-3 |
 | SLVT share per level | at most 28% | lane 0.3%, top 0.6% routed | check-slvt, top-finish-6 |
 | Cells as placed, lane | about 28,000 | 27,560 | lane-unrotated, place |
-| Cells as placed, top | about 15,000 | 14,940 placed, 17,595 routed, 21,277 after the ECO's repair | top-place-5, top-finish-6, top-eco-4 |
+| Cells as placed, top | about 15,000 | 14,940 placed, 17,595 routed, 18,837 after the fourth pass's ECO | top-place-5, top-finish-6, top-eco-5-resume |
 | Cells as placed, whole design | about 239,000 | 235,420 (8 x 27,560 + 14,940) | as above |
 | Sustained throughput | 128 samples a cycle | 128 (bench run workload) | rel-lane-1 |
 | Loop latency | at most 12 cycles | 12, asserted in the bench | bench run latency |
