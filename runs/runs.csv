@@ -87,3 +87,7 @@ top-eco-5-resume,trig_top,eco,26.6,0.0,-8.2,0,0,154195,18837,make eco-resume on 
 rec-top-p4,trig_top,signoff,,,-5.2,,,154195,18837,whole sign-off run with --record on top-eco-5-resume (8 cores): every check read passes but electrical (the pending row for pin slew, now met, has nothing left to hold) and slack (hold at FF -5.2 ps on 4 of 10815 endpoints, smp6_data[118] into lane_smp_data[886], budget from u_readout.u_fifo.entry[2149] at 335.0 ps); stopped at the start of drc once the swapped database was ready
 flat-p4-eco,trig_top,flat,4.8,,-17.9,,,,,make check-flat on top-eco-5-resume with the closed lane: setup +4.8 ps at SS; hold -17.9 ps at FF (TNS -1613.6) -18.1 at SS func -21.5 at SS shift on top-level paths from sample inputs, with budgets from a register at 322.2 ps at FF; through lane pins setup +16.1 ps at SS and hold +8.6 ps at FF; FAIL
 hold-swap-1,trig_top,eco,1.4,,0.1,,,,,make eco-hold-swap on a copy of top-eco-5-resume: input849 input643 input632 to BUFx2 RVT, u_readout.u_fifo.hold_valid and lane_smp_data[886] to SDFHx1 RVT; hold at FF alone -5.2 to +0.1 ps; setup at SS alone +1.4 ps before and after
+rel-clean-lane-eco-1,trig_lane_eco,signoff,4.0,,4.4,,,14320,26586,release run of the late change on the lane rebuilt at HEAD (clean clone at 4aeaff9): SIGNOFF PASS 29 checks
+rel-clean-lane-1,trig_lane,signoff,4.0,,3.8,,,14320,26355,release run of the lane rebuilt at HEAD (clean clone at 4aeaff9): SIGNOFF PASS 28 checks
+rec-top-p4swap,trig_top,signoff,1.4,,0.1,0,0,154195,18837,whole sign-off run with --record on the fourth pass after hold-swap-1 (7 cores): 27 checks pass (slack electrical drc lvs ir grid routing and the rest); levels fails because it took so_lane_full3 from before the last RTL change as the lane's own run; figures written to runs/signoff.csv: setup +1.44 ps hold +0.05 ps power 260.7 mW
+rec-top-eco-p4swap,trig_top_eco,signoff,1.4,,0.1,0,0,154195,18837,whole sign-off run with --record of the top ECO level on the fourth pass after hold-swap-1 with the closed lane ECO (8 cores): 28 checks pass with frozen; levels fails as no run of the ECO lane was found beside it, so its lanes' power is left out (15.8 mW); its figures are not taken into runs/signoff.csv

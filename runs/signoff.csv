@@ -28,3 +28,18 @@ trig_lane_eco,setup_slack_ns,0.004007
 trig_lane_eco,synth_cells,26586
 trig_lane_eco,timed_endpoints,18986
 trig_lane_eco,wire_length_um,175271
+trig_top,bench_cycles,8004
+trig_top,bench_samples_per_cycle,128
+trig_top,cell_area_um2,3159.98
+trig_top,core_area_um2,154195
+trig_top,die_area_um2,155213
+trig_top,excepted_endpoints,4
+trig_top,exceptions,3
+trig_top,hold_slack_ns,5.2e-05
+trig_top,max_delays_ns,10.941
+trig_top,period_ns,0.941
+trig_top,power_mw,260.733
+trig_top,setup_slack_ns,0.00144
+trig_top,synth_cells,10597
+trig_top,timed_endpoints,22062
+trig_top,wire_length_um,540193

@@ -14,21 +14,25 @@ hardened partition placed eight times under the top.
 ![Routed lane partition: the history SRAM pair at the west, the NCO log beside it](runs/trig_lane_routed.png)
 
 The design is **not signed off**, and release 1.0 is not made. The lane
-partition and the lane after the late change are signed off. The top has no
-finished routed database: its ECO stage, which repairs the routed top on its
-extracted wires, has not yet ended without router violations. The fourth
-pass's ECO (top-eco-5) stood at 18 M6 shorts on two nets whose hold buffers
-the repair had put 48 um up a channel, reached over a lane on M6; a resumed
-route with those buffers moved beside their drivers (top-eco-5-resume) is
-the latest attempt (runs/top-closure.rst). No sign-off run has read the third
-or fourth pass. One `make signoff` from a clean checkout has not run end to
-end. The figures below come from the databases named in the Run column, built
-at the commits given in runs/runs.csv and the run records. The flow at the
-current commit rebuilds a different lane database, which gives SIGNOFF PASS in
-a whole run (so-clean-lane-1), and a different late change on it
-(so-clean-lane-eco-1); a top on that lane, with the tree's leaf stages and the
-corrected lane views, has been built to global route only (clean clone,
-top-grt-p5c-1).
+partition and the lane after the late change are signed off. The top's fourth
+pass has a finished database: its ECO route ended with no router violations
+once the two nets that it could not route had their hold buffers moved beside
+their drivers (top-eco-5-resume), and five Vt swaps mended the last hold misses
+at FF (hold-swap-1). Its whole sign-off run with --record passed every check
+but levels (rec-top-p4swap): that check took an older run of the lane, from
+before the last RTL change, as the lane's own. The run that reads the lane's
+signed-off run is SO_TOP_P4SWAP2_RESULT. The top after the late change passes
+every check but the same levels check, and its figures are not recorded
+(rec-top-eco-p4swap). Flat timing fails on the top's sample inputs
+(flat-p4-eco), and one `make signoff` from a clean checkout has not run end
+to end. The fourth pass was built by the flow of commit eb90354 up to its
+finish stage, on the lane of so_lane_full5, with the ECO scripts of commit
+a6d7d06 and the hold swap of commit 5249077. The flow at the current commit
+rebuilds a different lane, which gives SIGNOFF PASS in a whole run and in its
+release run (so-clean-lane-1, rel-clean-lane-1), with the late change on it
+recorded and released (rec-clean-lane-eco-1, rel-clean-lane-eco-1); a top on
+that lane, with the tree's leaf stages and the corrected lane views, has been
+built to global route only (top-grt-p5c-1).
 
 ![Routed top: eight lanes in two mirrored rows about the spine](runs/trig_top_routed.png)
 
