@@ -378,3 +378,31 @@ The sample inputs' class doubled in the ECO: on the routed wires their
 registers sat up to 24 ps after the top's mean at FF (the tree's spread), and
 the port budgets count from the mean. The register tree's leaf stages
 (above) are the change aimed at that class; they have not been routed.
+
+Sign-off of the fourth pass
+---------------------------
+
+The first whole sign-off run of the finished database (rec-top-p4) passed
+every check that it reached but two. Electrical passed, so the pending row for
+pin slew had nothing left to hold and failed as stale. Slack missed hold at FF
+by 5.2 ps on 4 of 10,815 endpoints, 10.7 ps in all, the worst from
+smp6_data[118] through input849 into lane_smp_data[886]. Sign-off times each
+corner in a session of its own, so the input budgets count from the register
+nearest the mean at FF alone (u_readout.u_fifo.entry[2149], 335.0 ps early).
+The ECO repaired with both corners loaded, from another register, and the
+worst sample register is clocked 29 ps after sign-off's.
+
+``make eco-hold-swap`` loads FF alone, as sign-off does, and read the same
+-5.2 ps. It swapped three input buffers (input849, input643, input632) and
+then two capturing registers (lane_smp_data[886] and the readout skid's
+hold_valid) for their RVT twins, which keep footprint and pins, so no wire and
+no parasitic changes: -5.2 ps became +0.1 ps at FF, and setup at SS alone stayed
+at +1.4 ps (hold-swap-1).
+
+The whole run with --record on the swapped database (rec-top-p4swap) passed
+27 checks, DRC (326 windows), LVS, IR drop (1.42% VDD, 1.41% VSS), slack
+(+1.44 ps setup, +0.05 ps hold) and electrical among them, and failed levels:
+the check looks for the lane's own run beside the run's output folder and
+under build/signoff, and took so_lane_full3, from before the readout FIFO's
+last RTL change, since so_lane_full5 lay in another build folder. Its figures
+were written to runs/signoff.csv.

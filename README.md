@@ -90,8 +90,8 @@ Late change, as an ECO on the closed lane:
 | Lane ECO setup / hold slack | 0 | +3.3 ps at SS / +3.9 ps at FF | rec-lane-eco-1 |
 | Select stage setup at SS | 0 | +21.6 ps | lane-late-eco-3 |
 | Bench with the new runs, mutants, coverage | as the closed lane | 12 of 12 runs, 28 of 30 and 20 of 20, 100% and 99.4% | ecobench-lane2 |
-| Top ECO whole sign-off run | SIGNOFF PASS | not run: it takes the closed top's final database, which is not finished; frozen passed on a second-pass copy | ecophys-top2 |
-| Flat timing with the ECO lane | 0 | second pass only: -11.2 ps / -0.7 ps, as with the closed lane | flat-eco-1 |
+| Top ECO whole sign-off run | SIGNOFF PASS | fourth pass with the closed lane ECO: every check passes, frozen included, but levels (no run of the ECO lane beside it); not recorded | rec-top-eco-p4swap |
+| Flat timing with the ECO lane | 0 | not run on the fourth pass; second pass only: -11.2 ps / -0.7 ps | flat-eco-1 |
 
 EDGE_SLOTS is 4. A trial at 3 synthesized 22,961 lane cells against 26,358 at
 4, which would bring the design to about 207,000 cells, further from the
@@ -146,33 +146,40 @@ Closed:
 * The late change's patches, model and bench: both ECO levels pass bench,
   coverage and mutants on the patched copy (runs/eco-bench.rst), and CI runs
   the lane ECO level's bench.
+* The lane as the flow at this commit rebuilds it: SIGNOFF PASS in a whole
+  run and in its release run (so-clean-lane-1, rel-clean-lane-1), and the
+  late change on it with its record and release run (rec-clean-lane-eco-1,
+  rel-clean-lane-eco-1), 228 new or resized cells against 622.
+* The top's fourth pass finished: ECO route with no router violations
+  (top-eco-5-resume), hold swaps (hold-swap-1), and its figures recorded in
+  runs/signoff.csv by a whole run in which every check but levels passed
+  (rec-top-p4swap).
 * The late change as an ECO on the closed lane: SIGNOFF PASS with its record
   and its release run (rec-lane-eco-1, rel-lane-eco-2), 239 new or resized
   cells against 622 (runs/lane-late-change-eco.rst).
 
 Open, each listed in signoff/pending with its figure:
 
-* Top timing and the top's whole sign-off run: no pass has a finished ECO
-  database yet. Routed from scratch after its repair, the third pass's ECO
-  stood at 8 to 20 router violations on three nets over u_lane2's edge
-  (top-eco-3r); the fourth pass's ECO was killed for memory at 52
-  (top-eco-4). The stage now routes the nets of the router's report again,
-  and make eco-resume continues a stopped route (runs/top-closure.rst).
-* Flat timing on a finished pass: before its ECO, the third pass reads the
-  top's own misses flat, and -8.6 ps of hold at FF into u_lane5's sample
-  registers (flat-p3-final).
-* The plan's clock bounds: the spacing rule on the lane branch brought the
-  lane pins within 5.5 ps of each other, but every lane lands 11.4 to 16.9 ps
-  before the top's flop mean at SS (bound 10 ps), and the top's flops spread
-  over 56.5 ps and one lane's over 43.7 ps (bound 40 ps; check-top-clock on
-  top-finish-6).
-* The top ECO level's sign-off and hand-off on a finished top, flat timing
-  with the ECO lane on a finished pass, one make signoff end to end, and
-  release 1.0.
-* The flow at this commit rebuilds a lane that differs from the signed-off
-  one (30,760 cells at global route against 31,011, run clean-1), because the
-  SRAM clock buffers are now placed in the tree stage rather than by ECO on
-  the routed lane. The rebuilt lane has not been signed off.
+* The top's levels check, as in the status above.
+* Flat timing on the fourth pass after its ECO (flat-p4-eco): +4.8 ps of
+  setup at SS, but -17.9 ps of hold at FF on top-level paths from sample
+  inputs, whose budgets flat timing counts from the register nearest the mean
+  of all registers, lanes included (322.2 ps at FF), against the top's own
+  reference register (335.0 ps). Every path through a lane pin meets hold by
+  8.6 ps or more.
+* The plan's clock bounds: every lane lands 11.4 to 16.9 ps before the top's
+  flop mean at SS (bound 10 ps), and the top's flops spread over 56.5 ps and
+  one lane's over 43.7 ps (bound 40 ps; check-top-clock on top-finish-6). The
+  register tree's leaf stages take the top's spread at FF from 44.7 to 27.7 ps
+  at global route, not at SS, and are not routed yet (top-grt-p5-1).
+* The top ECO level's figures, hand-off and flat timing with the ECO lane on
+  the fourth pass; the top's hand-off on the fourth pass.
+* One make signoff end to end, and release 1.0. make signoff now runs the
+  lane's work beside the top's build.
+* The flow at this commit rebuilds a lane that differs from the one under the
+  fourth pass (the tree stage places the SRAM clock buffers), and writes the
+  lanes' views without input drive and load; a make signoff builds a new top
+  on them.
 
 The sign-off command's checks are its own; where the project checks a target
 that the command does not measure, the script is named in the table above.
@@ -192,7 +199,8 @@ in `$FLOW_HOME/platforms/asap7`.
 | `make eco LEVEL=trig_lane` | Runs the lane on to its clock ECO database and GDS |
 | `make gds LEVEL=trig_top` | Runs the top to its routed database and GDS on the lane's views |
 | `make eco LEVEL=trig_top` | Repairs the routed top on its extracted wires, routes every net again in detail (then the nets of any violations left), and writes 9_eco and its GDS, which sign-off reads |
-| `make eco-resume LEVEL=trig_top` | Continues an ECO whose detailed route stopped on violations, from 9_eco_failed.odb, routing only the violations' nets again |
+| `make eco-hold-swap LEVEL=trig_top` | Mends hold misses at FF, timed alone as sign-off times it, by Vt swaps of the same footprint on the finished ECO database, checks setup at SS alone, and streams the GDS again |
+| `make eco-resume LEVEL=trig_top` | Continues an ECO whose detailed route stopped on violations, from 9_eco_failed.odb: moves the hold buffers of the report's nets and of eco_route_nets beside their drivers, routes those nets globally and in detail again, keeping every other wire |
 | `make eco LEVEL=trig_lane_eco` | Applies the late change to the closed lane: synthesizes the patched RTL, copies the changed cones in, places, repairs and routes them |
 | `make eco-views LEVEL=trig_lane_eco` | Writes the ECO lane's LEF and Liberty views for the top ECO level |
 | `make eco LEVEL=trig_top_eco` | Takes the closed top unchanged with the ECO lane's views and layout |
