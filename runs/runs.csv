@@ -91,3 +91,4 @@ rel-clean-lane-eco-1,trig_lane_eco,signoff,4.0,,4.4,,,14320,26586,release run of
 rel-clean-lane-1,trig_lane,signoff,4.0,,3.8,,,14320,26355,release run of the lane rebuilt at HEAD (clean clone at 4aeaff9): SIGNOFF PASS 28 checks
 rec-top-p4swap,trig_top,signoff,1.4,,0.1,0,0,154195,18837,whole sign-off run with --record on the fourth pass after hold-swap-1 (7 cores): 27 checks pass (slack electrical drc lvs ir grid routing and the rest); levels fails because it took so_lane_full3 from before the last RTL change as the lane's own run; figures written to runs/signoff.csv: setup +1.44 ps hold +0.05 ps power 260.7 mW
 rec-top-eco-p4swap,trig_top_eco,signoff,1.4,,0.1,0,0,154195,18837,whole sign-off run with --record of the top ECO level on the fourth pass after hold-swap-1 with the closed lane ECO (8 cores): 28 checks pass with frozen; levels fails as no run of the ECO lane was found beside it, so its lanes' power is left out (15.8 mW); its figures are not taken into runs/signoff.csv
+so-top-p4swap2,trig_top,signoff,1.4,,0.1,0,0,154195,18837,whole sign-off run of the fourth pass after hold-swap-1 with the lane's signed-off run under build/signoff (15 cores): SIGNOFF PASS 29 checks; record compared and passed; 5 not applicable (lock frozen antenna rebuilt faults)

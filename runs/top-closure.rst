@@ -406,3 +406,7 @@ the check looks for the lane's own run beside the run's output folder and
 under build/signoff, and took so_lane_full3, from before the readout FIFO's
 last RTL change, since so_lane_full5 lay in another build folder. Its figures
 were written to runs/signoff.csv.
+
+With the lane's signed-off run (so_lane_full5) in reach of the levels check,
+the whole run on the same database gives SIGNOFF PASS with 29 checks, its
+figures equal to the record (so-top-p4swap2).

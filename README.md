@@ -13,16 +13,16 @@ hardened partition placed eight times under the top.
 
 ![Routed lane partition: the history SRAM pair at the west, the NCO log beside it](runs/trig_lane_routed.png)
 
-The design is **not signed off**, and release 1.0 is not made. The lane
-partition and the lane after the late change are signed off. The top's fourth
-pass has a finished database: its ECO route ended with no router violations
-once the two nets that it could not route had their hold buffers moved beside
-their drivers (top-eco-5-resume), and five Vt swaps mended the last hold misses
-at FF (hold-swap-1). Its whole sign-off run with --record passed every check
-but levels (rec-top-p4swap): that check took an older run of the lane, from
-before the last RTL change, as the lane's own. The run that reads the lane's
-signed-off run is SO_TOP_P4SWAP2_RESULT. The top after the late change passes
-every check but the same levels check, and its figures are not recorded
+Both levels of the closed design give SIGNOFF PASS: the lane partition
+(so_lane_full5, rel-lane-1) and the top's fourth pass (so-top-p4swap2, 29
+checks). The top's database is finished: its ECO route ended with no router
+violations once the two nets that it could not route had their hold buffers
+moved beside their drivers (top-eco-5-resume), and five Vt swaps mended the
+last hold misses at FF (hold-swap-1). Its first whole run with --record
+(rec-top-p4swap) failed only levels, which had taken a lane run from before the
+last RTL change. The design is still **not signed off** as a whole, and release
+1.0 is not made: the top after the late change passes
+every check but levels, and its figures are not recorded
 (rec-top-eco-p4swap). Flat timing fails on the top's sample inputs
 (flat-p4-eco), and one `make signoff` from a clean checkout has not run end
 to end. The fourth pass was built by the flow of commit eb90354 up to its
@@ -53,8 +53,8 @@ Closed design:
 | Lane static IR drop | at most 1.0% | 0.35% (2.5 mV) | so_lane_full3 |
 | Lane power (workload) | none | 30.6 mW, SRAMs at the specification's figures | rel-lane-1 |
 | Lane utilization | 53% | 53.0% placed, 55.4% routed | lane-unrotated, so_lane_full2 |
-| Top whole sign-off run | SIGNOFF PASS | fourth pass after its ECO and hold swaps: see the status above; the run before the swaps read every check but slack (hold -5.2 ps at FF on 4 endpoints) and a pending row left for met pin slew | rec-top-p4swap, rec-top-p4 |
-| Top power (workload), lanes included | none | 260.5 mW | so_top_routed3 |
+| Top whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable, fourth pass after its ECO and hold swaps; the --record run before it failed only levels | so-top-p4swap2, rec-top-p4swap |
+| Top power (workload), lanes included | none | 260.7 mW | so-top-p4swap2 |
 | Top setup slack, SS, extracted | 0 | fourth pass after its ECO: met at every corner in sign-off; +1.4 ps at SS timed alone, +26.6 ps with both corners loaded on the flow's extraction; routed before the ECO -50.1 ps | rec-top-p4swap, hold-swap-1, top-eco-5-resume, top-finish-6 |
 | Top hold slack, FF, extracted | 0 | fourth pass: met in sign-off after five Vt swaps (+0.1 ps at FF alone on the flow's extraction); -5.2 ps on 4 of 10,815 endpoints before them | rec-top-p4swap, hold-swap-1, rec-top-p4 |
 | Top hold buffers (scripts/hold_classes.py) | none | fourth pass 1,418 at global route, 2,492 after its ECO (sample inputs 1,579, scan 505); the second pass had 3,209 at the tree stage | top-grt-8, top-eco-5-resume, top-cts-5 |
@@ -150,17 +150,16 @@ Closed:
   run and in its release run (so-clean-lane-1, rel-clean-lane-1), and the
   late change on it with its record and release run (rec-clean-lane-eco-1,
   rel-clean-lane-eco-1), 228 new or resized cells against 622.
-* The top's fourth pass finished: ECO route with no router violations
-  (top-eco-5-resume), hold swaps (hold-swap-1), and its figures recorded in
-  runs/signoff.csv by a whole run in which every check but levels passed
-  (rec-top-p4swap).
+* The top's fourth pass: ECO route with no router violations
+  (top-eco-5-resume), hold swaps (hold-swap-1), figures recorded in
+  runs/signoff.csv (rec-top-p4swap), and SIGNOFF PASS in a whole run that
+  compares them (so-top-p4swap2).
 * The late change as an ECO on the closed lane: SIGNOFF PASS with its record
   and its release run (rec-lane-eco-1, rel-lane-eco-2), 239 new or resized
   cells against 622 (runs/lane-late-change-eco.rst).
 
 Open, each listed in signoff/pending with its figure:
 
-* The top's levels check, as in the status above.
 * Flat timing on the fourth pass after its ECO (flat-p4-eco): +4.8 ps of
   setup at SS, but -17.9 ps of hold at FF on top-level paths from sample
   inputs, whose budgets flat timing counts from the register nearest the mean
