@@ -18,9 +18,10 @@ proc free_pin_nets {pins report} {
   }
 }
 
-# Route again the nets of the router's last violations
+# The nets of the router's last violations
 # Routed from scratch after the repair, the third pass met 28 violations, 16 of them M6 shorts, that 20 more
-# passes moved about without clearing (top-eco-3r). Their nets alone route again among the kept wires.
+# passes moved about without clearing (top-eco-3r). Routed again alone among the kept wires, on the same guides,
+# they stood at 24 to 32; with their hold buffers beside their drivers they routed clean (top-eco-5-resume).
 proc violation_net_list {drc} {
   set names {}
   if {[file exists $drc]} {
@@ -39,22 +40,11 @@ proc violation_net_list {drc} {
   return $nets
 }
 
-proc violation_nets {drc report} {
-  set nets [violation_net_list $drc]
-  report_line $report "route again [llength $nets] nets of the router's violations"
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  return [llength $nets]
-}
-
 # Move the hold buffers that load a net beside the net's driver, and return the nets to route again
-# In top-eco-5 the repair put the hold buffers of two sample inputs (net608, net620) in the channel beside u_lane4,
-# 48 um above their input buffers in the south pin strip. The global route reached them over the lane on M6, which
-# the lane's view obstructs, and 18 M6 shorts stood there through 64 passes of the detailed router (net432, net608
-# and net620 did the same in the third pass). Beside its driver, a hold buffer's input net stays in the pin strip,
+# In top-eco-5 the repair put the hold buffers of two sample inputs (net608, net620) in the channel above u_lane4,
+# across the lane from their input buffers in the south pin strip. Their guides crossed the lane on M7, with M6
+# jogs at the lane's edges, and 18 M6 shorts over the lane, whose view obstructs M6, stood through 64 passes of the
+# detailed router (net432, net608 and net620 did the same in the third pass). Beside its driver, a hold buffer's input net stays in the pin strip,
 # and its output net runs to the sample register as the input net did before the repair. Every other cell stays.
 proc hold_cells_to_drivers {nets report} {
   set block [ord::get_db_block]
@@ -100,20 +90,9 @@ proc hold_cells_to_drivers {nets report} {
   return [lsort -unique $nets_out]
 }
 
-# A resumed route takes the nets of the stopped route's report and of eco_route_nets, moves their hold buffers
-# beside their drivers, routes those nets globally again with the lanes in their routing view, and frees them
-if {[info exists resume_from_failed]} {
-  set nets [violation_net_list $build/reports/eco_drc.rpt]
-  foreach name $eco_route_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco: no net $name of eco_route_nets"
-    }
-    lappend nets $net
-  }
-  if {![llength $nets]} {
-    error "eco: neither $build/reports/eco_drc.rpt nor eco_route_nets names a net to route again"
-  }
+# Move the hold buffers of the given nets beside their drivers, route those nets globally again with the lanes in
+# their routing view, free their wires, and return how many nets were freed
+proc reroute_stuck_nets {nets report} {
   source flow/trig_top/lane_view.tcl
   lane_view_for_routing {ss ff}
   global_route -resistance_aware
@@ -127,6 +106,23 @@ if {[info exists resume_from_failed]} {
     }
   }
   report_line $report "route again [llength $freed] nets"
+  return [llength $freed]
+}
+
+# A resumed route takes the nets of the stopped route's report and of eco_route_nets, and reroutes them as above
+if {[info exists resume_from_failed]} {
+  set nets [violation_net_list $build/reports/eco_drc.rpt]
+  foreach name $eco_route_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name of eco_route_nets"
+    }
+    lappend nets $net
+  }
+  if {![llength $nets]} {
+    error "eco: neither $build/reports/eco_drc.rpt nor eco_route_nets names a net to route again"
+  }
+  reroute_stuck_nets $nets $report
 } else {
   free_pin_nets $eco_free_pins $report
 }
@@ -143,10 +139,15 @@ for {set attempt 0} {1} {incr attempt} {
     return -options $options $message
   }
   set pins [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] { set pin }]
+  # Free the pins that lost their access points, or else reroute the violations' nets with their hold buffers
+  # beside their drivers, as a resumed route does
+  set nets [violation_net_list $build/reports/eco_drc.rpt]
   if {[llength $pins]} {
     free_pin_nets $pins $report
-  } elseif {![violation_nets $build/reports/eco_drc.rpt $report]} {
+  } elseif {![llength $nets]} {
     return -options $options $message
+  } else {
+    reroute_stuck_nets $nets $report
   }
 }
 

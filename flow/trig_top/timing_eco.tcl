@@ -69,6 +69,8 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+source flow/trig_top/hold_sides.tcl
+report_line $report "[llength [hold_buffers_to_driver_side $report]] hold buffers moved to their drivers' side of a lane"
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

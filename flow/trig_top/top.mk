@@ -84,9 +84,13 @@ STREAM_BLOCK_GDS := $(abspath $(BUILD_ROOT)/trig_lane/9_eco.gds)
 
 # Repair the routed top on its extracted wires with the top's own ECO stage
 # The finish stage leaves hold to it (finish_hold_repair), and it repairs slew and setup as well.
-eco_command = $(OPENROAD) flow/trig_top/timing_eco.tcl
-eco_inputs += flow/trig_top/timing_eco.tcl flow/trig_top/eco_route.tcl flow/trig_top/lane_view.tcl flow/trig_top/lane_hold.tcl flow/trig_top/finish.tcl
-eco_settings += hold_uncertainty lane_hold_margin hold_buffer_percent dont_use eco_setup_margin eco_hold_margin eco_free_pins eco_route_all eco_route_nets
+# The stage ends with the Vt swaps that mend hold at FF timed alone, as sign-off times it (hold_swap.tcl).
+eco_command = { $(OPENROAD) flow/trig_top/timing_eco.tcl \
+  && SWAP_CORNER=ff $(OPENROAD) flow/trig_top/hold_swap.tcl && SWAP_CORNER=ss $(OPENROAD) flow/trig_top/hold_swap.tcl; }
+eco_inputs += flow/trig_top/timing_eco.tcl flow/trig_top/eco_route.tcl flow/trig_top/lane_view.tcl flow/trig_top/lane_hold.tcl \
+  flow/trig_top/finish.tcl flow/trig_top/hold_sides.tcl flow/trig_top/hold_swap.tcl
+eco_settings += hold_uncertainty lane_hold_margin hold_buffer_percent dont_use eco_setup_margin eco_hold_margin eco_free_pins \
+  eco_route_all eco_route_nets hold_swap_margin
 
 # Lane rows, plain channels and aspect ratio of the floorplan
 .PHONY: check-top-floorplan check-top-floorplan-selftest
@@ -101,9 +105,8 @@ check-top-floorplan-selftest: $(BUILD)/2_floorplan.odb
 	python3 scripts/expect_failure.py --says tests/cases/top_floorplan_bad.says -- \
 	  $(OPENROAD_PYTHON) scripts/check_top_floorplan.py --odb $(SELFTEST)/floorplan_bad.odb
 
-# Resume the ECO from a detailed route that stopped on violations, keeping its wires
-# The layout is streamed from the resumed database alone, since the stage's own stamp still names the stopped run.
-# Mend hold misses at FF by Vt swaps on the finished ECO database, check setup at SS, and stream the GDS again
+# Mend hold misses at FF by Vt swaps on a finished ECO database, check setup at SS, and stream the GDS again
+# The ECO stage ends with the same swaps; this target serves a database that the resume below finished.
 .PHONY: eco-hold-swap
 eco-hold-swap: | $(KIT_LIBS)
 	test -f $(BUILD)/9_eco.odb
@@ -114,6 +117,8 @@ eco-hold-swap: | $(KIT_LIBS)
 	rm -f $(BUILD)/9_eco.gds
 	$(MAKE) -o $(BUILD)/9_eco.odb $(BUILD)/9_eco.gds
 
+# Resume the ECO from a detailed route that stopped on violations, keeping its wires
+# The layout is streamed from the resumed database alone, since the stage's own stamp still names the stopped run.
 .PHONY: eco-resume
 eco-resume: | $(KIT_LIBS)
 	test -f $(BUILD)/9_eco_failed.odb
