@@ -176,7 +176,9 @@ Clock
 ``clk`` enters at the middle of the south edge. Inside the block it runs north
 to the middle of the spine and is balanced from there to every register, the
 lanes' included. Every port budget counts from the mean clock arrival at the
-block's registers, so you balance the chip's clock to the de-interleaver
+spine's own registers, the lanes' left out, since the top is signed off with
+each lane as a timing view. Flat timing counts from the same register. You
+balance the chip's clock to the de-interleaver
 against the block's latency in the table. It is the hand-off's clock report
 of the top-eco-1 database in mode ``func``, counted from ``clk`` driven by
 ``BUFx4_ASAP7_75t_R`` as in sign-off.

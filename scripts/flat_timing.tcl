@@ -67,6 +67,50 @@ if {$step eq "write"} {
   exit 0
 }
 
+# The words '-clock CLOCK -reference_pin PIN' for the top's register nearest the mean of the top's own registers
+# It ranks as the sign-off command's at_mean_arrival does, leaving out the lanes' registers and the SRAMs, which the
+# top's sign-off sees as views.
+proc flat_top_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    error "flat: clock $clock reaches no register with a propagated arrival"
+  }
+  set own {}
+  set times {}
+  dict for {pin corners} $pins {
+    if {[string match u_lane* [get_full_name $pin]] || [string match fakeram* [[[$pin instance] cell] name]]} continue
+    dict set own $pin $corners
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  if {![dict size $own]} {
+    error "flat: no register of the top's own is clocked by $clock"
+  }
+  set own_means [dict map {corner values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+  set ranked {}
+  dict for {pin corners} $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $own_means $corner]))}]
+    }
+    lappend ranked [list $off [get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    error "flat: $name reaches every register of the top inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  # The session loads one corner, which sta names default
+  dict for {corner mean} $own_means {
+    puts [format "flat: %s mean register arrival %.1f ps over all %d registers, %.1f ps over the top's %d;\
+      reference %s" $::env(FLAT_CORNER) [sta::time_sta_ui [dict get $means $corner]] [dict size $pins] \
+      [sta::time_sta_ui $mean] [dict size $own] $label]
+  }
+  return [list -clock $name -reference_pin $pin]
+}
+
 # Time one corner in one mode (sta)
 if {$step eq "session"} {
   set corner $::env(FLAT_CORNER)
@@ -141,9 +185,27 @@ if {$step eq "session"} {
     error "[llength $missing] drivers of a load lack parasitics"
   }
 
-  # Constrain with propagated clocks
+  # Constrain with propagated clocks, counting the port budgets from the top's own registers
+  # The top's sign-off sees each lane and SRAM as a view without registers, so its at_mean_arrival names the register
+  # nearest the mean of the top's own registers, and the hand-off SDC names that register. Flat, the same procedure
+  # takes every lane's registers in as well, and on the fourth pass named a register 12.8 ps earlier at FF than
+  # the top's sign-off did (flat-p4-eco), so the sample inputs' hold read that much worse than in the contract.
+  # The session reads the top's constraints with that one call replaced by flat_top_arrival, which ranks the
+  # registers as at_mean_arrival does but over the top's own registers, and reports both means.
+  # In shift, scan_en is left free, as the flow leaves it: held at 1 it holds each clock gate's SE at 1, and such
+  # a gate passes no rising edge in OpenSTA, so the shift session left the 9,182 registers behind the gates
+  # untimed and out of the mean (flat-p4-topref: 31,325 of 40,507 registers). Free, it times shift and
+  # functional hold paths together at the shift period, and sign-off's mean arrival in shift equals that in func
+  # (so-top-p4swap2).
   set ::clock_tree_built 1
-  source flow/sdc/trig_top.sdc
+  if {$mode eq "shift"} {
+    set ::flow_scan_free 1
+  }
+  set sdc [read [set channel [open flow/sdc/trig_top.sdc]]][close $channel]
+  if {[regsub -all {\[at_mean_arrival clk\]} $sdc {[flat_top_arrival clk]} sdc] != 1} {
+    error "flow/sdc/trig_top.sdc does not call at_mean_arrival clk exactly once"
+  }
+  eval $sdc
 
   # Report slack, and the worst paths through a lane pin
   set boundary [get_pins -quiet u_lane*/*]
@@ -296,7 +358,7 @@ foreach corner $corners {
     foreach line $found {
       lappend results [lrange $line 2 end]
     }
-    set summary {^flat: (?:\S+ \S+: \d+ drivers|\S+ \S+ \w+, worst endpoints|\|).*$}
+    set summary {^flat: (?:\S+ \S+: \d+ drivers|\S+ \S+ \w+, worst endpoints|\S+ mean register arrival|\|).*$}
     foreach line [regexp -all -inline -line $summary $text] {
       puts $line
     }
