@@ -92,3 +92,6 @@ rel-clean-lane-1,trig_lane,signoff,4.0,,3.8,,,14320,26355,release run of the lan
 rec-top-p4swap,trig_top,signoff,1.4,,0.1,0,0,154195,18837,whole sign-off run with --record on the fourth pass after hold-swap-1 (7 cores): 27 checks pass (slack electrical drc lvs ir grid routing and the rest); levels fails because it took so_lane_full3 from before the last RTL change as the lane's own run; figures written to runs/signoff.csv: setup +1.44 ps hold +0.05 ps power 260.7 mW
 rec-top-eco-p4swap,trig_top_eco,signoff,1.4,,0.1,0,0,154195,18837,whole sign-off run with --record of the top ECO level on the fourth pass after hold-swap-1 with the closed lane ECO (8 cores): 28 checks pass with frozen; levels fails as no run of the ECO lane was found beside it, so its lanes' power is left out (15.8 mW); its figures are not taken into runs/signoff.csv
 so-top-p4swap2,trig_top,signoff,1.4,,0.1,0,0,154195,18837,whole sign-off run of the fourth pass after hold-swap-1 with the lane's signed-off run under build/signoff (15 cores): SIGNOFF PASS 29 checks; record compared and passed; 5 not applicable (lock frozen antenna rebuilt faults)
+flat-p4swap-topref,trig_top,flat,4.6,,-0.7,,,,,flat timing of the fourth pass after hold-swap-1 with the port budgets counted from the top's own registers (590.3 ps SS and 357.4 ps FF as in sign-off; all registers 566.0 and 343.6 ps): func +4.6 ps setup SS and +9.9 / +0.1 ps hold SS / FF; shift -0.7 ps at FF because with scan_en held at 1 the clock gates stop the clock in OpenSTA and 9182 registers were untimed and out of the mean
+flat-p4swap-shift,trig_top,flat,4128.1,,0.1,,,,,shift sessions alone with scan_en left free: all 40507 registers timed and in the mean; hold +9.9 ps SS and +0.1 ps FF
+flat-p4-topref,trig_top,flat,4.6,,0.1,,,,,make check-flat at commit b70da19 on the fourth pass after hold-swap-1: PASS 6 checks; setup +4.6 ps SS func; hold +9.9 ps SS and +0.1 ps FF in func and shift

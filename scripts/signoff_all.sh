@@ -8,9 +8,15 @@ cd "$(dirname "$0")/.."
 # Leave THREADS unset, since each level's stamps pin its own count and make exports the lane's
 unset RTL_FILES LEVEL BUILD KIT_LIB_DIR MAKEFLAGS MFLAGS MAKELEVEL THREADS
 
-# Cores for the sign-off command: the top's runs take SIGNOFF_CORES, the lane's runs beside the top's build fewer
-CORES="${SIGNOFF_CORES:-8}"
+# Cores for the sign-off command: the lane's runs beside the top's build take SIGNOFF_SIDE_CORES, and the two top
+# levels' runs, which go side by side with the top's checks and hand-off, SIGNOFF_CORES each
+CORES="${SIGNOFF_CORES:-5}"
 SIDE_CORES="${SIGNOFF_SIDE_CORES:-4}"
+# SIGNOFF_RECORD=1 runs the command at every level with --record, which writes the figures to runs/signoff.csv
+RECORD=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  RECORD=(--record)
+fi
 OUT=build/signoff-all
 rm -rf "$OUT"
 mkdir -p "$OUT"
@@ -38,7 +44,7 @@ step lane-views make views LEVEL=trig_lane ABSTRACT_SOURCE=9_eco
 # Beside the top's build: the lane's sign-off, checks and hand-off, then the late change on the closed lane
 # The lane ECO level pins its own thread count, so none is passed.
 (
-  step lane-signoff signoff run signoff/trig_lane.toml -j "$SIDE_CORES"
+  step lane-signoff signoff run signoff/trig_lane.toml -j "$SIDE_CORES" "${RECORD[@]}"
   step lane-checks make check-scan check-slvt check-floorplan check-sram-vias check-nco LEVEL=trig_lane
   step lane-mutant-proofs make check-mutants check-mutants-selftest
   step reset-check make check-xprop
@@ -46,7 +52,7 @@ step lane-views make views LEVEL=trig_lane ABSTRACT_SOURCE=9_eco
   step lane-eco-source make eco-source
   step lane-eco-build make eco LEVEL=trig_lane_eco
   step lane-eco-views make eco-views LEVEL=trig_lane_eco
-  step lane-eco-signoff signoff run signoff/trig_lane_eco.toml -j "$SIDE_CORES"
+  step lane-eco-signoff signoff run signoff/trig_lane_eco.toml -j "$SIDE_CORES" "${RECORD[@]}"
   step lane-eco-handoff make handoff check-handoff LEVEL=trig_lane_eco
 ) &
 lane_side=$!
@@ -58,18 +64,18 @@ wait "$lane_side"
 # Take the closed top with the ECO lane's views and layout
 step top-eco-build make eco LEVEL=trig_top_eco
 
-# Run the sign-off command at the top levels
-step top-signoff signoff run signoff/trig_top.toml -j "$CORES"
-step top-eco-signoff signoff run signoff/trig_top_eco.toml -j "$CORES"
-
-# Run the project's own checks at the top, and flat timing across both levels
+# Run the sign-off command at the two top levels side by side, and beside them the project's own checks at the
+# top, flat timing across both levels, and the top levels' hand-off views
+step top-signoff signoff run signoff/trig_top.toml -j "$CORES" "${RECORD[@]}" &
+top_signoff=$!
+step top-eco-signoff signoff run signoff/trig_top_eco.toml -j "$CORES" "${RECORD[@]}" &
+top_eco_signoff=$!
 step top-checks make check-scan check-slvt check-top-clock check-top-floorplan LEVEL=trig_top
 step flat-timing make check-flat
 step eco-flat-timing make check-flat FLAT_LANE_LEVEL=trig_lane_eco FLAT_TOP_LEVEL=trig_top_eco
-
-# Write the top levels' hand-off views and check them
 step top-handoff make handoff check-handoff LEVEL=trig_top
 step top-eco-handoff make handoff check-handoff LEVEL=trig_top_eco
+wait "$top_signoff" "$top_eco_signoff"
 
 # A step that never ran (its group stopped or crashed) counts as failed too
 expected=(lane-build lane-views lane-signoff lane-checks lane-mutant-proofs reset-check lane-handoff lane-eco-source

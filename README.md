@@ -208,7 +208,7 @@ in `$FLOW_HOME/platforms/asap7`.
 | `make check-handoff LEVEL=...` | Checks that every hand-off view is there and that each SDC reads alone in a fresh sta session |
 | `make eco-source` | Copies the sources to build/eco_source and applies the late change's patches in eco/ |
 | `make check-mutants` | Proves the lane's two surviving mutants equal to the design at every port while rdo_valid is high |
-| `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off command and the project's checks (hours, outside CI) |
+| `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off command and the project's checks (hours, outside CI); with `SIGNOFF_RECORD=1` the command's runs write their figures to runs/signoff.csv |
 | `make check-scan check-xprop check-slvt check-flat check-nco` | The project's own checks (scan shift, four-state reset, SLVT share, flat timing, NCO registers) |
 | `make check-top-clock LEVEL=trig_top` | Clock means and spread of the top and its lanes |
 | `openroad -python scripts/hold_classes.py DB` | Counts a top database's hold buffers by path class |
