@@ -95,3 +95,4 @@ so-top-p4swap2,trig_top,signoff,1.4,,0.1,0,0,154195,18837,whole sign-off run of 
 flat-p4swap-topref,trig_top,flat,4.6,,-0.7,,,,,flat timing of the fourth pass after hold-swap-1 with the port budgets counted from the top's own registers (590.3 ps SS and 357.4 ps FF as in sign-off; all registers 566.0 and 343.6 ps): func +4.6 ps setup SS and +9.9 / +0.1 ps hold SS / FF; shift -0.7 ps at FF because with scan_en held at 1 the clock gates stop the clock in OpenSTA and 9182 registers were untimed and out of the mean
 flat-p4swap-shift,trig_top,flat,4128.1,,0.1,,,,,shift sessions alone with scan_en left free: all 40507 registers timed and in the mean; hold +9.9 ps SS and +0.1 ps FF
 flat-p4-topref,trig_top,flat,4.6,,0.1,,,,,make check-flat at commit b70da19 on the fourth pass after hold-swap-1: PASS 6 checks; setup +4.6 ps SS func; hold +9.9 ps SS and +0.1 ps FF in func and shift
+flat-p4-eco-topref,trig_top_eco,flat,4.6,,0.1,,,,,make check-flat FLAT_LANE_LEVEL=trig_lane_eco FLAT_TOP_LEVEL=trig_top_eco at commit b70da19 on the fourth pass's top ECO level with the closed lane's ECO: PASS 6 checks; setup +4.6 ps SS func; hold +9.9 ps SS and +0.1 ps FF in func and shift

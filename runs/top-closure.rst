@@ -410,3 +410,51 @@ were written to runs/signoff.csv.
 With the lane's signed-off run (so_lane_full5) in reach of the levels check,
 the whole run on the same database gives SIGNOFF PASS with 29 checks, its
 figures equal to the record (so-top-p4swap2).
+
+Flat timing against the top's own reference
+-------------------------------------------
+
+Flat timing of the fourth pass (flat-p4-eco) missed hold by 17.9 ps at FF on
+top-level paths from sample inputs. The top's constraints take the reference
+register from the sign-off command's ``at_mean_arrival``. At the top, sign-off
+sees each lane and SRAM as a view without registers, so the procedure ranks
+the top's 4,699 registers (mean 357.4 ps at FF, u_readout.u_fifo.entry[2149]).
+Flat, it ranked all 40,507 registers (mean 343.6 ps), since the lanes' means
+land 5.5 to 16.9 ps before the top's (the clock bounds above), and named a
+register 12.8 ps earlier. The hand-off SDC, which the chip is integrated
+against, names the top's register. Flat timing now reads the top's
+constraints with that one call replaced by a ranking over the top's own
+registers, and reports both means in each session.
+
+The first run with it (flat-p4swap-topref) passed in func and missed hold by
+0.7 ps at FF in shift. With scan_en held at 1 in shift, each clock gate's SE
+is held at 1, and OpenSTA passes no rising edge through such a gate: 9,182
+registers were untimed in shift, and the mean came from the other 2,269 of the
+top's. Sign-off's mean arrival in shift equals that in func (so-top-p4swap2).
+The shift sessions now leave scan_en free, as the flow does, so that every
+register is timed and shift and functional hold paths are checked together
+at the shift period (flat-p4swap-shift).
+
+=========================== ========== ========== ==========
+make check-flat             SS setup   SS hold    FF hold
+(flat-p4-topref)            func       func/shift func/shift
+=========================== ========== ========== ==========
+fourth pass, closed lane    +4.6 ps    +9.9 ps    +0.1 ps
+=========================== ========== ========== ==========
+
+Hold buffers across a lane from their drivers
+---------------------------------------------
+
+The stuck shorts of the third and fourth passes' ECO routes all lay on nets
+whose hold buffers the repair had placed in the channel above a lane, across
+the lane from their input buffers in the south pin strip. The stopped
+database of top-eco-5 shows their guides: M7 across the lane with M6 jogs at
+its edges, one of them overlapping the lane's top edge by 0.03 um. On that
+database 34 hold buffers stand across a lane from their drivers. The ECO stage
+now moves each of them beside its driver before legalisation
+(flow/trig_top/hold_sides.tcl); on the stopped database the 34 were
+legalised within 0.5 um of their drivers. A fresh route that still stalls
+reroutes the nets of its violations with their hold buffers beside their
+drivers, as the resumed route did, and the stage ends with the Vt swaps at FF
+alone (hold_swap.tcl), so that ``make eco`` gives the database that sign-off
+times.
