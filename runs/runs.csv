@@ -96,3 +96,4 @@ flat-p4swap-topref,trig_top,flat,4.6,,-0.7,,,,,flat timing of the fourth pass af
 flat-p4swap-shift,trig_top,flat,4128.1,,0.1,,,,,shift sessions alone with scan_en left free: all 40507 registers timed and in the mean; hold +9.9 ps SS and +0.1 ps FF
 flat-p4-topref,trig_top,flat,4.6,,0.1,,,,,make check-flat at commit b70da19 on the fourth pass after hold-swap-1: PASS 6 checks; setup +4.6 ps SS func; hold +9.9 ps SS and +0.1 ps FF in func and shift
 flat-p4-eco-topref,trig_top_eco,flat,4.6,,0.1,,,,,make check-flat FLAT_LANE_LEVEL=trig_lane_eco FLAT_TOP_LEVEL=trig_top_eco at commit b70da19 on the fourth pass's top ECO level with the closed lane's ECO: PASS 6 checks; setup +4.6 ps SS func; hold +9.9 ps SS and +0.1 ps FF in func and shift
+rec-top-eco-p4swap2,trig_top_eco,signoff,1.4,,0.1,0,0,154195,18837,whole sign-off run with --record of the top ECO level on the fourth pass after hold-swap-1 with the closed lane's ECO, whose release run rel-lane-eco-2 was in reach of levels (4 cores): SIGNOFF PASS 30 checks; 15 figures written to runs/signoff.csv (power 260.9 mW with the ECO lanes, setup +1.40 ps, hold +0.05 ps)

@@ -43,3 +43,18 @@ trig_top,setup_slack_ns,0.00144
 trig_top,synth_cells,10597
 trig_top,timed_endpoints,22062
 trig_top,wire_length_um,540193
+trig_top_eco,bench_cycles,8004
+trig_top_eco,bench_samples_per_cycle,128
+trig_top_eco,cell_area_um2,3159.98
+trig_top_eco,core_area_um2,154195
+trig_top_eco,die_area_um2,155213
+trig_top_eco,excepted_endpoints,4
+trig_top_eco,exceptions,3
+trig_top_eco,hold_slack_ns,5.2e-05
+trig_top_eco,max_delays_ns,10.941
+trig_top_eco,period_ns,0.941
+trig_top_eco,power_mw,260.912
+trig_top_eco,setup_slack_ns,0.001403
+trig_top_eco,synth_cells,10597
+trig_top_eco,timed_endpoints,22062
+trig_top_eco,wire_length_um,540193
