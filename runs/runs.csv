@@ -97,3 +97,9 @@ flat-p4swap-shift,trig_top,flat,4128.1,,0.1,,,,,shift sessions alone with scan_e
 flat-p4-topref,trig_top,flat,4.6,,0.1,,,,,make check-flat at commit b70da19 on the fourth pass after hold-swap-1: PASS 6 checks; setup +4.6 ps SS func; hold +9.9 ps SS and +0.1 ps FF in func and shift
 flat-p4-eco-topref,trig_top_eco,flat,4.6,,0.1,,,,,make check-flat FLAT_LANE_LEVEL=trig_lane_eco FLAT_TOP_LEVEL=trig_top_eco at commit b70da19 on the fourth pass's top ECO level with the closed lane's ECO: PASS 6 checks; setup +4.6 ps SS func; hold +9.9 ps SS and +0.1 ps FF in func and shift
 rec-top-eco-p4swap2,trig_top_eco,signoff,1.4,,0.1,0,0,154195,18837,whole sign-off run with --record of the top ECO level on the fourth pass after hold-swap-1 with the closed lane's ECO, whose release run rel-lane-eco-2 was in reach of levels (4 cores): SIGNOFF PASS 30 checks; 15 figures written to runs/signoff.csv (power 260.9 mW with the ECO lanes, setup +1.40 ps, hold +0.05 ps)
+handoff-p4-top,trig_top,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_top on the fourth pass after hold-swap-1 with the hand-off scripts of eb90354 (timing models written with input drive and load) and flat timing of b70da19: check_handoff PASS 21 views and 2 SDCs; its flat timing report passes 6 checks; superseded by handoff-p4-top-2
+handoff-p4-top-eco,trig_top_eco,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_top_eco on the fourth pass's top ECO level with the hand-off scripts of eb90354: check_handoff PASS 21 views and 2 SDCs; superseded by handoff-p4-top-eco-2
+top-finish-e2e,trig_top,finish,-13.7,-23.8,-18.8,0,0,154195,19193,routed and finished top of make finish at commit 1625f60 in a clean clone on the rebuilt lane with the leaf stages and the corrected lane views (route 113 min on 8 threads beside other runs; 0 router violations); hold -24.8 ps at SS; FF hold TNS -947.1 ps; the ECO's repair then read +30.6 ps setup and +5.0 ps hold before routing with 1031 new or resized cells and no hold buffer across a lane
+handoff-p4-top-2,trig_top,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_top on the fourth pass after hold-swap-1 with the hand-off scripts of commit c799660 (timing models without input drive and load): check_handoff PASS 21 views and 2 SDCs; flat timing report PASS 6 checks
+handoff-p4-top-eco-2,trig_top_eco,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_top_eco on the fourth pass's top ECO level with the hand-off scripts of commit c799660: check_handoff PASS 21 views and 2 SDCs; flat timing report with the ECO lane PASS 6 checks
+rel-top-eco-p4,trig_top_eco,signoff,1.4,,0.1,0,0,154195,18837,release run (--release) of the top ECO level on the fourth pass with the closed lane's ECO (4 cores): SIGNOFF PASS 31 checks; figures equal to rec-top-eco-p4swap2
