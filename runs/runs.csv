@@ -103,3 +103,4 @@ top-finish-e2e,trig_top,finish,-13.7,-23.8,-18.8,0,0,154195,19193,routed and fin
 handoff-p4-top-2,trig_top,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_top on the fourth pass after hold-swap-1 with the hand-off scripts of commit c799660 (timing models without input drive and load): check_handoff PASS 21 views and 2 SDCs; flat timing report PASS 6 checks
 handoff-p4-top-eco-2,trig_top_eco,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_top_eco on the fourth pass's top ECO level with the hand-off scripts of commit c799660: check_handoff PASS 21 views and 2 SDCs; flat timing report with the ECO lane PASS 6 checks
 rel-top-eco-p4,trig_top_eco,signoff,1.4,,0.1,0,0,154195,18837,release run (--release) of the top ECO level on the fourth pass with the closed lane's ECO (4 cores): SIGNOFF PASS 31 checks; figures equal to rec-top-eco-p4swap2
+rel-top-p4,trig_top,signoff,1.4,,0.1,0,0,154195,18837,release run (--release) of the top on the fourth pass after hold-swap-1 (4 cores): SIGNOFF PASS 30 checks; figures equal to rec-top-p4swap
