@@ -341,34 +341,23 @@ Known misses
 ------------
 
 The project's list of pending sign-off items holds these entries today. Each
-figure is from the run named beside it.
+figure is from the run named beside it. The views of both closed levels and
+both ECO levels were built from the fourth pass's databases, on which every
+level gives SIGNOFF PASS in its release run (rel-lane-1, rel-lane-eco-2,
+rel-top-p4, rel-top-eco-p4) and flat timing passes with either lane
+(flat-p4-topref, flat-p4-eco-topref).
 
 ================= ================================================ ==================
 Item              Figure                                           Run
 ================= ================================================ ==================
-Top slack         setup -2.4 ps at SS, on ``rdo_data[127]`` from   so_top_eco1 on
-                  the readout skid register's ``hold_valid`` (1    top-eco-1
-                  of 215 output endpoints), and hold -1.8 ps at
-                  FF (61 of 10,807 endpoints, sample inputs into
-                  the spine's sample registers, 31 ps in all),
-                  after one round of the top's ECO stage
-Top pin slew      up to 350 ps at SS against 320 ps, on 9 pins     so_top_eco1
-                  (232 pins before), capacitance passes
-Flat timing       setup -72.5 ps at SS and hold -26.1 ps at FF on  flat-2
-                  the first pass, not run on the second pass
-Clock bounds      the lanes' flop means 11.2 to 30.7 ps after the  check-top-clock on
-                  top's at SS (bound 10 ps), the top's flops       top-finish-3,
-                  spread over 66.1 ps and one lane's over 55.5 ps  so_lane_full3
-                  at SS (bound 40 ps), and sign-off's lane clock
-                  skew 43.5 ps
-Late change       the minimum run length N is not built as an ECO, none
-                  and the levels ``trig_lane_eco`` and
-                  ``trig_top_eco`` have no configuration yet
-Top record        the top's sign-off figures are not recorded yet, so_top_routed3
-                  and are recorded once its timing closes
+Clock bounds      every lane's flop mean lands 11.4 to 16.9 ps     check-top-clock on
+                  before the top's at SS (bound 10 ps); the top's  top-finish-6
+                  flops spread over 56.5 ps and one lane's over
+                  43.7 ps (bound 40 ps). Sign-off and flat timing
+                  pass with these offsets.
+Rebuild           ``make signoff`` at the current commit builds a  e2e-1
+                  top on a rebuilt lane; its ECO route had not
+                  converged when last run, so the views above
+                  come from the fourth pass's databases, built by
+                  earlier commits of the flow
 ================= ================================================ ==================
-
-The top's second ECO round is not run. Its whole sign-off run, DRC and LVS
-among its checks, has not been repeated on the second pass. The hand-off views
-of the ECO levels have been written only on trial builds, whose top ECO level
-was taken from an earlier top database.

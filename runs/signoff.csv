@@ -15,19 +15,19 @@ trig_lane,timed_endpoints,18976
 trig_lane,wire_length_um,174723
 trig_lane_eco,bench_cycles,8004
 trig_lane_eco,bench_samples_per_cycle,128
-trig_lane_eco,cell_area_um2,4353.06
+trig_lane_eco,cell_area_um2,4372.22
 trig_lane_eco,core_area_um2,14320.4
 trig_lane_eco,die_area_um2,14873
-trig_lane_eco,eco_cells,228
+trig_lane_eco,eco_cells,239
 trig_lane_eco,excepted_endpoints,0
 trig_lane_eco,exceptions,1
-trig_lane_eco,hold_slack_ns,0.004446
+trig_lane_eco,hold_slack_ns,0.003949
 trig_lane_eco,period_ns,0.941
-trig_lane_eco,power_mw,30.6322
-trig_lane_eco,setup_slack_ns,0.004007
+trig_lane_eco,power_mw,30.6427
+trig_lane_eco,setup_slack_ns,0.003281
 trig_lane_eco,synth_cells,26586
 trig_lane_eco,timed_endpoints,18986
-trig_lane_eco,wire_length_um,175271
+trig_lane_eco,wire_length_um,176900
 trig_top,bench_cycles,8004
 trig_top,bench_samples_per_cycle,128
 trig_top,cell_area_um2,3159.98

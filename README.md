@@ -13,26 +13,23 @@ hardened partition placed eight times under the top.
 
 ![Routed lane partition: the history SRAM pair at the west, the NCO log beside it](runs/trig_lane_routed.png)
 
-Both levels of the closed design give SIGNOFF PASS: the lane partition
-(so_lane_full5, rel-lane-1) and the top's fourth pass (so-top-p4swap2, 29
-checks). The top's database is finished: its ECO route ended with no router
-violations once the two nets that it could not route had their hold buffers
-moved beside their drivers (top-eco-5-resume), and five Vt swaps mended the
-last hold misses at FF (hold-swap-1). Its first whole run with --record
-(rec-top-p4swap) failed only levels, which had taken a lane run from before the
-last RTL change. The design is still **not signed off** as a whole, and release
-1.0 is not made: the top after the late change passes
-every check but levels, and its figures are not recorded
-(rec-top-eco-p4swap). Flat timing fails on the top's sample inputs
-(flat-p4-eco), and one `make signoff` from a clean checkout has not run end
-to end. The fourth pass was built by the flow of commit eb90354 up to its
-finish stage, on the lane of so_lane_full5, with the ECO scripts of commit
-a6d7d06 and the hold swap of commit 5249077. The flow at the current commit
-rebuilds a different lane, which gives SIGNOFF PASS in a whole run and in its
-release run (so-clean-lane-1, rel-clean-lane-1), with the late change on it
-recorded and released (rec-clean-lane-eco-1, rel-clean-lane-eco-1); a top on
-that lane, with the tree's leaf stages and the corrected lane views, has been
-built to global route only (top-grt-p5c-1).
+All four levels give SIGNOFF PASS in their release runs on the fourth pass's
+databases: the lane partition (rel-lane-1), the top (rel-top-p4), the lane
+after the late change (rel-lane-eco-2) and the top with that lane
+(rel-top-eco-p4). runs/signoff.csv holds the figures of exactly that set,
+written by the runs with --record (so_lane_full5, rec-lane-eco-1,
+rec-top-p4swap, rec-top-eco-p4swap2), and flat timing across both levels
+passes with either lane (flat-p4-topref, flat-p4-eco-topref). Release 1.0 is
+**not declared**, and the design is not signed off as one rebuild: those
+databases were built by earlier commits of the flow (the top's stages to its
+finish by commit eb90354 on the lane of so_lane_full5, its ECO by a6d7d06, its
+hold swaps by 5249077), and `make signoff` at the current commit builds a
+different lane and top. Its one run so far (e2e-1, in a clean clone at
+c799660, on a build folder that already held the lane and the top up to its
+route from the same flow) gave SIGNOFF PASS at the lane and the lane ECO
+level, with figures written, and routed the top with no router violations,
+but the top's ECO route had not converged (37 violations after 7 passes) when
+it was stopped. The plan's clock bounds stay missed (signoff/pending).
 
 ![Routed top: eight lanes in two mirrored rows about the spine](runs/trig_top_routed.png)
 
@@ -54,6 +51,7 @@ Closed design:
 | Lane power (workload) | none | 30.6 mW, SRAMs at the specification's figures | rel-lane-1 |
 | Lane utilization | 53% | 53.0% placed, 55.4% routed | lane-unrotated, so_lane_full2 |
 | Top whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable, fourth pass after its ECO and hold swaps; the --record run before it failed only levels | so-top-p4swap2, rec-top-p4swap |
+| Top release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, figures equal to the record | rel-top-p4 |
 | Top power (workload), lanes included | none | 260.7 mW | so-top-p4swap2 |
 | Top setup slack, SS, extracted | 0 | fourth pass after its ECO: met at every corner in sign-off; +1.4 ps at SS timed alone, +26.6 ps with both corners loaded on the flow's extraction; routed before the ECO -50.1 ps | rec-top-p4swap, hold-swap-1, top-eco-5-resume, top-finish-6 |
 | Top hold slack, FF, extracted | 0 | fourth pass: met in sign-off after five Vt swaps (+0.1 ps at FF alone on the flow's extraction); -5.2 ps on 4 of 10,815 endpoints before them | rec-top-p4swap, hold-swap-1, rec-top-p4 |
@@ -62,7 +60,7 @@ Closed design:
 | Top clock-pin slew at TT | at most 60 ps | clocks check passes on the fourth pass | rec-top-p4swap |
 | Top static IR drop | at most 2.0% | 1.42% VDD, 1.41% VSS, pass | rec-top-p4swap |
 | Top router violations, DRC, LVS | none | fourth pass: 0 after the resumed ECO route; LVS pass; DRC as in the status above | top-eco-5-resume, rec-top-p4swap |
-| Flat timing across both levels, SS setup / FF hold | 0 | fourth pass after its ECO: +4.8 ps / -17.9 ps, on top-level paths from sample inputs, whose budgets flat timing counts from a lane register 12.8 ps before the top's own reference; through lane pins hold is met by 8.6 ps at FF | flat-p4-eco |
+| Flat timing across both levels, SS setup / hold SS and FF, func and shift | 0 | fourth pass after its hold swaps: +4.6 ps / +9.9 ps and +0.1 ps, PASS in 6 sessions, budgets counted from the top's own reference register as in its sign-off (runs/top-closure.rst); counted from all registers, lanes included, it read -17.9 ps at FF | flat-p4-topref, flat-p4-eco |
 | Lane clock means against the top's (plan) | within 10 ps | fourth pass routed: -16.9 to -11.4 ps at SS, -10.0 to -5.5 ps at FF; lane pins within 5.5 ps of each other (25.9 ps in the third pass) | check-top-clock on top-finish-6 |
 | Any two flops of the top (plan) | within 40 ps | 56.5 ps at SS, 45.0 ps at FF | check-top-clock on top-finish-6 |
 | Plain channels between lanes | at most 12 um | 11.664 um, every channel | check-top-floorplan on top-place-3 |
@@ -90,8 +88,10 @@ Late change, as an ECO on the closed lane:
 | Lane ECO setup / hold slack | 0 | +3.3 ps at SS / +3.9 ps at FF | rec-lane-eco-1 |
 | Select stage setup at SS | 0 | +21.6 ps | lane-late-eco-3 |
 | Bench with the new runs, mutants, coverage | as the closed lane | 12 of 12 runs, 28 of 30 and 20 of 20, 100% and 99.4% | ecobench-lane2 |
-| Top ECO whole sign-off run | SIGNOFF PASS | fourth pass with the closed lane ECO: every check passes, frozen included, but levels (no run of the ECO lane beside it); not recorded | rec-top-eco-p4swap |
-| Flat timing with the ECO lane | 0 | not run on the fourth pass; second pass only: -11.2 ps / -0.7 ps | flat-eco-1 |
+| Top ECO whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, frozen included, figures recorded: setup +1.40 ps, hold +0.05 ps, power 260.9 mW | rec-top-eco-p4swap2 |
+| Top ECO release run | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed | rel-top-eco-p4 |
+| Flat timing with the ECO lane | 0 | +4.6 ps setup at SS, +9.9 ps / +0.1 ps hold at SS / FF, PASS in 6 sessions | flat-p4-eco-topref |
+| Hand-off views, both top levels | every view, SDC reading alone | check_handoff PASS, 21 views and 2 SDCs each | handoff-p4-top-2, handoff-p4-top-eco-2 |
 
 EDGE_SLOTS is 4. A trial at 3 synthesized 22,961 lane cells against 26,358 at
 4, which would bring the design to about 207,000 cells, further from the
@@ -100,7 +100,9 @@ estimate, and the 84 um SRAMs no longer fit a 2:1 lane at 53%
 
 Runs are named as in runs/runs.csv, which gives each run's stage, slack,
 overflow, router violations and area; runs/*.rst records each run that decided
-something. The lane's sign-off figures are in runs/signoff.csv (recorded by run so_lane_full2 and matched by so_lane_full3).
+something. runs/signoff.csv holds the sign-off figures of the four levels of
+the fourth pass, recorded by so_lane_full5, rec-lane-eco-1, rec-top-p4swap and
+rec-top-eco-p4swap2, and matched by the four release runs.
 
 The RTL is frozen at commit 65af57d. It was first frozen at d9e6261. Three
 changes came since, each for a report: the readout FIFO got a skid register,
@@ -139,46 +141,53 @@ Closed:
   3.45:1 (about 3.5:1), on top-place-3 and on the routed top-finish-4.
 * Flat timing stitches each boundary net's top and lane parasitics into one
   net, and fails where a driver is left without them
-  (runs/flat-boundary-parasitics.rst).
+  (runs/flat-boundary-parasitics.rst). It counts the port budgets from the
+  top's own reference register, as the top's sign-off and hand-off do, and
+  leaves scan_en free in shift so that every register is timed; it passes on
+  the fourth pass with the closed lane and with the ECO lane (flat-p4-topref,
+  flat-p4-eco-topref).
 * Hand-off views by make handoff, checked by make check-handoff
-  (doc/integration.rst): the lane and the lane ECO on their signed-off
-  databases; the top and the top ECO on trial databases of the second pass.
+  (doc/integration.rst), on the fourth pass's databases at all four levels
+  (handoff-p4-top-2, handoff-p4-top-eco-2, and the lanes' beside them).
 * The late change's patches, model and bench: both ECO levels pass bench,
   coverage and mutants on the patched copy (runs/eco-bench.rst), and CI runs
   the lane ECO level's bench.
 * The lane as the flow at this commit rebuilds it: SIGNOFF PASS in a whole
   run and in its release run (so-clean-lane-1, rel-clean-lane-1), and the
   late change on it with its record and release run (rec-clean-lane-eco-1,
-  rel-clean-lane-eco-1), 228 new or resized cells against 622.
+  rel-clean-lane-eco-1), 228 new or resized cells against 622. The same
+  databases passed again inside e2e-1.
 * The top's fourth pass: ECO route with no router violations
   (top-eco-5-resume), hold swaps (hold-swap-1), figures recorded in
-  runs/signoff.csv (rec-top-p4swap), and SIGNOFF PASS in a whole run that
-  compares them (so-top-p4swap2).
+  runs/signoff.csv (rec-top-p4swap), SIGNOFF PASS in a whole run that
+  compares them (so-top-p4swap2) and in its release run (rel-top-p4).
 * The late change as an ECO on the closed lane: SIGNOFF PASS with its record
   and its release run (rec-lane-eco-1, rel-lane-eco-2), 239 new or resized
-  cells against 622 (runs/lane-late-change-eco.rst).
+  cells against 622 (runs/lane-late-change-eco.rst), and the top with that
+  lane: SIGNOFF PASS with its record and its release run (rec-top-eco-p4swap2,
+  rel-top-eco-p4).
+* The top's ECO stage keeps hold buffers on their drivers' side of a lane,
+  reroutes a stalled route's nets with their hold buffers beside their
+  drivers, and ends with the Vt swaps at FF alone, so that make gives the
+  database that sign-off times (runs/top-closure.rst).
 
 Open, each listed in signoff/pending with its figure:
 
-* Flat timing on the fourth pass after its ECO (flat-p4-eco): +4.8 ps of
-  setup at SS, but -17.9 ps of hold at FF on top-level paths from sample
-  inputs, whose budgets flat timing counts from the register nearest the mean
-  of all registers, lanes included (322.2 ps at FF), against the top's own
-  reference register (335.0 ps). Every path through a lane pin meets hold by
-  8.6 ps or more.
 * The plan's clock bounds: every lane lands 11.4 to 16.9 ps before the top's
   flop mean at SS (bound 10 ps), and the top's flops spread over 56.5 ps and
   one lane's over 43.7 ps (bound 40 ps; check-top-clock on top-finish-6). The
   register tree's leaf stages take the top's spread at FF from 44.7 to 27.7 ps
-  at global route, not at SS, and are not routed yet (top-grt-p5-1).
-* The top ECO level's figures, hand-off and flat timing with the ECO lane on
-  the fourth pass; the top's hand-off on the fourth pass.
-* One make signoff end to end, and release 1.0. make signoff now runs the
-  lane's work beside the top's build.
-* The flow at this commit rebuilds a lane that differs from the one under the
-  fourth pass (the tree stage places the SRAM clock buffers), and writes the
-  lanes' views without input drive and load; a make signoff builds a new top
-  on them.
+  at global route, not at SS (top-grt-p5-1). Sign-off and flat timing pass
+  with these offsets; no replacement bound has been derived.
+* One make signoff end to end, and release 1.0. The run e2e-1 (clean clone at
+  c799660) started from a build folder that held the lane and the top up to
+  its route from the same flow, so it rebuilt neither; it passed every lane
+  step, and the top's ECO route stood at 37 router violations after 7 passes,
+  single-threaded in one tile for over ten minutes a pass, when the session's
+  work was landed. Its routed top read -13.7 ps of setup at SS and -18.8 ps of
+  hold at FF before the ECO, whose repair reached +30.6 ps and +5.0 ps before
+  routing (top-finish-e2e). The top levels' sign-off, release runs and
+  hand-offs of that rebuild are still to come, and release 1.0 waits on them.
 
 The sign-off command's checks are its own; where the project checks a target
 that the command does not measure, the script is named in the table above.
@@ -197,8 +206,8 @@ in `$FLOW_HOME/platforms/asap7`.
 | `make views LEVEL=trig_lane` | Writes the lane's LEF and Liberty views for the top, one corner a session |
 | `make eco LEVEL=trig_lane` | Runs the lane on to its clock ECO database and GDS |
 | `make gds LEVEL=trig_top` | Runs the top to its routed database and GDS on the lane's views |
-| `make eco LEVEL=trig_top` | Repairs the routed top on its extracted wires, routes every net again in detail (then the nets of any violations left), and writes 9_eco and its GDS, which sign-off reads |
-| `make eco-hold-swap LEVEL=trig_top` | Mends hold misses at FF, timed alone as sign-off times it, by Vt swaps of the same footprint on the finished ECO database, checks setup at SS alone, and streams the GDS again |
+| `make eco LEVEL=trig_top` | Repairs the routed top on its extracted wires, moves hold buffers that stand across a lane from their drivers beside them, routes every net again in detail (then the nets of any violations left, with their hold buffers beside their drivers), swaps Vt where hold misses at FF timed alone, and writes 9_eco and its GDS, which sign-off reads |
+| `make eco-hold-swap LEVEL=trig_top` | The ECO stage's last step alone, for a database that eco-resume finished: mends hold misses at FF, timed alone as sign-off times it, by Vt swaps of the same footprint, checks setup at SS alone, and streams the GDS again |
 | `make eco-resume LEVEL=trig_top` | Continues an ECO whose detailed route stopped on violations, from 9_eco_failed.odb: moves the hold buffers of the report's nets and of eco_route_nets beside their drivers, routes those nets globally and in detail again, keeping every other wire |
 | `make eco LEVEL=trig_lane_eco` | Applies the late change to the closed lane: synthesizes the patched RTL, copies the changed cones in, places, repairs and routes them |
 | `make eco-views LEVEL=trig_lane_eco` | Writes the ECO lane's LEF and Liberty views for the top ECO level |
