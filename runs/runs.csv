@@ -104,3 +104,6 @@ handoff-p4-top-2,trig_top,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_t
 handoff-p4-top-eco-2,trig_top_eco,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_top_eco on the fourth pass's top ECO level with the hand-off scripts of commit c799660: check_handoff PASS 21 views and 2 SDCs; flat timing report with the ECO lane PASS 6 checks
 rel-top-eco-p4,trig_top_eco,signoff,1.4,,0.1,0,0,154195,18837,release run (--release) of the top ECO level on the fourth pass with the closed lane's ECO (4 cores): SIGNOFF PASS 31 checks; figures equal to rec-top-eco-p4swap2
 rel-top-p4,trig_top,signoff,1.4,,0.1,0,0,154195,18837,release run (--release) of the top on the fourth pass after hold-swap-1 (4 cores): SIGNOFF PASS 30 checks; figures equal to rec-top-p4swap
+handoff-p4-lane,trig_lane,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_lane on the lane of so_lane_full5 with the hand-off scripts of commit c799660 and the fourth pass's tree report for the budgets: check_handoff PASS 14 views and 4 SDCs
+handoff-p4-lane-eco,trig_lane_eco,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_lane_eco on the database of rec-lane-eco-1 with the hand-off scripts of commit c799660: check_handoff PASS 14 views and 4 SDCs
+e2e-1,all,signoff,,,,,,,,SIGNOFF_RECORD=1 make signoff in a clean clone at c799660 on a build folder holding the lane (and lane ECO) and the top up to its route from the same flow: lane build and views current; lane sign-off SIGNOFF PASS 28 (setup +4.0 ps hold +3.8 ps); lane checks mutant proofs reset check hand-off passed; lane ECO build views sign-off (SIGNOFF PASS; 228 ECO cells) and hand-off passed; top ECO: 0 hold buffers across a lane; detailed route 15012 violations after the first pass and 35 after 8 passes with the last passes single-threaded over ten minutes each; stopped at landing

@@ -126,6 +126,14 @@ if {[info exists resume_from_failed]} {
 } else {
   free_pin_nets $eco_free_pins $report
 }
+# Cap each detailed route of the stage at eco_route_passes, so that a stalled route ends in the reroute below
+# route_detail is shared with the other stages, so the router's command takes the cap here.
+if {[info commands ::eco_stock_detailed_route] eq ""} {
+  rename ::detailed_route ::eco_stock_detailed_route
+  proc ::detailed_route {args} {
+    ::eco_stock_detailed_route {*}$args -droute_end_iter $::eco_route_passes
+  }
+}
 for {set attempt 0} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {route_detail eco $report 9_eco_failed.odb} message options]

@@ -90,7 +90,7 @@ eco_command = { $(OPENROAD) flow/trig_top/timing_eco.tcl \
 eco_inputs += flow/trig_top/timing_eco.tcl flow/trig_top/eco_route.tcl flow/trig_top/lane_view.tcl flow/trig_top/lane_hold.tcl \
   flow/trig_top/finish.tcl flow/trig_top/hold_sides.tcl flow/trig_top/hold_swap.tcl
 eco_settings += hold_uncertainty lane_hold_margin hold_buffer_percent dont_use eco_setup_margin eco_hold_margin eco_free_pins \
-  eco_route_all eco_route_nets hold_swap_margin
+  eco_route_all eco_route_nets eco_route_passes hold_swap_margin
 
 # Lane rows, plain channels and aspect ratio of the floorplan
 .PHONY: check-top-floorplan check-top-floorplan-selftest
