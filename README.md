@@ -187,8 +187,10 @@ Open, each listed in signoff/pending with its figure:
   single-threaded in one tile for over ten minutes a pass, when the session's
   work was landed. Its routed top read -13.7 ps of setup at SS and -18.8 ps of
   hold at FF before the ECO, whose repair reached +30.6 ps and +5.0 ps before
-  routing (top-finish-e2e). The top levels' sign-off, release runs and
-  hand-offs of that rebuild are still to come, and release 1.0 waits on them.
+  routing (top-finish-e2e). The ECO stage now caps its route at 12 passes and
+  then routes the violations' nets again, which that run predates. The top
+  levels' sign-off, release runs and hand-offs of that rebuild are still to
+  come, and release 1.0 waits on them.
 
 The sign-off command's checks are its own; where the project checks a target
 that the command does not measure, the script is named in the table above.
@@ -207,7 +209,7 @@ in `$FLOW_HOME/platforms/asap7`.
 | `make views LEVEL=trig_lane` | Writes the lane's LEF and Liberty views for the top, one corner a session |
 | `make eco LEVEL=trig_lane` | Runs the lane on to its clock ECO database and GDS |
 | `make gds LEVEL=trig_top` | Runs the top to its routed database and GDS on the lane's views |
-| `make eco LEVEL=trig_top` | Repairs the routed top on its extracted wires, moves hold buffers that stand across a lane from their drivers beside them, routes every net again in detail (then the nets of any violations left, with their hold buffers beside their drivers), swaps Vt where hold misses at FF timed alone, and writes 9_eco and its GDS, which sign-off reads |
+| `make eco LEVEL=trig_top` | Repairs the routed top on its extracted wires, moves hold buffers that stand across a lane from their drivers beside them, routes every net again in detail for at most 12 passes (then the nets of any violations left, with their hold buffers beside their drivers), swaps Vt where hold misses at FF timed alone, and writes 9_eco and its GDS, which sign-off reads |
 | `make eco-hold-swap LEVEL=trig_top` | The ECO stage's last step alone, for a database that eco-resume finished: mends hold misses at FF, timed alone as sign-off times it, by Vt swaps of the same footprint, checks setup at SS alone, and streams the GDS again |
 | `make eco-resume LEVEL=trig_top` | Continues an ECO whose detailed route stopped on violations, from 9_eco_failed.odb: moves the hold buffers of the report's nets and of eco_route_nets beside their drivers, routes those nets globally and in detail again, keeping every other wire |
 | `make eco LEVEL=trig_lane_eco` | Applies the late change to the closed lane: synthesizes the patched RTL, copies the changed cones in, places, repairs and routes them |
