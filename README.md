@@ -178,8 +178,10 @@ Open, each listed in signoff/pending with its figure:
   flop mean at SS (bound 10 ps), and the top's flops spread over 56.5 ps and
   one lane's over 43.7 ps (bound 40 ps; check-top-clock on top-finish-6). The
   register tree's leaf stages take the top's spread at FF from 44.7 to 27.7 ps
-  at global route, not at SS (top-grt-p5-1). Sign-off and flat timing pass
-  with these offsets; no replacement bound has been derived.
+  at global route, not at SS (top-grt-p5-1). Routed in e2e-1's top, they
+  did not help: lanes -12.8 to -23.5 ps at SS, top flops 62.7 ps at SS and
+  47.6 ps at FF (clock-e2e-finish). Sign-off and flat timing of the fourth
+  pass pass with its offsets; no replacement bound has been derived.
 * One make signoff end to end, and release 1.0. The run e2e-1 (clean clone at
   c799660) started from a build folder that held the lane and the top up to
   its route from the same flow, so it rebuilt neither; it passed every lane
