@@ -94,17 +94,18 @@ parasitics loaded. It names the reference pin and reads no other file. The
 register is picked to be nearest the mean at all three corners, while sign-off
 picks one per corner and may name another. The table compares the worst slack
 in mode ``func`` that a fresh STA session reads from a level's hand-off
-netlist, SPEF and SDC with the figure of the level's last sign-off run. The
-top's hold differs by 1 ps because sign-off names another reference register
-at FF.
+netlist, SPEF and SDC with the figure of the level's release run, on the
+fourth pass's hand-off folders (run hcmp-p4). The top differs by 1 to 1.5 ps
+because sign-off names another reference register at each corner, and
+extracts the wires itself.
 
 ======== =============== ============ ========== ============
 Level    Check           Hand-off     Sign-off   Sign-off run
 ======== =============== ============ ========== ============
-Lane     setup at SS     +2.3 ps      +2.3 ps    so_lane_full4
-Lane     hold at FF      +4.8 ps      +4.8 ps    so_lane_full4
-Top      setup at SS     -2.4 ps      -2.4 ps    so_top_eco1
-Top      hold at FF      -0.8 ps      -1.8 ps    so_top_eco1
+Lane     setup at SS     +2.3 ps      +2.3 ps    rel-lane-1
+Lane     hold at FF      +4.8 ps      +4.8 ps    rel-lane-1
+Top      setup at SS     +0.0 ps      +1.4 ps    rel-top-p4
+Top      hold at FF      -1.0 ps      +0.1 ps    rel-top-p4
 ======== =============== ============ ========== ============
 
 You check a hand-off folder with ``make check-handoff LEVEL=NAME``. It fails
