@@ -356,6 +356,11 @@ Clock bounds      every lane's flop mean lands 11.4 to 16.9 ps     check-top-clo
                   flops spread over 56.5 ps and one lane's over
                   43.7 ps (bound 40 ps). Sign-off and flat timing
                   pass with these offsets.
+Hand-off SDC      the top's hand-off SDC names one reference       hcmp-p4
+                  register for all corners, and read alone with
+                  the hand-off netlist and SPEF it gives -1.0 ps
+                  of hold at FF, where sign-off, with a register
+                  of its own at FF, reads +0.1 ps
 Rebuild           ``make signoff`` at the current commit builds a  e2e-1
                   top on a rebuilt lane; its ECO route had not
                   converged when last run, so the views above
