@@ -182,6 +182,9 @@ Open, each listed in signoff/pending with its figure:
   did not help: lanes -12.8 to -23.5 ps at SS, top flops 62.7 ps at SS and
   47.6 ps at FF (clock-e2e-finish). Sign-off and flat timing of the fourth
   pass pass with its offsets; no replacement bound has been derived.
+* The top's hand-off SDC names one reference register for all corners, and
+  read alone with the hand-off netlist and SPEF it gives -1.0 ps of hold at FF
+  against sign-off's +0.1 ps (hcmp-p4).
 * One make signoff end to end, and release 1.0. The run e2e-1 (clean clone at
   c799660) started from a build folder that held the lane and the top up to
   its route from the same flow, so it rebuilt neither; it passed every lane
