@@ -194,7 +194,7 @@ if {$step eq "session"} {
   # registers as at_mean_arrival does but over the top's own registers, and reports both means.
   # In shift, scan_en is left free, as the flow leaves it: held at 1 it holds each clock gate's SE at 1, and such
   # a gate passes no rising edge in OpenSTA, so the shift session left the 9,182 registers behind the gates
-  # untimed and out of the mean (flat-p4-topref: 31,325 of 40,507 registers). Free, it times shift and
+  # untimed and out of the mean (flat-p4swap-topref: 31,325 of 40,507 registers). Free, it times shift and
   # functional hold paths together at the shift period, and sign-off's mean arrival in shift equals that in func
   # (so-top-p4swap2).
   set ::clock_tree_built 1

@@ -2,10 +2,10 @@
 #
 # In the third and fourth passes the ECO's hold repair put the hold buffers of sample inputs in the channel above a
 # lane, across the lane from their input buffers in the south pin strip (net432, net608 and net620). Their guides
-# crossed the lane on M7 with M6 jogs at its edges, and the detailed router left 16 to 18 M6 shorts over the lane that
-# 20 to 64 passes did not clear (top-eco-3r, top-eco-5). The same nets routed clean once their hold buffers stood beside their drivers
-# (top-eco-5-resume). A hold buffer across a lane from its driver therefore moves beside the driver before
-# legalisation; a chain of them follows its first buffer one step a round.
+# crossed the lane on M7 with M6 jogs at its edges, and the detailed router left 16 to 18 M6 shorts over the lane
+# that 20 to 64 passes did not clear (top-eco-3r, top-eco-5). The same nets routed clean once their hold buffers
+# stood beside their drivers (top-eco-5-resume). A hold buffer across a lane from its driver therefore moves beside
+# the driver before legalisation; a chain of them follows its first buffer one step a round.
 
 # The lanes' outlines as {xMin yMin xMax yMax} in database units
 proc lane_boxes {} {
