@@ -110,3 +110,4 @@ e2e-1,all,signoff,,,,,,,,SIGNOFF_RECORD=1 make signoff in a clean clone at c7996
 clock-e2e-finish,trig_top,clock,,,,,,,,top_clock_check.py on e2e-1's routed top (8_final of top-finish-e2e; clean clone at c799660) with the rebuilt lane: FAIL; lanes -12.8 to -23.5 ps from the top's flop mean at SS and -3.4 to -11.8 ps at FF (bound 10); top flops spread 62.7 ps at SS and 47.6 ps at FF; the rebuilt lane's flops 44.2 ps at SS (bound 40); the register tree's leaf stages routed for the first time did not bring the SS spread under the fourth pass's 56.5 ps
 ci-dry-5,all,ci,,,,,,,,.ci/run on a clean clone of 7420ddf with an empty HOME: 16 of 16 steps passed
 hcmp-p4,trig_top,handoff,0.0,,-1.0,,,,,fresh sta sessions on the fourth pass's hand-off folders (netlist SPEF and func SDC with the kit's and the lane view's Liberty): top setup +0.0 ps at SS and hold -1.0 ps at FF against sign-off's +1.4 and +0.1 ps; lane +2.3 and +4.8 ps as in sign-off
+hold-classes-e2e,trig_top,finish,,,,,,,,scripts/hold_classes.py on e2e-1's routed top (8_final of top-finish-e2e): 1629 hold buffers; sample inputs 783 other inputs 80 spine to lane 0 lane to spine 135 spine internal 120 scan 511

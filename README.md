@@ -55,7 +55,7 @@ Closed design:
 | Top power (workload), lanes included | none | 260.7 mW | so-top-p4swap2 |
 | Top setup slack, SS, extracted | 0 | fourth pass after its ECO: met at every corner in sign-off; +1.4 ps at SS timed alone, +26.6 ps with both corners loaded on the flow's extraction; routed before the ECO -50.1 ps | rec-top-p4swap, hold-swap-1, top-eco-5-resume, top-finish-6 |
 | Top hold slack, FF, extracted | 0 | fourth pass: met in sign-off after five Vt swaps (+0.1 ps at FF alone on the flow's extraction); -5.2 ps on 4 of 10,815 endpoints before them | rec-top-p4swap, hold-swap-1, rec-top-p4 |
-| Top hold buffers (scripts/hold_classes.py) | none | fourth pass 1,418 at global route, 2,492 after its ECO (sample inputs 1,579, scan 505); the second pass had 3,209 at the tree stage | top-grt-8, top-eco-5-resume, top-cts-5 |
+| Top hold buffers (scripts/hold_classes.py) | none | fourth pass 1,418 at global route, 2,492 after its ECO (sample inputs 1,579, scan 505); the second pass had 3,209 at the tree stage; the rebuild's routed top 1,629 (sample inputs 783, scan 511) | top-grt-8, top-eco-5-resume, top-cts-5, hold-classes-e2e |
 | Top pin slew, SS | at most 320 ps | met: every electrical item passes on the fourth pass after its ECO (second pass: 350 ps on 9 pins) | rec-top-p4, so_top_eco1 |
 | Top clock-pin slew at TT | at most 60 ps | clocks check passes on the fourth pass | rec-top-p4swap |
 | Top static IR drop | at most 2.0% | 1.42% VDD, 1.41% VSS, pass | rec-top-p4swap |
