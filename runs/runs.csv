@@ -106,7 +106,7 @@ rel-top-eco-p4,trig_top_eco,signoff,1.4,,0.1,0,0,154195,18837,release run (--rel
 rel-top-p4,trig_top,signoff,1.4,,0.1,0,0,154195,18837,release run (--release) of the top on the fourth pass after hold-swap-1 (4 cores): SIGNOFF PASS 30 checks; figures equal to rec-top-p4swap
 handoff-p4-lane,trig_lane,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_lane on the lane of so_lane_full5 with the hand-off scripts of commit c799660 and the fourth pass's tree report for the budgets: check_handoff PASS 14 views and 4 SDCs
 handoff-p4-lane-eco,trig_lane_eco,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_lane_eco on the database of rec-lane-eco-1 with the hand-off scripts of commit c799660: check_handoff PASS 14 views and 4 SDCs
-e2e-1,all,signoff,,,,,,,,SIGNOFF_RECORD=1 make signoff in a clean clone at c799660 on a build folder holding the lane (and lane ECO) and the top up to its route from the same flow: lane build and views current; lane sign-off SIGNOFF PASS 28 (setup +4.0 ps hold +3.8 ps); lane checks mutant proofs reset check hand-off passed; lane ECO build views sign-off (SIGNOFF PASS; 228 ECO cells) and hand-off passed; top ECO: 0 hold buffers across a lane; detailed route 15012 violations after the first pass and 35 after 8 passes with the last passes single-threaded over ten minutes each; stopped at landing
+e2e-1,all,signoff,,,,,,,,SIGNOFF_RECORD=1 make signoff in a clean clone at c799660 on a build folder holding the lane (and lane ECO) and the top up to its route from the same flow: lane build and views current; lane sign-off SIGNOFF PASS 28 (setup +4.0 ps hold +3.8 ps); lane checks mutant proofs reset check hand-off passed; lane ECO build views sign-off (SIGNOFF PASS; 228 ECO cells) and hand-off passed; top ECO: 0 hold buffers across a lane; detailed route 15012 violations after the first pass and 29 after 10 passes (29 in the last two) with the later passes single-threaded over ten minutes each; stopped unfinished
 clock-e2e-finish,trig_top,clock,,,,,,,,top_clock_check.py on e2e-1's routed top (8_final of top-finish-e2e; clean clone at c799660) with the rebuilt lane: FAIL; lanes -12.8 to -23.5 ps from the top's flop mean at SS and -3.4 to -11.8 ps at FF (bound 10); top flops spread 62.7 ps at SS and 47.6 ps at FF; the rebuilt lane's flops 44.2 ps at SS (bound 40); the register tree's leaf stages routed for the first time did not bring the SS spread under the fourth pass's 56.5 ps
 ci-dry-5,all,ci,,,,,,,,.ci/run on a clean clone of 7420ddf with an empty HOME: 16 of 16 steps passed
 hcmp-p4,trig_top,handoff,0.0,,-1.0,,,,,fresh sta sessions on the fourth pass's hand-off folders (netlist SPEF and func SDC with the kit's and the lane view's Liberty): top setup +0.0 ps at SS and hold -1.0 ps at FF against sign-off's +1.4 and +0.1 ps; lane +2.3 and +4.8 ps as in sign-off

@@ -28,7 +28,7 @@ different lane and top. Its one run so far (e2e-1, in a clean clone at
 c799660, on a build folder that already held the lane and the top up to its
 route from the same flow) gave SIGNOFF PASS at the lane and the lane ECO
 level, with figures written, and routed the top with no router violations,
-but the top's ECO route had not converged (35 violations after 8 passes) when
+but the top's ECO route had not converged (29 violations after 10 passes) when
 it was stopped. The plan's clock bounds stay missed (signoff/pending).
 
 ![Routed top: eight lanes in two mirrored rows about the spine](runs/trig_top_routed.png)
@@ -188,7 +188,7 @@ Open, each listed in signoff/pending with its figure:
 * One make signoff end to end, and release 1.0. The run e2e-1 (clean clone at
   c799660) started from a build folder that held the lane and the top up to
   its route from the same flow, so it rebuilt neither; it passed every lane
-  step, and the top's ECO route stood at 35 router violations after 8 passes,
+  step, and the top's ECO route stood at 29 router violations after 10 passes,
   single-threaded in one tile for over ten minutes a pass, when the session's
   work was landed. Its routed top read -13.7 ps of setup at SS and -18.8 ps of
   hold at FF before the ECO, whose repair reached +30.6 ps and +5.0 ps before
