@@ -42,10 +42,10 @@ Netlist          ``NAME.v``                        block timing and gate-level s
 Power netlist    ``NAME_power.v``                  LVS and simulation with supplies
 Parasitics       ``NAME.spef``                     block timing with the netlist, at every
                                                    corner
-Constraints      ``NAME_func.sdc``,                block timing in each mode
-                 ``NAME_shift.sdc``
-Clock reports    ``NAME_func_clock.rpt``,          mean register arrival at each corner, and
-                 ``NAME_shift_clock.rpt``          the constraints' reference pin
+Constraints      ``NAME_func_ss.sdc`` to           block timing in one mode (func, shift) at
+                 ``NAME_shift_ff.sdc``, six files  one corner (ss, tt, ff)
+Clock reports    ``NAME_func_ss_clock.rpt`` to     mean register arrival at the corner, and
+                 ``NAME_shift_ff_clock.rpt``       the constraints' reference pin
 Lane views       ``trig_lane.lef``,                in the top's folder only, for the eight lane
                  ``trig_lane_<corner>.lib``        instances of the top netlist
 Lane budgets     ``trig_lane_budgets.sdc``,        in the lane's folder only
@@ -88,24 +88,26 @@ Constraints
 The project's constraints count every port budget from the mean clock arrival
 at the block's registers. They take that mean from the sign-off command's
 procedure ``at_mean_arrival``, which names the register nearest the mean as a
-reference pin. The hand-off SDC is written with ``write_sdc`` from a session
-that read the project's constraints with SS, TT and FF and the extracted
-parasitics loaded. It names the reference pin and reads no other file. The
-register is picked to be nearest the mean at all three corners, while sign-off
-picks one per corner and may name another. The table compares the worst slack
-in mode ``func`` that a fresh STA session reads from a level's hand-off
-netlist, SPEF and SDC with the figure of the level's release run, on the
-fourth pass's hand-off folders (run hcmp-p4). The top differs by 1 to 1.5 ps
-because sign-off names another reference register at each corner, and
-extracts the wires itself.
+reference pin. Each hand-off SDC is written with ``write_sdc`` from a session
+that read the project's constraints with one corner and the extracted
+parasitics loaded, as sign-off reads them, so there is one SDC for each mode
+and corner. It names that corner's reference pin and reads no other file. You
+time the block at a corner with that corner's SDC. The table compares the
+worst slack in mode ``func`` that a fresh STA session reads from a level's
+hand-off netlist, SPEF and SDC with the figure of the level's release run, on
+the fourth pass's databases. The lane's figures are from run hcmp-p4, whose
+SDC was then one per mode. The top's are from run hcmp-p4c, with the SDCs of
+the corner alone. With one SDC per mode, written with SS, TT and FF loaded
+together, the register nearest the mean at all three corners was named, and the
+top read +0.0 ps of setup at SS and -1.0 ps of hold at FF (hcmp-p4).
 
 ======== =============== ============ ========== ============
 Level    Check           Hand-off     Sign-off   Sign-off run
 ======== =============== ============ ========== ============
 Lane     setup at SS     +2.3 ps      +2.3 ps    rel-lane-1
 Lane     hold at FF      +4.8 ps      +4.8 ps    rel-lane-1
-Top      setup at SS     +0.0 ps      +1.4 ps    rel-top-p4
-Top      hold at FF      -1.0 ps      +0.1 ps    rel-top-p4
+Top      setup at SS     +1.4 ps      +1.4 ps    rel-top-p4
+Top      hold at FF      +0.1 ps      +0.1 ps    rel-top-p4
 ======== =============== ============ ========== ============
 
 You check a hand-off folder with ``make check-handoff LEVEL=NAME``. It fails
@@ -356,11 +358,6 @@ Clock bounds      every lane's flop mean lands 11.4 to 16.9 ps     check-top-clo
                   flops spread over 56.5 ps and one lane's over
                   43.7 ps (bound 40 ps). Sign-off and flat timing
                   pass with these offsets.
-Hand-off SDC      the top's hand-off SDC names one reference       hcmp-p4
-                  register for all corners, and read alone with
-                  the hand-off netlist and SPEF it gives -1.0 ps
-                  of hold at FF, where sign-off, with a register
-                  of its own at FF, reads +0.1 ps
 Rebuild           ``make signoff`` at the current commit builds a  e2e-1
                   top on a rebuilt lane; its ECO route had not
                   converged when last run, so the views above

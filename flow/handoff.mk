@@ -27,8 +27,9 @@ HANDOFF_CLOCK_REPORT ?= $(BUILD_ROOT)/$(subst lane,top,$(LEVEL))/reports/cts_clo
 
 handoff_name := $(HANDOFF_DESIGN)
 handoff_libs := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(handoff_name)_$(corner).lib)
-handoff_sdcs := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(handoff_name)_$(mode).sdc)
-handoff_clock_reports := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(handoff_name)_$(mode)_clock.rpt)
+handoff_mode_corners := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+handoff_sdcs := $(foreach case,$(handoff_mode_corners),$(HANDOFF)/$(handoff_name)_$(case).sdc)
+handoff_clock_reports := $(foreach case,$(handoff_mode_corners),$(HANDOFF)/$(handoff_name)_$(case)_clock.rpt)
 handoff_budgets := $(if $(HANDOFF_BUDGETS),$(HANDOFF)/$(handoff_name)_budgets.sdc $(HANDOFF)/$(handoff_name)_budgets_shift.sdc)
 handoff_blocks := $(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_BLOCK_VIEWS)))
 handoff_flat := $(if $(HANDOFF_FLAT),$(HANDOFF)/flat_timing.txt $(foreach case,$(FLAT_CASES),$(HANDOFF)/flat_$(case).rpt))
@@ -36,7 +37,10 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(handoff_name),.gds .lef .v _power.v .s
   $(handoff_clock_reports) $(handoff_budgets) $(handoff_blocks) $(handoff_flat)
 
 .PHONY: handoff check-handoff check-handoff-selftest
+# Remove any file that the current views do not name, such as the views of an earlier flow
 handoff: $(HANDOFF_VIEWS)
+	@for file in $(HANDOFF)/*; do case " $(notdir $(HANDOFF_VIEWS)) logs " in *" $$(basename $$file) "*) ;; \
+	  *) echo "$(LEVEL): removing $$file, which no current view names"; rm -rf "$$file" ;; esac; done
 	@echo "$(LEVEL): hand-off views of $(HANDOFF_SOURCE) in $(HANDOFF)"
 
 $(HANDOFF_LOGS):
@@ -81,19 +85,20 @@ $(handoff_libs): $(HANDOFF)/$(handoff_name)_%.lib: $(HANDOFF_LOGS)/handoff.input
 $(HANDOFF)/$(handoff_name).lef: $(HANDOFF)/$(handoff_name)_tt.lib
 	@test -s $@
 
-# Resolve the constraints, one mode a session
+# Resolve the constraints, one mode at one corner a session, as sign-off reads them
 $(handoff_sdcs): $(HANDOFF)/$(handoff_name)_%.sdc: $(HANDOFF_LOGS)/handoff.inputs | $(KIT_LIBS)
 	@echo "$(LEVEL): hand-off constraints $*"
-	@$(call handoff_run,STEP=constraints MODE=$*,constraints_$*)
+	@$(call handoff_run,STEP=constraints MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)),constraints_$*)
 
 $(handoff_clock_reports): $(HANDOFF)/$(handoff_name)_%_clock.rpt: $(HANDOFF)/$(handoff_name)_%.sdc
 	@test -s $@
 
 # Write the lane budgets
+# They take the period, uncertainty and case analysis of each mode, which are the same at every corner, from SS.
 $(firstword $(handoff_budgets)): $(HANDOFF_SIGNOFF) $(HANDOFF)/$(handoff_name).v $(handoff_sdcs) $(HANDOFF_CLOCK_REPORT) \
     scripts/lane_budgets.py
 	python3 scripts/lane_budgets.py --signoff $(HANDOFF_SIGNOFF) --netlist $(HANDOFF)/$(handoff_name).v \
-	  --design $(handoff_name) $(foreach mode,$(HANDOFF_MODES),--mode $(mode)=$(HANDOFF)/$(handoff_name)_$(mode).sdc) \
+	  --design $(handoff_name) $(foreach mode,$(HANDOFF_MODES),--mode $(mode)=$(HANDOFF)/$(handoff_name)_$(mode)_ss.sdc) \
 	  --clock-report $(HANDOFF_CLOCK_REPORT) --output $(HANDOFF)/$(handoff_name)_budgets
 
 $(word 2,$(handoff_budgets)): $(firstword $(handoff_budgets))

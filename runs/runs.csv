@@ -111,3 +111,4 @@ clock-e2e-finish,trig_top,clock,,,,,,,,top_clock_check.py on e2e-1's routed top 
 ci-dry-5,all,ci,,,,,,,,.ci/run on a clean clone of 7420ddf with an empty HOME: 16 of 16 steps passed
 hcmp-p4,trig_top,handoff,0.0,,-1.0,,,,,fresh sta sessions on the fourth pass's hand-off folders (netlist SPEF and func SDC with the kit's and the lane view's Liberty): top setup +0.0 ps at SS and hold -1.0 ps at FF against sign-off's +1.4 and +0.1 ps; lane +2.3 and +4.8 ps as in sign-off
 hold-classes-e2e,trig_top,finish,,,,,,,,scripts/hold_classes.py on e2e-1's routed top (8_final of top-finish-e2e): 1629 hold buffers; sample inputs 783 other inputs 80 spine to lane 0 lane to spine 135 spine internal 120 scan 511
+hcmp-p4c,trig_top,handoff,1.4,,0.1,,,,,fresh sta sessions on the fourth pass's top hand-off netlist SPEF and lane views with the func SDCs that flow/scripts/handoff.tcl now writes one corner a session: setup +1.44 ps at SS and hold +0.05 ps at FF equal to sign-off's (rel-top-p4); each corner's SDC names its own reference register (SS entry[1987] FF entry[2149]; the one SDC a mode named entry[1908])

@@ -129,7 +129,9 @@ def check_reports(folder, views):
         if name.endswith("_clock.rpt"):
             if not re.search(r"^reference pin \S+", text, re.M):
                 fail(f"{name} names no reference pin")
-            for corner in ("ss", "tt", "ff"):
+            # A report of one corner is named for it, and one of a mode gives every corner
+            named = re.search(r"_(ss|tt|ff)_clock\.rpt$", name)
+            for corner in (named.group(1),) if named else ("ss", "tt", "ff"):
                 if not re.search(rf"^{corner} mean register arrival -?[\d.]+ ps$", text, re.M):
                     fail(f"{name} gives no {corner} mean register arrival")
         if name == "flat_timing.txt":

@@ -47,32 +47,29 @@ if {$step eq "liberty"} {
   exit 0
 }
 
-# Write the constraints of one mode with the reference pin resolved
-# Load all three corners with the extracted wires, so that at_mean_arrival picks the register nearest the
-# mean at each of them. Sign-off picks one per corner and may name another register.
+# Write the constraints of one mode at one corner with the reference pin resolved
+# Load that corner alone with the extracted wires, as sign-off does, so that at_mean_arrival names the register that
+# sign-off names there. Written from SS, TT and FF loaded together, one SDC a mode named the register nearest the mean
+# at all three, and read alone it gave the fourth pass's top 1.0 ps less hold at FF than sign-off (run hcmp-p4).
 if {$step eq "constraints"} {
   set mode $::env(MODE)
-  set corners {ss tt ff}
-  read_corners $corners
+  set corner $::env(CORNER)
+  read_corners [list $corner]
   read_db $build/$source.odb
-  foreach corner $corners {
-    read_spef -corner $corner $build/$source.spef
-  }
+  read_spef $build/$source.spef
   set ::env(SIGNOFF_MODE) $mode
   read_constraints 1
-  write_sdc -no_timestamp $handoff/${design}_$mode.sdc
-  say "constraints ${design}_$mode.sdc written"
+  write_sdc -no_timestamp $handoff/${design}_${mode}_$corner.sdc
+  say "constraints ${design}_${mode}_$corner.sdc written"
 
-  # Report the mean register arrival
-  set report [open $handoff/${design}_${mode}_clock.rpt w]
-  puts $report "$design clock in mode $mode, $source with extracted parasitics"
+  # Report the mean register arrival and the register named for it
+  set report [open $handoff/${design}_${mode}_${corner}_clock.rpt w]
+  puts $report "$design clock in mode $mode at $corner, $source with extracted parasitics"
   set reference [lindex [at_mean_arrival clk] end]
   puts $report "reference pin [get_full_name $reference]"
-  foreach corner $corners {
-    puts $report [format "%s mean register arrival %.1f ps" $corner [mean_clock_arrival clk $corner]]
-  }
+  puts $report [format "%s mean register arrival %.1f ps" $corner [mean_clock_arrival clk $corner]]
   close $report
-  say "clock report ${design}_${mode}_clock.rpt written"
+  say "clock report ${design}_${mode}_${corner}_clock.rpt written"
   exit 0
 }
 

@@ -182,9 +182,6 @@ Open, each listed in signoff/pending with its figure:
   did not help: lanes -12.8 to -23.5 ps at SS, top flops 62.7 ps at SS and
   47.6 ps at FF (clock-e2e-finish). Sign-off and flat timing of the fourth
   pass pass with its offsets; no replacement bound has been derived.
-* The top's hand-off SDC names one reference register for all corners, and
-  read alone with the hand-off netlist and SPEF it gives -1.0 ps of hold at FF
-  against sign-off's +0.1 ps (hcmp-p4).
 * One make signoff end to end, and release 1.0. The run e2e-1 (clean clone at
   c799660) started from a build folder that held the lane and the top up to
   its route from the same flow, so it rebuilt neither; it passed every lane
@@ -221,7 +218,7 @@ in `$FLOW_HOME/platforms/asap7`.
 | `make eco-views LEVEL=trig_lane_eco` | Writes the ECO lane's LEF and Liberty views for the top ECO level |
 | `make eco LEVEL=trig_top_eco` | Takes the closed top unchanged with the ECO lane's views and layout |
 | `signoff run signoff/trig_lane_eco.toml` (or `trig_top_eco`) | The sign-off command at an ECO level, with its [frozen] table on the closed database |
-| `make handoff LEVEL=trig_lane` (or `trig_top`, `trig_lane_eco`, `trig_top_eco`) | Writes GDS, LEF, Liberty per corner, netlists, SPEF, a plain SDC per mode and, for the lane, its budgets, into the level's handoff folder; the top's also holds the flat timing reports |
+| `make handoff LEVEL=trig_lane` (or `trig_top`, `trig_lane_eco`, `trig_top_eco`) | Writes GDS, LEF, Liberty per corner, netlists, SPEF, a plain SDC per mode and corner (read with that corner alone, as sign-off reads it) and, for the lane, its budgets, into the level's handoff folder; the top's also holds the flat timing reports |
 | `make check-handoff LEVEL=...` | Checks that every hand-off view is there and that each SDC reads alone in a fresh sta session |
 | `make eco-source` | Copies the sources to build/eco_source and applies the late change's patches in eco/ |
 | `make check-mutants` | Proves the lane's two surviving mutants equal to the design at every port while rdo_valid is high |
