@@ -112,3 +112,5 @@ ci-dry-5,all,ci,,,,,,,,.ci/run on a clean clone of 7420ddf with an empty HOME: 1
 hcmp-p4,trig_top,handoff,0.0,,-1.0,,,,,fresh sta sessions on the fourth pass's hand-off folders (netlist SPEF and func SDC with the kit's and the lane view's Liberty): top setup +0.0 ps at SS and hold -1.0 ps at FF against sign-off's +1.4 and +0.1 ps; lane +2.3 and +4.8 ps as in sign-off
 hold-classes-e2e,trig_top,finish,,,,,,,,scripts/hold_classes.py on e2e-1's routed top (8_final of top-finish-e2e): 1629 hold buffers; sample inputs 783 other inputs 80 spine to lane 0 lane to spine 135 spine internal 120 scan 511
 hcmp-p4c,trig_top,handoff,1.4,,0.1,,,,,fresh sta sessions on the fourth pass's top hand-off netlist SPEF and lane views with the func SDCs that flow/scripts/handoff.tcl now writes one corner a session: setup +1.44 ps at SS and hold +0.05 ps at FF equal to sign-off's (rel-top-p4); each corner's SDC names its own reference register (SS entry[1987] FF entry[2149]; the one SDC a mode named entry[1908])
+xprop-e2e-2,trig_top,check,,,,,,,,make check-xprop inside e2e-2 (reset-check step): FAIL at compile; Icarus 13 stops on the readout FIFO's part-selects of a packed array indexed by a loop variable (trig_readout_fifo.sv lines 81 and 95) so the four-state reset run had not run since the four read-select copies (commit 8f1c2c8)
+xprop-fifo-1,trig_top,check,,,,,,,,make check-xprop with the readout FIFO elaborated alone by Yosys (read_slang proc write_verilog) and every other module as written: PASS (no unknown control output in 232 cycles; both replies known); check-xprop-selftest: the bank-reset patch FAILs as expected (2 findings); with the whole design elaborated by Yosys the bad patch passed because unknown clock-gate enables clocked the lane registers with their reset value

@@ -74,7 +74,7 @@ Closed design:
 | Mutants caught at the top, all / control | 85% / 70% | 30 of 30 / 20 of 20 | so_mut_hold2 |
 | Mutants caught at the lane, all / control | 85% / 70% | 28 of 30 / 20 of 20; the two survivors (idle SRAM reads) equal the design at every lane port while rdo_valid is high, by proof (make check-mutants) | so_lane_full5, mut-equiv-1 |
 | Coverage, lines / branches | 90% / 90% | 99.4% / 98.5% | so_mut_hold2 |
-| Four-state reset run, scan shift through every chain | pass | pass (both levels routed; 2 top, 2 lane and 16 wired lane chains) | check-xprop, check-scan |
+| Four-state reset run, scan shift through every chain | pass | pass, the readout FIFO elaborated by Yosys since Icarus 13 cannot compile it (the run had stopped at compile since commit 8f1c2c8, e2e-2); scan: both levels routed, 2 top, 2 lane and 16 wired lane chains | xprop-fifo-1, check-scan |
 | NCO registers once each (design review R12) | pass | pass | check-nco |
 
 Late change, as an ECO on the closed lane:
