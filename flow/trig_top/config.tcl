@@ -68,16 +68,18 @@ set eco_hold_margin 5
 # Route every net again in detail after the ECO's repair, since its touched nets alone did not converge
 set eco_route_all 1
 # Passes of each detailed route in the ECO stage, after which the nets of the violations left are routed again
-# with their hold buffers beside their drivers. The fourth pass's ECO route stood at 18 violations for 64 passes
-# (top-eco-5), and e2e-1's at 35 after 8, its later passes single-threaded for over ten minutes each, while a
-# route of the violations' nets alone went from 326 to 0 in 7 passes (top-eco-5-resume). The top's whole routes
-# ended at 0 in their 10th and 17th passes (top-finish-6, top-finish-e2e).
+# in a fresh session, with their hold buffers beside their drivers. The fourth pass's ECO route stood at 18
+# violations for 64 passes (top-eco-5); e2e-1's and e2e-2's stood at 29 from the 8th pass to the 11th, their later
+# passes single-threaded for about ten minutes each, and e2e-2's ended its 12th at 5. A route of the violations'
+# nets alone went from 326 to 0 in 7 passes (top-eco-5-resume). The top's whole routes ended at 0 in their 10th
+# and 17th passes (top-finish-6, top-finish-e2e).
 set eco_route_passes 12
 # Hold target of the Vt swaps at FF alone on the finished ECO database (hold_swap.tcl)
 set hold_swap_margin 2.0
-# Nets whose hold buffers a resumed ECO route moves beside their drivers and routes again: the router's 18 M6
-# shorts over u_lane4 in top-eco-5, read from its stopped database (its report was written over by the next attempt)
-set eco_route_nets {net608 net620}
+# Nets that a resumed ECO route routes again besides those of the stopped route's report, with their hold
+# buffers beside their drivers. The names are a given build's: the fourth pass's top-eco-5 had to name net608 and
+# net620, as its report was written over by the next attempt. Each attempt's report is now kept.
+set eco_route_nets {}
 # Pins whose access points the ECO's moved cells took in runs top-eco-2a and top-eco-2b, so their nets are
 # routed again
 set eco_free_pins {u_readout.u_fifo.entry\\[1601\\]$_DFF_P_/SE u_lane4/cfg_wdata[24] u_lane2/cfg_wdata[16]

@@ -147,16 +147,14 @@ for {set attempt 0} {1} {incr attempt} {
     return -options $options $message
   }
   set pins [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] { set pin }]
-  # Free the pins that lost their access points, or else reroute the violations' nets with their hold buffers
-  # beside their drivers, as a resumed route does
-  set nets [violation_net_list $build/reports/eco_drc.rpt]
-  if {[llength $pins]} {
-    free_pin_nets $pins $report
-  } elseif {![llength $nets]} {
+  # Free the pins that lost their access points and route again in this session. Stop on any other violations,
+  # which make's ECO command then reroutes in a fresh session from 9_eco_failed.odb (ECO_RESUME): rerouted in the
+  # session of the stopped route, global_route stopped with "map::at" (e2e-2), while in a fresh session it ran
+  # (top-eco-5-resume, e2e-2's resume).
+  if {![llength $pins]} {
     return -options $options $message
-  } else {
-    reroute_stuck_nets $nets $report
   }
+  free_pin_nets $pins $report
 }
 
 # Fill, write and extract

@@ -7,6 +7,10 @@ source flow/scripts/load.tcl
 
 # Start from the routed top, or with ECO_RESUME from a detailed route that stopped on violations
 set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)}]
+# A fresh ECO removes an earlier build's stopped route, so that a resume can only take this run's
+if {!$resume} {
+  file delete $::env(BUILD)/9_eco_failed.odb
+}
 load_stage [expr {$resume ? "9_eco_failed.odb" : "8_final.odb"}] {ss ff}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
