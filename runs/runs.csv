@@ -114,3 +114,12 @@ hold-classes-e2e,trig_top,finish,,,,,,,,scripts/hold_classes.py on e2e-1's route
 hcmp-p4c,trig_top,handoff,1.4,,0.1,,,,,fresh sta sessions on the fourth pass's top hand-off netlist SPEF and lane views with the func SDCs that flow/scripts/handoff.tcl now writes one corner a session: setup +1.44 ps at SS and hold +0.05 ps at FF equal to sign-off's (rel-top-p4); each corner's SDC names its own reference register (SS entry[1987] FF entry[2149]; the one SDC a mode named entry[1908])
 xprop-e2e-2,trig_top,check,,,,,,,,make check-xprop inside e2e-2 (reset-check step): FAIL at compile; Icarus 13 stops on the readout FIFO's part-selects of a packed array indexed by a loop variable (trig_readout_fifo.sv lines 81 and 95) so the four-state reset run had not run since the four read-select copies (commit 8f1c2c8)
 xprop-fifo-1,trig_top,check,,,,,,,,make check-xprop with the readout FIFO elaborated alone by Yosys (read_slang proc write_verilog) and every other module as written: PASS (no unknown control output in 232 cycles; both replies known); check-xprop-selftest: the bank-reset patch FAILs as expected (2 findings); with the whole design elaborated by Yosys the bad patch passed because unknown clock-gate enables clocked the lane registers with their reset value
+empty-lane-1,trig_lane,eco,,,,,0,14320,,make eco gds LEVEL=trig_lane in a clean clone of 7ddc937 with an empty build folder: 75 min; 1_synth.v 4_place.odb 8_final.def and 9_eco.def byte-equal to the lane of e2e-1 and e2e-2 (clean clone c799660 then 7ddc937); 9_eco.spef equal but for its date line; GDS differs only in stream dates
+rec-e2e-lane,trig_lane,signoff,4.0,,3.8,,0,14320,,signoff run --record on e2e-2's lane (clean clone at 1ffacab): SIGNOFF PASS 28; setup +3.97 ps hold +3.79 ps power 30.61 mW; equal to the --record run inside e2e-2 (lane-signoff step)
+rel-e2e-lane,trig_lane,signoff,4.0,,3.8,,0,14320,,signoff run --release on e2e-2's lane (clean clone at 7ddc937): SIGNOFF PASS 29
+rec-e2e-lane-eco,trig_lane_eco,signoff,4.0,,4.4,,0,14320,,signoff run --record on e2e-2's lane ECO: SIGNOFF PASS 29; setup +4.01 ps hold +4.45 ps; 228 new or resized cells
+rel-e2e-lane-eco,trig_lane_eco,signoff,4.0,,4.4,,0,14320,,signoff run --release on e2e-2's lane ECO (clean clone at 7ddc937): SIGNOFF PASS 30
+handoff-e2e-lane,trig_lane,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_lane and LEVEL=trig_lane_eco on e2e-2's databases at 1ffacab: check_handoff PASS 22 views and 8 SDCs each (six per mode and corner and the two budgets)
+hcmp-e2e-lane,trig_lane,handoff,4.0,,3.8,,,,,fresh sta sessions on e2e-2's lane hand-off folders with the corner's func SDC: lane setup +3.97 ps at SS and hold +3.79 ps at FF; lane ECO +4.01 and +4.45 ps; each equal to its sign-off run
+e2e-2,all,signoff,,,,,5,,,SIGNOFF_RECORD=1 make signoff in the clean clone of e2e-1 (started at 7ddc937; moved to 1ffacab during the top ECO; that commit changes only hand-off scripts and docs): lane build and views current; lane sign-off SIGNOFF PASS 28 (+3.97 ps / +3.79 ps); lane checks and mutant proofs passed; reset check FAILED at compile (xprop-e2e-2); lane hand-off; lane ECO build views sign-off (SIGNOFF PASS 29; 228 cells) and hand-off passed; top ECO repeated e2e-1 (repair +30.6/+5.0 ps; 15012 violations after the first pass; 29 from the 8th to the 11th) and ended the 12th pass at 5 (M6 shorts at the south edges of u_lane2 and u_lane6 and one M7 spacing); the in-session reroute stopped in global_route with map::at after 3 h; top ECO level top sign-offs and top checks failed for want of a database; stopped
+e2e-2-resume,trig_top,eco,,,,,1435,,,make eco-resume on e2e-2's stopped ECO route (4 nets rerouted in a fresh session; net608 and net620 of eco_route_nets exist in this build as sample-input nets): first pass over the whole top 1435 violations after 60 min; still running when the session's work was landed

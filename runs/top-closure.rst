@@ -458,3 +458,46 @@ reroutes the nets of its violations with their hold buffers beside their
 drivers, as the resumed route did, and the stage ends with the Vt swaps at FF
 alone (hold_swap.tcl), so that ``make eco`` gives the database that sign-off
 times.
+
+The rebuild's ECO route (e2e-2)
+-------------------------------
+
+``SIGNOFF_RECORD=1 make signoff`` ran again in the clean clone, moved from
+7ddc937 to 1ffacab while the top's ECO ran; that commit changed only the
+hand-off scripts and documents. The lane, its ECO and the top to its finish
+were e2e-1's, and the stamps held them current. A lane rebuilt from an empty
+build folder at 7ddc937 (empty-lane-1, 75 minutes) gave the same synthesis
+netlist, placement and routed DEF byte for byte.
+
+The top's ECO repeated e2e-1 pass for pass: repair to +30.6 ps of setup and
++5.0 ps of hold before routing, then 15,012 violations after the first pass
+and 29 from the 8th pass to the 11th. With the 12-pass cap, the 12th pass
+(the router's first stubborn-tiles pass) ended at 5. Routing those nets again
+in the same session stopped in global_route with ``map::at``; the stage failed
+after 3 hours, and the two top sign-off runs that followed had no database.
+``make eco-resume`` then rerouted the four nets in a fresh session. Its first
+pass over the whole top ended at 1,435 violations, and it was still running
+when the session's work was landed.
+
+The five violations lie on two nets, each running on M7 across a lane in the
+south row: net7740, from the hold buffer of a sample input in the south pin
+strip (hold7741 at y = 4.6 um) to its spine register, over u_lane6, and
+net3588, from a spine buffer to a readout output buffer, over u_lane2. Each has
+an M6 short with the lane, 2 um inside its south edge (y = 8.06 um), and
+net7740 also an M7 spacing error against a VDD strap over the whole lane.
+Their guides, read from the stopped database, drop from M7 to M6 in the global
+routing cell from y = 5.70 to 6.27 um. The lanes stand at y = 6.0 um and
+obstruct M6 from 0.211 um inside their edge, so that cell straddles the edge
+and leaves the detailed router 0.5 um of free M6 for the via stack. The
+fourth pass's stuck shorts had the same shape at the north edge of a lane. The
+grid's cells are 0.57 um, and the lane's edges (6.0 and 92.94 um) lie off it.
+The lane view for global routing (flow/trig_top/lane_view.tcl) blocks M6 over
+each lane by a region adjustment on the lane's own box; rounding that box out
+to whole routing cells would make the router drop to M6 wholly outside the
+lane. That fix changes the top's global and detailed routes and is not yet
+made.
+
+The ECO stage now stops a route that ends on violations (other than pins
+without access points) and lets make resume it in a fresh session, twice at
+most, from 9_eco_failed.odb (flow/trig_top/top.mk). A fresh ECO first removes
+any stopped route of an earlier build. This has not yet run in a full stage.

@@ -24,12 +24,16 @@ passes with either lane (flat-p4-topref, flat-p4-eco-topref). Release 1.0 is
 databases were built by earlier commits of the flow (the top's stages to its
 finish by commit eb90354 on the lane of so_lane_full5, its ECO by a6d7d06, its
 hold swaps by 5249077), and `make signoff` at the current commit builds a
-different lane and top. Its one run so far (e2e-1, in a clean clone at
-c799660, on a build folder that already held the lane and the top up to its
-route from the same flow) gave SIGNOFF PASS at the lane and the lane ECO
-level, with figures written, and routed the top with no router violations,
-but the top's ECO route had not converged (29 violations after 10 passes) when
-it was stopped. The plan's clock bounds stay missed (signoff/pending).
+different lane and top. Its second run (e2e-2, in the clean clone of e2e-1,
+whose build folder held the lane and the top up to its finish from the same
+flow) passed every lane step: the lane and the lane after the late change
+give SIGNOFF PASS in their record and release runs (rec-e2e-lane,
+rel-e2e-lane, rec-e2e-lane-eco, rel-e2e-lane-eco), and a lane built from an
+empty folder equals that lane byte for byte (empty-lane-1). The top's ECO
+route ended its 12 passes at 5 violations, and the rerouting of their nets in
+the same session stopped with an error, so the rebuilt top levels have no
+sign-off yet (runs/top-closure.rst). The plan's clock bounds stay missed
+(signoff/pending).
 
 ![Routed top: eight lanes in two mirrored rows about the spine](runs/trig_top_routed.png)
 
@@ -168,9 +172,22 @@ Closed:
   lane: SIGNOFF PASS with its record and its release run (rec-top-eco-p4swap2,
   rel-top-eco-p4).
 * The top's ECO stage keeps hold buffers on their drivers' side of a lane,
-  reroutes a stalled route's nets with their hold buffers beside their
+  caps each detailed route at 12 passes and resumes a stopped one in a fresh
+  session, rerouting its violations' nets with their hold buffers beside their
   drivers, and ends with the Vt swaps at FF alone, so that make gives the
   database that sign-off times (runs/top-closure.rst).
+* The lane and the lane after the late change as e2e-2 rebuilt them: SIGNOFF
+  PASS in record and release runs (rec-e2e-lane, rel-e2e-lane,
+  rec-e2e-lane-eco, rel-e2e-lane-eco; +4.0 ps setup and +3.8 ps hold, 228 ECO
+  cells), hand-offs checked (handoff-e2e-lane), and a lane built from an empty
+  folder equal to it byte for byte (empty-lane-1).
+* Hand-off SDCs are written one mode and corner a session, as sign-off reads
+  them; read alone with the hand-off netlist and SPEF they give sign-off's
+  slack at the top (+1.4 ps setup at SS, +0.1 ps hold at FF, hcmp-p4c) and at
+  the lane (hcmp-e2e-lane).
+* The four-state reset check runs again: Icarus 13 cannot compile the readout
+  FIFO's RTL, so the check elaborates that module alone in Yosys and runs the
+  rest as written (xprop-fifo-1).
 
 Open, each listed in signoff/pending with its figure:
 
@@ -182,17 +199,20 @@ Open, each listed in signoff/pending with its figure:
   did not help: lanes -12.8 to -23.5 ps at SS, top flops 62.7 ps at SS and
   47.6 ps at FF (clock-e2e-finish). Sign-off and flat timing of the fourth
   pass pass with its offsets; no replacement bound has been derived.
-* One make signoff end to end, and release 1.0. The run e2e-1 (clean clone at
-  c799660) started from a build folder that held the lane and the top up to
-  its route from the same flow, so it rebuilt neither; it passed every lane
-  step, and the top's ECO route stood at 29 router violations after 10 passes,
-  single-threaded in one tile for over ten minutes a pass, when the session's
-  work was landed. Its routed top read -13.7 ps of setup at SS and -18.8 ps of
-  hold at FF before the ECO, whose repair reached +30.6 ps and +5.0 ps before
-  routing (top-finish-e2e). The ECO stage now caps its route at 12 passes and
-  then routes the violations' nets again, which that run predates. The top
-  levels' sign-off, release runs and hand-offs of that rebuild are still to
-  come, and release 1.0 waits on them.
+* One make signoff end to end, and release 1.0. The run e2e-2 started from a
+  build folder that held the lane and the top up to its finish from the same
+  flow, and passed every lane step but the reset check, which stopped at
+  compile (fixed since, xprop-fifo-1). The top's ECO route stood at 29
+  violations from its 8th pass to its 11th, as in e2e-1, and ended its 12th
+  at 5: M6 shorts 2 um inside the south edges of u_lane2 and u_lane6, where
+  the global route drops from M7 to M6 in a routing cell that straddles the
+  lane's edge. Rerouting those nets in the same session stopped in
+  global_route (map::at); the ECO stage now resumes such a route in a fresh
+  session instead, which has not yet run in a full stage. e2e-2's resume had
+  1,435 violations after its first pass when the session's work was landed
+  (e2e-2-resume). The rebuilt top levels have no sign-off, release run or
+  hand-off, and release 1.0 waits on them. A whole rebuild takes longer than
+  one working session: the top's ECO route alone took 3 hours.
 
 The sign-off command's checks are its own; where the project checks a target
 that the command does not measure, the script is named in the table above.
@@ -211,7 +231,7 @@ in `$FLOW_HOME/platforms/asap7`.
 | `make views LEVEL=trig_lane` | Writes the lane's LEF and Liberty views for the top, one corner a session |
 | `make eco LEVEL=trig_lane` | Runs the lane on to its clock ECO database and GDS |
 | `make gds LEVEL=trig_top` | Runs the top to its routed database and GDS on the lane's views |
-| `make eco LEVEL=trig_top` | Repairs the routed top on its extracted wires, moves hold buffers that stand across a lane from their drivers beside them, routes every net again in detail for at most 12 passes (then the nets of any violations left, with their hold buffers beside their drivers), swaps Vt where hold misses at FF timed alone, and writes 9_eco and its GDS, which sign-off reads |
+| `make eco LEVEL=trig_top` | Repairs the routed top on its extracted wires, moves hold buffers that stand across a lane from their drivers beside them, routes every net again in detail for at most 12 passes (then, twice at most in a fresh session, the nets of any violations left, with their hold buffers beside their drivers), swaps Vt where hold misses at FF timed alone, and writes 9_eco and its GDS, which sign-off reads |
 | `make eco-hold-swap LEVEL=trig_top` | The ECO stage's last step alone, for a database that eco-resume finished: mends hold misses at FF, timed alone as sign-off times it, by Vt swaps of the same footprint, checks setup at SS alone, and streams the GDS again |
 | `make eco-resume LEVEL=trig_top` | Continues an ECO whose detailed route stopped on violations, from 9_eco_failed.odb: moves the hold buffers of the report's nets and of eco_route_nets beside their drivers, routes those nets globally and in detail again, keeping every other wire |
 | `make eco LEVEL=trig_lane_eco` | Applies the late change to the closed lane: synthesizes the patched RTL, copies the changed cones in, places, repairs and routes them |
