@@ -123,3 +123,6 @@ handoff-e2e-lane,trig_lane,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_
 hcmp-e2e-lane,trig_lane,handoff,4.0,,3.8,,,,,fresh sta sessions on e2e-2's lane hand-off folders with the corner's func SDC: lane setup +3.97 ps at SS and hold +3.79 ps at FF; lane ECO +4.01 and +4.45 ps; each equal to its sign-off run
 e2e-2,all,signoff,,,,,5,,,SIGNOFF_RECORD=1 make signoff in the clean clone of e2e-1 (started at 7ddc937; moved to 1ffacab during the top ECO; that commit changes only hand-off scripts and docs): lane build and views current; lane sign-off SIGNOFF PASS 28 (+3.97 ps / +3.79 ps); lane checks and mutant proofs passed; reset check FAILED at compile (xprop-e2e-2); lane hand-off; lane ECO build views sign-off (SIGNOFF PASS 29; 228 cells) and hand-off passed; top ECO repeated e2e-1 (repair +30.6/+5.0 ps; 15012 violations after the first pass; 29 from the 8th to the 11th) and ended the 12th pass at 5 (M6 shorts at the south edges of u_lane2 and u_lane6 and one M7 spacing); the in-session reroute stopped in global_route with map::at after 3 h; top ECO level top sign-offs and top checks failed for want of a database; stopped
 e2e-2-resume,trig_top,eco,,,,,1435,,,make eco-resume on e2e-2's stopped ECO route (4 nets rerouted in a fresh session; net608 and net620 of eco_route_nets exist in this build as sample-input nets): first pass over the whole top 1435 violations after 60 min; still running when the session's work was landed
+handoff-p4-top-3,trig_top,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_top on the fourth pass's databases with one SDC per mode and corner (scripts of 1ffacab): check_handoff PASS 29 views and 6 SDCs; the func SDCs equal those of hcmp-p4c
+handoff-p4-top-eco-3,trig_top_eco,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_top_eco on the fourth pass's databases with one SDC per mode and corner: check_handoff PASS 29 views and 6 SDCs
+ci-dry-6,all,ci,,,,,,,,.ci/run on a clean clone of e66feb5 with an empty HOME: 16 of 16 steps passed

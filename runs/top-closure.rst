@@ -492,10 +492,14 @@ and leaves the detailed router 0.5 um of free M6 for the via stack. The
 fourth pass's stuck shorts had the same shape at the north edge of a lane. The
 grid's cells are 0.57 um, and the lane's edges (6.0 and 92.94 um) lie off it.
 The lane view for global routing (flow/trig_top/lane_view.tcl) blocks M6 over
-each lane by a region adjustment on the lane's own box; rounding that box out
-to whole routing cells would make the router drop to M6 wholly outside the
-lane. That fix changes the top's global and detailed routes and is not yet
-made.
+each lane by a region adjustment on the lane's own box. An adjustment takes
+wire capacity on the cells' edges, and, as far as can be read from the global
+router's model, leaves the via stack within a cell free, so nothing keeps the
+drop out of a cell that straddles the lane's edge. No fix has been tried yet.
+Candidates are to keep the drops of nets that cross a lane out of the edge
+cells, or to set the routing grid so that the lanes' edges fall on cell
+boundaries. Either changes the top's global and detailed routes, so the top
+reruns from its global route.
 
 The ECO stage now stops a route that ends on violations (other than pins
 without access points) and lets make resume it in a fresh session, twice at

@@ -95,7 +95,7 @@ Late change, as an ECO on the closed lane:
 | Top ECO whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, frozen included, figures recorded: setup +1.40 ps, hold +0.05 ps, power 260.9 mW | rec-top-eco-p4swap2 |
 | Top ECO release run | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed | rel-top-eco-p4 |
 | Flat timing with the ECO lane | 0 | +4.6 ps setup at SS, +9.9 ps / +0.1 ps hold at SS / FF, PASS in 6 sessions | flat-p4-eco-topref |
-| Hand-off views, both top levels | every view, SDC reading alone | check_handoff PASS, 21 views and 2 SDCs each | handoff-p4-top-2, handoff-p4-top-eco-2 |
+| Hand-off views, both top levels | every view, SDC reading alone | check_handoff PASS, 29 views and 6 SDCs each (one SDC per mode and corner) | handoff-p4-top-3, handoff-p4-top-eco-3 |
 
 EDGE_SLOTS is 4. A trial at 3 synthesized 22,961 lane cells against 26,358 at
 4, which would bring the design to about 207,000 cells, further from the
@@ -152,8 +152,8 @@ Closed:
   flat-p4-eco-topref).
 * Hand-off views by make handoff, checked by make check-handoff
   (doc/integration.rst), on the fourth pass's databases at all four levels
-  (handoff-p4-lane, handoff-p4-lane-eco, handoff-p4-top-2,
-  handoff-p4-top-eco-2).
+  (handoff-p4-lane, handoff-p4-lane-eco; the top levels again with one SDC
+  per mode and corner, handoff-p4-top-3, handoff-p4-top-eco-3).
 * The late change's patches, model and bench: both ECO levels pass bench,
   coverage and mutants on the patched copy (runs/eco-bench.rst), and CI runs
   the lane ECO level's bench.
