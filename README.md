@@ -26,10 +26,12 @@ finish by commit eb90354 on the lane of so_lane_full5, its ECO by a6d7d06, its
 hold swaps by 5249077), and `make signoff` at the current commit builds a
 different lane and top. Its second run (e2e-2, in the clean clone of e2e-1,
 whose build folder held the lane and the top up to its finish from the same
-flow) passed every lane step: the lane and the lane after the late change
-give SIGNOFF PASS in their record and release runs (rec-e2e-lane,
+flow) passed every lane step but the reset check, which stopped at compile
+and has been fixed since (xprop-fifo-1): the lane and the lane after the late
+change give SIGNOFF PASS in their record and release runs (rec-e2e-lane,
 rel-e2e-lane, rec-e2e-lane-eco, rel-e2e-lane-eco), and a lane built from an
-empty folder equals that lane byte for byte (empty-lane-1). The top's ECO
+empty folder has that lane's netlist, placement and routed DEF byte for byte
+(empty-lane-1). The top's ECO
 route ended its 12 passes at 5 violations, and the rerouting of their nets in
 the same session stopped with an error, so the rebuilt top levels have no
 sign-off yet (runs/top-closure.rst). The plan's clock bounds stay missed
@@ -180,7 +182,8 @@ Closed:
   PASS in record and release runs (rec-e2e-lane, rel-e2e-lane,
   rec-e2e-lane-eco, rel-e2e-lane-eco; +4.0 ps setup and +3.8 ps hold, 228 ECO
   cells), hand-offs checked (handoff-e2e-lane), and a lane built from an empty
-  folder equal to it byte for byte (empty-lane-1).
+  folder with the same netlist, placement and routed DEF byte for byte
+  (empty-lane-1).
 * Hand-off SDCs are written one mode and corner a session, as sign-off reads
   them; read alone with the hand-off netlist and SPEF they give sign-off's
   slack at the top (+1.4 ps setup at SS, +0.1 ps hold at FF, hcmp-p4c) and at
