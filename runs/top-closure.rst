@@ -498,7 +498,13 @@ router's model, leaves the via stack within a cell free, so nothing keeps the
 drop out of a cell that straddles the lane's edge. No fix has been tried yet.
 Candidates are to keep the drops of nets that cross a lane out of the edge
 cells, or to set the routing grid so that the lanes' edges fall on cell
-boundaries. Either changes the top's global and detailed routes, so the top
+boundaries (global_route takes a grid origin, but the lanes' two edges lie
+152.16 cells apart, so one origin cannot serve both). net7740's M7 spacing
+error runs beside a VDD strap over the whole lane, in a guide column 0.57 um
+wide next to a strap 0.544 um wide: if the global router counts a track
+beside a strap as free where the spacing rule rules it out, that column had
+no legal M7 track at all. This has been reasoned from the report, not
+measured. Either changes the top's global and detailed routes, so the top
 reruns from its global route.
 
 The ECO stage now stops a route that ends on violations (other than pins
