@@ -360,8 +360,8 @@ Clock bounds      every lane's flop mean lands 11.4 to 16.9 ps     check-top-clo
                   pass with these offsets.
 Rebuild           ``make signoff`` at the current commit builds a  e2e-2,
                   top on a rebuilt lane; its ECO route ended on    e2e-2-resume
-                  5 violations and its resume had not finished
-                  when last run, so the top views above come from
+                  5 violations and its resume at 330, so the
+                  top views above come from
                   the fourth pass's databases, built by earlier
                   commits of the flow. The rebuilt lanes' views
                   pass check-handoff (handoff-e2e-lane).

@@ -122,7 +122,7 @@ rel-e2e-lane-eco,trig_lane_eco,signoff,4.0,,4.4,,0,14320,,signoff run --release 
 handoff-e2e-lane,trig_lane,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_lane and LEVEL=trig_lane_eco on e2e-2's databases at 1ffacab: check_handoff PASS 22 views and 8 SDCs each (six per mode and corner and the two budgets)
 hcmp-e2e-lane,trig_lane,handoff,4.0,,3.8,,,,,fresh sta sessions on e2e-2's lane hand-off folders with the corner's func SDC: lane setup +3.97 ps at SS and hold +3.79 ps at FF; lane ECO +4.01 and +4.45 ps; each equal to its sign-off run
 e2e-2,all,signoff,,,,,5,,,SIGNOFF_RECORD=1 make signoff in the clean clone of e2e-1 (started at 7ddc937; moved to 1ffacab during the top ECO; that commit changes only hand-off scripts and docs): lane build and views current; lane sign-off SIGNOFF PASS 28 (+3.97 ps / +3.79 ps); lane checks and mutant proofs passed; reset check FAILED at compile (xprop-e2e-2); lane hand-off; lane ECO build views sign-off (SIGNOFF PASS 29; 228 cells) and hand-off passed; top ECO repeated e2e-1 (repair +30.6/+5.0 ps; 15012 violations after the first pass; 29 from the 8th to the 11th) and ended the 12th pass at 5 (M6 shorts at the south edges of u_lane2 and u_lane6 and one M7 spacing); the in-session reroute stopped in global_route with map::at after 3 h; top ECO level top sign-offs and top checks failed for want of a database; stopped
-e2e-2-resume,trig_top,eco,,,,,1435,,,make eco-resume on e2e-2's stopped ECO route (4 nets rerouted in a fresh session; net608 and net620 of eco_route_nets exist in this build as sample-input nets): first pass over the whole top 1435 violations after 60 min; still running when the session's work was landed
+e2e-2-resume,trig_top,eco,,,,,330,,,make eco-resume on e2e-2's stopped ECO route (clean clone at 1ffacab; 4 nets rerouted in a fresh session after a new global route; net608 and net620 of eco_route_nets exist in this build as sample-input nets): 1093 then 326 violations in its first two passes; DRT-1231 on u_lane2/cfg_addr[0] stopped that route and its net was freed; the next route went 1435 651 650 356 348 and stood at 330 from the 10th pass to the 12th (323 metal spacing, 236 on M2 and 77 on M1); rerouting in the same session then stopped in global_route with map::at again; 5 violations before the resume, 330 after it
 handoff-p4-top-3,trig_top,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_top on the fourth pass's databases with one SDC per mode and corner (scripts of 1ffacab): check_handoff PASS 29 views and 6 SDCs; the func SDCs equal those of hcmp-p4c
 handoff-p4-top-eco-3,trig_top_eco,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_top_eco on the fourth pass's databases with one SDC per mode and corner: check_handoff PASS 29 views and 6 SDCs
 ci-dry-6,all,ci,,,,,,,,.ci/run on a clean clone of e66feb5 with an empty HOME: 16 of 16 steps passed

@@ -475,9 +475,14 @@ and 29 from the 8th pass to the 11th. With the 12-pass cap, the 12th pass
 (the router's first stubborn-tiles pass) ended at 5. Routing those nets again
 in the same session stopped in global_route with ``map::at``; the stage failed
 after 3 hours, and the two top sign-off runs that followed had no database.
-``make eco-resume`` then rerouted the four nets in a fresh session. Its first
-pass over the whole top ended at 1,435 violations, and it was still running
-when the session's work was landed.
+``make eco-resume`` then rerouted the four nets in a fresh session, after a
+new global route of the whole top. Its route met 1,093 and then 326
+violations, stopped on a pin without access point (u_lane2/cfg_addr[0]), and,
+with that net freed, went from 1,435 to 330 in 12 passes, 323 of them metal
+spacing on M1 and M2 away from the five nets (e2e-2-resume). Rerouting in the
+same session then stopped in global_route with ``map::at`` again. The resume
+that routed the fourth pass clean (top-eco-5-resume) thus made e2e-2's route
+worse, from 5 violations to 330.
 
 The five violations lie on two nets, each running on M7 across a lane in the
 south row: net7740, from the hold buffer of a sample input in the south pin
@@ -509,5 +514,8 @@ reruns from its global route.
 
 The ECO stage now stops a route that ends on violations (other than pins
 without access points) and lets make resume it in a fresh session, twice at
-most, from 9_eco_failed.odb (flow/trig_top/top.mk). A fresh ECO first removes
-any stopped route of an earlier build. This has not yet run in a full stage.
+most, from 9_eco_failed.odb (flow/trig_top/top.mk), so that the stage no
+longer stops in global_route. A fresh ECO first removes any stopped route of
+an earlier build. This has not yet run in a full stage, and e2e-2's resume
+shows that a resume need not converge: the cause at the lane edges has to be
+fixed in the top's global route.

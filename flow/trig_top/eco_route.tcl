@@ -150,7 +150,7 @@ for {set attempt 0} {1} {incr attempt} {
   # Free the pins that lost their access points and route again in this session. Stop on any other violations,
   # which make's ECO command then reroutes in a fresh session from 9_eco_failed.odb (ECO_RESUME): rerouted in the
   # session of the stopped route, global_route stopped with "map::at" (e2e-2), while in a fresh session it ran
-  # (top-eco-5-resume, e2e-2's resume).
+  # (top-eco-5-resume, e2e-2-resume). The fresh route converged in top-eco-5-resume but not in e2e-2-resume.
   if {![llength $pins]} {
     return -options $options $message
   }

@@ -211,9 +211,9 @@ Open, each listed in signoff/pending with its figure:
   the global route drops from M7 to M6 in a routing cell that straddles the
   lane's edge. Rerouting those nets in the same session stopped in
   global_route (map::at); the ECO stage now resumes such a route in a fresh
-  session instead, which has not yet run in a full stage. e2e-2's resume had
-  1,435 violations after its first pass when the session's work was landed
-  (e2e-2-resume). The rebuilt top levels have no sign-off, release run or
+  session instead, which has not yet run in a full stage. e2e-2's resume, in
+  a fresh session, made it worse: 330 violations after 12 passes, most of
+  them M1 and M2 spacing away from the five nets (e2e-2-resume). The rebuilt top levels have no sign-off, release run or
   hand-off, and release 1.0 waits on them. A whole rebuild takes longer than
   one working session: the top's ECO route alone took 3 hours.
 
