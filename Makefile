@@ -1,7 +1,8 @@
 # Boracite-TRIG physical design flow
 
 LEVEL ?= trig_lane
-# Threads per level, pinned so that a rerun repeats the routed result
+# Threads per level, pinned so that a rerun repeats the routed result; a level's make file may pin a stage's own
+# count as STAGE_threads
 THREADS ?= $(if $(filter trig_lane,$(LEVEL)),4,8)
 BUILD_ROOT ?= build
 ABSTRACT_SOURCE ?= 4_place
@@ -108,11 +109,11 @@ define stage_rules
 $(BUILD)/$(1).inputs: $(if $($(1)_previous),$(BUILD)/$($(1)_previous)) FORCE | $(BUILD)/logs $(BUILD)/reports
 	@python3 scripts/stamp.py $$@ $$($(1)_inputs) $(if $($(1)_previous),$(BUILD)/$($(1)_previous)) \
 	  --config $(SETTINGS)/config.tcl --names "$$($(1)_settings)" \
-	  --setting "threads $(THREADS)" --setting "tools $$(TOOL_VERSIONS)"
+	  --setting "threads $$(or $$($(1)_threads),$(THREADS))" --setting "tools $$(TOOL_VERSIONS)"
 
 $(BUILD)/$($(1)_output): $(BUILD)/$(1).inputs | $(KIT_LIBS)
-	@echo "$(LEVEL): $(1)"
-	@start=$$$$(date +%s); \
+	@echo "$(LEVEL): $(1) on $$(or $$($(1)_threads),$(THREADS)) threads"
+	@start=$$$$(date +%s); export THREADS=$$(or $$($(1)_threads),$(THREADS)); \
 	$$(or $$($(1)_command),$$(call stage_command,$(1))) > $(BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }; \
 	echo "$(LEVEL): $(1) took $$$$(( $$$$(date +%s) - start )) s"

@@ -25,29 +25,37 @@ mkdir -p "$OUT"
 step() {
   local name="$1"
   shift
+  local start
+  start=$(date +%s)
   echo "signoff: $name started $(date -u +%H:%M:%S)"
   if "$@" > "$OUT/$name.log" 2>&1; then
     echo passed > "$OUT/$name.result"
-    echo "signoff: $name passed $(date -u +%H:%M:%S)"
+    echo "signoff: $name passed $(date -u +%H:%M:%S) after $(( $(date +%s) - start )) s"
   else
     echo failed > "$OUT/$name.result"
-    echo "signoff: $name FAILED $(date -u +%H:%M:%S), last lines:"
+    echo "signoff: $name FAILED $(date -u +%H:%M:%S) after $(( $(date +%s) - start )) s, last lines:"
     tail -15 "$OUT/$name.log"
     return 1
   fi
 }
 
+# Beside the lane's build, which pins its own four threads: the mutant proofs and the reset check, which read RTL only
+(
+  step lane-mutant-proofs make check-mutants check-mutants-selftest
+  step reset-check make check-xprop
+) &
+rtl_side=$!
+
 # Build the lane to its ECO database and write its views from it
 step lane-build make eco gds LEVEL=trig_lane
 step lane-views make views LEVEL=trig_lane ABSTRACT_SOURCE=9_eco
+wait "$rtl_side"
 
 # Beside the top's build: the lane's sign-off, checks and hand-off, then the late change on the closed lane
 # The lane ECO level pins its own thread count, so none is passed.
 (
   step lane-signoff signoff run signoff/trig_lane.toml -j "$SIDE_CORES" "${RECORD[@]}"
   step lane-checks make check-scan check-slvt check-floorplan check-sram-vias check-nco LEVEL=trig_lane
-  step lane-mutant-proofs make check-mutants check-mutants-selftest
-  step reset-check make check-xprop
   step lane-handoff make handoff check-handoff LEVEL=trig_lane
   step lane-eco-source make eco-source
   step lane-eco-build make eco LEVEL=trig_lane_eco

@@ -45,8 +45,15 @@ set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
 # Count budgets from the mean clock arrival
+# Sign-off times each corner in a session of its own and counts from the register nearest that corner's mean. The
+# flow's sessions hold both corners, where at_mean_arrival would take the register nearest both means at once, so
+# the flow names the corner whose session it follows (flow_budget_corner, flow/trig_top/config.tcl).
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+if {[info exists ::flow_budget_corner]} {
+  set outside [flow_reference clk $::flow_budget_corner]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 # Bound the reset
 # rst_n is asynchronous and feeds only the two-flop synchroniser, whose second stage resolves the release.

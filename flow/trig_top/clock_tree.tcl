@@ -144,6 +144,53 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_cl
 }
 set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name==trig_lane"] -filter "name==$macro_clock_pin"]
 
+# The input-stage registers: those that the ports of early_input_ports reach through buffers and inverters alone
+# Sign-off counts each input's budget from the register nearest the mean arrival, timed early, against the capturing
+# register timed late, and the two share only the tree's root: at FF about 36 ps of derate on 360 ps of insertion,
+# plus the capturing register's own lateness, against about 20 ps of input path, so that every sample input took one
+# or two hold buffers (783 routed in e2e-1, 1,579 after the fourth pass's ECO). These registers have about 500 ps
+# of setup slack at their 376 ps input budget, so their leaves aim early_input_offset before the others' target.
+proc input_stage_registers {patterns} {
+  set found [dict create]
+  set front {}
+  foreach pattern $patterns {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]] && [$bterm getIoType] eq "INPUT"} { lappend front [$bterm getNet] }
+    }
+  }
+  if {![llength $front]} {
+    error "cts: no input port matches early_input_ports"
+  }
+  for {set depth 0} {$depth < 12 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+          dict set found [$inst getName] 1
+        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+          foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend next [$other getNet] }
+          }
+        }
+      }
+    }
+    set front [lsort -unique $next]
+  }
+  return $found
+}
+set early_registers [input_stage_registers $early_input_ports]
+set early_pins [lmap pin $flop_pins {
+  expr {[dict exists $early_registers [[[sta::sta_to_db_pin $pin] getInst] getName]] ? $pin : [continue]}
+}]
+set balanced_pins [lmap pin $flop_pins { expr {$pin in $early_pins ? [continue] : $pin} }]
+puts "cts: [llength $early_pins] input-stage registers of [llength $flop_pins], aimed $early_input_offset ps early at SS"
+if {![llength $early_pins]} {
+  error "cts: early_input_ports reach no register"
+}
+
 # Balance the register tree's leaves by delay stages at their heads
 # The tree builder left the top's registers spread over 77 ps at SS on placement estimates, 73 ps among the free
 # registers alone, and no clustering, buffer distance or balance setting changed that by more than 5 ps (trials on
@@ -151,12 +198,24 @@ set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name==trig_lan
 # get a copy of the leaf's driver ahead of them, one stage a round, until every leaf is within half a stage. Each
 # leaf driver is then sized for the mean nearest the target at every corner, the fast corner's target being its
 # median leaf mean. The registers behind clock gates are leaves too, so the gate step below finds little to do.
+# A leaf's input-stage registers form a group of their own, whose target is early_input_offset earlier in the
+# same proportion at every corner; a group's key is its net's name and its class.
 proc leaf_groups {pins} {
   set groups [dict create]
   foreach pin $pins {
-    dict lappend groups [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    set db_pin [sta::sta_to_db_pin $pin]
+    set class [expr {[dict exists $::early_registers [[$db_pin getInst] getName]] ? "early" : "balanced"}]
+    dict lappend groups [list [[$db_pin getNet] getName] $class] $pin
   }
   return $groups
+}
+
+proc group_target {key corner} {
+  set target [dict get $::leaf_targets $corner]
+  if {[lindex $key 1] eq "early"} {
+    set target [expr {$target * (1.0 - $::early_input_offset / [dict get $::leaf_targets ss])}]
+  }
+  return $target
 }
 
 proc leaf_mean {pins corner} {
@@ -175,16 +234,20 @@ proc leaf_driver {net_name} {
 }
 
 set leaf_report {}
+
 set leaf_stages 0
 set leaf_step 0.0
 for {set round 1} {$round <= $leaf_rounds} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set groups [leaf_groups $flop_pins]
-  set means [dict map {net pins} $groups { leaf_mean $pins ss }]
+  set means [dict map {key pins} $groups { leaf_mean $pins ss }]
   set sorted [lsort -real [dict values $means]]
   if {$round == 1} {
-    set leaf_target [lindex $sorted end]
+    set leaf_target [tcl::mathfunc::max {*}[dict values [dict filter $means script {key mean} {
+      expr {[lindex $key 1] eq "balanced"}
+    }]]]
+    set leaf_targets [dict create ss $leaf_target]
   } else {
     # One stage's delay is the median that the previous round's stages added
     set deltas [lsort -real [lmap {net before} $delayed { expr {[dict get $means $net] - $before} }]]
@@ -194,18 +257,19 @@ for {set round 1} {$round <= $leaf_rounds} {incr round} {
     [lindex $sorted 0] [lindex $sorted end] $leaf_target]
   set threshold [expr {$round == 1 ? 10.0 : max(4.0, $leaf_step / 2)}]
   set delayed {}
-  dict for {net mean} $means {
-    if {$leaf_target - $mean <= $threshold} continue
+  dict for {key mean} $means {
+    if {[group_target $key ss] - $mean <= $threshold} continue
+    set net [lindex $key 0]
     set driver [leaf_driver $net]
     if {$driver eq ""} continue
     set master [[$driver getMaster] getName]
     if {![string match BUF* $master]} { set master $clock_buffer }
     lassign [$driver getLocation] x y
-    set pins [dict get $groups $net]
+    set pins [dict get $groups $key]
     insert_buffer -buffer_cell $master -net [get_nets [string map {[ \\[ ] \\]} $net]] -load_pins $pins \
       -location [list [um $x] [um $y]] -buffer_name clk_leaf_delay -net_name clk_leaf_delay
     incr leaf_stages
-    dict set delayed [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getName] $mean
+    dict set delayed [list [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getName] [lindex $key 1]] $mean
   }
   if {![dict size $delayed]} break
 }
@@ -214,11 +278,18 @@ for {set round 1} {$round <= $leaf_rounds} {incr round} {
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set groups [leaf_groups $flop_pins]
-set fast [lsort -real [lmap {net pins} $groups { leaf_mean $pins ff }]]
-set leaf_targets [dict create ss $leaf_target ff [lindex $fast [expr {[llength $fast] / 2}]]]
+set fast [lsort -real [lmap {key pins} $groups { expr {[lindex $key 1] eq "balanced" ? [leaf_mean $pins ff] : [continue]} }]]
+dict set leaf_targets ff [lindex $fast [expr {[llength $fast] / 2}]]
 set leaf_sizes [lmap size $leaf_trim_sizes { string cat BUFx${size}_ASAP7_75t_$suffix }]
 set leaf_resized 0
-dict for {net pins} $groups {
+# A driver whose net holds both classes is sized for its balanced registers
+set net_classes [dict create]
+dict for {key pins} $groups {
+  dict lappend net_classes [lindex $key 0] [lindex $key 1]
+}
+dict for {key pins} $groups {
+  set net [lindex $key 0]
+  if {[llength [dict get $net_classes $net]] > 1 && [lindex $key 1] eq "early"} continue
   set driver [leaf_driver $net]
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
   set name [$driver getName]
@@ -228,7 +299,7 @@ dict for {net pins} $groups {
   foreach cell $leaf_sizes {
     replace_cell $name $cell
     sta::worst_slack_cmd max
-    set error [tcl::mathfunc::max {*}[lmap {corner goal} $leaf_targets { expr {abs([leaf_mean $pins $corner] - $goal)} }]]
+    set error [tcl::mathfunc::max {*}[lmap corner {ss ff} { expr {abs([leaf_mean $pins $corner] - [group_target $key $corner])} }]]
     if {$error < $best_error} {
       set best_error $error
       set best $cell
@@ -239,6 +310,13 @@ dict for {net pins} $groups {
   if {$best ne $original} { incr leaf_resized }
 }
 lappend leaf_report "$leaf_stages leaf delay stages, $leaf_resized leaf drivers resized"
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  set early_mean [dict get [mean_of $early_pins] $corner]
+  set balanced_mean [dict get [mean_of $balanced_pins] $corner]
+  lappend leaf_report [format "%s: %d input-stage registers at a mean of %.1f ps, %.1f ps before the other registers' %.1f ps" \
+    $corner [llength $early_pins] $early_mean [expr {$balanced_mean - $early_mean}] $balanced_mean]
+}
 detailed_placement
 estimate_parasitics -placement
 foreach line $leaf_report {
@@ -285,7 +363,7 @@ proc net_pattern {net} {
 estimate_parasitics -placement
 set gated [dict create]
 set free {}
-foreach pin $flop_pins {
+foreach pin $balanced_pins {
   set gate [clock_gate_of $pin]
   if {$gate eq ""} {
     lappend free $pin
@@ -363,9 +441,9 @@ foreach corner [sta::scenes] {
 
 # Lane flops' mean less the top flops' mean, for each corner
 proc lane_offsets {} {
-  global flop_pins lane_clock_pins lane_latency
+  global balanced_pins lane_clock_pins lane_latency
   estimate_parasitics -placement
-  set top [mean_of $flop_pins]
+  set top [mean_of $balanced_pins]
   set lanes [mean_of $lane_clock_pins]
   return [dict map {corner time} $top { expr {[dict get $lanes $corner] + [dict get $lane_latency $corner] - $time} }]
 }
@@ -480,6 +558,10 @@ report_clock_latency > $build/reports/cts_latency.rpt
 source flow/trig_top/lane_hold.tcl
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+source flow/trig_top/hold_sides.tcl
+set sides_report $build/reports/cts_hold_sides.rpt
+close [open $sides_report w]
+report_line $sides_report "[llength [hold_buffers_to_driver_side $sides_report]] hold buffers moved to their drivers' side of a lane"
 detailed_placement
 if {[catch check_placement message]} {
   write_db $build/5_cts_failed.odb

@@ -32,6 +32,30 @@ proc macro_libs {masters} {
   }]
 }
 
+# Port budgets in the flow's sessions, which hold both corners: from the register that sign-off's session of the
+# hold corner alone takes (flow/sdc/trig_top.sdc). OpenSTA keeps one reference pin for both the minimum and the
+# maximum delay of a port (the second one set replaced the first for both, run ref-test-2), so one corner is
+# chosen: FF, where the hold budgets are tight. Setup at SS then counts from a register a few ps off its own session's,
+# inside setup_margin. A session without FF takes at_mean_arrival, as sign-off does.
+set flow_budget_corner ff
+proc flow_reference {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means $corner]} {
+    return [at_mean_arrival $clock]
+  }
+  set mean [dict get $means $corner]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name $corner]} continue
+    lappend ranked [list [expr {abs([dict get $rising $name $corner] - $mean)}] [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    error "flow_reference: $name reaches no register upright at $corner"
+  }
+  return [list -clock $name -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]]
+}
+
 # Floorplan, frozen with the RTL: two rows of four lanes, 6 um edges, 26 um spine and channels under 12 um
 set die_size {731.376 212.220}
 set core_utilization 0.5
@@ -55,6 +79,15 @@ set min_routing_layer M2
 set max_routing_layer M7
 set routing_adjustment 0.25
 set grt_repair_rounds 2
+# The global router's cell, 15 mean M2 track pitches; the lane edge bands follow its boundaries, and
+# scripts/lane_edge_vias.py reads the grid from the routed database
+set lane_band_cell 0.57
+# The layers that the lane edge bands cover on the edges with the lanes' pins, and the layers whose straps the global
+# router counts at their spacing table's distance (flow/trig_top/lane_view.tcl). With M7's straps widened over the
+# lanes the global route was still removing overflow after 21 extra passes, against 6 with the bands alone and 4
+# with neither (runs grt-band-7, grt-pinless-1, grt-base), so none is.
+set pin_edge_layers {M6}
+set strap_spacing_layers {}
 set critical_nets_percentage 10
 
 # Leave hold on the routed top to an ECO stage
@@ -65,31 +98,26 @@ set finish_hold_repair 0
 set eco_setup_margin 30
 # and its hold target, since one round left 61 sample inputs 1.8 ps short at FF once routed (so_top_eco1)
 set eco_hold_margin 5
-# Route every net again in detail after the ECO's repair, since its touched nets alone did not converge
-set eco_route_all 1
-# Passes of each detailed route in the ECO stage, after which the nets of the violations left are routed again
-# in a fresh session, with their hold buffers beside their drivers. The fourth pass's ECO route stood at 18
-# violations for 64 passes (top-eco-5); e2e-1's and e2e-2's stood at 29 from the 8th pass to the 11th, their later
-# passes single-threaded for about ten minutes each, and e2e-2's ended its 12th at 5. A route of the violations'
-# nets alone went from 326 to 0 in 7 passes (top-eco-5-resume). The top's whole routes ended at 0 in their 10th
-# and 17th passes (top-finish-6, top-finish-e2e).
+# Passes of each detailed route in the ECO stage, which routes only the nets of the cells that it adds, resizes
+# or moves, keeping every other wire. A route that ends on violations is resumed in a fresh session on the nets
+# of the router's report, with their hold buffers beside their drivers. The routes that rerouted every net stood
+# at 29 violations from the 8th pass to the 11th (e2e-1, e2e-2); a route of the violations' nets alone went from
+# 326 to 0 in 7 passes (top-eco-5-resume).
 set eco_route_passes 12
 # Hold target of the Vt swaps at FF alone on the finished ECO database (hold_swap.tcl)
 set hold_swap_margin 2.0
-# Nets that a resumed ECO route routes again besides those of the stopped route's report, with their hold
-# buffers beside their drivers. The names are a given build's: the fourth pass's top-eco-5 had to name net608 and
-# net620, as its report was written over by the next attempt. Each attempt's report is now kept.
-set eco_route_nets {}
-# Pins whose access points the ECO's moved cells took in runs top-eco-2a and top-eco-2b, so their nets are
-# routed again
-set eco_free_pins {u_readout.u_fifo.entry\\[1601\\]$_DFF_P_/SE u_lane4/cfg_wdata[24] u_lane2/cfg_wdata[16]
-  u_merge.row_best\\[7\\]$_DFF_P_/D}
 set min_clock_layer M4
 set clock_rc_layer M5
 set clock_buffers {8 12}
 # Register leaves: rounds of delay stages, and the buffer sizes that trim each leaf to its target
 set leaf_rounds 6
 set leaf_trim_sizes {4 6f 8 12 16f}
+# Input-stage registers, found from these ports, and how much earlier at SS their leaves aim than the others'
+# Their next hops into the lanes had 31.5 ps of hold slack at FF at worst, 40.9 ps at the tenth percentile and
+# 63.4 ps at the median, against the specification's 20 ps margin (e2e-2's routed top, run hop-e2e-2), and 25 ps at
+# SS comes to about 19 ps at FF, so that nine in ten of those hops keep their margin without a buffer.
+set early_input_ports {smp*}
+set early_input_offset 25
 
 # Placement and repair
 set place_density 0.45

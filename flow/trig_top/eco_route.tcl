@@ -2,8 +2,8 @@
 
 # Route again the nets of pins that lost their access points
 # A cell that the repair moves can take the access point of an untouched pin, and detailed_route then stops in its
-# second pass with DRT-1231 (run top-eco-2a, on the pins in eco_free_pins). Those nets are routed again too, and
-# the pins of a further stop are freed in the same way, twice at most.
+# second pass with DRT-1231 (run top-eco-2a). The pins that the router names in those messages have their nets
+# routed again, twice at most in one session.
 proc free_pin_nets {pins report} {
   foreach name $pins {
     set iterm [[ord::get_db_block] findITerm $name]
@@ -109,22 +109,13 @@ proc reroute_stuck_nets {nets report} {
   return [llength $freed]
 }
 
-# A resumed route takes the nets of the stopped route's report and of eco_route_nets, and reroutes them as above
+# A resumed route takes the nets of the stopped route's report and reroutes them as above
 if {[info exists resume_from_failed]} {
   set nets [violation_net_list $build/reports/eco_drc.rpt]
-  foreach name $eco_route_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco: no net $name of eco_route_nets"
-    }
-    lappend nets $net
-  }
   if {![llength $nets]} {
-    error "eco: neither $build/reports/eco_drc.rpt nor eco_route_nets names a net to route again"
+    error "eco: $build/reports/eco_drc.rpt names no net to route again"
   }
   reroute_stuck_nets $nets $report
-} else {
-  free_pin_nets $eco_free_pins $report
 }
 # Cap each detailed route of the stage at eco_route_passes, so that a stalled route ends in the reroute below
 # route_detail is shared with the other stages, so the router's command takes the cap here.

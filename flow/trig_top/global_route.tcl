@@ -11,6 +11,7 @@ foreach pattern $dont_use {
 
 # Let the global router cross the lanes on M7, with the lanes in their routing view
 source flow/trig_top/lane_view.tcl
+source flow/trig_top/hold_sides.tcl
 lane_view_for_routing {ss ff}
 
 # Route the most critical nets first, on the layers of least resistance
@@ -22,33 +23,60 @@ global_route -resistance_aware -critical_nets_percentage $critical_nets_percenta
   -congestion_report_file $build/reports/grt_congestion.rpt
 connect_supplies
 
+# Estimate the routes with the layer RC fitted to a routed top's extraction, and the clock nets with their own
+# The fitted layer RC moves the signal nets' summed estimate little (1.012 to 1.002 of the extracted capacitance,
+# 1.123 to 1.042 of the resistance), but the clock nets' estimate read 1.102 and 1.280 (e2e-2, run rc-fit-e2e-2):
+# the tree's non-default rule spaces them wider. Estimated at the kit's RC, the lane branch read 20% over its
+# extraction and the lanes landed about 13 ps earlier once routed, leaving the lane-to-spine paths that much short
+# of hold at FF (top-finish-e2e). The clock nets' estimate is therefore written with their own layer RC and merged
+# into the signal nets' one, and the merged file is read back.
+proc estimate_global_routes {} {
+  global build
+  source flow/trig_top/clock_layer_rc.tcl
+  estimate_parasitics -global_routing -spef_file $build/grt_clock.spef
+  source flow/trig_top/layer_rc.tcl
+  estimate_parasitics -global_routing -spef_file $build/grt_signal.spef
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    exec python3 scripts/merge_spef.py --signal $build/grt_signal_$corner.spef --clock $build/grt_clock_$corner.spef \
+      --out $build/grt_estimate_$corner.spef
+    read_spef -corner $corner $build/grt_estimate_$corner.spef
+  }
+}
+
 # Time the routes, then repair what they changed
 # Repair on the router's own estimate reroutes after every pass, about 5 minutes each here (run top-grt-2). The
 # estimate is written out and read back instead, so that repair estimates only the nets that it changes, from
 # placement, and the new cells are routed once a round. A second round repairs what that routing changed.
+close [open $build/reports/grt_repair.rpt w]
 for {set round 1} {$round <= $grt_repair_rounds} {incr round} {
-  estimate_parasitics -global_routing -spef_file $build/grt_estimate.spef
+  estimate_global_routes
   report_line $build/reports/grt_repair.rpt [format "round %d: setup WNS at ss %.1f ps, hold WNS at ff %.1f ps" $round \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]]
-  estimate_parasitics -placement
-  foreach corner {ss ff} {
-    read_spef -corner $corner $build/grt_estimate_$corner.spef
-  }
   global_route -start_incremental
   repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  report_line $build/reports/grt_repair.rpt \
+    "[llength [hold_buffers_to_driver_side $build/reports/grt_repair.rpt]] hold buffers moved to their drivers' side of a lane"
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repaired.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/grt_congestion_repaired.rpt
 }
+connect_supplies
+
+# Route every net again from scratch, which must end without overflow
+# The incremental route after a round's repair runs no extra passes against overflow, and with the lane edge bands it
+# ended on one overflowed routing cell in the spine (run s17-grt-2); a whole route removes it as the first one did.
+global_route -resistance_aware -critical_nets_percentage $critical_nets_percentage \
+  -congestion_report_file $build/reports/grt_congestion_final.rpt
 connect_supplies
 
 # Return the lanes to their own view
 lane_view_restore
-estimate_parasitics -global_routing
 read_constraints 1
 source flow/trig_top/lane_hold.tcl
+estimate_global_routes
 
 stage_report grt
 report_line $build/reports/grt.rpt "global route without overflow"

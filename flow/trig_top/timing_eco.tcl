@@ -1,7 +1,7 @@
 # trig_top timing ECO on the routed database
 #
-# Repairs slew, setup and hold on the extracted wires of 8_final, moves only the new and changed cells, and routes
-# again the nets whose pins changed, or every net.
+# Repairs slew, setup and hold on the extracted wires of 8_final, by sizing and Vt swaps first and buffers last,
+# moves only the new and changed cells, and routes again only the nets whose pins changed.
 
 source flow/scripts/load.tcl
 
@@ -70,7 +70,10 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# Sizing and Vt swaps first, which keep every net and its wire, then buffers for what they leave
 repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap
+report_slack $report "sized"
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 source flow/trig_top/hold_sides.tcl
@@ -115,11 +118,12 @@ lane_view_for_routing {ss ff}
 global_route -resistance_aware -congestion_report_file $build/reports/eco_congestion.rpt
 lane_view_restore
 
-# Take the wires off the touched nets, or off every net where eco_route_all is set
-# Routing the touched nets alone among the kept wires stalled at about 772 router violations (top-eco-2b) and
-# stood at 730 in the third pass of top-eco-3, around 1,038 new hold buffers. The route stage routes the whole top
-# clean from its guides.
-set rerouted [expr {$eco_route_all ? [$block getNets] : [dict values $touched]}]
+# Take the wires off the touched nets, keeping every other wire
+# The fourth pass's ECO routed the touched nets alone around 1,038 new hold buffers and stalled at about 772
+# router violations (top-eco-2b, top-eco-3); routing every net again then took three hours and ended on lane-edge
+# shorts (e2e-2). The ECO now starts from a routed top within a few ps, places every hold buffer on its driver's
+# side of the lanes, and routes with the lane edge bands of lane_view.tcl.
+set rerouted [dict values $touched]
 foreach net $rerouted {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

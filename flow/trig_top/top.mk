@@ -50,7 +50,7 @@ check-top-selftest: $(BUILD)/1_synth.v $(BUILD)/3_pdn.odb
 # Build the clock tree with the top's own stage, which gives the lanes an early branch
 # The generic stage hangs every macro's clock pin on a register leaf, which suits the SRAMs only.
 cts_command = $(OPENROAD) flow/trig_top/clock_tree.tcl
-cts_inputs += flow/trig_top/clock_tree.tcl flow/trig_top/lane_hold.tcl scripts/top_clock_latency.tcl \
+cts_inputs += flow/trig_top/clock_tree.tcl flow/trig_top/lane_hold.tcl flow/trig_top/hold_sides.tcl scripts/top_clock_latency.tcl \
   $(BUILD_ROOT)/trig_lane/9_eco.odb $(BUILD_ROOT)/trig_lane/9_eco.spef
 
 # Clock skew and insertion delay of the top and its lanes
@@ -70,11 +70,13 @@ check-top-clock-selftest: $(BUILD)/5_cts.odb | $(KIT_LIBS)
 	grep -E "FAIL|^expect_failure" $(SELFTEST)/logs/clock_check.log
 # Route the top globally with its own stage, which times but doesn't repair
 grt_command = $(OPENROAD) flow/trig_top/global_route.tcl
-grt_inputs += flow/trig_top/global_route.tcl flow/trig_top/lane_hold.tcl
+grt_inputs += flow/trig_top/global_route.tcl flow/trig_top/lane_hold.tcl flow/trig_top/lane_view.tcl flow/trig_top/hold_sides.tcl \
+  flow/trig_top/layer_rc.tcl flow/trig_top/clock_layer_rc.tcl scripts/merge_spef.py
 finish_inputs += flow/trig_top/lane_hold.tcl
-cts_settings += hold_uncertainty lane_hold_margin lane_final hold_buffer_percent leaf_rounds leaf_trim_sizes
+cts_settings += hold_uncertainty lane_hold_margin lane_final hold_buffer_percent leaf_rounds leaf_trim_sizes \
+  early_input_ports early_input_offset
 grt_settings += hold_uncertainty lane_hold_margin hold_buffer_percent dont_use grt_repair_rounds \
-  critical_nets_percentage
+  critical_nets_percentage lane_band_cell pin_edge_layers strap_spacing_layers
 finish_settings += hold_uncertainty lane_hold_margin finish_hold_repair
 
 # Stream the lanes from their routed layout
@@ -92,8 +94,8 @@ eco_command = { { $(OPENROAD) flow/trig_top/timing_eco.tcl || $(eco_resume_comma
   && SWAP_CORNER=ff $(OPENROAD) flow/trig_top/hold_swap.tcl && SWAP_CORNER=ss $(OPENROAD) flow/trig_top/hold_swap.tcl; }
 eco_inputs += flow/trig_top/timing_eco.tcl flow/trig_top/eco_route.tcl flow/trig_top/lane_view.tcl flow/trig_top/lane_hold.tcl \
   flow/trig_top/finish.tcl flow/trig_top/hold_sides.tcl flow/trig_top/hold_swap.tcl
-eco_settings += hold_uncertainty lane_hold_margin hold_buffer_percent dont_use eco_setup_margin eco_hold_margin eco_free_pins \
-  eco_route_all eco_route_nets eco_route_passes hold_swap_margin
+eco_settings += hold_uncertainty lane_hold_margin hold_buffer_percent dont_use eco_setup_margin eco_hold_margin \
+  eco_route_passes hold_swap_margin lane_band_cell pin_edge_layers strap_spacing_layers
 
 # Lane rows, plain channels and aspect ratio of the floorplan
 .PHONY: check-top-floorplan check-top-floorplan-selftest
@@ -129,3 +131,26 @@ eco-resume: | $(KIT_LIBS)
 	  || { tail -30 $(BUILD)/logs/eco_resume.log; exit 1; }
 	rm -f $(BUILD)/9_eco.gds
 	$(MAKE) -o $(BUILD)/9_eco.odb $(BUILD)/9_eco.gds
+
+# Threads of the top's detailed routes, pinned so that they repeat: most of the machine's 15 cores, beside the
+# lane's sign-off and late change, which run at four to eight threads while the top routes (scripts/signoff_all.sh)
+route_threads := 10
+eco_threads := 10
+
+# Fit the global router's layer RC to the routed top's extraction (flow/trig_top/layer_rc.tcl and clock_layer_rc.tcl
+# are this target's output, committed with it), and show that the fit fails on an estimate read as the extraction
+.PHONY: top-layer-rc check-layer-rc-selftest
+LAYER_RC_WORK := $(BUILD)/checks/layer_rc
+top-layer-rc: $(BUILD)/8_final.spef | $(KIT_LIBS)
+	RC_OUT=$(LAYER_RC_WORK) $(OPENROAD) scripts/layer_rc_estimates.tcl > $(BUILD)/logs/layer_rc.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/layer_rc.log; exit 1; }
+	python3 scripts/layer_rc_fit.py --estimates $(LAYER_RC_WORK) --routed $(BUILD)/8_final.spef \
+	  --kit $(FLOW_HOME)/platforms/asap7/setRC.tcl --run "$(LAYER_RC_RUN)" \
+	  --write flow/trig_top/layer_rc.tcl --write-clock flow/trig_top/clock_layer_rc.tcl
+
+check-layer-rc-selftest:
+	test -f $(LAYER_RC_WORK)/M7.spef
+	@echo "selftest: layer RC fit against the M7-only estimate read as the extraction"
+	python3 scripts/expect_failure.py --says tests/cases/layer_rc_bad.says -- \
+	  python3 scripts/layer_rc_fit.py --estimates $(LAYER_RC_WORK) --routed $(LAYER_RC_WORK)/M7.spef \
+	  --kit $(FLOW_HOME)/platforms/asap7/setRC.tcl
