@@ -126,3 +126,18 @@ e2e-2-resume,trig_top,eco,,,,,330,,,make eco-resume on e2e-2's stopped ECO route
 handoff-p4-top-3,trig_top,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_top on the fourth pass's databases with one SDC per mode and corner (scripts of 1ffacab): check_handoff PASS 29 views and 6 SDCs; the func SDCs equal those of hcmp-p4c
 handoff-p4-top-eco-3,trig_top_eco,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_top_eco on the fourth pass's databases with one SDC per mode and corner: check_handoff PASS 29 views and 6 SDCs
 ci-dry-6,all,ci,,,,,,,,.ci/run on a clean clone of e66feb5 with an empty HOME: 16 of 16 steps passed
+hop-e2e-2,trig_top,finish,,,,,,,,sta at FF on e2e-2's routed top (8_final and its SPEF; clean clone at 1ffacab): the 1032 sample registers' next hops; into the lanes hold slack 31.5 ps worst 40.9 ps at the tenth percentile 63.4 ps median; to the next scan register -8.8 ps worst 17.4 ps median; into the sample registers -9.3 ps worst
+rc-fit-e2e-2,trig_top,grt,,,,,,,,scripts/layer_rc_estimates.tcl on e2e-2's 6_grt and scripts/layer_rc_fit.py against its 8_final.spef: 18275 signal nets; estimate over extraction capacitance sum 1.012 at the kit's RC and 1.002 fitted (median 1.184 and 1.135); resistance sum 1.123 and 1.042; 275 clock nets capacitance 1.102 resistance 1.280; lane branch capacitance 1.196; clock weights 0.907 and 0.781; wrote flow/trig_top/layer_rc.tcl and clock_layer_rc.tcl
+grt-base,trig_top,grt,,,,0,,,,plain global route of e2e-2's 5_cts on 4 threads without the lane edge bands: 4 extra passes against overflow; 2 min 04 s; no overflow
+grt-band-1,trig_top,grt,,,,,,,,plain global route of e2e-2's 5_cts with bands on M1 to M6 at every lane edge and every strap on M5 to M7 widened by its spacing table along its length (2193 blockages): still removing overflow after 22 extra passes; stopped
+grt-strap-1,trig_top,grt,,,,,,,,plain global route of e2e-2's 5_cts with the straps on M5 to M7 widened by their spacing table along their length alone: still removing overflow after 26 extra passes; stopped
+grt-pinless-1,trig_top,grt,,,,0,,,,plain global route of e2e-2's 5_cts with bands at the lane edges without pins alone (straddling and outer cell; 144 blockages): 6 extra passes; 2 min 35 s; no overflow; layer changes left in the cells at the pin edges and 6 at u_lane2's east edge where the lane's obstructions stop short of its edge
+grt-pinned-1,trig_top,grt,,,,,,,,plain global route of e2e-2's 5_cts with bands on M2 M3 M4 M6 at the pin edges alone: still removing overflow after 16 extra passes; stopped
+grt-band-7,trig_top,grt,,,,,,,,plain global route of e2e-2's 5_cts with bands at the edges without pins (with the inner cell) and the M7 straps widened over the lanes alone: still removing overflow after 21 extra passes; stopped
+lane-edge-e2e-2,trig_top,grt,,,,,,,,scripts/lane_edge_vias.py on e2e-2's guides: 6_grt FAIL 348 layer changes in the routing cells at a lane edge (412 pin access and 421 at the pin edges not judged); the ECO route's 9_eco_failed FAIL 355 with net7740 and net3588 among them
+ref-test-2,trig_top,cts,,,,,,,,sta on e2e-2's 5_cts: a port's maximum input delay set from one reference register and its minimum from another with -add_delay: both the minimum and the maximum then counted from the second register (OpenSTA keeps one reference pin per port delay)
+cts-s17-1,trig_top,cts,,,,,,,,tree stage of the rebuilt top in the scratch tree s17 on e2e-2's lanes with the input-stage leaf groups (25 ps early at SS) and the FF budget reference: sample registers' leaves the latest (469.5 ps at SS) so they came 15.7 ps early at SS and 1.4 ps late at FF; other leaves balanced to 440.0 ps with 840 delay stages (e2e-2 472.8 ps and 1466); 852 hold buffers (e2e-2 1001) 284 on sample inputs (340); 17610 standard cells
+cts-s17-2,trig_top,cts,,,,,,,,trial of cts-s17-1 that moved each late group of sample registers onto the net feeding its leaf's driver (673 pins): other leaves' latest rose to 531.9 ps at SS with 2637 delay stages and the sample registers ended 20.7 ps late at FF; taken out
+s17-grt-2,trig_top,grt,,,,1,,,,global route stage of s17 with the lane edge bands and the fitted layer RC (before the clock nets' own RC): the incremental route after the first repair round ended with GRT-0116 on one routing cell in the middle of the spine (capacity 19 use 20)
+s17-grt-3,trig_top,grt,0.0,0.0,-0.2,0,,154195,18158,global route stage of s17 (flow of 2ff362c): estimates merged from the fitted signal RC and the clock nets' own RC; rounds +10.5/-11.2 then +20.9/-35.8 ps (SS setup/FF hold); a whole route at the end without overflow; 1275 hold buffers (sample inputs 342 against 783 in e2e-1); lane_edge_vias PASS (0 judged; 384 pin access; 540 at the pin edges not judged); 348 s on 8 threads
+ci-dry-9,all,ci,,,,,,,,.ci/run on a clean clone of 2ff362c with an empty HOME and THREADS=4: 16 of 16 steps passed

@@ -78,7 +78,8 @@ step top-signoff signoff run signoff/trig_top.toml -j "$CORES" "${RECORD[@]}" &
 top_signoff=$!
 step top-eco-signoff signoff run signoff/trig_top_eco.toml -j "$CORES" "${RECORD[@]}" &
 top_eco_signoff=$!
-step top-checks make check-scan check-slvt check-top-clock check-top-floorplan LEVEL=trig_top
+step top-checks make check-scan check-slvt check-top-clock check-top-floorplan check-lane-edges check-lane-edges-selftest \
+  LEVEL=trig_top
 step flat-timing make check-flat
 step eco-flat-timing make check-flat FLAT_LANE_LEVEL=trig_lane_eco FLAT_TOP_LEVEL=trig_top_eco
 step top-handoff make handoff check-handoff LEVEL=trig_top

@@ -154,3 +154,18 @@ check-layer-rc-selftest:
 	python3 scripts/expect_failure.py --says tests/cases/layer_rc_bad.says -- \
 	  python3 scripts/layer_rc_fit.py --estimates $(LAYER_RC_WORK) --routed $(LAYER_RC_WORK)/M7.spef \
 	  --kit $(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# Layer changes of the global route in the routing cells at the lanes' edges, and the check failing on a global route
+# of the same tree without the lane edge bands
+.PHONY: check-lane-edges check-lane-edges-selftest
+check-lane-edges: $(BUILD)/6_grt.odb
+	$(OPENROAD_PYTHON) scripts/lane_edge_vias.py --odb $< --report $(BUILD)/reports/lane_edge_vias.txt \
+	  --pin-edge-layers $(shell tclsh <<< 'source flow/trig_top/config.tcl; puts $$pin_edge_layers')
+
+check-lane-edges-selftest: $(BUILD)/5_cts.odb | $(KIT_LIBS)
+	mkdir -p $(SELFTEST)/logs
+	@echo "selftest: lane edge check against a global route without the lane edge bands"
+	BAD_ODB=$(SELFTEST)/grt_no_bands.odb $(OPENROAD) tests/cases/top_grt_no_bands.tcl > $(SELFTEST)/logs/grt_no_bands.log 2>&1 \
+	  || { tail -20 $(SELFTEST)/logs/grt_no_bands.log; exit 1; }
+	python3 scripts/expect_failure.py --says tests/cases/top_grt_no_bands.says -- \
+	  $(OPENROAD_PYTHON) scripts/lane_edge_vias.py --odb $(SELFTEST)/grt_no_bands.odb
