@@ -2,8 +2,9 @@
 
 LEVEL ?= trig_lane
 # Threads per level, pinned so that a rerun repeats the routed result; a level's make file may pin a stage's own
-# count as STAGE_threads
-THREADS ?= $(if $(filter trig_lane,$(LEVEL)),4,8)
+# count as STAGE_threads. The lane built on 8 threads gave the same netlist, routed DEF, ECO DEF and SPEF byte for byte
+# as on 4, in 47 minutes against 75 (runs lane8-1 and empty-lane-1).
+THREADS ?= 8
 BUILD_ROOT ?= build
 ABSTRACT_SOURCE ?= 4_place
 

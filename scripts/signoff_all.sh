@@ -39,7 +39,7 @@ step() {
   fi
 }
 
-# Beside the lane's build, which pins its own four threads: the mutant proofs and the reset check, which read RTL only
+# Beside the lane's build on its eight threads: the mutant proofs and the reset check, which read RTL only
 (
   step lane-mutant-proofs make check-mutants check-mutants-selftest
   step reset-check make check-xprop

@@ -104,6 +104,9 @@ set eco_hold_margin 5
 # at 29 violations from the 8th pass to the 11th (e2e-1, e2e-2); a route of the violations' nets alone went from
 # 326 to 0 in 7 passes (top-eco-5-resume).
 set eco_route_passes 12
+# Passes of the top's whole detailed route, after which the violations' nets are routed again in a fresh session:
+# e2e-2's route reached none in its 17th pass, s17's stood at one from its 15th to its 28th
+set route_passes 20
 # Hold target of the Vt swaps at FF alone on the finished ECO database (hold_swap.tcl)
 set hold_swap_margin 2.0
 set min_clock_layer M4

@@ -8,7 +8,7 @@ LANE_VIEWS := $(BUILD_ROOT)/trig_lane/views
 LANE_VIEW_FILES := $(LANE_VIEWS)/trig_lane.lef $(foreach corner,ss ff tt,$(LANE_VIEWS)/trig_lane_$(corner).lib)
 
 $(LANE_VIEW_FILES):
-	$(MAKE) LEVEL=trig_lane THREADS=4 views
+	$(MAKE) LEVEL=trig_lane THREADS=8 views
 
 # Redo every stage when a view changes
 $(foreach stage,$(STAGES),$(eval $(stage)_inputs += $(LANE_VIEW_FILES) flow/trig_top/pin_order.txt))
@@ -169,3 +169,9 @@ check-lane-edges-selftest: $(BUILD)/5_cts.odb | $(KIT_LIBS)
 	  || { tail -20 $(SELFTEST)/logs/grt_no_bands.log; exit 1; }
 	python3 scripts/expect_failure.py --says tests/cases/top_grt_no_bands.says -- \
 	  $(OPENROAD_PYTHON) scripts/lane_edge_vias.py --odb $(SELFTEST)/grt_no_bands.odb
+
+# Cap the detailed route at route_passes and route the violations' nets again in a fresh session where it stops
+route_command = { $(OPENROAD) flow/scripts/route.tcl || $(OPENROAD) flow/trig_top/route_resume.tcl; }
+route_inputs += flow/trig_top/route_resume.tcl flow/trig_top/reroute.tcl flow/trig_top/lane_view.tcl
+route_settings += route_passes lane_band_cell pin_edge_layers strap_spacing_layers
+eco_inputs += flow/trig_top/reroute.tcl

@@ -15,10 +15,10 @@ export LANE_ECO
 LANE_ECO_VIEWS := $(LANE_ECO)/views/trig_lane.lef $(foreach corner,ss ff tt,$(LANE_ECO)/views/trig_lane_$(corner).lib)
 
 $(LANE_ECO_VIEWS):
-	$(MAKE) LEVEL=trig_lane_eco THREADS=4 eco-views
+	$(MAKE) LEVEL=trig_lane_eco THREADS=8 eco-views
 
 $(abspath $(LANE_ECO)/9_eco.gds):
-	$(MAKE) LEVEL=trig_lane_eco THREADS=4 eco
+	$(MAKE) LEVEL=trig_lane_eco THREADS=8 eco
 
 # Take the closed top with the ECO lane's views
 eco_previous :=

@@ -1,0 +1,26 @@
+# trig_top: route again the nets of a detailed route that stopped on violations, in a fresh session
+#
+# Takes 7_route_failed.odb and the nets of reports/route_drc.rpt, moves their hold buffers beside their drivers,
+# routes those nets globally with the lanes in their routing view and in detail again, keeping every other wire,
+# and writes 7_route.odb. Rerouting in the session of the stopped route stopped global_route with "map::at"
+# (e2e-2), so this is a session of its own.
+
+source flow/scripts/load.tcl
+load_stage 7_route_failed.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set ::flow_scan_free 1
+read_constraints 1
+source flow/trig_top/reroute.tcl
+
+set report $build/reports/route.rpt
+file copy -force $build/reports/route_drc.rpt $build/reports/route_drc_stopped.rpt
+set nets [violation_net_list $build/reports/route_drc.rpt]
+if {![llength $nets]} {
+  error "route resume: $build/reports/route_drc.rpt names no net to route again"
+}
+report_line $report "route resume: [llength $nets] nets of the stopped route's violations"
+reroute_stuck_nets $nets $report
+cap_detailed_route $route_passes
+route_detail route $report 7_route_failed.odb
+write_stage 7_route.odb

@@ -234,9 +234,9 @@ in `$FLOW_HOME/platforms/asap7`.
 | `make views LEVEL=trig_lane` | Writes the lane's LEF and Liberty views for the top, one corner a session |
 | `make eco LEVEL=trig_lane` | Runs the lane on to its clock ECO database and GDS |
 | `make gds LEVEL=trig_top` | Runs the top to its routed database and GDS on the lane's views |
-| `make eco LEVEL=trig_top` | Repairs the routed top on its extracted wires, moves hold buffers that stand across a lane from their drivers beside them, routes every net again in detail for at most 12 passes (then, twice at most in a fresh session, the nets of any violations left, with their hold buffers beside their drivers), swaps Vt where hold misses at FF timed alone, and writes 9_eco and its GDS, which sign-off reads |
+| `make eco LEVEL=trig_top` | Repairs the routed top on its extracted wires, by sizing and Vt swaps before buffers, moves hold buffers that stand across a lane from their drivers beside them, routes only the nets of the changed cells again for at most 12 passes (then, twice at most in a fresh session, the nets of any violations left, with their hold buffers beside their drivers), swaps Vt where hold misses at FF timed alone, and writes 9_eco and its GDS, which sign-off reads |
 | `make eco-hold-swap LEVEL=trig_top` | The ECO stage's last step alone, for a database that eco-resume finished: mends hold misses at FF, timed alone as sign-off times it, by Vt swaps of the same footprint, checks setup at SS alone, and streams the GDS again |
-| `make eco-resume LEVEL=trig_top` | Continues an ECO whose detailed route stopped on violations, from 9_eco_failed.odb: moves the hold buffers of the report's nets and of eco_route_nets beside their drivers, routes those nets globally and in detail again, keeping every other wire |
+| `make eco-resume LEVEL=trig_top` | Continues an ECO whose detailed route stopped on violations, from 9_eco_failed.odb: moves the hold buffers of the report's nets beside their drivers, routes those nets globally and in detail again, keeping every other wire |
 | `make eco LEVEL=trig_lane_eco` | Applies the late change to the closed lane: synthesizes the patched RTL, copies the changed cones in, places, repairs and routes them |
 | `make eco-views LEVEL=trig_lane_eco` | Writes the ECO lane's LEF and Liberty views for the top ECO level |
 | `make eco LEVEL=trig_top_eco` | Takes the closed top unchanged with the ECO lane's views and layout |
@@ -248,12 +248,16 @@ in `$FLOW_HOME/platforms/asap7`.
 | `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off command and the project's checks (hours, outside CI); with `SIGNOFF_RECORD=1` the command's runs write their figures to runs/signoff.csv |
 | `make check-scan check-xprop check-slvt check-flat check-nco` | The project's own checks (scan shift, four-state reset, SLVT share, flat timing, NCO registers) |
 | `make check-top-clock LEVEL=trig_top` | Clock means and spread of the top and its lanes |
+| `make check-lane-edges LEVEL=trig_top` | Layer changes of the top's global route in the routing cells at the lanes' edges (`check-lane-edges-selftest` routes without the lane edge bands and sees it fail) |
+| `make top-layer-rc LEVEL=trig_top LAYER_RC_RUN=NAME` | Fits the global route's layer RC, and the clock nets' own, to the routed top's extraction and writes flow/trig_top/layer_rc.tcl and clock_layer_rc.tcl (`check-layer-rc-selftest` sees the fit fail on an estimate read as the extraction) |
+| `openroad -python scripts/route_demand.py --odb DB` | The global route's use of the tracks in the top's spine, channels and pin strips, from its guides |
 | `openroad -python scripts/hold_classes.py DB` | Counts a top database's hold buffers by path class |
 | `make check-top-floorplan LEVEL=trig_top` | Lane rows and orientations, plain channels at most 12 um, aspect about 3.5:1 |
 | `signoff run signoff/trig_lane.toml` | The sign-off command at one level |
 
 Results go to build/, which can be a link to a cache folder. Stages are redone
 when the content of their inputs changes.
-Each level runs at its own thread count (4 for the lane, 8 for the top),
-which is part of every stage's stamp, so that a rebuild repeats the routed
-results.
+Each level runs at a pinned thread count (8, and 10 for the top's detailed
+routes), which is part of every stage's stamp, so that a rebuild repeats the
+routed results. The lane's results are the same byte for byte on 4 and 8
+threads (lane8-1).
