@@ -141,3 +141,7 @@ cts-s17-2,trig_top,cts,,,,,,,,trial of cts-s17-1 that moved each late group of s
 s17-grt-2,trig_top,grt,,,,1,,,,global route stage of s17 with the lane edge bands and the fitted layer RC (before the clock nets' own RC): the incremental route after the first repair round ended with GRT-0116 on one routing cell in the middle of the spine (capacity 19 use 20)
 s17-grt-3,trig_top,grt,0.0,0.0,-0.2,0,,154195,18158,global route stage of s17 (flow of 2ff362c): estimates merged from the fitted signal RC and the clock nets' own RC; rounds +10.5/-11.2 then +20.9/-35.8 ps (SS setup/FF hold); a whole route at the end without overflow; 1275 hold buffers (sample inputs 342 against 783 in e2e-1); lane_edge_vias PASS (0 judged; 384 pin access; 540 at the pin edges not judged); 348 s on 8 threads
 ci-dry-9,all,ci,,,,,,,,.ci/run on a clean clone of 2ff362c with an empty HOME and THREADS=4: 16 of 16 steps passed
+lane8-1,trig_lane,eco,,,,,0,14320,,make eco gds LEVEL=trig_lane THREADS=8 in a clean clone of c4153b7 with an empty build folder: 2805 s (route 1349 s and finish 1226 s against 2245 s and 2003 s on 4 threads in empty-lane-1); 1_synth.v 8_final.def 9_eco.def byte-equal to e2e-2's lane and 9_eco.spef equal but for its date
+so-lane8,trig_lane,signoff,4.0,,3.8,,0,14320,,signoff run on lane8-1's lane: SIGNOFF PASS 29; setup +3.967 ps hold +3.787 ps power 30.606 mW; the figures of rec-e2e-lane
+s17-route,trig_top,route,,,,,0,154195,,route stage of s17 on s17-grt-3 (generic stage without a pass cap; 10 threads): 14258 3162 2455 309 195 162 98 31 16 16 14 14 3 3 then 1 from the 15th pass to the 30th (3 in the 25th) and 0 in the 31st; 9781 s
+s17-finish,trig_top,finish,0.1,0.0,-25.7,0,0,154195,18158,finish stage of s17 on s17-route: setup +0.1 ps at SS; hold -25.7 ps at FF (TNS -946.0 ps) and -6.2 ps at SS; worst hold paths lane-to-spine into u_merge.pair_best from u_lane5 and u_lane4 with the 20 ps lane margin, then scan hops between sample registers and sample inputs; 56 s

@@ -206,3 +206,77 @@ Standard cells               19,193                  18,158
 
 The second round's -35.8 ps at FF is the first estimate with the clock nets'
 own RC after the repair's incremental route; its repair took it to -0.2 ps.
+
+Detailed route and finish
+-------------------------
+
+The route stage ran on s17-grt-3 on 10 threads, without a pass cap (run
+s17-route, 163 minutes):
+
+.. code-block:: none
+
+   [INFO DRT-0199]   Number of violations = 14258.     first pass
+   ... 3162, 2455, 309, 195, 162, 98, 31, 16, 16, 14, 14, 3, 3
+   [INFO DRT-0199]   Number of violations = 1.        15th to 30th pass (3 in the 25th)
+   [INFO DRT-0199]   Number of violations = 0.        31st pass
+
+No pass after the 15th gained anything but the last violation, so the route
+stage now stops at 20 passes and make routes the nets of the violations left
+again in a fresh session, with their hold buffers beside their drivers
+(flow/trig_top/route_resume.tcl, sharing flow/trig_top/reroute.tcl with the
+ECO). That resume has run only on e2e-2's stopped ECO route, stopped by hand
+in its first pass (run rr-test-1), not yet in a route stage.
+
+On the extracted wires (s17-finish) setup met at SS (+0.1 ps, against
+-13.7 ps in e2e-2), but hold at FF read -25.7 ps (TNS -946 ps, about the same
+as e2e-2's), against -0.2 ps at the end of the global route stage. The worst
+paths run from u_lane5 and u_lane4 into u_merge.pair_best with the 20 ps lane
+margin, then scan hops between sample registers and the sample inputs. On the
+worst one the launch moved 10.6 ps later once routed, and the capture 38.7 ps:
+
+=========================================== ================ ================
+Clock arrival at FF (ps)                    Global route,    Routed,
+                                            merged estimate  extracted
+=========================================== ================ ================
+u_lane4 to u_lane7 clk pins                 175.4 to 175.9   187.8 to 189.1
+u_lane0 to u_lane3 clk pins                 177.7 to 177.8   192.4 to 193.0
+u_merge.pair_best[41] clock pin (latest)    352.1            390.8
+=========================================== ================ ================
+
+The clock nets' fitted RC is a sum over all of them, and the estimate over the
+extraction spreads from 0.99 to 4.1 (tenth to ninetieth percentile) per net,
+so one weight can't place a given leaf. A register tree leaf in the spine
+arrived 38.7 ps later routed than estimated. The routed clock, not the signal
+estimate, is what the global route's hold repair still misses; the next step
+is to route the clock nets before the signal repair, or to time that repair on
+the clock nets' own routed wires.
+
+Stage times
+-----------
+
+Each stage prints its wall time, and the full run prints each step's. The
+lane built on 8 threads gave the same netlist, routed DEF, ECO DEF and SPEF
+byte for byte as on 4 (lane8-1 against empty-lane-1), and sign-off the same
+figures (so-lane8), so every level now builds on 8 threads, the top's detailed
+routes on 10. The mutant proofs and the reset check, which read RTL only, run
+beside the lane's build.
+
+================ ============================ ============================
+Stage            Lane, 4 threads              Lane, 8 threads (lane8-1);
+                 (empty-lane-1)               top on e2e-2's lanes (s17)
+================ ============================ ============================
+synth            20 s                         16 s; top not run
+floorplan, pdn   14 s                         11 s; 13 s
+place            93 s                         75 s; 51 s
+cts              48 s                         43 s; 338 s
+grt              46 s                         40 s; 348 s
+route            2245 s                       1349 s; 9781 s (31 passes)
+finish           2003 s                       1226 s; 56 s
+eco, gds         30 s                         29 s; see the ECO
+Whole level      about 75 min                 47 min; not finished
+================ ============================ ============================
+
+At these figures one make signoff from an empty folder takes about 47
+minutes of lane, 12 of top stages to global route, 2 h 45 of top route and
+the ECO and sign-off after it, so it does not yet fit five hours: the top's
+route is the step to cut.

@@ -202,20 +202,22 @@ Open, each listed in signoff/pending with its figure:
   did not help: lanes -12.8 to -23.5 ps at SS, top flops 62.7 ps at SS and
   47.6 ps at FF (clock-e2e-finish). Sign-off and flat timing of the fourth
   pass pass with its offsets; no replacement bound has been derived.
-* One make signoff end to end, and release 1.0. The run e2e-2 started from a
-  build folder that held the lane and the top up to its finish from the same
-  flow, and passed every lane step but the reset check, which stopped at
-  compile (fixed since, xprop-fifo-1). The top's ECO route stood at 29
-  violations from its 8th pass to its 11th, as in e2e-1, and ended its 12th
-  at 5: M6 shorts 2 um inside the south edges of u_lane2 and u_lane6, where
-  the global route drops from M7 to M6 in a routing cell that straddles the
-  lane's edge. Rerouting those nets in the same session stopped in
-  global_route (map::at); the ECO stage now resumes such a route in a fresh
-  session instead, which has not yet run in a full stage. e2e-2's resume, in
-  a fresh session, made it worse: 330 violations after 12 passes, most of
-  them M1 and M2 spacing away from the five nets (e2e-2-resume). The rebuilt top levels have no sign-off, release run or
-  hand-off, and release 1.0 waits on them. A whole rebuild takes longer than
-  one working session: the top's ECO route alone took 3 hours.
+* One make signoff end to end, and release 1.0. e2e-2's top ECO route ended
+  on five M6 shorts where the global route dropped from M7 to M6 in a routing
+  cell that straddles a lane's edge, and its resume on 330 (e2e-2-resume). The
+  flow now keeps layer changes out of those cells (make check-lane-edges: PASS
+  on the new global route, FAIL on e2e-2's guides), gives the sample registers
+  leaves of their own, times the flow's port budgets from sign-off's FF
+  reference, estimates the global route at a layer RC fitted to e2e-2's
+  extraction, caps the top's detailed route at 20 passes with a resume, and
+  routes only the ECO's changed nets (runs/top-convergence.rst). Rebuilt from
+  its floorplan on e2e-2's lanes (runs s17-*), the top routed to no violations
+  in 31 passes (163 minutes) with setup met at SS, but hold read -25.7 ps at FF:
+  the routed register tree's leaves arrive up to 38.7 ps later than the global
+  route estimated, so its ECO changed 808 cells, not the fewer than 200 aimed
+  at, and its route had not ended when this was written. No run of this flow
+  has a sign-off at the top levels, and release 1.0 waits on one make signoff
+  at one commit.
 
 The sign-off command's checks are its own; where the project checks a target
 that the command does not measure, the script is named in the table above.
