@@ -145,3 +145,5 @@ lane8-1,trig_lane,eco,,,,,0,14320,,make eco gds LEVEL=trig_lane THREADS=8 in a c
 so-lane8,trig_lane,signoff,4.0,,3.8,,0,14320,,signoff run on lane8-1's lane: SIGNOFF PASS 29; setup +3.967 ps hold +3.787 ps power 30.606 mW; the figures of rec-e2e-lane
 s17-route,trig_top,route,,,,,0,154195,,route stage of s17 on s17-grt-3 (generic stage without a pass cap; 10 threads): 14258 3162 2455 309 195 162 98 31 16 16 14 14 3 3 then 1 from the 15th pass to the 30th (3 in the 25th) and 0 in the 31st; 9781 s
 s17-finish,trig_top,finish,0.1,0.0,-25.7,0,0,154195,18158,finish stage of s17 on s17-route: setup +0.1 ps at SS; hold -25.7 ps at FF (TNS -946.0 ps) and -6.2 ps at SS; worst hold paths lane-to-spine into u_merge.pair_best from u_lane5 and u_lane4 with the 20 ps lane margin, then scan hops between sample registers and sample inputs; 56 s
+rr-test-1,trig_top,route,,,,,,,,flow/trig_top/route_resume.tcl on e2e-2's stopped ECO database (e2e2 9_eco_failed as 7_route_failed and its report): 2 nets (net7740 net3588) rerouted globally with the lane edge bands and freed; the detailed route's first pass stood at 170 violations at 30% when the run was stopped by hand to free memory for s17's ECO
+ci-dry-10,all,ci,,,,,,,,.ci/run on a clean clone of 2e6e3da with an empty HOME and THREADS=4: 16 of 16 steps passed

@@ -6,6 +6,11 @@
 # (e2e-2), so this is a session of its own.
 
 source flow/scripts/load.tcl
+# Take only a stopped route of this run, newer than the global route that it started from
+set stopped $::env(BUILD)/7_route_failed.odb
+if {![file exists $stopped] || [file mtime $stopped] < [file mtime $::env(BUILD)/6_grt.odb]} {
+  error "route resume: no stopped route newer than 6_grt.odb"
+}
 load_stage 7_route_failed.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
