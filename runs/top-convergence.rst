@@ -251,6 +251,30 @@ estimate, is what the global route's hold repair still misses; the next step
 is to route the clock nets before the signal repair, or to time that repair on
 the clock nets' own routed wires.
 
+The ECO on the routed top
+-------------------------
+
+The ECO stage (s17-eco) read +0.1 ps of setup at SS and -25.7 ps of hold at
+FF. Sizing and Vt swaps took setup to +30.3 ps with 185 new instances, all of
+them from the slew repair, and the hold repair then took hold to +5.0 ps
+before routing: 808 new or resized cells in all, not the fewer than 200 aimed
+at, and no hold buffer across a lane. Routing only the 1,579 nets of those
+cells among the kept wires went:
+
+.. code-block:: none
+
+   [INFO DRT-0199]   Number of violations = 7430.     first pass
+   [INFO DRT-0199]   Number of violations = 962.
+   [INFO DRT-0199]   Number of violations = 8299.
+   [INFO DRT-0199]   Number of violations = 1819.
+
+The run was stopped in its fifth pass when this record was written, so the
+ECO's own route does not converge yet and its database has no sign-off.
+e2e-2's ECO, which routed every net again, went down at its third pass
+(15,012, 3,520, 2,365, 272, ...); routing only the changed nets rises there.
+Both point back at the size of the ECO: the routed clock, not the route, is
+what has to come closer to the global route's estimate.
+
 Stage times
 -----------
 

@@ -215,7 +215,8 @@ Open, each listed in signoff/pending with its figure:
   in 31 passes (163 minutes) with setup met at SS, but hold read -25.7 ps at FF:
   the routed register tree's leaves arrive up to 38.7 ps later than the global
   route estimated, so its ECO changed 808 cells, not the fewer than 200 aimed
-  at, and its route had not ended when this was written. No run of this flow
+  at, and its route of the changed nets went 7,430, 962, 8,299 and 1,819
+  violations in its first four passes (s17-eco, stopped). No run of this flow
   has a sign-off at the top levels, and release 1.0 waits on one make signoff
   at one commit.
 
