@@ -255,8 +255,8 @@ The ECO on the routed top
 -------------------------
 
 The ECO stage (s17-eco) read +0.1 ps of setup at SS and -25.7 ps of hold at
-FF. Sizing and Vt swaps took setup to +30.3 ps with 185 new instances, all of
-them from the slew repair, and the hold repair then took hold to +5.0 ps
+FF. The slew repair and the sizing and Vt swaps together took setup to
++30.3 ps and added 185 instances, and the hold repair then took hold to +5.0 ps
 before routing: 808 new or resized cells in all, not the fewer than 200 aimed
 at, and no hold buffer across a lane. Routing only the 1,579 nets of those
 cells among the kept wires went:
