@@ -148,3 +148,4 @@ s17-finish,trig_top,finish,0.1,0.0,-25.7,0,0,154195,18158,finish stage of s17 on
 rr-test-1,trig_top,route,,,,,,,,flow/trig_top/route_resume.tcl on e2e-2's stopped ECO database (e2e2 9_eco_failed as 7_route_failed and its report): 2 nets (net7740 net3588) rerouted globally with the lane edge bands and freed; the detailed route's first pass stood at 170 violations at 30% when the run was stopped by hand to free memory for s17's ECO
 ci-dry-10,all,ci,,,,,,,,.ci/run on a clean clone of 2e6e3da with an empty HOME and THREADS=4: 16 of 16 steps passed
 s17-eco,trig_top,eco,30.3,,5.0,,1819,154195,,ECO stage of s17 on s17-finish (10 threads): before setup +0.1 ps at SS and hold -25.7 ps at FF; after sizing and Vt swaps +30.3 ps; after hold repair +30.3 and +5.0 ps before routing; 808 new or resized cells and 1579 nets routed again among the kept wires; 0 hold buffers across a lane; the detailed route went 7430 962 8299 1819 in its first four passes and was stopped in its fifth when the session landed
+ci-dry-11,all,ci,,,,,,,,.ci/run on a clean clone of 65a42f7 with an empty HOME and THREADS=4: 16 of 16 steps passed
