@@ -11,7 +11,7 @@ FLAT_TIMING = BUILD_ROOT=$(BUILD_ROOT) THREADS=$(THREADS) FLAT_ESTIMATE=$(FLAT_E
 
 .PHONY: check-scan check-xprop check-slvt check-flat check-nco
 .PHONY: check-scan-selftest check-xprop-selftest check-slvt-selftest check-flat-selftest check-nco-selftest
-.PHONY: checks-selftest
+.PHONY: checks-selftest check-budgets check-budgets-cases check-budgets-selftest
 
 # Scan shift; at the top, the lane's own chains first
 check-scan: | $(KIT_LIBS)
@@ -34,7 +34,33 @@ check-nco:
 check-flat: | $(KIT_LIBS)
 	$(FLAT_TIMING)
 
+# The lane budget split against what each level takes at SS: the lane's ports on its database, the lanes' pins on
+# the top's; BUDGET_LANE and BUDGET_TOP name the levels (trig_lane_eco and trig_top_eco for the late change)
+BUDGET_LANE ?= trig_lane
+BUDGET_TOP ?= trig_top
+BUDGET_WORK = $(BUILD_ROOT)/$(BUDGET_TOP)/checks/budgets
+port_sides = LEVEL=$(1) BUILD=$(BUILD_ROOT)/$(1) LANE_ECO=$(BUILD_ROOT)/trig_lane_eco CORNER=ss \
+  SIDES_ODB=$(BUILD_ROOT)/$(1)/9_eco.odb SIDES_SPEF=$(BUILD_ROOT)/$(1)/9_eco.spef SIDES_OUTPUT=$(BUDGET_WORK)/$(1)_ss.txt \
+  $(OPENROAD) scripts/port_sides.tcl > $(BUDGET_WORK)/$(1).log 2>&1 || { tail -20 $(BUDGET_WORK)/$(1).log; exit 1; }
+check-budgets: | $(KIT_LIBS)
+	mkdir -p $(BUDGET_WORK)
+	$(call port_sides,$(BUDGET_LANE))
+	$(call port_sides,$(BUDGET_TOP))
+	python3 scripts/budget_split.py --sdc flow/sdc/trig_lane.sdc --lane $(BUDGET_WORK)/$(BUDGET_LANE)_ss.txt \
+	  --top $(BUDGET_WORK)/$(BUDGET_TOP)_ss.txt
+
+# The same split against the released databases' tables in tests/cases, written by scripts/port_sides.tcl
+check-budgets-cases:
+	python3 scripts/budget_split.py --sdc flow/sdc/trig_lane.sdc --lane tests/cases/port_sides_trig_lane_ss.txt \
+	  --top tests/cases/port_sides_trig_top_ss.txt
+
 # Show each check failing on its bad input
+check-budgets-selftest:
+	@echo "selftest: the plan's even split against the released tables"
+	python3 scripts/expect_failure.py --says tests/cases/budget_split_even.says -- \
+	  python3 scripts/budget_split.py --sdc tests/cases/budget_split_even.sdc \
+	  --lane tests/cases/port_sides_trig_lane_ss.txt --top tests/cases/port_sides_trig_top_ss.txt
+
 check-scan-selftest: | $(KIT_LIBS)
 	@echo "selftest: scan shift through a netlist with one chain link cut"
 	$(SCAN_SHIFT) --level $(LEVEL) --netlist-only
@@ -84,4 +110,5 @@ check-nco-selftest:
 	  || { tail -20 $(LANE_CHECKS)/nco_duplicate.log; exit 1; }
 	grep -E "^nco_register_check: FAIL|^expect_failure" $(LANE_CHECKS)/nco_duplicate.log
 
-checks-selftest: check-scan-selftest check-xprop-selftest check-slvt-selftest check-flat-selftest check-nco-selftest
+checks-selftest: check-scan-selftest check-xprop-selftest check-slvt-selftest check-flat-selftest check-nco-selftest \
+  check-budgets-selftest

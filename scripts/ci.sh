@@ -60,6 +60,9 @@ step top-floorplan make check-top-floorplan check-top-floorplan-selftest LEVEL=t
 # Hand-off check against a bad folder
 step handoff-selftest make check-handoff-selftest
 
+# Lane budget split against the released tables, and against the even split
+step budgets make check-budgets-cases check-budgets-selftest
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

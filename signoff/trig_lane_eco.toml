@@ -30,12 +30,12 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
 
-# Lane budgets: every lane port is registered at its pin, so each lane-to-top path is split evenly
+# Lane budgets: every lane port is registered at its pin; the lane keeps what those registers take plus 10 ps (specification, Port budgets)
 [[timing.port]]
 name = ["rst_n", "smp*", "cfg*", "frz*", "rdo*", "vio*"]
 modes = ["func", "shift"]
-input_pct = [0, 50]
-output_pct = [0, 50]
+input_pct = [0, 71]
+output_pct = [0, 76]
 
 # Scan ports as at the top
 [[timing.port]]

@@ -44,9 +44,13 @@ foreach sram {fakeram_256x128 fakeram_256x64} {
 
 # Port budgets
 # Every lane port is registered next to its pin, and so is the top's end of
-# it, so one cycle is shared between the top's flop and the lane's. The lane
-# takes half the period on either side: 470.5 ps of input and of output delay
-# at 941 ps. Scan ports take 40%, as at the top's pins.
+# it. The lane's share of each path is what its registered pins take, from the
+# mean flop to the pin or from the pin to the register, with setup
+# uncertainty, plus 10 ps, rounded up to a whole percent: 29% of the period
+# for inputs and 24% for outputs. The rest goes outside: an input delay of
+# 71% (668.1 ps at 941 ps) and an output delay of 76% (715.2 ps). The
+# derivation and its figures are in the Boracite-TRIG specification, section
+# Port budgets. Scan ports take 40%, as at the top's pins.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -55,9 +59,11 @@ set lane_outputs [get_ports {cfg_rvalid cfg_rdata* vio_* rdo_valid rdo_last rdo_
 set scan_inputs [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
 
-set_input_delay {*}$outside -max [expr {0.50 * $period}] $lane_inputs
+set lane_input_share 0.71
+set lane_output_share 0.76
+set_input_delay {*}$outside -max [expr {$lane_input_share * $period}] $lane_inputs
 set_input_delay {*}$outside -min 0 $lane_inputs
-set_output_delay {*}$outside -max [expr {0.50 * $period}] $lane_outputs
+set_output_delay {*}$outside -max [expr {$lane_output_share * $period}] $lane_outputs
 set_output_delay {*}$outside -min 0 $lane_outputs
 
 set_input_delay {*}$outside -max [expr {0.40 * $period}] $scan_inputs
