@@ -493,16 +493,51 @@ the root. The same tree drives the spine's flops.
 Each lane pin is clocked early by the lane's own insertion delay, so that the
 mean arrival at the lane's flops matches the mean arrival at the spine's flops.
 
-=============================================================== ==========
-Rule                                                            Limit
-=============================================================== ==========
-Mean arrival at a lane's flops against mean arrival in the      10 ps
-spine
-Arrival difference between any two flops of one level           40 ps
-Hold margin at FF on every path between a spine flop and a      20 ps
-lane port register
-Hold margin kept inside the lane, for flat timing               6 ps
-=============================================================== ==========
+==================================================================== ================
+Rule                                                                 Limit
+==================================================================== ================
+Lane mean less the spine mean at SS                                  -62 ps to +31 ps
+Spread of one level's flops at FF                                    15 ps
+Hold margin at FF on every path between a spine flop and a lane port 20 ps
+register
+Hold margin kept inside the lane, for flat timing                    6 ps
+==================================================================== ================
+
+The first two bounds replace the plan's 10 ps on the lane means and 40 ps
+between any two flops, which were tree targets set before the lanes'
+insertion delay was known. ``make check-top-clock`` reads them from this
+table. They are derived from the port budgets, the hold margins, the
+uncertainties and the 5% OCV as follows, with the released databases'
+figures (runs clock-rel-1 and budgets-rel-1).
+
+*Lane mean against the spine mean.* The lane budgets (see `Port budgets`_)
+count each side of a lane-to-top path from its own level's mean, so they
+assume that the two means coincide. A lane whose mean lands later than the
+spine's by an offset launches its outputs that much later and captures its
+inputs that much later: the top's side of the output paths grows by the
+offset, that of the input paths shrinks by it, and the other way round for a
+lane that lands early. The offset must therefore fit in the top's headroom of
+the split. In the released top, ``u_lane6`` lands 17.7 ps before the spine at
+SS, so at no offset the top's worst sides would be 664.2 + 17.7 = 681.9 ps
+for outputs and 620.1 - 17.7 = 602.4 ps for inputs, against shares of 715.2
+and 668.1 ps: 33.3 ps of headroom for a late lane and 65.7 ps for an early
+one. The offset is clock path that the two levels do not share, so setup
+sees it derated by 5%: the bounds are 33.3 / 1.05 = 31.7 ps and
+65.7 / 1.05 = 62.6 ps, taken as +31 and -62 ps. At FF an offset moves the
+hold of the same paths by as much; the top repairs those with their 20 ps
+margin, so it costs hold buffers but sets no bound.
+
+*Spread of one level's flops.* A scan hop joins two flops with no logic
+between them, and the chains may join any two flops of a level. Such a hop
+holds at FF without a buffer while the capturing flop is clocked later than
+the launching one by at most the clock-to-QN of ``SDFHx1_ASAP7_75t_L`` at FF,
+32.0 ps, less its hold time of 6.0 ps, the hold uncertainty of 8 ps, and the
+5% OCV on the clock path that the two flops do not share. For flops on
+neighbouring leaves of the register tree that path is the last buffer and its
+net, up to 29.4 ps on each side at the 90th percentile at FF, which gives
+2.9 ps. The bound is 32.0 - 6.0 - 8.0 - 2.9 = 15.1 ps, taken as 15 ps. A
+wider spread is no error, since sign-off times every hop, but each hop across
+it needs a hold buffer: it sets the count of the scan class of hold buffers.
 
 The top owns hold on all of the roughly 2,800 paths between a spine flop and a
 lane port register, in both directions. At FF such a path needs about 41 ps of
@@ -541,11 +576,41 @@ Lane
 
 Every lane port except ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` is
 registered at its pin, and every lane-to-top path ends on a register on the
-other side. Each such path is split evenly, so the lane's SDC gives every
-registered port an input or output delay of half the period, 470 ps in
-``func`` and 5 ns in ``shift``. The scan ports take 40%, as they do at the
-top's pins. The top's side of each path is timed against the lane's Liberty
-view. Minimum delays are 0.
+other side. Each such path is split between the two levels, each side counted
+from its own level's mean flop arrival and charged the 28 ps setup
+uncertainty. The lane's share is what its registered pins take, plus a
+margin of 10 ps, rounded up to a whole percent of the period. The top gets the
+rest, as the input or output delay of the lane's SDC. Minimum delays are 0:
+the top owns hold on these paths (see `Clock tree`_). The scan ports take 40%,
+as they do at the top's pins.
+
+What each side takes was measured at SS on the released databases' extracted
+wires, with ``scripts/port_sides.tcl`` and ``scripts/budget_split.py`` (``make
+check-budgets``). The lane's side of a port is the period less the SDC's delay
+and the port's worst setup slack. The top's side is the rest of the path: the
+period less the lane's side and the slack of the whole path at the lane pin,
+as the top's sign-off times it against the lane's view. It includes the
+lane's clock offset from the spine in the released top (see `Clock tree`_).
+
+========= ========================== =================================== ==== ============= ==============
+Direction Lane's side, worst port    Top's side, worst lane pin          Lane SDC delay     Top's headroom
+========= ========================== =================================== ==== ============= ==============
+Inputs    262.4 ps, ``rdo_pull``     620.1 ps, ``u_lane6/cfg_wdata[10]`` 29%  71%, 668.1 ps 48.0 ps
+Outputs   210.9 ps, ``rdo_data[23]`` 664.2 ps, ``u_lane6/rdo_valid``     24%  76%, 715.2 ps 51.0 ps
+========= ========================== =================================== ==== ============= ==============
+
+The lane's side of an input is the pin's wire, the input buffer, the hold
+buffers that the lane's own repair put there against a minimum delay of 0,
+and the register's setup, less that register's clock arrival after the lane's
+mean: ``rdo_pull`` passes five hold buffers. The lane's side of an output is
+the register's clock arrival after the mean, its clock-to-QN, and the inverter
+and output buffer to the pin. The lane after the late change takes 261.9 ps
+and 209.1 ps, and the top on it the same as on the closed lane, so one split
+serves both.
+
+The first plan split every path evenly, 470.5 ps a side. The lane used under
+half of its side, and the top's side of the readout valid path took 664.2 ps:
+the top closed on the lane's spare time, which no constraint gave it.
 
 Top
 ^^^

@@ -1,13 +1,29 @@
 #!/usr/bin/env python3
-"""Clock skew and insertion delay of the top and its lanes."""
+"""Clock skew and insertion delay of the top and its lanes, against the bounds of the specification.
+
+The bounds are read from the clock tree table of doc/specification.rst: the lane means less the spine mean at SS,
+and the spread of one level's flops at FF. A table without them fails the check.
+"""
 import argparse
 import os
+import re
 import subprocess
 import sys
 from pathlib import Path
 
-MEAN_LIMIT = 10.0
-SPREAD_LIMIT = 40.0
+SPECIFICATION = Path(__file__).resolve().parent.parent / "doc" / "specification.rst"
+
+
+def bounds(path):
+    """(lowest, highest) lane mean less the spine mean at SS, and the spread at FF, in ps."""
+    if not path.is_file():
+        sys.exit(f"top_clock_check: FAIL, no specification {path}")
+    text = path.read_text()
+    mean = re.search(r"^Lane mean less the spine mean at SS\s+(-\d+) ps to \+(\d+) ps\s*$", text, re.M)
+    spread = re.search(r"^Spread of one level's flops at FF\s+(\d+) ps\s*$", text, re.M)
+    if not mean or not spread:
+        sys.exit(f"top_clock_check: FAIL, {path} gives no bound on the lane means at SS or on the spread at FF")
+    return (float(mean.group(1)), float(mean.group(2))), float(spread.group(1))
 
 
 def say(text):
@@ -27,15 +43,20 @@ def measure(level, odb, parasitics, corner, output, args, slew=None):
     if result.returncode or not output.exists():
         sys.exit(f"top_clock_check: FAIL, the {level} session at {corner} stopped, see {log}")
     flops = []
+    leaves = []
     lanes = {}
     for line in output.read_text().splitlines():
         fields = line.split()
         if fields[0] == "flop":
             flops.append(float(fields[2]))
+            leaves.append(float(fields[3]))
         elif fields[0] == "lane":
             lanes[fields[1]] = (float(fields[2]), float(fields[3]))
     if not flops:
         sys.exit(f"top_clock_check: FAIL, no flops at the {level} level")
+    leaves.sort()
+    say(f"{corner}: {level} leaf stages {leaves[len(leaves) // 2]:.1f} ps median, "
+        f"{leaves[9 * len(leaves) // 10]:.1f} ps at the 90th percentile")
     return flops, lanes
 
 
@@ -72,6 +93,8 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     say(f"top {top_odb}, lane {lane_odb}")
 
+    (mean_low, mean_high), spread_limit = bounds(SPECIFICATION)
+    say(f"bounds: lane means {mean_low:+.0f} to {mean_high:+.0f} ps from the spine's at SS, spread {spread_limit:.0f} ps at FF")
     failures = []
     for corner in args.corners:
         # Arrivals at the top's flops and lane pins, then inside the lane at the pins' slew
@@ -101,16 +124,17 @@ def main():
         for name, (pin, pin_slew) in sorted(lanes.items()):
             mean = pin + lane_mean
             print(f"{name:<24} {pin:8.1f} {pin_slew:6.1f} {lane_mean:10.1f} {mean:8.1f} {mean - top_mean:7.1f}")
-            if abs(mean - top_mean) > MEAN_LIMIT:
+            if corner == "ss" and not mean_low <= mean - top_mean <= mean_high:
                 failures.append(f"{corner}: {name} flops at a mean of {mean:.1f} ps, {mean - top_mean:+.1f} ps "
-                                f"from the top's {top_mean:.1f} ps (limit {MEAN_LIMIT:.0f})")
+                                f"from the top's {top_mean:.1f} ps (bounds {mean_low:+.0f} to {mean_high:+.0f})")
 
-        # Spread of each level
-        if top_spread > SPREAD_LIMIT:
-            failures.append(f"{corner}: top flops spread over {top_spread:.1f} ps (limit {SPREAD_LIMIT:.0f})")
-        if latest - earliest > SPREAD_LIMIT:
+        # Spread of each level, bound at FF
+        say(f"{corner}: lane flops spread over {latest - earliest:.1f} ps, {lane_spread:.1f} ps of it inside one lane")
+        if corner == "ff" and top_spread > spread_limit:
+            failures.append(f"{corner}: top flops spread over {top_spread:.1f} ps (bound {spread_limit:.0f})")
+        if corner == "ff" and latest - earliest > spread_limit:
             failures.append(f"{corner}: lane flops spread over {latest - earliest:.1f} ps, {lane_spread:.1f} ps of it "
-                            f"inside one lane (limit {SPREAD_LIMIT:.0f})")
+                            f"inside one lane (bound {spread_limit:.0f})")
 
     for failure in failures:
         say(f"FAIL {failure}")

@@ -34,11 +34,24 @@ set channel [open $output.tmp w]
 puts $channel "level $level"
 puts $channel "corner $corner"
 
-# List every flop's arrival, clock gates and SRAMs left out
+# The late arrival at a flop's clock pin less that at its leaf buffer's input: the tree's last stage
+proc leaf_stage {pin} {
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+  if {$driver eq ""} {
+    return 0.0
+  }
+  set input [lindex [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"] 0]
+  if {$input eq ""} {
+    return 0.0
+  }
+  return [expr {[get_property $pin arrival_max_rise] - [get_property $input arrival_max_rise]}]
+}
+
+# List every flop's arrival and its last stage, clock gates and SRAMs left out
 set count 0
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
   if {[regexp {^fakeram|^trig_lane$} [get_property [get_cells -of_objects $pin] ref_name]]} continue
-  puts $channel [format "flop %s %.2f" [get_full_name $pin] [arrival $pin]]
+  puts $channel [format "flop %s %.2f %.2f" [get_full_name $pin] [arrival $pin] [leaf_stage $pin]]
   incr count
 }
 puts "latency: $count flops at $corner"
