@@ -167,6 +167,15 @@ $(BUILD)/reports/$(LEVEL).png: $(BUILD)/final.gds flow/scripts/picture.py | $(BU
 	$(PYTHON_EXE) flow/scripts/picture.py --gds $< --layers $(KLAYOUT_DIR)/asap7.lyp --width 800 \
 	  --show 30/0 40/0 50/0 60/0 235/0 --output $@
 
+# The picture of a given GDS, such as a released database's, read as a plain file so that no flow stage runs
+PICTURE_GDS ?= $(BUILD)/9_eco.gds
+PICTURE ?= $(BUILD)/reports/$(LEVEL)_eco.png
+.PHONY: picture-of
+picture-of:
+	test -s $(PICTURE_GDS)
+	$(PYTHON_EXE) flow/scripts/picture.py --gds $(PICTURE_GDS) --layers $(KLAYOUT_DIR)/asap7.lyp --width 800 \
+	  --show 30/0 40/0 50/0 60/0 235/0 --output $(PICTURE)
+
 .PHONY: gds picture
 gds: $(BUILD)/final.gds
 picture: $(BUILD)/reports/$(LEVEL).png

@@ -14,7 +14,7 @@ The bench runs named there passed on the RTL in the sign-off command's bench
 check (record runs/bench-rtl.rst). Gate-level runs, layout checks and flat
 timing are marked where they have not been run yet.
 The late change's rows are fixed in the change, and their runs belong to the
-late change's bench and its ECO database, which have not been run.
+late change's bench and its ECO database.
 
 .. list-table::
    :header-rows: 1
@@ -145,11 +145,13 @@ late change's bench and its ECO database, which have not been run.
        lane's own skew, and hold on the about 2,800 spine-to-lane paths had no
        owner. At FF about 41 ps of hold meets 38 to 44 ps of clock-to-QN.
      - serious
-     - Lane mean arrival within 10 ps of the spine mean, any two flops of one
-       level within 40 ps. The top keeps 20 ps of hold margin at FF on those
-       paths and counts its hold buffers in its cells.
+     - Lane mean arrival within -62 to +31 ps of the spine mean at SS, one
+       level's flops within 15 ps at FF, both derived in the specification
+       from the lane budget split and the hold margins (the plan's 10 ps and
+       40 ps were tree targets). The top keeps 20 ps of hold margin at FF on
+       those paths and counts its hold buffers in its cells.
      - top clock tree, flat timing
-     - still open: at the tree stage the means are within 3.9 ps, but routed the lanes land 11.4 to 16.9 ps before the spine's mean at SS, and the 40 ps spread bound is missed (runs/top-closure.rst, check-top-clock on top-finish-6); flat timing on a finished pass not run
+     - lane means met on the released top (-20.9 to -14.6 ps at SS, run clock-rel-1); the spread at FF still open (top flops 46.9 ps, lane flops 38.6 ps, clock-rel-1), paid in hold buffers; flat timing passes with either lane (flat-p4-topref, flat-p4-eco-topref)
    * - R14
      - The control group of about 270 pins does not fit the 12 um centre
        channel (187 M7 or 250 M5 tracks).
@@ -236,7 +238,9 @@ late change's bench and its ECO database, which have not been run.
        word with edges, and it is cleared to an unknown run when that edge is
        forgotten.
      - gate (the pulse above at N = 5, and a runt at N = 1)
-     - fixed in the change
+     - fixed in the change; its bench runs pass on the patched copy
+       (ecobench-lane2), and the released ECO lane signs off
+       (rec-lane-eco-split, rel-lane-eco-split)
    * - L2
      - An unmeasured edge's run reads 0, so at N = 1 the first edge after a
        reset, a lost word, a disabled word or an overflow word loses its
@@ -247,7 +251,9 @@ late change's bench and its ECO database, which have not been run.
        gate, and so does a short or long edge whose previous edge is
        unmeasured.
      - gate (the first edge after a lost word at N = 0, 1 and 15)
-     - fixed in the change
+     - fixed in the change; its bench runs pass on the patched copy
+       (ecobench-lane2), and the released ECO lane signs off
+       (rec-lane-eco-split, rel-lane-eco-split)
    * - L3
      - The plan left overflow words out of the gate. A late edge at position
        100 with a run of 2 then still triggers at N = 4 when it falls in an
@@ -261,7 +267,9 @@ late change's bench and its ECO database, which have not been run.
        lane can lose the merge to another lane's earlier violation in that
        word.
      - gate_overflow
-     - fixed in the change
+     - fixed in the change; its bench runs pass on the patched copy
+       (ecobench-lane2), and the released ECO lane signs off
+       (rec-lane-eco-split, rel-lane-eco-split)
    * - L4
      - The plan named no word from which a ``RUN_CTRL`` write applies. It
        also keeps the record's flags as measured, so the first flagged slot
@@ -274,7 +282,9 @@ late change's bench and its ECO database, which have not been run.
        the trigger edge in the history by its position.
      - gate (the first word after a ``RUN_CTRL`` write), and the ten existing
        runs at N = 0
-     - fixed in the change
+     - fixed in the change; its bench runs pass on the patched copy
+       (ecobench-lane2), and the released ECO lane signs off
+       (rec-lane-eco-split, rel-lane-eco-split)
    * - L5
      - The plan put four gates on the slots' edge violations without saying
        where. A gate after the word's pick drops the word's violation when
@@ -288,4 +298,6 @@ late change's bench and its ECO database, which have not been run.
        cells, about 100 with the slot-0 register, under 2% of the lane's
        31,114 instances.
      - timing check of the ECO database (sign-off level ``trig_lane_eco``)
-     - fixed in the change
+     - fixed in the change; its bench runs pass on the patched copy
+       (ecobench-lane2), and the released ECO lane signs off
+       (rec-lane-eco-split, rel-lane-eco-split)

@@ -10,4 +10,5 @@ oscilloscope acquisition ASIC, built in the ASAP7 PDK at 1.0625 GHz.
 * doc/design_review.rst lists the failing cases found in the design and how
   each is fixed and covered.
 * doc/integration.rst gives what the chip team needs to place and drive the
-  block.
+  block, and the released databases.
+* doc/flow.rst lists the flow's commands.

@@ -11,9 +11,48 @@ to M7, and M8 and M9 carry the block's power grid.
 
 The ports, registers and packet formats are defined in the Boracite-TRIG
 interface, and the floorplan, clock tree and budgets in the Boracite-TRIG
-specification. This guide tells you how to take the block into the chip. The
-top has not closed timing yet, and what is still open is listed under `Known
-misses`_.
+specification. This guide tells you how to take the block into the chip.
+Release 1.0 is built from the databases listed under `Released databases`_,
+and what is still open is listed under `Known misses`_.
+
+Released databases
+------------------
+
+Release 1.0 is one set of four databases, each signed off in its own release
+run, and every hand-off view of a level is written from that level's
+database. Each database was built by an earlier commit of the flow than the
+release, some stages resumed by hand. A stage's stamp records the hash of
+every file it read, and ``scripts/stamp_commits.py`` names the commits whose
+files have those hashes (run stamps-rel-1). Where several commits match, the
+first and last by date are given.
+
+============== ========================================== =====================================
+Level          Database and how it was built              Sign-off
+============== ========================================== =====================================
+trig_lane      ``9_eco`` of 2026-12-24: stages to its     rec-lane-split, rel-lane-split
+               finish by the flow of 1d826c9 to d9e6261,  (earlier so_lane_full5, rel-lane-1)
+               its SRAM clock ECO by the stage that
+               e992fba added; that stage left no stamp
+trig_lane_eco  ``9_eco`` of 2026-12-24 on that lane:      rec-lane-eco-split,
+               patch, repair and ECO stages by the flow   rel-lane-eco-split (earlier
+               of 5dea8fc to d22c95a                      rec-lane-eco-1, rel-lane-eco-2)
+trig_top       ``9_eco`` of 2026-12-25 on the closed      rec-top-p4swap, rel-top-p4
+               lane: tree stage by the flow of 962f272
+               to 54b065c (eb90354 among them), the
+               other stages to its finish by 04c64dd to
+               58916e4; ECO stage by 28a816e to 03cd19c,
+               its stopped route resumed by a6d7d06
+               (top-eco-5-resume), Vt swaps by 5249077
+               (hold-swap-1)
+trig_top_eco   ``9_eco`` of 2026-12-25: the closed top    rec-top-eco-p4swap2, rel-top-eco-p4
+               taken unchanged with the ECO lane's views
+               by the flow of 5249077 to 7420ddf
+============== ========================================== =====================================
+
+The lane levels' record and release runs were repeated at the release with
+the lane budget split of the specification (see `Lane budgets`_); their
+figures equal the earlier runs', the split's own slack aside. ``make signoff``
+at the release commit does not rebuild these databases: see `Known misses`_.
 
 Hand-off views
 --------------
@@ -214,8 +253,10 @@ SS       275.2 ps         48.5 ps     +4.4 ps
 FF       164.7 ps         31.4 ps     +5.1 ps
 ======== ================ =========== ===============================
 
-These offsets are from the clock tree stage. Once routed, the lanes' means
-moved further from the spine's (see `Known misses`_). The lane's own clock
+These offsets are from the clock tree stage. In the released top the lanes'
+means land 14.6 to 20.9 ps before the spine's at SS (run clock-rel-1), inside
+the specification's bounds of -62 to +31 ps (see `Known misses`_ for the
+spread). The lane's own clock
 report counts from a driven ``clk`` port and reads about 24 ps more at SS.
 
 Port budgets
@@ -252,11 +293,16 @@ Lane budgets
 
 The lane's budgets are for a chip that places ``trig_lane`` on its own, or
 builds a top of its own around it. Sign-off holds the lane to the shares of
-its ``[[timing.port]]`` entries. Each registered port gets 0% to 50% of the
-period, because every lane-to-top path runs between a register at the lane pin
-and one in the spine and is split evenly. The scan ports get 0% to 40%, as at
-the top's pins. The period and the uncertainty of 28 ps for setup and 8 ps for
-hold are the top constraints' own.
+its ``[[timing.port]]`` entries. Every lane-to-top path runs between a
+register at the lane pin and one in the spine, and is split as the
+specification derives it (section Port budgets): the lane keeps what its
+registered pins take plus 10 ps, 29% of the period for inputs and 24% for
+outputs, and the outside gets the rest, 71% and 76%. On the released
+databases this leaves the top 48.0 ps and 51.0 ps over what its side of those
+paths takes (run budgets-rel-1), and ``make check-budgets`` measures both
+sides again on any pair of databases. The scan ports get 40%, as at the top's
+pins. The period and the uncertainty of 28 ps for setup and 8 ps for hold are
+the top constraints' own.
 
 These shares count from the mean arrival at the lane's flops. The top's tree
 reaches the lane's ``clk`` pin one insertion delay earlier (see `Lane clock
@@ -265,18 +311,19 @@ shrinks by it. The maximum delays take the SS insertion delay, 275.2 ps, and
 the minimum delays the FF one, 164.7 ps. ``trig_lane_budgets.sdc`` holds the
 ``func`` column and ``trig_lane_budgets_shift.sdc`` the ``shift`` column, with
 an ideal clock on ``clk``, ``BUFx4_ASAP7_75t_R`` on every other input and 5 fF
-on every port. ``scripts/lane_budgets.py`` writes both during the hand-off.
+on every port. ``scripts/lane_budgets.py`` writes both during the hand-off
+(handoff-rel-lane).
 
 ================= ========================================= ===== ====== ========== ========= ==========
 Group             Ports                                     Dir   Share  ``func``   Pin min   ``shift``
                                                                          pin max              pin max
 ================= ========================================= ===== ====== ========== ========= ==========
-Registered inputs ``rst_n``, ``smp_data``, ``smp_valid``,   in    50%    745.7 ps   164.7 ps  5275.2 ps
+Registered inputs ``rst_n``, ``smp_data``, ``smp_valid``,   in    71%    943.3 ps   164.7 ps  7375.2 ps
                   ``cfg_valid``, ``cfg_write``,
                   ``cfg_addr``, ``cfg_wdata``, ``frz_arm``,
                   ``frz_freeze``, ``rdo_start``,
                   ``rdo_mem``, ``rdo_pull``
-Registered        ``cfg_rvalid``, ``cfg_rdata``,            out   50%    195.3 ps   -164.7 ps 4724.8 ps
+Registered        ``cfg_rvalid``, ``cfg_rdata``,            out   76%    440.0 ps   -164.7 ps 7324.8 ps
 outputs           ``vio_valid``, ``vio_kind``, ``vio_pos``,
                   ``rdo_valid``, ``rdo_last``, ``rdo_data``
 Scan inputs       ``scan_en``, ``scan_in``                  in    40%    651.6 ps   164.7 ps  4275.2 ps
@@ -284,8 +331,9 @@ Scan outputs      ``scan_out``                              out   40%    101.2 p
 ================= ========================================= ===== ====== ========== ========= ==========
 
 The minimum delays are the same in both modes. Against the mean flop, a
-registered port's budget is 470.5 ps in ``func`` and 5.0 ns in ``shift``, and a
-scan port's 376.4 ps and 4.0 ns.
+registered input's budget outside the lane is 668.1 ps in ``func`` and 7.1 ns
+in ``shift``, a registered output's 715.2 ps and 7.6 ns, and a scan port's
+376.4 ps and 4.0 ns.
 
 Flat timing
 -----------
@@ -343,26 +391,26 @@ block's timing covers only these two states, and no capture mode is timed.
 Known misses
 ------------
 
-The project's list of pending sign-off items holds these entries today. Each
-figure is from the run named beside it. The views of both closed levels and
-both ECO levels were built from the fourth pass's databases, on which every
-level gives SIGNOFF PASS in its release run (rel-lane-1, rel-lane-eco-2,
-rel-top-p4, rel-top-eco-p4) and flat timing passes with either lane
+The project's list of pending sign-off items holds these entries. Each figure
+is from the run named beside it. Every level of the released set gives
+SIGNOFF PASS in its release run, and flat timing passes with either lane
 (flat-p4-topref, flat-p4-eco-topref).
 
 ================= ================================================ ==================
 Item              Figure                                           Run
 ================= ================================================ ==================
-Clock bounds      every lane's flop mean lands 11.4 to 16.9 ps     check-top-clock on
-                  before the top's at SS (bound 10 ps); the top's  top-finish-6
-                  flops spread over 56.5 ps and one lane's over
-                  43.7 ps (bound 40 ps). Sign-off and flat timing
-                  pass with these offsets.
-Rebuild           ``make signoff`` at the current commit builds a  e2e-2,
-                  top on a rebuilt lane; its ECO route ended on    e2e-2-resume
-                  5 violations and its resume at 330, so the
-                  top views above come from
-                  the fourth pass's databases, built by earlier
-                  commits of the flow. The rebuilt lanes' views
-                  pass check-handoff (handoff-e2e-lane).
+Clock spread      at FF the top's flops spread over 46.9 ps and    clock-rel-1
+                  the lanes' over 38.6 ps, 33.4 ps inside one
+                  lane, against the specification's 15 ps for a
+                  scan hop without a hold buffer. The lane means
+                  are inside their bounds. Sign-off and flat
+                  timing pass; the spread is paid in hold buffers.
+Rebuild           ``make signoff`` at the release commit does not  s17-finish, s17-eco
+                  rebuild the top to sign-off: rebuilt from its
+                  floorplan, the top routed with setup met but
+                  read -25.7 ps of hold at FF, as its routed clock
+                  leaves landed up to 38.7 ps later than the
+                  global route estimated, and its ECO route did
+                  not converge. The released views come from the
+                  databases above.
 ================= ================================================ ==================

@@ -26,7 +26,7 @@ top-grt-3,trig_top,grt,-70.1,-392.6,-2.9,0,,,20182,repair on the written estimat
 top-grt-4,trig_top,grt,-7.7,-98.8,0.0,0,,,20182,resistance-aware global route with the 10% most critical nets first
 top-route-1,trig_top,route,,,,0,0,,20182,83 min on 8 threads; 11510 violations after the first pass; see top-route.rst
 top-finish-1,trig_top,finish,,,-26.1,0,,,20534,352 hold buffers; rerouting their nets met 436039 violations in the first pass (patches dropped by extraction); stopped
-top-finish-2,trig_top,finish,-72.5,-9921,-26.1,0,0,,20182,no hold repair; extracted before writing, so the database lost the router's patches
+top-finish-2,trig_top,finish,-72.5,-9921,-26.1,0,0,,20182,"no hold repair; extracted before writing, so the database lost the router's patches"
 top-finish-3,trig_top,finish,-72.5,-9921,-26.1,0,0,,20182,no hold repair; extracted after writing; renamed 5 nets that shared a buffer's name
 so_top_routed1,trig_top,signoff,,,,,,,20182,stopped: netlist checks could not read a net named like a buffer
 so_top_routed2,trig_top,signoff,-72.5,-9828,-26.1,,,,20182,stopped: mirrored lanes misplaced in the GDS; 14748 M2 minimum-area errors from dropped patches
@@ -69,7 +69,7 @@ top-cts-9,trig_top,cts,0,0,0.0,,,,17421,fourth pass from top-place-5: the lane b
 top-grt-8,trig_top,grt,0.0,0,-14.3,0,,,17595,two repair rounds; hold left to the ECO stage
 top-route-4,trig_top,route,,,,0,0,,17595,6570 s on 8 threads beside the third pass's ECO; 14493 violations after the first pass then 3234 and 1974
 top-finish-6,trig_top,finish,-50.1,-249.0,-20.8,0,0,154195,17595,lane pins within 5.5 ps of each other at SS (25.9 ps in top-finish-5); lanes -16.9 to -11.4 ps from the top's flop mean at SS
-rel-lane-eco-2,trig_lane_eco,signoff,3.3,0,3.9,0,0,14320,,signoff --release on the lane ECO level after its record: SIGNOFF PASS with 30 checks, figures equal to the record
+rel-lane-eco-2,trig_lane_eco,signoff,3.3,0,3.9,0,0,14320,,"signoff --release on the lane ECO level after its record: SIGNOFF PASS with 30 checks, figures equal to the record"
 top-eco-3r,trig_top,eco,11.5,,5.0,0,20,,21257,third pass's ECO with every net routed again in detail on 7 threads: 15989 violations after the first pass then 3265 2174 207 87 30 28 and 8 to 20 until the 64th pass; 16 M6 shorts of three nets against u_lane2's obstruction and VSS at y 50.7 um
 top-eco-4,trig_top,eco,31.0,,5.0,0,52,,21277,fourth pass's ECO with every net routed again: 15593 3581 2222 161 52 violations; killed by the kernel in its fifth pass when the machine ran out of memory
 top-eco-3r-resume,trig_top,eco,,,,0,390,,21257,make eco-resume on top-eco-3r's stopped route with its three nets freed on 7 threads: 589 violations after the first pass and 390 at 80% of the second; stopped unfinished
@@ -79,24 +79,24 @@ cts-trial-2,trig_top,cts,,,,,,,,register tree with leaf delay stages to the late
 top-grt-p5-1,trig_top,grt,0.0,0.0,-6.1,0,,154195,18685,fourth pass's placement with leaf delay stages in the tree: 1088 leaf stages; hold TNS at FF -34.1 ps against -2112.7 (top-grt-8 of the fourth pass); registers spread 27.7 ps at FF and 58.5 at SS on global-route estimates against 44.7 and 55.8; the clock gates' registers sit 28 ps after the free ones at SS and 11 at FF; hold buffers 1404 against 1418 (sample inputs 855 against 745)
 so-clean-lane-1,trig_lane,signoff,4.0,,3.8,,,14320,26355,whole sign-off run of the lane rebuilt by the flow at HEAD (clean clone): SIGNOFF PASS 28 checks
 lane-eco-skipbuf-1,trig_lane_eco,repair,3.2,,4.5,,,,,late change's repair round on the lane rebuilt at HEAD: with buffering it stopped with RSZ-0074 on eco_net08528 (global route to 1 of 12 pins); by sizing alone the select stage went from -175.7 to +21.8 ps repaired and +21.5 ps routed; 226 new and 2 resized cells against 622
-top-eco-5,trig_top,eco,31.0,,5.0,0,18,,21277,fourth pass's ECO alone on the machine (8 threads): 15593 3581 2222 161 52 15 10 6 then 21 and 18 violations to the 64th pass; all 18 M6 shorts on net608 and net620 over u_lane4 at y 50.7 to 51.1 um against its obstruction and the supply vias, where the repair had put their hold buffers in the channel 48 um above their input buffers; the stage's second route of the two nets stood at 24 to 32 and was stopped
+top-eco-5,trig_top,eco,31.0,,5.0,0,18,,21277,"fourth pass's ECO alone on the machine (8 threads): 15593 3581 2222 161 52 15 10 6 then 21 and 18 violations to the 64th pass; all 18 M6 shorts on net608 and net620 over u_lane4 at y 50.7 to 51.1 um against its obstruction and the supply vias, where the repair had put their hold buffers in the channel 48 um above their input buffers; the stage's second route of the two nets stood at 24 to 32 and was stopped"
 top-grt-p5c-1,trig_top,grt,0.0,0.0,-5.6,0,,154195,19193,top on the lane rebuilt at HEAD with views written without input drive and load and with the tree's leaf stages (clean clone): hold WNS -7.3 ps at SS and -5.6 ps at FF (TNS -110.3) on lane-to-spine paths with the 20 ps lane margin; 1001 hold buffers at the tree and 628 at global route; not routed
 so-clean-lane-eco-1,trig_lane_eco,signoff,4.0,,4.4,,,14320,26586,whole sign-off run of the late change on the lane rebuilt at HEAD with the repair sizing alone: every check passes but record (eco_cells 228 against the recorded 239 within 4.78)
 rec-clean-lane-eco-1,trig_lane_eco,signoff,4.0,,4.4,,,14320,26586,whole sign-off run with --record of the late change on the lane rebuilt at HEAD: SIGNOFF PASS 28 checks; runs/signoff.csv takes its figures (eco_cells 228 against 239 before)
-top-eco-5-resume,trig_top,eco,26.6,0.0,-8.2,0,0,154195,18837,make eco-resume on top-eco-5's stopped route with hold8371 and hold8023 moved beside input609 and input621 and their four nets routed globally again (8 threads): 326 323 323 22 then 5 1 0 violations; hold WNS at FF against the flow's 20 ps lane margin (TNS -31.2 ps); 2492 hold buffers (sample inputs 1579, other inputs 67, lane to spine 184, spine internal 157, scan 505); stages to finish from eb90354, ECO scripts from a6d7d06
-rec-top-p4,trig_top,signoff,,,-5.2,,,154195,18837,whole sign-off run with --record on top-eco-5-resume (8 cores): every check read passes but electrical (the pending row for pin slew, now met, has nothing left to hold) and slack (hold at FF -5.2 ps on 4 of 10815 endpoints, smp6_data[118] into lane_smp_data[886], budget from u_readout.u_fifo.entry[2149] at 335.0 ps); stopped at the start of drc once the swapped database was ready
-flat-p4-eco,trig_top,flat,4.8,,-17.9,,,,,make check-flat on top-eco-5-resume with the closed lane: setup +4.8 ps at SS; hold -17.9 ps at FF (TNS -1613.6) -18.1 at SS func -21.5 at SS shift on top-level paths from sample inputs, with budgets from a register at 322.2 ps at FF; through lane pins setup +16.1 ps at SS and hold +8.6 ps at FF; FAIL
-hold-swap-1,trig_top,eco,1.4,,0.1,,,,,make eco-hold-swap on a copy of top-eco-5-resume: input849 input643 input632 to BUFx2 RVT, u_readout.u_fifo.hold_valid and lane_smp_data[886] to SDFHx1 RVT; hold at FF alone -5.2 to +0.1 ps; setup at SS alone +1.4 ps before and after
+top-eco-5-resume,trig_top,eco,26.6,0.0,-8.2,0,0,154195,18837,"make eco-resume on top-eco-5's stopped route with hold8371 and hold8023 moved beside input609 and input621 and their four nets routed globally again (8 threads): 326 323 323 22 then 5 1 0 violations; hold WNS at FF against the flow's 20 ps lane margin (TNS -31.2 ps); 2492 hold buffers (sample inputs 1579, other inputs 67, lane to spine 184, spine internal 157, scan 505); stages to finish from eb90354, ECO scripts from a6d7d06"
+rec-top-p4,trig_top,signoff,,,-5.2,,,154195,18837,"whole sign-off run with --record on top-eco-5-resume (8 cores): every check read passes but electrical (the pending row for pin slew, now met, has nothing left to hold) and slack (hold at FF -5.2 ps on 4 of 10815 endpoints, smp6_data[118] into lane_smp_data[886], budget from u_readout.u_fifo.entry[2149] at 335.0 ps); stopped at the start of drc once the swapped database was ready"
+flat-p4-eco,trig_top,flat,4.8,,-17.9,,,,,"make check-flat on top-eco-5-resume with the closed lane: setup +4.8 ps at SS; hold -17.9 ps at FF (TNS -1613.6) -18.1 at SS func -21.5 at SS shift on top-level paths from sample inputs, with budgets from a register at 322.2 ps at FF; through lane pins setup +16.1 ps at SS and hold +8.6 ps at FF; FAIL"
+hold-swap-1,trig_top,eco,1.4,,0.1,,,,,"make eco-hold-swap on a copy of top-eco-5-resume: input849 input643 input632 to BUFx2 RVT, u_readout.u_fifo.hold_valid and lane_smp_data[886] to SDFHx1 RVT; hold at FF alone -5.2 to +0.1 ps; setup at SS alone +1.4 ps before and after"
 rel-clean-lane-eco-1,trig_lane_eco,signoff,4.0,,4.4,,,14320,26586,release run of the late change on the lane rebuilt at HEAD (clean clone at 4aeaff9): SIGNOFF PASS 29 checks
 rel-clean-lane-1,trig_lane,signoff,4.0,,3.8,,,14320,26355,release run of the lane rebuilt at HEAD (clean clone at 4aeaff9): SIGNOFF PASS 28 checks
 rec-top-p4swap,trig_top,signoff,1.4,,0.1,0,0,154195,18837,whole sign-off run with --record on the fourth pass after hold-swap-1 (7 cores): 27 checks pass (slack electrical drc lvs ir grid routing and the rest); levels fails because it took so_lane_full3 from before the last RTL change as the lane's own run; figures written to runs/signoff.csv: setup +1.44 ps hold +0.05 ps power 260.7 mW
-rec-top-eco-p4swap,trig_top_eco,signoff,1.4,,0.1,0,0,154195,18837,whole sign-off run with --record of the top ECO level on the fourth pass after hold-swap-1 with the closed lane ECO (8 cores): 28 checks pass with frozen; levels fails as no run of the ECO lane was found beside it, so its lanes' power is left out (15.8 mW); its figures are not taken into runs/signoff.csv
+rec-top-eco-p4swap,trig_top_eco,signoff,1.4,,0.1,0,0,154195,18837,"whole sign-off run with --record of the top ECO level on the fourth pass after hold-swap-1 with the closed lane ECO (8 cores): 28 checks pass with frozen; levels fails as no run of the ECO lane was found beside it, so its lanes' power is left out (15.8 mW); its figures are not taken into runs/signoff.csv"
 so-top-p4swap2,trig_top,signoff,1.4,,0.1,0,0,154195,18837,whole sign-off run of the fourth pass after hold-swap-1 with the lane's signed-off run under build/signoff (15 cores): SIGNOFF PASS 29 checks; record compared and passed; 5 not applicable (lock frozen antenna rebuilt faults)
 flat-p4swap-topref,trig_top,flat,4.6,,-0.7,,,,,flat timing of the fourth pass after hold-swap-1 with the port budgets counted from the top's own registers (590.3 ps SS and 357.4 ps FF as in sign-off; all registers 566.0 and 343.6 ps): func +4.6 ps setup SS and +9.9 / +0.1 ps hold SS / FF; shift -0.7 ps at FF because with scan_en held at 1 the clock gates stop the clock in OpenSTA and 9182 registers were untimed and out of the mean
 flat-p4swap-shift,trig_top,flat,4128.1,,0.1,,,,,shift sessions alone with scan_en left free: all 40507 registers timed and in the mean; hold +9.9 ps SS and +0.1 ps FF
 flat-p4-topref,trig_top,flat,4.6,,0.1,,,,,make check-flat at commit b70da19 on the fourth pass after hold-swap-1: PASS 6 checks; setup +4.6 ps SS func; hold +9.9 ps SS and +0.1 ps FF in func and shift
 flat-p4-eco-topref,trig_top_eco,flat,4.6,,0.1,,,,,make check-flat FLAT_LANE_LEVEL=trig_lane_eco FLAT_TOP_LEVEL=trig_top_eco at commit b70da19 on the fourth pass's top ECO level with the closed lane's ECO: PASS 6 checks; setup +4.6 ps SS func; hold +9.9 ps SS and +0.1 ps FF in func and shift
-rec-top-eco-p4swap2,trig_top_eco,signoff,1.4,,0.1,0,0,154195,18837,whole sign-off run with --record of the top ECO level on the fourth pass after hold-swap-1 with the closed lane's ECO, whose release run rel-lane-eco-2 was in reach of levels (4 cores): SIGNOFF PASS 30 checks; 15 figures written to runs/signoff.csv (power 260.9 mW with the ECO lanes, setup +1.40 ps, hold +0.05 ps)
+rec-top-eco-p4swap2,trig_top_eco,signoff,1.4,,0.1,0,0,154195,18837,"whole sign-off run with --record of the top ECO level on the fourth pass after hold-swap-1 with the closed lane's ECO, whose release run rel-lane-eco-2 was in reach of levels (4 cores): SIGNOFF PASS 30 checks; 15 figures written to runs/signoff.csv (power 260.9 mW with the ECO lanes, setup +1.40 ps, hold +0.05 ps)"
 handoff-p4-top,trig_top,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_top on the fourth pass after hold-swap-1 with the hand-off scripts of eb90354 (timing models written with input drive and load) and flat timing of b70da19: check_handoff PASS 21 views and 2 SDCs; its flat timing report passes 6 checks; superseded by handoff-p4-top-2
 handoff-p4-top-eco,trig_top_eco,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_top_eco on the fourth pass's top ECO level with the hand-off scripts of eb90354: check_handoff PASS 21 views and 2 SDCs; superseded by handoff-p4-top-eco-2
 top-finish-e2e,trig_top,finish,-13.7,-23.8,-18.8,0,0,154195,19193,routed and finished top of make finish at commit 1625f60 in a clean clone on the rebuilt lane with the leaf stages and the corrected lane views (route 113 min on 8 threads beside other runs; 0 router violations); hold -24.8 ps at SS; FF hold TNS -947.1 ps; the ECO's repair then read +30.6 ps setup and +5.0 ps hold before routing with 1031 new or resized cells and no hold buffer across a lane
@@ -122,7 +122,7 @@ rel-e2e-lane-eco,trig_lane_eco,signoff,4.0,,4.4,,0,14320,,signoff run --release 
 handoff-e2e-lane,trig_lane,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_lane and LEVEL=trig_lane_eco on e2e-2's databases at 1ffacab: check_handoff PASS 22 views and 8 SDCs each (six per mode and corner and the two budgets)
 hcmp-e2e-lane,trig_lane,handoff,4.0,,3.8,,,,,fresh sta sessions on e2e-2's lane hand-off folders with the corner's func SDC: lane setup +3.97 ps at SS and hold +3.79 ps at FF; lane ECO +4.01 and +4.45 ps; each equal to its sign-off run
 e2e-2,all,signoff,,,,,5,,,SIGNOFF_RECORD=1 make signoff in the clean clone of e2e-1 (started at 7ddc937; moved to 1ffacab during the top ECO; that commit changes only hand-off scripts and docs): lane build and views current; lane sign-off SIGNOFF PASS 28 (+3.97 ps / +3.79 ps); lane checks and mutant proofs passed; reset check FAILED at compile (xprop-e2e-2); lane hand-off; lane ECO build views sign-off (SIGNOFF PASS 29; 228 cells) and hand-off passed; top ECO repeated e2e-1 (repair +30.6/+5.0 ps; 15012 violations after the first pass; 29 from the 8th to the 11th) and ended the 12th pass at 5 (M6 shorts at the south edges of u_lane2 and u_lane6 and one M7 spacing); the in-session reroute stopped in global_route with map::at after 3 h; top ECO level top sign-offs and top checks failed for want of a database; stopped
-e2e-2-resume,trig_top,eco,,,,,330,,,make eco-resume on e2e-2's stopped ECO route (clean clone at 1ffacab; 4 nets rerouted in a fresh session after a new global route; net608 and net620 of eco_route_nets exist in this build as sample-input nets): 1093 then 326 violations in its first two passes; DRT-1231 on u_lane2/cfg_addr[0] stopped that route and its net was freed; the next route went 1435 651 650 356 348 and stood at 330 from the 10th pass to the 12th (323 metal spacing, 236 on M2 and 77 on M1); rerouting in the same session then stopped in global_route with map::at again; 5 violations before the resume, 330 after it
+e2e-2-resume,trig_top,eco,,,,,330,,,"make eco-resume on e2e-2's stopped ECO route (clean clone at 1ffacab; 4 nets rerouted in a fresh session after a new global route; net608 and net620 of eco_route_nets exist in this build as sample-input nets): 1093 then 326 violations in its first two passes; DRT-1231 on u_lane2/cfg_addr[0] stopped that route and its net was freed; the next route went 1435 651 650 356 348 and stood at 330 from the 10th pass to the 12th (323 metal spacing, 236 on M2 and 77 on M1); rerouting in the same session then stopped in global_route with map::at again; 5 violations before the resume, 330 after it"
 handoff-p4-top-3,trig_top,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_top on the fourth pass's databases with one SDC per mode and corner (scripts of 1ffacab): check_handoff PASS 29 views and 6 SDCs; the func SDCs equal those of hcmp-p4c
 handoff-p4-top-eco-3,trig_top_eco,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_top_eco on the fourth pass's databases with one SDC per mode and corner: check_handoff PASS 29 views and 6 SDCs
 ci-dry-6,all,ci,,,,,,,,.ci/run on a clean clone of e66feb5 with an empty HOME: 16 of 16 steps passed
@@ -144,8 +144,26 @@ ci-dry-9,all,ci,,,,,,,,.ci/run on a clean clone of 2ff362c with an empty HOME an
 lane8-1,trig_lane,eco,,,,,0,14320,,make eco gds LEVEL=trig_lane THREADS=8 in a clean clone of c4153b7 with an empty build folder: 2805 s (route 1349 s and finish 1226 s against 2245 s and 2003 s on 4 threads in empty-lane-1); 1_synth.v 8_final.def 9_eco.def byte-equal to e2e-2's lane and 9_eco.spef equal but for its date
 so-lane8,trig_lane,signoff,4.0,,3.8,,0,14320,,signoff run on lane8-1's lane: SIGNOFF PASS 29; setup +3.967 ps hold +3.787 ps power 30.606 mW; the figures of rec-e2e-lane
 s17-route,trig_top,route,,,,,0,154195,,route stage of s17 on s17-grt-3 (generic stage without a pass cap; 10 threads): 14258 3162 2455 309 195 162 98 31 16 16 14 14 3 3 then 1 from the 15th pass to the 30th (3 in the 25th) and 0 in the 31st; 9781 s
-s17-finish,trig_top,finish,0.1,0.0,-25.7,0,0,154195,18158,finish stage of s17 on s17-route: setup +0.1 ps at SS; hold -25.7 ps at FF (TNS -946.0 ps) and -6.2 ps at SS; worst hold paths lane-to-spine into u_merge.pair_best from u_lane5 and u_lane4 with the 20 ps lane margin, then scan hops between sample registers and sample inputs; 56 s
+s17-finish,trig_top,finish,0.1,0.0,-25.7,0,0,154195,18158,"finish stage of s17 on s17-route: setup +0.1 ps at SS; hold -25.7 ps at FF (TNS -946.0 ps) and -6.2 ps at SS; worst hold paths lane-to-spine into u_merge.pair_best from u_lane5 and u_lane4 with the 20 ps lane margin, then scan hops between sample registers and sample inputs; 56 s"
 rr-test-1,trig_top,route,,,,,,,,flow/trig_top/route_resume.tcl on e2e-2's stopped ECO database (e2e2 9_eco_failed as 7_route_failed and its report): 2 nets (net7740 net3588) rerouted globally with the lane edge bands and freed; the detailed route's first pass stood at 170 violations at 30% when the run was stopped by hand to free memory for s17's ECO
 ci-dry-10,all,ci,,,,,,,,.ci/run on a clean clone of 2e6e3da with an empty HOME and THREADS=4: 16 of 16 steps passed
 s17-eco,trig_top,eco,30.3,,5.0,,1819,154195,,ECO stage of s17 on s17-finish (10 threads): before setup +0.1 ps at SS and hold -25.7 ps at FF; after sizing and Vt swaps +30.3 ps; after hold repair +30.3 and +5.0 ps before routing; 808 new or resized cells and 1579 nets routed again among the kept wires; 0 hold buffers across a lane; the detailed route went 7430 962 8299 1819 in its first four passes and was stopped in its fifth when the session landed
 ci-dry-11,all,ci,,,,,,,,.ci/run on a clean clone of 65a42f7 with an empty HOME and THREADS=4: 16 of 16 steps passed
+clock-first-1,trig_top,grt,,,,,0,,,"scratch session on s17's global route (6_grt) with every other net's guides cleared: the 1616 clock nets routed alone in detail (10 threads) 1904 34 7 0 violations in 932 s and extracted; against s17's routed top the clock-only extraction lands 17.2 ps earlier at FF on the mean of the top's 4699 flops (9.6 to 31.7) and 15.5 to 19.8 ps for the lanes, where the global route's estimate landed 18.7 ps earlier (10.3 to 37.0) and 11.4 to 14.3; so routing the clock first on the default rule does not place its routed arrival: the shift comes with the signal nets routed around it"
+keep-all-1,trig_top,eco,,,,,172,,,"scratch detailed route of s17's routed top (8_final) with nothing changed, every wire and guide kept (4 threads): 9 violations at 20% and 172 at 30% of its first pass after 11 min, stopped; the router reroutes nets that nothing changed"
+budgets-rel-1,trig_lane,budgets,,,,,,,,"make check-budgets on the released lane and top at SS (scripts/port_sides.tcl, scripts/budget_split.py): lane's side 262.4 ps for inputs (rdo_pull) and 210.9 ps for outputs (rdo_data[23]); top's side 620.1 ps (u_lane6/cfg_wdata[10]) and 664.2 ps (u_lane6/rdo_valid); split 29%/71% for inputs and 24%/76% for outputs PASS; the late-change lane 261.9/209.1 ps and its top 620.1/664.3 ps PASS"
+clock-rel-1,trig_top,clock,,,,,,,,make check-top-clock on the released top and lane with the bounds of the specification: lane means -20.9 to -14.6 ps from the top's at SS (bounds -62 to +31) and -13.0 to -7.8 ps at FF; top flops spread 58.8 ps at SS and 46.9 ps at FF (bound 15 at FF); lane flops 50.1 ps at SS and 38.6 ps at FF across the lanes (33.4 ps inside one); leaf stages at FF 22.7 ps median and 29.4 ps at the 90th percentile at the top; FAIL on the spread
+slvt-rel-1,trig_top,slvt,,,,,,,18837,"make check-slvt on the released databases: top SLVT 0.7% of 18837 cells, lane 0.3% of 31114; PASS"
+stamps-rel-1,trig_top,stamps,,,,,,,,scripts/stamp_commits.py on the released databases' stage stamps: lane stages to finish 1d826c9 to d9e6261; lane ECO level 5dea8fc to d22c95a; top tree 962f272 to 54b065c and its other stages 04c64dd to 58916e4; top ECO 28a816e to 03cd19c; top ECO level 5249077 to 7420ddf
+rec-lane-split,trig_lane,signoff,2.3,0,4.8,0,0,14320,31114,signoff --record on the released lane (so_lane_full5's database) with the lane budget split of 71% input and 76% output delay (4 cores): SIGNOFF PASS with 28 checks; figures equal to so_lane_full5's; output setup +14.9 ps at rdo_data[23]
+rel-lane-split,trig_lane,signoff,2.3,0,4.8,0,0,14320,,signoff --release on the released lane with the lane budget split (4 cores): SIGNOFF PASS with 29 checks; figures equal to the record
+rec-lane-eco-split,trig_lane_eco,signoff,3.3,0,3.9,0,0,14320,,signoff --record on the released lane ECO level with the lane budget split (4 cores): SIGNOFF PASS with 29 checks; figures equal to rec-lane-eco-1's; eco_cells 239 against 622
+handoff-rel-lane,trig_lane,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_lane on the released lane with the lane budget split: budgets 943.3 ps input and 440.0 ps output delay at the pin in func; check_handoff PASS 22 views and 8 SDCs
+handoff-rel-lane-eco,trig_lane_eco,handoff,,,,,,,,make handoff check-handoff LEVEL=trig_lane_eco on the released lane ECO level with the lane budget split: check_handoff PASS 22 views and 8 SDCs
+scan-rel-1,trig_top,check,,,,,,,,make check-scan LEVEL=trig_top on the released databases: 2 top chains simulated (longest 2350 flops) and 16 lane chains wired; PASS
+rel-lane-eco-split,trig_lane_eco,signoff,3.3,0,3.9,0,0,14320,,signoff --release on the released lane ECO level with the lane budget split (4 cores): SIGNOFF PASS with 30 checks; figures equal to the record
+clock-selftest-rel,trig_top,clock,,,,,,,,check-top-clock-selftest's steps by hand on t22's tree database with u_lane3's clock pin moved onto a register leaf: FAIL ss u_lane3 at +345.1 ps from the top's mean (bounds -62 to +31) as expected; expect_failure PASS
+nco-rel-1,trig_lane,check,,,,,,,,make check-nco on the released lane's synthesis netlist: each NCO register bit once; PASS
+picture-rel-1,trig_top,picture,,,,,,,,"make picture-of on the released top's 9_eco.gds: 800 x 232 px, equal byte for byte to runs/trig_top_routed.png"
+handoff-rel-top,trig_top,handoff,4.6,,0.1,,,,,"make handoff check-handoff LEVEL=trig_top on the released databases: check_handoff PASS 29 views and 6 SDCs; its flat timing with the closed lane PASS 6 checks, worst setup +4.6 ps and hold +0.1 ps as flat-p4-topref"
+handoff-rel-top-eco,trig_top_eco,handoff,4.6,,0.1,,,,,"make handoff check-handoff LEVEL=trig_top_eco on the released databases: check_handoff PASS 29 views and 6 SDCs; its flat timing with the ECO lane PASS 6 checks, worst setup +4.6 ps and hold +0.1 ps as flat-p4-eco-topref"
