@@ -11,7 +11,7 @@ lane is one hardened partition placed eight times under the top.
 
 ![Released top: eight lanes in two mirrored rows about the spine](runs/trig_top_routed.png)
 
-Release 1.0 is not declared yet: it is declared here, with its commit, once the released set's views and records have landed.
+**Release 1.0 is commit 9550afe.** Its views and figures come from the released databases that doc/integration.rst lists (section Released databases); CI passed on it (ci-dry-12).
 
 Sign-off: all four levels give SIGNOFF PASS in their release runs on the
 released databases, and flat timing passes across both levels; `make signoff`
