@@ -91,3 +91,7 @@ results.
 
 ``python3 scripts/stamp_commits.py build/LEVEL/STAGE.inputs``
    The commits whose files a stage's stamp records
+``openroad -python -exit scripts/route_violations.py --odb DB --drc REPORT...``
+   The detailed router's violations by region of the top (lane edges, over the lanes, spine, channels, pin strips),
+   type and layer
+
