@@ -167,7 +167,10 @@ nco-rel-1,trig_lane,check,,,,,,,,make check-nco on the released lane's synthesis
 picture-rel-1,trig_top,picture,,,,,,,,"make picture-of on the released top's 9_eco.gds: 800 x 232 px, equal byte for byte to runs/trig_top_routed.png"
 handoff-rel-top,trig_top,handoff,4.6,,0.1,,,,,"make handoff check-handoff LEVEL=trig_top on the released databases: check_handoff PASS 29 views and 6 SDCs; its flat timing with the closed lane PASS 6 checks, worst setup +4.6 ps and hold +0.1 ps as flat-p4-topref"
 handoff-rel-top-eco,trig_top_eco,handoff,4.6,,0.1,,,,,"make handoff check-handoff LEVEL=trig_top_eco on the released databases: check_handoff PASS 29 views and 6 SDCs; its flat timing with the ECO lane PASS 6 checks, worst setup +4.6 ps and hold +0.1 ps as flat-p4-eco-topref"
-keep-few-1,trig_top,eco,,,,,396,,,"scratch detailed route of s17's routed top with the wires of the 102 nets of every 25th hold buffer (51) destroyed and every other net's guides cleared (3 threads): 396 violations after its first pass in 52 min (M2 metal spacing 244, M1 78, the rest M2 and M3 shorts and end-of-line), about 4 a rerouted net as in s17-eco's 7430 for 1579"
+keep-few-1,trig_top,eco,,,,,319,,,"scratch detailed route of s17's routed top with the wires of the 102 nets of every 25th hold buffer (51) destroyed and every other net's guides cleared, two passes on 3 threads (6442 s): 396 violations after the first (M2 metal spacing 244, M1 78), 319 after the second, all metal spacing on M1 and M2, 284 in the spine; 218 of them against VSS or VDD, their other side mostly clock nets of the readout FIFO's gated subtrees and hold_clk, which carry the tree's non-default rule and were not rerouted; 1001 of 1002 sampled other nets' wire lengths changed; the rerouted nets all have wires"
 hold-shift-s17,trig_top,clock,,,,,,,,"scripts/top_clock_latency.tcl at FF on s17's global route estimate and its routed extraction, and s17's routed hold paths under 10 ps at FF: flops moved +18.7 ps on average, 3.8 of it in the leaf stage and 14.9 above it; 220 endpoints miss hold (149 from sample ports, 51 from lanes, 20 flop to flop); on the 71 flop- or lane-launched ones the capture clock moved later than the launch by 10.6 ps median, 21.8 p90, 25.1 worst (u_lane5 +11.4 ps into u_merge.pair_best[41] +36.5 ps)"
 t22-grt,trig_top,grt,,,,5,,,,"scratch tree at a5e5158 with every clock net on the tree's non-default rule, routed in detail alone before the repair and kept, on s17's tree: first global route 16 min with 5 overflowed cells (415 of 18 at 404.1 104.9 um among the readout FIFO's clock gate subtrees); clock nets' detailed route 3378 violations in its first pass (34 min, 8 threads), 1742 at 60% of its second after 25 min; stopped"
 ci-dry-12,,ci,,,,,,,,"bash .ci/run in a clean clone at 9550afe with an empty build folder and HOME (4 threads): 17 passed, 0 failed, the lane budget split's check and selftest among them"
+t23-grt,trig_top,grt,0.0,0,0.0,0,,154195,23733,"scratch tree at 9550afe on s17's tree (cts rebuilt byte-equal to s17's 5_cts), the global route stage's hold repair aimed 20 ps above zero everywhere (410 s): setup and hold met; 23733 cells against s17's 18158; 6842 hold buffers (scan 4285, sample inputs 1691, spine internal 440, lane to spine 241) against 1275 (scan 526, sample inputs 342); its route was stopped at the start"
+t24-grt,trig_top,grt,0.0,0,-0.8,0,,154195,20763,"scratch tree as t23 with the 20 ps hold target on every path but the scan hops, which keep 0 (a hold false path to the SI pins during the first repair, 493 s): setup met, hold -0.8 ps at FF; 20763 cells against s17's 18158; 3880 hold buffers (sample inputs 1691, spine internal 1214, scan 532, lane to spine 293, other inputs 79, spine to lane 71) against 1275"
+keep-few-2,trig_top,eco,,,,,0,,,"as keep-few-1 with the tree's non-default rule first taken off the 93 nets that had it, all with kept wires (3 threads, 3897 s): 77 violations after the first pass (31 min; M2 and M3 shorts and end-of-line, M2 metal spacing 5, none against a supply rail) and 0 after the second; 1001 of 1002 sampled other nets' reported wire lengths changed, as in keep-few-1"

@@ -10,6 +10,7 @@ if {[info exists resume_from_failed]} {
   }
   reroute_stuck_nets $nets $report
 }
+drop_kept_rules $report
 # Cap each detailed route of the stage at eco_route_passes, so that a stalled route ends in the reroute below
 cap_detailed_route $eco_route_passes
 for {set attempt 0} {1} {incr attempt} {

@@ -109,6 +109,23 @@ proc reroute_stuck_nets {nets report} {
   return [llength $freed]
 }
 
+# Take the tree's non-default rule off every net whose wires a route keeps
+# Read back by the detailed router, the kept wires of the nets with the rule break its spacing to the M1 and M2
+# supply rails at their pins: routing the nets of 51 hold buffers again among s17's kept wires ended its second
+# pass on 319 metal spacing violations on M1 and M2, 218 of them against VSS or VDD beside the readout FIFO's
+# clock nets, which have the rule and were not rerouted (keep-few-1), and e2e-2's resume stood on 323 of that kind.
+# The wires were routed to the rule, so it has done its work; a net that is routed again keeps it.
+proc drop_kept_rules {report} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr count
+    }
+  }
+  report_line $report "non-default rule taken off $count nets whose wires are kept"
+}
+
 # Cap each detailed route that follows at the given passes, so that a stalled route ends and its violations' nets
 # are routed again instead. route_detail is shared with the other stages, so the router's command takes the cap.
 proc cap_detailed_route {passes} {

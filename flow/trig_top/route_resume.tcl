@@ -26,6 +26,7 @@ if {![llength $nets]} {
 }
 report_line $report "route resume: [llength $nets] nets of the stopped route's violations"
 reroute_stuck_nets $nets $report
+drop_kept_rules $report
 cap_detailed_route $route_passes
 route_detail route $report 7_route_failed.odb
 write_stage 7_route.odb
