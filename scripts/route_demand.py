@@ -44,24 +44,28 @@ def regions(lanes, die):
     return found
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--odb", required=True)
-    parser.add_argument("--adjustment", type=float, default=0.25)
-    args = parser.parse_args()
-    if not pathlib.Path(args.odb).is_file():
-        fail(f"no database {args.odb}")
+def open_top(path, fail):
+    """The top's block, its eight lanes' boxes and its die box, in database units."""
+    if not pathlib.Path(path).is_file():
+        fail(f"no database {path}")
     database = odb.dbDatabase.create()
-    odb.read_db(database, args.odb)
+    odb.read_db(database, path)
     block = database.getChip().getBlock()
-    tech = database.getTech()
-    dbu = block.getDbUnitsPerMicron()
     lanes = [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in
              (inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock())]
     if len(lanes) != 8:
         fail(f"found {len(lanes)} lanes, not 8")
     die_box = block.getDieArea()
-    die = (die_box.xMin(), die_box.yMin(), die_box.xMax(), die_box.yMax())
+    return block, lanes, (die_box.xMin(), die_box.yMin(), die_box.xMax(), die_box.yMax())
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--adjustment", type=float, default=0.25)
+    args = parser.parse_args()
+    block, lanes, die = open_top(args.odb, fail)
+    tech = block.getDb().getTech()
     grid = block.getGCellGrid()
     if grid is None:
         fail("the database has no global-routing grid")

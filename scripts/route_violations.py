@@ -14,10 +14,8 @@ import pathlib
 import re
 import sys
 
-import odb
-
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from route_demand import regions  # noqa: E402
+from route_demand import open_top, regions  # noqa: E402
 
 EDGE_UM = 1.0
 VIOLATION = re.compile(r"violation type: (?P<type>[^\n]+)\n\s*srcs:[^\n]*\n(?:\s*comment:[^\n]*\n)?"
@@ -34,18 +32,10 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--drc", required=True, nargs="+")
     args = parser.parse_args()
-    if not pathlib.Path(args.odb).is_file():
-        fail(f"no database {args.odb}")
-    database = odb.dbDatabase.create()
-    odb.read_db(database, args.odb)
-    block = database.getChip().getBlock()
+    block, lane_boxes, die_box = open_top(args.odb, fail)
     dbu = block.getDbUnitsPerMicron()
-    lanes = [(box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu) for box in
-             (inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock())]
-    if len(lanes) != 8:
-        fail(f"found {len(lanes)} lanes, not 8")
-    die_box = block.getDieArea()
-    die = (die_box.xMin() / dbu, die_box.yMin() / dbu, die_box.xMax() / dbu, die_box.yMax() / dbu)
+    lanes = [tuple(value / dbu for value in box) for box in lane_boxes]
+    die = tuple(value / dbu for value in die_box)
     named = regions(lanes, die)
 
     def region(x, y):
