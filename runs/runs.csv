@@ -175,4 +175,4 @@ t23-grt,trig_top,grt,0.0,0,0.0,0,,154195,23733,"scratch tree at 9550afe on s17's
 t24-grt,trig_top,grt,0.0,0,-0.8,0,,154195,20763,"scratch tree as t23 with the 20 ps hold target on every path but the scan hops, which keep 0 (a hold false path to the SI pins during the first repair, 493 s): setup met, hold -0.8 ps at FF; 20763 cells against s17's 18158; 3880 hold buffers (sample inputs 1691, spine internal 1214, scan 532, lane to spine 293, other inputs 79, spine to lane 71) against 1275"
 keep-few-2,trig_top,eco,,,,,0,,,"as keep-few-1 with the tree's non-default rule first taken off the 93 nets that had it, all with kept wires (3 threads, 3897 s): 77 violations after the first pass (31 min; M2 and M3 shorts and end-of-line, M2 metal spacing 5, none against a supply rail) and 0 after the second; 1001 of 1002 sampled other nets' reported wire lengths changed, as in keep-few-1"
 t24-route,trig_top,route,,,,,12,,,"scratch tree t24's detailed route (10 threads, 20-pass cap) on t24-grt: 15071 3670 2605 296 94 64 54 38 38 15 13 12 12 violations in its first 13 passes (about 3 h); still routing when the session's work landed, so no routed hold figure"
-eco-s17-2,trig_top,eco,30.3,,5.0,,834,,,"the ECO stage at 5f56fcf on s17's routed top (4 threads): the same repair as s17-eco (808 cells, 1579 nets, hold +5.0 ps at FF before routing), then the non-default rule off the 93 kept nets: 6847 then 468 violations; DRT-1231 on u_lane6/rst_n in the third pass freed net3444 and the route started again: 7225 then 834; still routing when the session's work landed"
+eco-s17-2,trig_top,eco,30.3,,5.0,,367,,,"the ECO stage at 5f56fcf on s17's routed top (4 threads, timing_eco.tcl alone): the same repair as s17-eco (808 cells, 1579 nets, hold +5.0 ps at FF before routing), then the non-default rule off the 93 kept nets: 6847 then 468 violations; DRT-1231 on u_lane6/rst_n in the third pass freed net3444 and the route started again: 7225 834 728 371 then 367 for eight passes to the 12-pass cap, stopped with 9_eco_failed.odb; 338 of the 367 in the spine, 204 on M2, 40 against VDD or VSS"

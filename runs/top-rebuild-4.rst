@@ -166,14 +166,19 @@ kept:
    s17-eco      7,430   962    8,299   1,819   (stopped)
    eco-s17-2    6,847   468    DRT-1231 in the third pass: u_lane6/rst_n had no access point
                 route again from its first pass with that pin's net freed:
-                7,225   834   (still routing when this record was written)
+                7,225   834   728   371   367 (eight passes)   stopped at the 12-pass cap
 
 The first pass lost what the kept clock nets had added (M1 metal spacing 78
 to 0, M2 554 to 311); the rest, shorts and end-of-line keep-outs on M2 to M4
 and M6, belongs to the 1,579 rerouted nets themselves. The second pass read 468
 against 962; the third, where s17-eco swung back up to 8,299, stopped on the
 lane pin before its count. A pin that loses its access point in the middle of
-the route still restarts the route from its first pass.
+the route still restarts the route from its first pass. The restarted route
+stood at 367 from its fifth pass to its twelfth, the router spending no time
+on them, and the stage stopped at its cap. scripts/route_violations.py puts
+338 of the 367 in the spine, 204 on M2 (shorts and end-of-line keep-outs), 40
+of them against VDD or VSS: what is left is the density of 1,579 nets routed
+again in the spine, not the rule.
 
 The full route's first pass
 ---------------------------
@@ -211,8 +216,8 @@ unchanged. Next:
   a clock tree whose routed arrival the estimate places, such as one that
   gates the readout FIFO's banks near their registers instead of sixteen
   subtrees along the spine;
-* let eco-s17-2's route finish, or run it again, to see whether the ECO route
-  converges now that the rail spacing is gone, and find why u_lane6/rst_n lost
-  its access point;
+* make the ECO small enough for the spine: eco-s17-2's route, with the rail
+  spacing gone, still stood at 367 violations in the spine after its cap; and
+  find why u_lane6/rst_n lost its access point;
 * read the first pass's violations by region with scripts/route_violations.py
   on a report written after that pass.
