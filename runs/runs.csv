@@ -176,3 +176,5 @@ t24-grt,trig_top,grt,0.0,0,-0.8,0,,154195,20763,"scratch tree as t23 with the 20
 keep-few-2,trig_top,eco,,,,,0,,,"as keep-few-1 with the tree's non-default rule first taken off the 93 nets that had it, all with kept wires (3 threads, 3897 s): 77 violations after the first pass (31 min; M2 and M3 shorts and end-of-line, M2 metal spacing 5, none against a supply rail) and 0 after the second; 1001 of 1002 sampled other nets' reported wire lengths changed, as in keep-few-1"
 t24-route,trig_top,route,,,,,12,,,"scratch tree t24's detailed route (10 threads, 20-pass cap) on t24-grt: 15071 3670 2605 296 94 64 54 38 38 15 13 12 12 violations in its first 13 passes (about 3 h); still routing when the session's work landed, so no routed hold figure"
 eco-s17-2,trig_top,eco,30.3,,5.0,,367,,,"the ECO stage at 5f56fcf on s17's routed top (4 threads, timing_eco.tcl alone): the same repair as s17-eco (808 cells, 1579 nets, hold +5.0 ps at FF before routing), then the non-default rule off the 93 kept nets: 6847 then 468 violations; DRT-1231 on u_lane6/rst_n in the third pass freed net3444 and the route started again: 7225 834 728 371 then 367 for eight passes to the 12-pass cap, stopped with 9_eco_failed.odb; 338 of the 367 in the spine, 204 on M2, 40 against VDD or VSS"
+ci-dry-13,,ci,,,,,,,,"bash .ci/run in a clean clone at 5f56fcf with an empty build folder and HOME (4 threads): 17 passed, 0 failed"
+ci-dry-14,,ci,,,,,,,,"bash .ci/run in a clean clone at 04c5c95 with an empty build folder and HOME (4 threads): 17 passed, 0 failed"
