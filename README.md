@@ -27,7 +27,7 @@ names every run.
 |---|---|---|---|
 | Sign-off, lane / late-change lane | SIGNOFF PASS | PASS, release runs too | rec-lane-split, rel-lane-split, rec-lane-eco-split, rel-lane-eco-split |
 | Sign-off, top / top with the late change | SIGNOFF PASS | PASS, release runs too | rec-top-p4swap, rel-top-p4, rec-top-eco-p4swap2, rel-top-eco-p4 |
-| Clock, functional mode | 941 ps | 941 ps | all |
+| Clock, functional mode | 941 ps | 941 ps | rec-lane-split, rec-lane-eco-split, rec-top-p4swap, rec-top-eco-p4swap2 |
 | Setup at SS / hold at FF, extracted: lane, late-change lane | 0 | +2.3 / +4.8 ps, +3.3 / +3.9 ps | rec-lane-split, rec-lane-eco-split |
 | Setup at SS / hold at FF, extracted: top, top ECO level | 0 | +1.4 / +0.1 ps, both | rec-top-p4swap, rec-top-eco-p4swap2 |
 | Flat timing, both levels, SS and FF, func and shift | 0 | +4.6 ps setup, +0.1 ps hold, with either lane | handoff-rel-top, handoff-rel-top-eco |
@@ -39,7 +39,7 @@ names every run.
 | Static IR drop, lane / top | 1% / 2% | 0.35% / 1.42% | rec-lane-split, rec-top-p4swap |
 | Clock-pin slew at TT | 60 ps | lane 47.0 ps, top passes | rec-lane-split, rec-top-p4swap |
 | Pin slew at SS | 320 ps | passes at both levels | rec-lane-split, rec-top-p4swap |
-| Router violations, DRC, LVS | none | 0, pass, pass at every level | release runs |
+| Router violations, DRC, LVS | none | 0, pass, pass at every level | rel-lane-split, rel-lane-eco-split, rel-top-p4, rel-top-eco-p4 |
 | Power (workload) | none | lane 30.6 mW, top with lanes 260.7 mW | rec-lane-split, rec-top-p4swap |
 | Cells, whole design | about 239,000 | 235,420 placed (8 x 27,560 + 14,940); top 18,837 routed | lane-unrotated, top-place-5, top-eco-5-resume |
 | Top floorplan | channels 12 um, aspect 3.5:1 | 11.664 um, 3.45:1 | top-place-3 |
