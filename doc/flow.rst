@@ -67,7 +67,7 @@ results.
    Layer changes of the top's global route in the routing cells at the lanes' edges (``check-lane-edges-selftest`` routes without the lane edge bands and sees it fail)
 
 ``make top-layer-rc LEVEL=trig_top LAYER_RC_RUN=NAME``
-   Fits the global route's layer RC, and the clock nets' own, to the routed top's extraction and writes flow/trig_top/layer_rc.tcl and clock_layer_rc.tcl (``check-layer-rc-selftest`` sees the fit fail on an estimate read as the extraction)
+   Fits the global route's layer RC to the routed top's extraction and writes flow/trig_top/layer_rc.tcl, printing the clock nets' own ratios (the stage estimates the clock nets at the kit's RC) (``check-layer-rc-selftest`` sees the fit fail on an estimate read as the extraction)
 
 ``openroad -python scripts/route_demand.py --odb DB``
    The global route's use of the tracks in the top's spine, channels and pin strips, from its guides

@@ -178,3 +178,7 @@ t24-route,trig_top,route,,,,,12,,,"scratch tree t24's detailed route (10 threads
 eco-s17-2,trig_top,eco,30.3,,5.0,,367,,,"the ECO stage at 5f56fcf on s17's routed top (4 threads, timing_eco.tcl alone): the same repair as s17-eco (808 cells, 1579 nets, hold +5.0 ps at FF before routing), then the non-default rule off the 93 kept nets: 6847 then 468 violations; DRT-1231 on u_lane6/rst_n in the third pass freed net3444 and the route started again: 7225 834 728 371 then 367 for eight passes to the 12-pass cap, stopped with 9_eco_failed.odb; 338 of the 367 in the spine, 204 on M2, 40 against VDD or VSS"
 ci-dry-13,,ci,,,,,,,,"bash .ci/run in a clean clone at 5f56fcf with an empty build folder and HOME (4 threads): 17 passed, 0 failed"
 ci-dry-14,,ci,,,,,,,,"bash .ci/run in a clean clone at 04c5c95 with an empty build folder and HOME (4 threads): 17 passed, 0 failed"
+t24-finish,trig_top,finish,-40.5,-80.3,-22.8,,0,154195,20763,"t24-route went on to 0 violations in its 14th pass (3 h 16 min on 10 threads, peak 31.6 GB); finish stage at FF: 39 hold misses (26 scan hops among lane_smp_data[646] to [663] to -22.8 ps, 11 lane outputs into u_merge.pair_best to -8.1 ps, one sample input -0.9 ps, one flop path); SS hold -12.1 ps; the 8 setup misses at SS are readout FIFO paths"
+est-t24,trig_top,grt,,,,,,,,"t24's global route database against its routed extraction at FF, clock arrivals by flop (scripts/top_clock_latency.tcl): with the stage's estimate the routed clock lands 20.8 ps later on average; with the 842 nets named like instances renamed 17.1 ps (8.7 to 37.6, lanes 12.9 to 14.1); with the clock nets at the kit's layer RC 0.9 ps (-9.5 to +15.9, lanes -5.7); by fourth-level branch +11.4 to -8.5 ps; hold slack routed less estimated at the kit's RC: lane outputs median -16.5 worst -21.9 (40), sample inputs -11.7 and -16.9 (10), scan hops -0.5 and -20.0 (657)"
+rc-fit-t24,trig_top,route,,,,,,,,"make top-layer-rc on t24's global route and routed extraction (written to a scratch tree only): 20475 signal nets; no layer weight moved by more than 5% from rc-fit-e2e-2's (M3 resistance x1.05); nets over 10 fF estimate over routed capacitance 0.785 at the tenth percentile; 275 clock nets matched by name"
+t27-grt,trig_top,grt,0.0,0.0,0.0,0,,154195,21191,"the global route stage with the nets named like instances renamed first and the clock nets estimated at the kit's layer RC, on s17's tree (4 threads, scratch tree t27): 4302 hold buffers (sample inputs 2070, other inputs 95, spine to lane 53, lane to spine 364, spine internal 1239, scan 481) against t24-grt's 3880"

@@ -128,6 +128,16 @@ set place_density 0.45
 # 350 ps at SS against 320 ps once routed (so_top_eco1).
 set slew_margin 20
 set hold_margin 0
+# Hold target of the global route stage's repair on the functional paths, above the lane margin where that applies
+# Routed, t24's hold slack at FF fell below its estimate at that stage (clock nets at the kit's RC, as the stage
+# estimates them now; run est-t24) by, on the paths within 10 ps of missing: lanes' outputs into the spine 16.5 ps
+# at the median, 19.3 ps at the tenth percentile and 21.9 ps at worst (40 paths, the capture flops' leaves landing
+# late), sample inputs 11.7 ps at the median and 16.9 ps at worst (10), scan hops 0.5 ps at the median, 3.4 ps at
+# the tenth percentile and 20.0 ps at worst (657, the worst between two of the tree's 16 fourth-level branches). A target
+# of 20 ps leaves the worst functional path about 2 ps short once routed. The scan hops keep the plain target and
+# go to the ECO stage: with 20 ps on them too, the stage put in 6,842 hold buffers, 4,285 of them on scan hops,
+# against 1,275 and 526 (run t23-grt); with 0 on them, 3,880 (t24-grt), and t24 routed read 26 scan hops short.
+set grt_hold_margin 20
 # Routed wires read up to 65 ps slower than the global route's estimate on the readout buffer's select nets
 # (top-grt-4 against top-route-1), so repair aims 20 ps above zero.
 set setup_margin 20

@@ -2,6 +2,9 @@
 
 source flow/scripts/load.tcl
 load_stage 5_cts.odb
+# Before the stage writes its first estimate and reads it back
+source flow/trig_top/net_names.tcl
+rename_shared_net_names grt
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 set ::flow_scan_free 1
@@ -23,16 +26,18 @@ global_route -resistance_aware -critical_nets_percentage $critical_nets_percenta
   -congestion_report_file $build/reports/grt_congestion.rpt
 connect_supplies
 
-# Estimate the routes with the layer RC fitted to a routed top's extraction, and the clock nets with their own
+# Estimate the signal nets with the layer RC fitted to a routed top's extraction, and the clock nets at the kit's
 # The fitted layer RC moves the signal nets' summed estimate little (1.012 to 1.002 of the extracted capacitance,
-# 1.123 to 1.042 of the resistance), but the clock nets' estimate read 1.102 and 1.280 (e2e-2, run rc-fit-e2e-2):
-# the tree's non-default rule spaces them wider. Estimated at the kit's RC, the lane branch read 20% over its
-# extraction and the lanes landed about 13 ps earlier once routed, leaving the lane-to-spine paths that much short
-# of hold at FF (top-finish-e2e). The clock nets' estimate is therefore written with their own layer RC and merged
-# into the signal nets' one, and the merged file is read back.
+# 1.123 to 1.042 of the resistance on e2e-2, run rc-fit-e2e-2; the same fit on t24's routed top, run rc-fit-t24,
+# changed no layer's weight by more than 5%). The clock nets' own fit of e2e-2 (capacitance x0.906, resistance
+# x0.826, for the tree's non-default rule) left t24's routed register clock 17.1 ps later at FF than estimated on
+# average (8.7 to 37.6 ps at the flops, 13 ps at the lanes; nets renamed as above), the kit's values 0.9 ps later
+# (-9.5 to +15.9 ps at the flops, the lanes 5.7 ps earlier; run est-t24). Only 93 of t24's 1,616 clock nets have the
+# rule; the rest meet the signal nets' coupling once routed. The clock nets' estimate is therefore written with the
+# kit's layer RC (set_parasitics) and merged into the signal nets' one, and the merged file is read back.
 proc estimate_global_routes {} {
   global build
-  source flow/trig_top/clock_layer_rc.tcl
+  set_parasitics
   estimate_parasitics -global_routing -spef_file $build/grt_clock.spef
   source flow/trig_top/layer_rc.tcl
   estimate_parasitics -global_routing -spef_file $build/grt_signal.spef
@@ -57,6 +62,11 @@ for {set round 1} {$round <= $grt_repair_rounds} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin
+  # Hold on the functional paths to the clock's measured shift, then on the scan hops to zero
+  set scan_ends [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name==SI"]
+  set_false_path -hold -to $scan_ends
+  repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent $hold_buffer_percent
+  unset_path_exceptions -hold -to $scan_ends
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   report_line $build/reports/grt_repair.rpt \
     "[llength [hold_buffers_to_driver_side $build/reports/grt_repair.rpt]] hold buffers moved to their drivers' side of a lane"

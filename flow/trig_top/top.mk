@@ -71,11 +71,11 @@ check-top-clock-selftest: $(BUILD)/5_cts.odb | $(KIT_LIBS)
 # Route the top globally with its own stage, which times but doesn't repair
 grt_command = $(OPENROAD) flow/trig_top/global_route.tcl
 grt_inputs += flow/trig_top/global_route.tcl flow/trig_top/lane_hold.tcl flow/trig_top/lane_view.tcl flow/trig_top/hold_sides.tcl \
-  flow/trig_top/layer_rc.tcl flow/trig_top/clock_layer_rc.tcl scripts/merge_spef.py
-finish_inputs += flow/trig_top/lane_hold.tcl
+  flow/trig_top/layer_rc.tcl flow/trig_top/net_names.tcl scripts/merge_spef.py
+finish_inputs += flow/trig_top/lane_hold.tcl flow/trig_top/net_names.tcl
 cts_settings += hold_uncertainty lane_hold_margin lane_final hold_buffer_percent leaf_rounds leaf_trim_sizes \
   early_input_ports early_input_offset
-grt_settings += hold_uncertainty lane_hold_margin hold_buffer_percent dont_use grt_repair_rounds \
+grt_settings += hold_uncertainty lane_hold_margin hold_buffer_percent dont_use grt_repair_rounds grt_hold_margin \
   critical_nets_percentage lane_band_cell pin_edge_layers strap_spacing_layers
 finish_settings += hold_uncertainty lane_hold_margin finish_hold_repair
 
@@ -137,8 +137,9 @@ eco-resume: | $(KIT_LIBS)
 route_threads := 10
 eco_threads := 10
 
-# Fit the global router's layer RC to the routed top's extraction (flow/trig_top/layer_rc.tcl and clock_layer_rc.tcl
-# are this target's output, committed with it), and show that the fit fails on an estimate read as the extraction
+# Fit the global router's layer RC to the routed top's extraction (flow/trig_top/layer_rc.tcl is this target's
+# output, committed with it; the clock nets' fit is only printed, as the stage estimates them at the kit's RC), and
+# show that the fit fails on an estimate read as the extraction
 .PHONY: top-layer-rc check-layer-rc-selftest
 LAYER_RC_WORK := $(BUILD)/checks/layer_rc
 top-layer-rc: $(BUILD)/8_final.spef | $(KIT_LIBS)
@@ -146,7 +147,7 @@ top-layer-rc: $(BUILD)/8_final.spef | $(KIT_LIBS)
 	  || { tail -20 $(BUILD)/logs/layer_rc.log; exit 1; }
 	python3 scripts/layer_rc_fit.py --estimates $(LAYER_RC_WORK) --routed $(BUILD)/8_final.spef \
 	  --kit $(FLOW_HOME)/platforms/asap7/setRC.tcl --run "$(LAYER_RC_RUN)" \
-	  --write flow/trig_top/layer_rc.tcl --write-clock flow/trig_top/clock_layer_rc.tcl
+	  --write flow/trig_top/layer_rc.tcl
 
 check-layer-rc-selftest:
 	test -f $(LAYER_RC_WORK)/M7.spef
