@@ -51,17 +51,15 @@ step lane-build make eco gds LEVEL=trig_lane
 step lane-views make views LEVEL=trig_lane ABSTRACT_SOURCE=9_eco
 wait "$rtl_side"
 
-# Beside the top's build: the lane's sign-off, checks and hand-off, then the late change on the closed lane
+# Beside the top's build: the lane's sign-off and checks, then the late change on the closed lane
 # The lane ECO level pins its own thread count, so none is passed.
 (
   step lane-signoff signoff run signoff/trig_lane.toml -j "$SIDE_CORES" "${RECORD[@]}"
   step lane-checks make check-scan check-slvt check-floorplan check-sram-vias check-nco LEVEL=trig_lane
-  step lane-handoff make handoff check-handoff LEVEL=trig_lane
   step lane-eco-source make eco-source
   step lane-eco-build make eco LEVEL=trig_lane_eco
   step lane-eco-views make eco-views LEVEL=trig_lane_eco
   step lane-eco-signoff signoff run signoff/trig_lane_eco.toml -j "$SIDE_CORES" "${RECORD[@]}"
-  step lane-eco-handoff make handoff check-handoff LEVEL=trig_lane_eco
 ) &
 lane_side=$!
 
@@ -82,6 +80,10 @@ step top-checks make check-scan check-slvt check-top-clock check-top-floorplan c
   LEVEL=trig_top
 step flat-timing make check-flat
 step eco-flat-timing make check-flat FLAT_LANE_LEVEL=trig_lane_eco FLAT_TOP_LEVEL=trig_top_eco
+# A lane's budgets hand-off reads its top's clock tree report (flow/handoff.mk), so the lanes' hand-offs wait for
+# the top builds: begun beside the top's build, the lane's stopped on the missing report (run rel11)
+step lane-handoff make handoff check-handoff LEVEL=trig_lane
+step lane-eco-handoff make handoff check-handoff LEVEL=trig_lane_eco
 step top-handoff make handoff check-handoff LEVEL=trig_top
 step top-eco-handoff make handoff check-handoff LEVEL=trig_top_eco
 wait "$top_signoff" "$top_eco_signoff"
