@@ -124,6 +124,13 @@ set early_input_offset 25
 
 # Placement and repair
 set place_density 0.45
+# Growth cap of the global placer's density penalty per step (the placer's own default is 1.05)
+# With the lane views rebuilt under the lane budget split, the default diverged in the sample region of channel 4 and
+# reverted to a step at 17.5% overflow: legalization then moved cells 14.2 um on average, the wire length rose 56%,
+# setup read -529 ps at SS and the tree stage's legalization failed (run rel11). Capped at 1.03 the same placement
+# converged in 603 steps, legalization added 1% of wire length, and setup was met (place-phi-1); a larger initial
+# penalty, 1e-4, diverged as the default had (place-penalty-1).
+set place_max_phi_coef 1.03
 # Repair slew 20% under the limit: nine sample nets into the lanes' pins met the ECO's repair and still read up to
 # 350 ps at SS against 320 ps once routed (so_top_eco1).
 set slew_margin 20

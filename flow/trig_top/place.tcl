@@ -22,3 +22,20 @@ proc port_buffer {bterm buffer_cell} {
   insert_buffer -buffer_cell $buffer_cell -net [get_nets [[$bterm getNet] getName]] \
     -location [list $x $y] -buffer_name ${name}_buffer -net_name ${name}_buffered
 }
+
+# Place globally with the density penalty's growth capped, and stop on a placement that diverged
+# A diverged placement reverts to an earlier, overfull step that legalization cannot mend (run rel11); the stage fails
+# on it rather than hand it on.
+rename global_placement flow_global_placement
+proc global_placement {args} {
+  utl::teeStringBegin
+  set failed [catch {flow_global_placement {*}$args -max_phi_coef $::place_max_phi_coef} message options]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    return -options $options $message
+  }
+  if {[string match "*GPL-0323*" $text]} {
+    error "place: global placement diverged (GPL-0323) with the density penalty's growth capped at $::place_max_phi_coef"
+  }
+  puts "place: global placement converged with the density penalty's growth capped at $::place_max_phi_coef"
+}

@@ -68,6 +68,9 @@ check-top-clock-selftest: $(BUILD)/5_cts.odb | $(KIT_LIBS)
 	  --top-odb $(SELFTEST)/clock_late_lane.odb --work $(SELFTEST)/clock > $(SELFTEST)/logs/clock_check.log 2>&1 \
 	  || { tail -20 $(SELFTEST)/logs/clock_check.log; exit 1; }
 	grep -E "FAIL|^expect_failure" $(SELFTEST)/logs/clock_check.log
+# The placer's density penalty, capped in the top's place hook
+place_settings += place_max_phi_coef
+
 # Route the top globally with its own stage, which times but doesn't repair
 grt_command = $(OPENROAD) flow/trig_top/global_route.tcl
 grt_inputs += flow/trig_top/global_route.tcl flow/trig_top/lane_hold.tcl flow/trig_top/lane_view.tcl flow/trig_top/hold_sides.tcl \
@@ -93,7 +96,7 @@ eco_resume_command = ECO_RESUME=1 $(OPENROAD) flow/trig_top/timing_eco.tcl
 eco_command = { { $(OPENROAD) flow/trig_top/timing_eco.tcl || $(eco_resume_command) || $(eco_resume_command); } \
   && SWAP_CORNER=ff $(OPENROAD) flow/trig_top/hold_swap.tcl && SWAP_CORNER=ss $(OPENROAD) flow/trig_top/hold_swap.tcl; }
 eco_inputs += flow/trig_top/timing_eco.tcl flow/trig_top/eco_route.tcl flow/trig_top/lane_view.tcl flow/trig_top/lane_hold.tcl \
-  flow/trig_top/finish.tcl flow/trig_top/hold_sides.tcl flow/trig_top/hold_swap.tcl
+  flow/trig_top/finish.tcl flow/trig_top/net_names.tcl flow/trig_top/hold_sides.tcl flow/trig_top/hold_swap.tcl
 eco_settings += hold_uncertainty lane_hold_margin hold_buffer_percent dont_use eco_setup_margin eco_hold_margin \
   eco_route_passes hold_swap_margin lane_band_cell pin_edge_layers strap_spacing_layers
 
