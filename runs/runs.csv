@@ -182,3 +182,15 @@ t24-finish,trig_top,finish,-40.5,-80.3,-22.8,,0,154195,20763,"t24-route went on 
 est-t24,trig_top,grt,,,,,,,,"t24's global route database against its routed extraction at FF, clock arrivals by flop (scripts/top_clock_latency.tcl): with the stage's estimate the routed clock lands 20.8 ps later on average; with the 842 nets named like instances renamed 17.1 ps (8.7 to 37.6, lanes 12.9 to 14.1); with the clock nets at the kit's layer RC 0.9 ps (-9.5 to +15.9, lanes -5.7); by fourth-level branch +11.4 to -8.5 ps; hold slack routed less estimated at the kit's RC: lane outputs median -16.5 worst -21.9 (40), sample inputs -11.7 and -16.9 (10), scan hops -0.5 and -20.0 (657)"
 rc-fit-t24,trig_top,route,,,,,,,,"make top-layer-rc on t24's global route and routed extraction (written to a scratch tree only): 20475 signal nets; no layer weight moved by more than 5% from rc-fit-e2e-2's (M3 resistance x1.05); nets over 10 fF estimate over routed capacitance 0.785 at the tenth percentile; 275 clock nets matched by name"
 t27-grt,trig_top,grt,0.0,0.0,0.0,0,,154195,21191,"the global route stage with the nets named like instances renamed first and the clock nets estimated at the kit's layer RC, on s17's tree (4 threads, scratch tree t27): 4302 hold buffers (sample inputs 2070, other inputs 95, spine to lane 53, lane to spine 364, spine internal 1239, scan 481) against t24-grt's 3880"
+t26-eco-1,trig_top,eco,31.5,,5.0,,6398,,,"the ECO stage at 6996691 on t24's routed top (t24-finish; 10 threads): repair_design 192 buffers on 171 nets (175 within the 20% slew margin, 24 over 320 ps at SS), 26 cells sized, 196 hold buffers for 179 endpoints: 416 new or resized cells, 797 nets; detailed route 5984 then 380, DRT-1231 on lane_smp_data[318]/SE (untouched net5997) at the start of the third pass, then 6398 in the first pass of the second attempt; stopped"
+t26-eco-2,trig_top,eco,31.5,,5.0,,362,,,"as t26-eco-1 with the guides of the 22564 nets whose wires are kept cleared before the detailed route (a scratch change, not kept): 7136 then 362, and the same DRT-1231 on lane_smp_data[318]/SE at the start of the third pass; the in-session global route that was to give the freed net guides stopped with map::at"
+place-phi-1,trig_top,place,0.0,0.0,-42.6,,,154195,14974,"rel11's floorplan (rebuilt lane's views), the place stage with global_placement -max_phi_coef 1.03 (4 threads): converged in 603 steps; legalization +1% wire length"
+place-penalty-1,trig_top,place,,,,,,,,"as place-phi-1 with -init_density_penalty 1e-4 in place of the cap: diverged in region samples_4 and reverted to step 116 at 0.175 overflow, as the default had; stopped"
+place-phi-2,trig_top,place,0.0,0.0,-42.6,,,154195,14974,"the place stage as committed at 0291be8 (cap 1.03 in the top's place hook), 4 threads, on rel11's floorplan: the same result as place-phi-1"
+place-diverge-check,trig_top,place,,,,,,,,"the place stage of 0291be8 with the cap set to the placer's default 1.05, on rel11's floorplan: diverged (GPL-0323) and the stage stopped on its own check, as intended"
+rel11-1,,signoff,,,,,,,,"SIGNOFF_RECORD=1 make signoff from an empty build folder at 6996691 (10:00 UTC): lane built in 45 min on 8 threads and SIGNOFF PASS (setup +11.4 ps, hold +4.7 ps); lane checks passed; lane hand-off stopped on the missing top clock tree report; top placement diverged (setup -529 ps at SS, legalization 14.2 um average) and the tree stage stopped on DPL-0036; the late-change lane's route stopped on DRT-1231 (loop_filter.proportional[7]/SI) at 40% of its third pass; stopped"
+rel11-2,trig_top,route,,,,,8,154195,20118,"the same command at 0291be8 in the same folder (11:29 UTC), lane stages taken as built: lane sign-off PASS again; top place 146 s (as place-phi-2), tree 500 s, global route 447 s without overflow (setup met at SS, hold -8.3 ps at FF on scan_in[17] into a FIFO entry); detailed route on 10 threads 13106 2771 1907 66 13 8 8 in 7 passes (1 h 40 min), then killed by the kernel for memory in its stubborn-tiles pass at 31.2 GB beside the t30-eco-3 trial (18 GB); the route stage's resume then found no stopped route"
+t30-eco-1,trig_top,eco,,,,,380,,,"the ECO stage on t24's routed top with routing in rounds capped at -droute_end_iter 2 (8 threads): the router ran on into its third pass (the cap counts from 0) and stopped there on the same DRT-1231; stopped"
+t30-eco-2,trig_top,eco,,,,,,,,"as t30-eco-1 with the cap at 1, beside rel11-2's route and the late-change lane's route: killed by the kernel for memory in its second pass"
+t30-eco-3,trig_top,eco,31.5,,5.0,,645,,,"the ECO stage on t24's routed top with the detailed route in rounds of the router's first two passes (-droute_end_iter 1), each round freeing the nets of the last round's violations (5 threads, niced, scratch tree t30): round 1 5984 then 380 (328 nets freed), round 2 4560 then 645 (374 nets freed); no DRT-1231; stopped, not kept"
+t31-lane-eco,trig_lane_eco,patch,,,,,290,,,"the late change on rel11's rebuilt lane with the same rounds (4 threads, scratch tree t31): round 1 678 then 231 (109 nets freed), round 2 744 then 290 (116 nets freed); stopped, not kept"

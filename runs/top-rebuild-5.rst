@@ -124,3 +124,141 @@ threads) ended without overflow, setup +0.0 ps at SS and hold +0.0 ps at FF,
 
 The 379 more sample-input buffers are the paths that t24 routed short: the
 stage now sees their capture clocks where routing puts them.
+
+The ECO's route
+---------------
+
+The ECO stage on t24's routed top (t26-eco-1, the stage as on main) repaired
+slew with 192 buffers on 171 nets (175 nets within the 20% slew margin, of
+which 24 broke the 320 ps limit at SS once routed), sized 26 cells for setup
+and put in 196 hold buffers for 179 endpoints under its 5 ps target: 416 new
+or resized cells and 797 nets to route again. Its detailed route went 5,984
+and 380 violations in its first two passes, then stopped at the start of the
+third on ``lane_smp_data[318]$_DFF_P_/SE`` without an access point
+(DRT-1231), freed that pin's net and began again: 6,398 in the first pass of
+the second attempt.
+
+The same has happened in every ECO route so far, and always at the start of the
+third pass, on a pin of a net that the ECO had not touched:
+
+.. code-block:: none
+
+   run          pin without an access point       passes before it
+   s17-eco      u_lane2/cfg_addr[0]               7,430   962
+                u_lane6/rst_n                     8,299   1,819   (second attempt)
+   eco-s17-2    u_lane6/rst_n                     6,847   468
+   t26-eco-1    lane_smp_data[318]$_DFF_P_/SE     5,984   380
+
+So the 8,299 that runs/top-rebuild-4.rst read as s17-eco's third pass was the
+first pass of its second attempt. No cell within 3 um of
+``lane_smp_data[318]`` was new, resized or moved (probe on the repaired
+database), and its net, net5997, was not among the 797. The first two passes
+rip up only the nets that the route was given; the third rips up nets around
+the violations as well, and meets there a pin whose access the router had not
+prepared.
+
+Clearing the guides of every net whose wires are kept (t26-eco-2, a scratch
+change) did not keep the router off them: 7,136 and 362 violations in the first
+two passes, and the same stop at the start of the third on the same pin. The
+router's pin access had scanned all 23,591 instances and reported no pin
+without an access point at the start of each route, so the stop is not a pin
+that the route left unprepared.
+
+The late change on the lane rebuilt under the budget split stopped the same
+way: DRT-1231 on ``loop_filter.proportional[7]/SI`` at 40% of the third pass
+(rel11-1), where its route has no retry.
+
+Routing in rounds of the router's first two passes only, each round freeing
+the nets of the last round's violations, avoided the stop but did not converge,
+at either level (scratch trees; the cap is ``-droute_end_iter 1``, since the
+router counts from 0 and a cap of 2 ran on into the third pass, t30-eco-1):
+
+.. code-block:: none
+
+   run            round 1               round 2
+   t30-eco-3      5,984   380 (328 nets)   4,560   645 (374 nets)    top, t24's ECO
+   t31-lane-eco     678   231 (109 nets)     744   290 (116 nets)    late change, rebuilt lane
+
+Two passes leave each round about where the last began; the later passes, which
+are the ones that tidy up, are the ones that meet the stop. The rounds were not
+kept: the ECO stages on main are as before (the top's frees the pin's net and
+routes again, twice at most, then resumes in a fresh session on the
+violations' nets; the lane's stops).
+
+The rebuild from an empty folder
+--------------------------------
+
+``SIGNOFF_RECORD=1 make signoff`` was started from an empty build folder in a
+clean clone at 6996691 (run rel11, first attempt, 10:00 UTC):
+
+* the lane rebuilt under the lane budget split (first built so: the released
+  lane predates the split) in 45 min on 8 threads (route 1,194 s, finish
+  1,259 s), and sign-off passed at it: SIGNOFF PASS, setup +11.4 ps, hold
+  +4.7 ps, 26,355 cells after synthesis;
+* the lane's hand-off stopped on the missing top clock tree report that its
+  budgets read, since it ran beside the top's build (fixed in
+  scripts/signoff_all.sh: the lanes' hand-offs now follow the top builds);
+* the top's global placement diverged in channel 4's sample region
+  (GPL-0323) and reverted to a step at 17.5% overflow; legalization moved cells
+  14.2 um on average and added 56% of wire length, setup read -529 ps at SS,
+  and the tree stage stopped on 8 cells it could not legalize (DPL-0036). The
+  lane views differ from e2e-2's in pin capacitances and one obstruction edge
+  (0.181 against 0.211 um), and that was enough to tip the placer.
+
+Three placements of the same floorplan, 4 threads each:
+
+.. code-block:: none
+
+   run                   density penalty        result
+   place-phi-1           growth capped at 1.03  converged in 603 steps, setup met, 14,974 cells,
+                                                legalization +1% wire length
+   place-penalty-1       initial 1e-4           diverged as the default had (stopped)
+   place-phi-2           the stage as changed   converged, as place-phi-1
+   place-diverge-check   the stage at 1.05      stopped on its own check: "global placement diverged"
+
+The top's place hook now caps the penalty's growth at 1.03
+(``place_max_phi_coef``) and fails the stage when the placer reports a
+divergence. The run was stopped and started again at 0291be8 in the same
+folder (second attempt, 11:29 UTC): the lane's stages were taken as built
+(their stamps unchanged), the lane's sign-off ran again and passed, and the
+top's placement (146 s on 8 threads) gave place-phi-2's result to the cell. Its
+tree stage took 500 s, and its global route (447 s) ended without overflow at
+20,118 standard cells, setup met at SS and two hold misses left to the ECO
+(-8.3 ps at FF on scan_in[17] into a FIFO entry's scan input, -7.5 ps at SS).
+Its detailed route started at 12:12 UTC on 10 threads.
+
+The second attempt's route, and the machine's memory
+----------------------------------------------------
+
+The second attempt's detailed route (rel11-2) went 13,106, 2,771, 1,907, 66, 13,
+8 and 8 violations in its first seven passes, in 1 h 40 min on 10 threads,
+well ahead of t24's (15,071, 3,670, 2,605, 296, 94, ...). In its stubborn-tiles
+pass it grew to 31.2 GB, and with the ECO trial t30-eco-3 (18 GB) beside it
+the kernel killed it for memory; the stage's resume then found no stopped route
+to take up. t24's route had peaked at 31.6 GB in the same pass, after staying
+under 19 GB for its first passes. A top route leaves room for nothing else of
+its size: the full sign-off runs only the lane's steps beside it (the late
+change's route peaks at about 12 GB), and trials must not overlap its last
+passes. An earlier trial, t30-eco-2, had been killed the same way beside the
+route and the late change's route.
+
+State and next
+--------------
+
+On main: the global route stage's estimate (nets renamed, clock nets at the
+kit's RC, t24's targets), the capped and checked placement, the lanes' hand-offs
+after the top builds, and the RTL proofs waited for at the end of the full
+sign-off. rel11-build holds the second attempt's databases up to the top's
+global route (6_grt.odb at 0291be8) and the lane's levels; the lane passed
+sign-off there. Next:
+
+* run ``SIGNOFF_RECORD=1 make signoff`` again in that folder at the landing
+  commit, with nothing else of size on the machine: it resumes at the top's
+  detailed route (about 2 h) and goes on to finish and the ECO;
+* make the ECO routes converge at both levels: every ECO route so far stops on
+  DRT-1231 in its third pass, on pins of untouched nets whose access the
+  router reported as prepared, and neither clearing the kept nets' guides nor
+  rounds of two passes cured it; the late change's route has no retry at all,
+  so on the rebuilt lane that level does not build yet;
+* read the top's routed hold at FF before the ECO on rel11's route, against
+  the -5 ps aimed at before any change after routing.

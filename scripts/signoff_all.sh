@@ -49,7 +49,6 @@ rtl_side=$!
 # Build the lane to its ECO database and write its views from it
 step lane-build make eco gds LEVEL=trig_lane
 step lane-views make views LEVEL=trig_lane ABSTRACT_SOURCE=9_eco
-wait "$rtl_side"
 
 # Beside the top's build: the lane's sign-off and checks, then the late change on the closed lane
 # The lane ECO level pins its own thread count, so none is passed.
@@ -87,6 +86,8 @@ step lane-eco-handoff make handoff check-handoff LEVEL=trig_lane_eco
 step top-handoff make handoff check-handoff LEVEL=trig_top
 step top-eco-handoff make handoff check-handoff LEVEL=trig_top_eco
 wait "$top_signoff" "$top_eco_signoff"
+# The proofs read RTL only; waited for here, they hold up nothing when the lane's stages are already built
+wait "$rtl_side"
 
 # A step that never ran (its group stopped or crashed) counts as failed too
 expected=(lane-build lane-views lane-signoff lane-checks lane-mutant-proofs reset-check lane-handoff lane-eco-source

@@ -55,7 +55,7 @@ SRAMs would no longer fit the lane (runs/trial-sizing.rst).
 ## Open items (signoff/pending)
 
 * `top_clock_skew`: at FF the top's flops spread over 46.9 ps and the lanes' over 38.6 ps, against 15 ps for a scan hop without a hold buffer; the lane means meet their bounds (clock-rel-1).
-* `rebuild_release`: `make signoff` at this commit does not yet rebuild the top to sign-off; rebuilt from its floorplan, it read -25.7 ps of hold at FF once routed, and its ECO route did not converge (s17-finish, s17-eco).
+* `rebuild_release`: `make signoff` does not yet rebuild the top to sign-off. From an empty folder the lane rebuilt and passed sign-off, and the top reached 8 router violations in 7 passes before its route was killed for memory (rel11-2); every ECO route so far stops on DRT-1231 in its third pass (runs/top-rebuild-5.rst).
 
 ## Using the repository
 
