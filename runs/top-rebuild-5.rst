@@ -225,6 +225,9 @@ top's placement (146 s on 8 threads) gave place-phi-2's result to the cell. Its
 tree stage took 500 s, and its global route (447 s) ended without overflow at
 20,118 standard cells, setup met at SS and two hold misses left to the ECO
 (-8.3 ps at FF on scan_in[17] into a FIFO entry's scan input, -7.5 ps at SS).
+It put in 3,066 hold buffers (scripts/hold_classes.py): sample inputs 880,
+other inputs 72, spine to lane 5, lane to spine 550, spine internal 1,199, scan
+360; on s17's tree the same stage had put in 4,302 (t27-grt).
 Its detailed route started at 12:12 UTC on 10 threads.
 
 The second attempt's route, and the machine's memory
