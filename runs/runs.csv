@@ -194,3 +194,4 @@ t30-eco-1,trig_top,eco,,,,,380,,,"the ECO stage on t24's routed top with routing
 t30-eco-2,trig_top,eco,,,,,,,,"as t30-eco-1 with the cap at 1, beside rel11-2's route and the late-change lane's route: killed by the kernel for memory in its second pass"
 t30-eco-3,trig_top,eco,31.5,,5.0,,645,,,"the ECO stage on t24's routed top with the detailed route in rounds of the router's first two passes (-droute_end_iter 1), each round freeing the nets of the last round's violations (5 threads, niced, scratch tree t30): round 1 5984 then 380 (328 nets freed), round 2 4560 then 645 (374 nets freed); no DRT-1231; stopped, not kept"
 t31-lane-eco,trig_lane_eco,patch,,,,,290,,,"the late change on rel11's rebuilt lane with the same rounds (4 threads, scratch tree t31): round 1 678 then 231 (109 nets freed), round 2 744 then 290 (116 nets freed); stopped, not kept"
+ci-dry-16,,ci,,,,,,,,"bash .ci/run in a clean clone at 16c3664 with an empty build folder and HOME (4 threads): 17 passed, 0 failed"
