@@ -130,8 +130,8 @@ proc route_changed {before} {
     }
   }
   report_line $report "nets routed again: [llength $touched]"
-  file delete $build/reports/$::eco_stage\_drc.rpt
-  detailed_route -output_drc $build/reports/$::eco_stage\_drc.rpt -verbose 1
+  drop_kept_rules $report
+  route_freeing_pins $build/reports/$::eco_stage\_drc.rpt
   set violations 0
   if {[file exists $build/reports/$::eco_stage\_drc.rpt]} {
     set violations [llength [regexp -all -inline {violation type} [exec cat $build/reports/$::eco_stage\_drc.rpt]]]
@@ -143,6 +143,41 @@ proc route_changed {before} {
   }
 
   check_wires
+}
+
+# The top's procedures that take the tree's rule off kept wires and free the nets of stopped pins
+# Of the 231 violations after the second pass of the patch's route on the rebuilt lane, 96 were between clock tree
+# nets, which have the tree's rule, and the M1 and M2 rails or their neighbours, 59 of them outside the patch's
+# density screen on wires that the patch did not touch (run t31-lane-eco). The route's third pass then stopped with
+# DRT-1231 on a scan flop's pin 5 um from one of them, at (129, 52) um (rel11-1); with the stopped pins' nets freed,
+# it stopped again on the next flop's scan enable (t32-lane-eco). The rule comes off the kept wires as at the top.
+source flow/trig_top/reroute.tcl
+
+# Detailed route, routing again the nets of pins that the router finds without an access point
+# Routing 352 nets of the patch among the rebuilt lane's kept wires stopped at the start of the router's third pass
+# with DRT-1231 on loop_filter.proportional[7]'s scan input, a pin of a net that the patch did not touch (rel11-1).
+# Each attempt names the pins of its stop; their nets' wires are removed and the route runs again, three attempts
+# at most. Any other error, or a stop that names no pin, ends the stage.
+proc route_freeing_pins {drc} {
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $drc
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc -verbose 1} message options]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {[file exists $drc]} {
+      file copy -force $drc [file rootname $drc]_$attempt.rpt
+    }
+    set pins [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] { set pin }]
+    if {$attempt == 3 || ![llength $pins]} {
+      write_db $::build/${::eco_output}_failed.odb
+      return -options $options $message
+    }
+    report_line $::report "attempt $attempt stopped on [join $pins {, }]"
+    free_pin_nets $pins $::report
+  }
 }
 
 # Fail on a net that has pins to join and no wires

@@ -13,7 +13,7 @@ synth_inputs += flow/trig_lane/config.tcl
 $(BUILD)/synth.inputs: $(BUILD_ROOT)/eco_source/applied
 
 # Copy the changed cones into the closed database, place and route them
-ECO_TCL := $(FLOW_TCL) flow/trig_lane_eco/common.tcl flow/trig_lane/config.tcl $(SDC)
+ECO_TCL := $(FLOW_TCL) flow/trig_lane_eco/common.tcl flow/trig_top/reroute.tcl flow/trig_lane/config.tcl $(SDC)
 patch_output := 9_patch.odb
 patch_previous := 1_synth.v
 patch_inputs = $(ECO_TCL) flow/trig_lane_eco/patch.tcl scripts/eco_cones.py $(CLOSED_LANE)/9_eco.odb \
