@@ -35,6 +35,12 @@ connect_supplies
 # (-9.5 to +15.9 ps at the flops, the lanes 5.7 ps earlier; run est-t24). Only 93 of t24's 1,616 clock nets have the
 # rule; the rest meet the signal nets' coupling once routed. The clock nets' estimate is therefore written with the
 # kit's layer RC (set_parasitics) and merged into the signal nets' one, and the merged file is read back.
+# The port budgets count from the register nearest the mean clock arrival (flow/sdc/trig_top.sdc), which the
+# constraints pick from the arrivals of the moment they are read, so they are read again on each estimate. Read
+# before it, on wireless clock nets, they counted from read_data[13], whose clock lands 18.2 ps after the routed
+# register nearest the mean at FF: the stage then read the sample inputs' hold 18 ps better than sign-off's session
+# does, and on the routed top (rel11-3, before its ECO) 28 sample inputs of channels 2 and 3 missed hold at FF by up
+# to 13.4 ps, having met the stage's 20 ps target with a 22 to 32 ps loss between the two readings.
 proc estimate_global_routes {} {
   global build
   set_parasitics
@@ -47,6 +53,8 @@ proc estimate_global_routes {} {
       --out $build/grt_estimate_$corner.spef
     read_spef -corner $corner $build/grt_estimate_$corner.spef
   }
+  read_constraints 1
+  uplevel #0 source flow/trig_top/lane_hold.tcl
 }
 
 # Time the routes, then repair what they changed
@@ -84,8 +92,6 @@ connect_supplies
 
 # Return the lanes to their own view
 lane_view_restore
-read_constraints 1
-source flow/trig_top/lane_hold.tcl
 estimate_global_routes
 
 stage_report grt
