@@ -2,16 +2,24 @@
 #
 # Repairs slew, setup and hold on the extracted wires of 8_final, by sizing and Vt swaps first and buffers last,
 # moves only the new and changed cells, and routes again only the nets whose pins changed.
+#
+# A second round (ECO_ROUND=2) repairs the first round's result on its own extracted wires. A net that a repair
+# splits keeps the extracted wire of the whole net until it is routed again, so its driver reads slower than it will
+# be: in rel11-3's ECO a scan hop's launching register lost a 21 fF load to the slew repair and a hold buffer, and
+# its clock-to-output fell from 60.5 ps to 30.8 ps once routed, which left the hop 5.6 ps short at FF where the
+# repair had read it 5 ps above its target. The Vt swaps that end the stage had nothing left to swap on it.
 
 source flow/scripts/load.tcl
 
 # Start from the routed top, or with ECO_RESUME from a detailed route that stopped on violations
 set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)}]
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set source [expr {$round == 1 ? "8_final" : "9_eco"}]
 # A fresh ECO removes an earlier build's stopped route, so that a resume can only take this run's
 if {!$resume} {
   file delete $::env(BUILD)/9_eco_failed.odb
 }
-load_stage [expr {$resume ? "9_eco_failed.odb" : "8_final.odb"}] {ss ff}
+load_stage [expr {$resume ? "9_eco_failed.odb" : "$source.odb"}] {ss ff}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 foreach pattern $dont_use {
@@ -19,8 +27,11 @@ foreach pattern $dont_use {
 }
 set block [ord::get_db_block]
 set report $build/reports/eco_repair.rpt
-if {!$resume} {
+if {!$resume && $round == 1} {
   close [open $report w]
+}
+if {!$resume} {
+  report_line $report "round $round on $source"
 }
 
 proc report_slack {report when} {
@@ -50,7 +61,7 @@ if {$resume} {
 # repaired to eco_setup_margin above zero.
 set ::flow_scan_free 1
 foreach corner {ss ff} {
-  read_spef -corner $corner $build/8_final.spef
+  read_spef -corner $corner $build/$source.spef
 }
 read_constraints 1
 check_constraints
@@ -111,6 +122,10 @@ foreach inst [$block getInsts] {
   }
 }
 report_line $report "[llength $changed] new or resized cells, [dict size $touched] nets to route again"
+# A second round that changes nothing leaves the first round's database as it is
+if {$round == 2 && ![llength $changed] && ![dict size $touched]} {
+  exit 0
+}
 
 # Route globally with the lanes in their routing view, then in detail only the touched nets
 source flow/trig_top/lane_view.tcl

@@ -90,10 +90,12 @@ STREAM_BLOCK_GDS := $(abspath $(BUILD_ROOT)/trig_lane/9_eco.gds)
 # Repair the routed top on its extracted wires with the top's own ECO stage
 # The finish stage leaves hold to it (finish_hold_repair), and it repairs slew and setup as well.
 # A detailed route that ends on violations is resumed twice at most, each time in a fresh session from
-# 9_eco_failed.odb, which reroutes the violations' nets (eco_route.tcl). The stage ends with the Vt swaps that mend
-# hold at FF timed alone, as sign-off times it (hold_swap.tcl).
+# 9_eco_failed.odb, which reroutes the violations' nets (eco_route.tcl). A second round repairs the first round's
+# extracted wires (timing_eco.tcl). The stage ends with the Vt swaps that mend hold at FF timed alone, as sign-off
+# times it (hold_swap.tcl).
 eco_resume_command = ECO_RESUME=1 $(OPENROAD) flow/trig_top/timing_eco.tcl
-eco_command = { { $(OPENROAD) flow/trig_top/timing_eco.tcl || $(eco_resume_command) || $(eco_resume_command); } \
+eco_round_command = { $(OPENROAD) flow/trig_top/timing_eco.tcl || $(eco_resume_command) || $(eco_resume_command); }
+eco_command = { $(eco_round_command) && { export ECO_ROUND=2; $(eco_round_command); } \
   && SWAP_CORNER=ff $(OPENROAD) flow/trig_top/hold_swap.tcl && SWAP_CORNER=ss $(OPENROAD) flow/trig_top/hold_swap.tcl; }
 eco_inputs += flow/trig_top/timing_eco.tcl flow/trig_top/eco_route.tcl flow/trig_top/lane_view.tcl flow/trig_top/lane_hold.tcl \
   flow/trig_top/finish.tcl flow/trig_top/net_names.tcl flow/trig_top/hold_sides.tcl flow/trig_top/hold_swap.tcl
