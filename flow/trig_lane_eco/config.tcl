@@ -16,3 +16,8 @@ set eco_select_registers {history.violation_valid* history.violation_kind* histo
 
 # Ports that the flow rewires after synthesis: the scan chains' ends
 set eco_inserted_ports {scan_out*}
+
+# Hold target of the repair on every endpoint, and of the launching registers' swaps, above zero
+# It lies under the closed lane's hold WNS at FF (4.7 ps, rel11's lane), so that only paths that the late change
+# moved are repaired.
+set eco_hold_margin 2

@@ -26,7 +26,7 @@ STAGES += patch
 # Each round times the wires that the round before routed: one round left the
 # select stage at -23.3 ps (run lane-late-repair-1).
 ROUND_INPUTS = $(ECO_TCL) flow/trig_lane_eco/timing.tcl
-ROUND_SETTINGS := $(grt_settings) eco_select_registers eco_cell_limit eco_setup_margin
+ROUND_SETTINGS := $(grt_settings) eco_select_registers eco_cell_limit eco_setup_margin eco_hold_margin
 repair_output := 9_repair.odb
 repair_previous := 9_patch.odb
 repair_inputs = $(ROUND_INPUTS) $(BUILD)/9_patch.spef

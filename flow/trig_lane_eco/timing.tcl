@@ -6,6 +6,37 @@ set eco_stage [string range $eco_output 2 end]
 set eco_database $::env(BUILD)/$eco_input.odb
 source flow/trig_lane_eco/common.tcl
 
+# Swap the launching scan register of each endpoint still under the setup target for its SLVT twin
+# The flow keeps scan flops out of the resizer's reach (dont_use SDF*), so sizing could not speed register[257],
+# which drives six patch loads, and the select stage ended 0.02 ps short at SS at sign-off (run so-t33-lane-eco).
+# The twin has the same footprint and pins, so no wire changes. A swap stays only where the endpoint gains and
+# every hold path from the register keeps the hold target.
+proc swap_launch_registers {ends} {
+  global eco_setup_margin eco_hold_margin report
+  set swapped 0
+  foreach pin $ends {
+    set path [lindex [find_timing_paths -path_delay max -to $pin] 0]
+    if {$path eq "" || [get_property $path slack] >= $eco_setup_margin} continue
+    set start [get_property $path startpoint]
+    set cell [get_cells -of_objects $start]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(SDFH\w+_ASAP7_75t_)[LR]$} $master -> stem]} continue
+    set slack [get_property $path slack]
+    set inst [sta::sta_to_db_inst $cell]
+    $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+    set gained [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -from $cell] 0] slack]
+    if {$gained > $slack && $hold >= $eco_hold_margin} {
+      report_line $report [format "swap %s %s to %sSL: setup %.1f to %.1f ps, hold from it %.1f ps" \
+        [get_full_name $cell] $master $stem $slack $gained $hold]
+      incr swapped
+    } else {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+  report_line $report "launching registers swapped to SLVT: $swapped"
+}
+
 # Time the routed patch on its own extraction
 time_on $build/$eco_input.spef
 report_timing_line "$eco_input routed"
@@ -79,6 +110,12 @@ unset_path_exceptions -to $other_ends
 foreach net $held {
   $net setDoNotTouch 0
 }
+# Hold on every endpoint, to the late change's own small margin
+# The patch loads the history stage's gated clock, whose branch then landed 13.4 ps later at SS: seven scan and
+# write-data hops into history.ring[0].sram missed hold at SS by up to 2.8 ps at sign-off, outside the patch's
+# endpoints (run so-t33-lane-eco). The margin lies under the closed lane's own hold WNS at FF.
+repair_timing -hold -hold_margin $eco_hold_margin
+swap_launch_registers $eco_end_pins
 legalize_changed $closed_masters
 report_timing_line repaired
 
