@@ -405,12 +405,12 @@ Clock spread      at FF the top's flops spread over 46.9 ps and    clock-rel-1
                   scan hop without a hold buffer. The lane means
                   are inside their bounds. Sign-off and flat
                   timing pass; the spread is paid in hold buffers.
-Rebuild           ``make signoff`` at the release commit does not  s17-finish, s17-eco
-                  rebuild the top to sign-off: rebuilt from its
-                  floorplan, the top routed with setup met but
-                  read -25.7 ps of hold at FF, as its routed clock
-                  leaves landed up to 38.7 ps later than the
-                  global route estimated, and its ECO route did
-                  not converge. The released views come from the
+Rebuild           ``make signoff`` at the release commit does not  t33-signoff
+                  rebuild the top to sign-off. At e3a11b2 the
+                  lanes and the top rebuilt, the ECO closed in two
+                  rounds, and slack and flat timing passed at both
+                  top levels, but sign-off's port skew at SS
+                  fails on the rebuilt tree (58.2 ps against
+                  47.05 ps). The released views come from the
                   databases above.
 ================= ================================================ ==================

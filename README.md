@@ -55,7 +55,7 @@ SRAMs would no longer fit the lane (runs/trial-sizing.rst).
 ## Open items (signoff/pending)
 
 * `top_clock_skew`: at FF the top's flops spread over 46.9 ps and the lanes' over 38.6 ps, against 15 ps for a scan hop without a hold buffer; the lane means meet their bounds (clock-rel-1).
-* `rebuild_release`: `make signoff` does not yet rebuild the top to sign-off. From an empty folder the lane rebuilt and passed sign-off, and the top reached 8 router violations in 7 passes before its route was killed for memory (rel11-2); every ECO route so far stops on DRT-1231 in its third pass (runs/top-rebuild-5.rst).
+* `rebuild_release`: `make signoff` does not yet rebuild the top to sign-off. At e3a11b2 the lane and the late-change lane rebuilt and passed sign-off, and the top routed, closed its ECO and passed slack and flat timing, but sign-off's port skew at SS fails at both top levels (58.2 ps against 47.05 ps) on the rebuilt tree, and check-top-clock fails as `top_clock_skew` says (t33, runs/top-rebuild-6.rst).
 
 ## Using the repository
 
