@@ -228,6 +228,9 @@ stage built and which this attempt took unchanged: the sample registers aim
 land more than 47.05 ps from the mean, the earliest a sample register 58.2 ps
 early. The released tree passed the same item in its sign-off runs.
 
+runs/trig_top_rebuilt_t33.png is the rebuilt top after its ECO, streamed with
+the late-change lane's layout (``make picture-of`` on t33's 9_eco.gds).
+
 State and next
 --------------
 
