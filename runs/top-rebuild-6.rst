@@ -219,6 +219,14 @@ Sign-off and the project's checks at the top (t33-signoff):
                         of 586.2 ps, 245 of 1,408 port registers over
    trig_top_eco         the same clocks failure
 
+Both top runs then ended SIGNOFF FAIL with the clocks group alone failing:
+trig_top 28 groups passed (drc in 2,935 s), trig_top_eco 29; setup at SS
++33.6 ps and +33.9 ps, hold +5.0 ps. The hand-offs of all four levels passed
+their check. The run ended at 20:16 UTC with top-signoff, top-eco-signoff and
+top-checks failed (runs/t33-signoff.txt is its log and the four sign-off
+summaries). Its runs/signoff.csv, which holds the failing top runs' figures,
+stays in the scratch clone: the README's table cites the released figures.
+
 check-top-clock is the open ``top_clock_skew`` item, and the step's make
 stopped at it, so the checks after it were run on their own with ``make -k``:
 check-scan, check-slvt, check-top-floorplan, check-lane-edges and its selftest
