@@ -116,11 +116,15 @@ set clock_buffers {8 12}
 set leaf_rounds 6
 set leaf_trim_sizes {4 6f 8 12 16f}
 # Input-stage registers, found from these ports, and how much earlier at SS their leaves aim than the others'
-# Their next hops into the lanes had 31.5 ps of hold slack at FF at worst, 40.9 ps at the tenth percentile and
-# 63.4 ps at the median, against the specification's 20 ps margin (e2e-2's routed top, run hop-e2e-2), and 25 ps at
-# SS comes to about 19 ps at FF, so that nine in ten of those hops keep their margin without a buffer.
+# Sign-off holds every register on a port path within 5% of the period (47.05 ps) of the mean clock arrival, at
+# every corner. Aimed 25 ps early, the routed tree put the sample registers 40.2 ps before the other registers at
+# SS (21.3 ps at the tree stage) and the earliest 58.2 ps before the mean: 245 of 1,408 port registers over (run
+# t33-signoff). Routing alone moved them about 12 ps earlier at SS, and the channels' means spread from 533.2 ps
+# (channel 7) to 573.4 ps (channel 0), so the aim leaves no room. At FF, where the sample inputs' hold is tightest,
+# the aim had made 2.0 ps of difference at the tree stage and the routed registers were still 17.9 ps early.
+# So their leaves aim at the other registers' target; the groups stay apart, balanced each on its own.
 set early_input_ports {smp*}
-set early_input_offset 25
+set early_input_offset 0
 
 # Placement and repair
 set place_density 0.45
