@@ -149,7 +149,8 @@ set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name==trig_lan
 # register timed late, and the two share only the tree's root: at FF about 36 ps of derate on 360 ps of insertion,
 # plus the capturing register's own lateness, against about 20 ps of input path, so that every sample input took one
 # or two hold buffers (783 routed in e2e-1, 1,579 after the fourth pass's ECO). These registers have about 500 ps
-# of setup slack at their 376 ps input budget, so their leaves aim early_input_offset before the others' target.
+# of setup slack at their 376 ps input budget, so their leaves aim early_input_offset before the others' target
+# (after it, for a negative offset: config.tcl gives the measured reason).
 proc input_stage_registers {patterns} {
   set found [dict create]
   set front {}
@@ -186,7 +187,8 @@ set early_pins [lmap pin $flop_pins {
   expr {[dict exists $early_registers [[[sta::sta_to_db_pin $pin] getInst] getName]] ? $pin : [continue]}
 }]
 set balanced_pins [lmap pin $flop_pins { expr {$pin in $early_pins ? [continue] : $pin} }]
-puts "cts: [llength $early_pins] input-stage registers of [llength $flop_pins], aimed $early_input_offset ps early at SS"
+puts [format "cts: %d input-stage registers of %d, aimed %+.1f ps from the others' target at SS" \
+  [llength $early_pins] [llength $flop_pins] [expr {-$early_input_offset}]]
 if {![llength $early_pins]} {
   error "cts: early_input_ports reach no register"
 }

@@ -116,15 +116,19 @@ set clock_buffers {8 12}
 set leaf_rounds 6
 set leaf_trim_sizes {4 6f 8 12 16f}
 # Input-stage registers, found from these ports, and how much earlier at SS their leaves aim than the others'
-# Sign-off holds every register on a port path within 5% of the period (47.05 ps) of the mean clock arrival, at
-# every corner. Aimed 25 ps early, the routed tree put the sample registers 40.2 ps before the other registers at
-# SS (21.3 ps at the tree stage) and the earliest 58.2 ps before the mean: 245 of 1,408 port registers over (run
-# t33-signoff). Routing alone moved them about 12 ps earlier at SS, and the channels' means spread from 533.2 ps
-# (channel 7) to 573.4 ps (channel 0), so the aim leaves no room. At FF, where the sample inputs' hold is tightest,
-# the aim had made 2.0 ps of difference at the tree stage and the routed registers were still 17.9 ps early.
-# So their leaves aim at the other registers' target; the groups stay apart, balanced each on its own.
+# (a negative offset aims them later). Sign-off holds every register on a port path within 5% of the period
+# (47.05 ps) of the mean clock arrival, at every corner. Aimed 25 ps early, the sample registers stood 21.3 ps
+# before the others at SS at the tree stage, 36.9 ps on the global route stage's estimate and 40.2 ps routed, and
+# the earliest 58.2 ps before the mean: 245 of 1,408 port registers over (t33, t33-signoff). Aimed at the others'
+# target, they stood 3.9 ps before at the tree stage and 19.7 ps on the estimate, the earliest 29.9 ps before the
+# mean (t34-grt). So wire makes these leaves 16 ps earlier than the others from the tree stage to the estimate,
+# and about 3 ps more from there to routing, while the routed channels' own means spread further (channel 7 lost
+# 11.5 ps against the mean in t33). Aimed 15 ps later, the two groups' routed means should come within about 4 ps
+# (estimated from those runs).
+# At FF, where the sample inputs' hold is tightest, the aim moves them about 9 ps later, which their hold buffers
+# take up; the next hops into the lanes gain as much.
 set early_input_ports {smp*}
-set early_input_offset 0
+set early_input_offset -15
 
 # Placement and repair
 set place_density 0.45
