@@ -81,8 +81,67 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# Nets that cross a lane: a pin on either side of it, within its span, with the lane's edges taken 1 um inwards
+# A buffer on such a net can't sit on its route, which runs over the lane on M7. Legalized into the channel beside
+# the lane, it leaves a detour that the router cannot take among the kept wires: in t35-eco the slew repair put
+# wire13210 on net9088, from a sample input's hold buffer under lane 2 to its register in the spine (286.6 ps at
+# SS against 320 ps, so inside the margin alone), 42 um aside in the channel, and the new net kept two M6 shorts
+# with lane 2's obstruction and VSS through the first route and both resumes. On t35's finished top, 9 such nets
+# lay within the margin and none over the limit.
+proc lane_crossing_nets {} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set lanes {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq "trig_lane"} {
+      set box [$inst getBBox]
+      lappend lanes [list [expr {[$box xMin] + $dbu}] [expr {[$box yMin] + $dbu}] \
+        [expr {[$box xMax] - $dbu}] [expr {[$box yMax] - $dbu}]]
+    }
+  }
+  if {![llength $lanes]} {
+    error "eco: no trig_lane instance to find the nets that cross one"
+  }
+  set crossing {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} continue
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    foreach lane $lanes {
+      lassign $lane lx0 ly0 lx1 ly1
+      if {($x1 > $lx0 && $x0 < $lx1 && $y0 < $ly0 && $y1 > $ly1) || ($y1 > $ly0 && $y0 < $ly1 && $x0 < $lx0 && $x1 > $lx1)} {
+        lappend crossing $net
+        break
+      }
+    }
+  }
+  return $crossing
+}
+
 # Sizing and Vt swaps first, which keep every net and its wire, then buffers for what they leave
+# The nets that cross a lane are held through the repair with the margin, then every net is repaired to the limit
+# itself, so a real violation on one of them is still mended.
+set crossing [lane_crossing_nets]
+foreach net $crossing {
+  $net setDoNotTouch 1
+}
 repair_design -slew_margin $slew_margin
+foreach net $crossing {
+  $net setDoNotTouch 0
+}
+repair_design
+report_line $report "[llength $crossing] nets that cross a lane held through the slew margin's repair"
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap
 report_slack $report "sized"
 repair_timing -setup -setup_margin $eco_setup_margin
