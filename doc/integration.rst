@@ -405,12 +405,15 @@ Clock spread      at FF the top's flops spread over 46.9 ps and    clock-rel-1
                   scan hop without a hold buffer. The lane means
                   are inside their bounds. Sign-off and flat
                   timing pass; the spread is paid in hold buffers.
-Rebuild           ``make signoff`` at the release commit does not  t33-signoff
-                  rebuild the top to sign-off. At e3a11b2 the
-                  lanes and the top rebuilt, the ECO closed in two
-                  rounds, and slack and flat timing passed at both
-                  top levels, but sign-off's port skew at SS
-                  fails on the rebuilt tree (58.2 ps against
-                  47.05 ps). The released views come from the
-                  databases above.
+Rebuild           ``make signoff`` at 4f6a4b4, in a folder of      t35-grt,
+                  saved stages whose stamps match that commit      t36-signoff,
+                  (the top redone from its tree stage in t35),     t36-flat
+                  gave SIGNOFF PASS at all four levels (top port
+                  skew 24.1 ps against 47.05 ps). Its flat timing
+                  fails at SS in mode func: -12.2 ps on
+                  scan_in[1] into lane 0's first scan flop, where
+                  the lane's model reads about 50 ps better than
+                  the flat session. No run has yet started from
+                  an empty folder at one commit. The released
+                  views come from the databases above.
 ================= ================================================ ==================

@@ -14,8 +14,9 @@ lane is one hardened partition placed eight times under the top.
 **Release 1.0 is commit 9550afe.** Its views and figures come from the released databases that doc/integration.rst lists (section Released databases); CI passed on it (ci-dry-12).
 
 Sign-off: all four levels give SIGNOFF PASS in their release runs on the
-released databases, and flat timing passes across both levels; `make signoff`
-at this commit does not yet rebuild the top to sign-off (open items below).
+released databases, and flat timing passes across both levels. `make signoff`
+at 4f6a4b4 brought all four levels to SIGNOFF PASS from saved stages, but its
+flat timing fails, so release 1.1 is not declared (open items below).
 
 ## Targets and measured results
 
@@ -54,8 +55,8 @@ SRAMs would no longer fit the lane (runs/trial-sizing.rst).
 
 ## Open items (signoff/pending)
 
-* `top_clock_skew`: at FF the top's flops spread over 46.9 ps and the lanes' over 38.6 ps, against 15 ps for a scan hop without a hold buffer; the lane means meet their bounds (clock-rel-1).
-* `rebuild_release`: `make signoff` does not yet rebuild the top to sign-off. At e3a11b2 the lane and the late-change lane rebuilt and passed sign-off, and the top routed, closed its ECO and passed slack and flat timing, but sign-off's port skew at SS fails at both top levels (58.2 ps against 47.05 ps) on the rebuilt tree, and check-top-clock fails as `top_clock_skew` says (t33, runs/top-rebuild-6.rst).
+* `top_clock_skew`: at FF the top's flops spread over 46.9 ps and the lanes' over 38.6 ps, against 15 ps for a scan hop without a hold buffer; the lane means meet their bounds (clock-rel-1). The top rebuilt at 4f6a4b4 spreads over 33.5 ps and its lanes over 30.2 ps (t36-clock).
+* `rebuild_release`: `make signoff` does not yet rebuild the design to every own check. At 4f6a4b4, in a folder of saved stages whose stamps match that commit (the top redone from its tree stage in t35), it gave SIGNOFF PASS at all four levels (top setup +11.5 ps at SS, hold +4.5 ps at FF, port skew 24.1 ps against 47.05 ps), and the two lane levels passed their release runs; flat timing fails at SS in the functional mode (-12.2 ps, two scan inputs into the lanes, where the lane's model reads about 50 ps better than the flat session), and check-top-clock fails as `top_clock_skew` says (t36-signoff, runs/top-rebuild-7.rst).
 
 ## Using the repository
 
