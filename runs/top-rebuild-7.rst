@@ -197,7 +197,12 @@ Two things add up:
   driver. The lane's SS model gives scan_in[1] 0.66 fF of pin capacitance
   and a scalar setup (-160.3 ps), and the lane's own wire behind that pin is
   0.15 fF in its SPEF, so the 34.0 fF that place4860 drives is the top's
-  wire, which both readings share. Where the 50 ps lies was not found.
+  wire, which both readings share. Read with the lane's model (SS alone, on
+  the top's own extraction, run slew-pin-t36), that wire takes 64.4 ps and
+  leaves 194.6 ps of slew at u_lane0/scan_in[1], while the model's setup
+  there is one number whatever the slew. The flat session times the lane's
+  first buffer on that slew. That this is where the 50 ps lies is inferred
+  from these two readings, not measured buffer by buffer.
 
 The top's ECO repairs what sign-off reads, so it saw these paths at +11.5 ps
 and more and left them. Neither cause has a fix on main yet.
@@ -240,9 +245,10 @@ to the stamps of 4f6a4b4. Next:
 
 * flat timing at SS in mode func: the scan inputs into the lanes' first scan
   flops (-12.2 ps). The lane's model is about 50 ps optimistic there against
-  the flat session, in t33 and t36 alike, and the top's side of the path lost
-  19 to 44 ps in this build. Neither the ECO nor sign-off reads the flat
-  figure;
+  the flat session, in t33 and t36 alike, and its setup does not depend on the
+  194.6 ps slew that the top's wire leaves at the pin; the top's side of the
+  path lost 19 to 44 ps in this build. Neither the ECO nor sign-off reads the
+  flat figure;
 * the scan hops' hold before the ECO (-7.7 ps at FF against -5 ps);
 * the ECO's size (390 cells against 200);
 * a run from an empty folder at one commit, then the release.
