@@ -407,9 +407,10 @@ Clock spread      at FF the top's flops spread over 46.9 ps and    clock-rel-1
                   timing pass; the spread is paid in hold buffers.
 Rebuild           ``make signoff`` at 4f6a4b4, in a folder of      t35-grt,
                   saved stages whose stamps match that commit      t36-signoff,
-                  (the top redone from its tree stage in t35),     t36-flat
-                  gave SIGNOFF PASS at all four levels (top port
-                  skew 24.1 ps against 47.05 ps). Its flat timing
+                  (the top redone from its tree stage in t35),     t36-flat,
+                  gave SIGNOFF PASS at all four levels, in the     rel-t36-top
+                  release runs too (top port skew 24.1 ps
+                  against 47.05 ps). Its flat timing
                   fails at SS in mode func: -12.2 ps on
                   scan_in[1] into lane 0's first scan flop, where
                   the lane's model reads about 50 ps better than

@@ -229,9 +229,11 @@ runs/t36-signoff.txt holds the run's log, the four summaries and the flat
 timing tables. The run's runs/signoff.csv stays in the scratch clone, since the
 README's table cites the released figures.
 
-The release runs at the two lane levels, each in an out folder of its own on
-the databases that this run took as built, gave SIGNOFF PASS (rel-t36-lane,
-rel-t36-lane-eco).
+The release runs (``--release``) at the four levels, each in an out folder
+of its own on this run's databases, gave SIGNOFF PASS: the lane levels beside
+the top's ECO (rel-t36-lane, rel-t36-lane-eco), the top levels after the
+record runs, side by side in 2,822 s and 2,880 s (rel-t36-top,
+rel-t36-top-eco).
 
 runs/trig_top_rebuilt_t36.png is the rebuilt top after its ECO (``make
 picture-of`` on the trig_top level's 9_eco.gds).

@@ -56,7 +56,7 @@ SRAMs would no longer fit the lane (runs/trial-sizing.rst).
 ## Open items (signoff/pending)
 
 * `top_clock_skew`: at FF the top's flops spread over 46.9 ps and the lanes' over 38.6 ps, against 15 ps for a scan hop without a hold buffer; the lane means meet their bounds (clock-rel-1). The top rebuilt at 4f6a4b4 spreads over 33.5 ps and its lanes over 30.2 ps (t36-clock).
-* `rebuild_release`: `make signoff` does not yet rebuild the design to every own check. At 4f6a4b4, in a folder of saved stages whose stamps match that commit (the top redone from its tree stage in t35), it gave SIGNOFF PASS at all four levels (top setup +11.5 ps at SS, hold +4.5 ps at FF, port skew 24.1 ps against 47.05 ps), and the two lane levels passed their release runs; flat timing fails at SS in the functional mode (-12.2 ps, two scan inputs into the lanes, where the lane's model reads about 50 ps better than the flat session), and check-top-clock fails as `top_clock_skew` says (t36-signoff, runs/top-rebuild-7.rst).
+* `rebuild_release`: `make signoff` does not yet rebuild the design to every own check. At 4f6a4b4, in a folder of saved stages whose stamps match that commit (the top redone from its tree stage in t35), it gave SIGNOFF PASS at all four levels (top setup +11.5 ps at SS, hold +4.5 ps at FF, port skew 24.1 ps against 47.05 ps), and all four levels passed their release runs on those databases (rel-t36-lane, rel-t36-lane-eco, rel-t36-top, rel-t36-top-eco); flat timing fails at SS in the functional mode (-12.2 ps, two scan inputs into the lanes, where the lane's model reads about 50 ps better than the flat session), and check-top-clock fails as `top_clock_skew` says (t36-signoff, runs/top-rebuild-7.rst).
 
 ## Using the repository
 
