@@ -16,7 +16,8 @@ lane is one hardened partition placed eight times under the top.
 Sign-off: all four levels give SIGNOFF PASS in their release runs on the
 released databases, and flat timing passes across both levels. `make signoff`
 at 4f6a4b4 brought all four levels to SIGNOFF PASS from saved stages, but its
-flat timing fails, so release 1.1 is not declared (open items below).
+flat timing fails, so release 1.1 is not declared (t36-signoff, t36-flat;
+open items below).
 
 ## Targets and measured results
 
