@@ -129,7 +129,7 @@ $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 VIEWS := $(BUILD)/views/$(LEVEL).lef $(foreach corner,ss ff tt,$(BUILD)/views/$(LEVEL)_$(corner).lib)
 
 $(BUILD)/views.inputs: $(BUILD)/$(ABSTRACT_SOURCE).odb FORCE | $(BUILD)/views
-	@python3 scripts/stamp.py $@ $(FLOW_TCL) flow/scripts/abstract.tcl flow/scripts/view_constraints.tcl $(SDC) $< \
+	@python3 scripts/stamp.py $@ $(FLOW_TCL) flow/scripts/abstract.tcl flow/scripts/view_constraints.tcl scripts/view_merge.py $(SDC) $< \
 	  $(if $(filter 8_% 9_%,$(ABSTRACT_SOURCE)),$(BUILD)/$(ABSTRACT_SOURCE).spef) \
 	  --config $(SETTINGS)/config.tcl --names "$(COMMON_SETTINGS) clock_rc_layer" --setting "tools $(TOOL_VERSIONS)"
 

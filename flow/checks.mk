@@ -61,6 +61,18 @@ check-budgets-selftest:
 	  python3 scripts/budget_split.py --sdc tests/cases/budget_split_even.sdc \
 	  --lane tests/cases/port_sides_trig_lane_ss.txt --top tests/cases/port_sides_trig_top_ss.txt
 
+# A view's merge against a slow model whose clock-to-output differs, after it passes the same pair without the change
+.PHONY: check-view-merge-selftest
+check-view-merge-selftest:
+	@echo "selftest: view merge of a good pair, then of a pair that differs outside setup and hold"
+	mkdir -p $(BUILD_ROOT)/view_merge_selftest
+	python3 scripts/view_merge.py --sharp tests/cases/view_merge_sharp.lib --slow tests/cases/view_merge_slow.lib \
+	  --max-transition 80 --out $(BUILD_ROOT)/view_merge_selftest/good.lib
+	grep -q "max_transition : 80.0000;" $(BUILD_ROOT)/view_merge_selftest/good.lib
+	python3 scripts/expect_failure.py --says tests/cases/view_merge_bad.says -- \
+	  python3 scripts/view_merge.py --sharp tests/cases/view_merge_sharp.lib --slow tests/cases/view_merge_slow_bad.lib \
+	  --max-transition 80 --out $(BUILD_ROOT)/view_merge_selftest/bad.lib
+
 check-scan-selftest: | $(KIT_LIBS)
 	@echo "selftest: scan shift through a netlist with one chain link cut"
 	$(SCAN_SHIFT) --level $(LEVEL) --netlist-only

@@ -50,7 +50,7 @@ $(HANDOFF_LOGS):
 # Read the database as a plain file and never name it as a prerequisite, so that a hand-off reruns no flow stage.
 $(HANDOFF_LOGS)/handoff.inputs: FORCE | $(HANDOFF_LOGS)
 	@python3 scripts/stamp.py $@ $(HANDOFF_BUILD)/$(HANDOFF_SOURCE).odb $(HANDOFF_SPEF) $(HANDOFF_GDS) \
-	  $(FLOW_TCL) flow/scripts/handoff.tcl flow/scripts/view_constraints.tcl $(SDC) $(SDC_PROCEDURES) $(HANDOFF_BLOCK_VIEWS) \
+	  $(FLOW_TCL) flow/scripts/handoff.tcl flow/scripts/view_constraints.tcl scripts/view_merge.py $(SDC) $(SDC_PROCEDURES) $(HANDOFF_BLOCK_VIEWS) \
 	  --config $(SETTINGS)/config.tcl --names "$(COMMON_SETTINGS) sdc" --setting "tools $(TOOL_VERSIONS)"
 
 handoff_run = LEVEL=$(LEVEL) BUILD=$(HANDOFF_BUILD) HANDOFF=$(HANDOFF) SOURCE=$(HANDOFF_SOURCE) DESIGN=$(handoff_name) \

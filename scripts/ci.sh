@@ -63,6 +63,9 @@ step handoff-selftest make check-handoff-selftest
 # Lane budget split against the released tables, and against the even split
 step budgets make check-budgets-cases check-budgets-selftest
 
+# Timing view merge against a bad pair of models
+step view-merge-selftest make check-view-merge-selftest
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -16,7 +16,7 @@ read_view_constraints $tree_built
 check_constraints
 
 file mkdir $build/views
-write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
+write_view ${design}_$corner $design $build/views/${design}_$corner.lib
 if {$corner eq "tt"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
 }

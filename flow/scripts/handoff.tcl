@@ -30,7 +30,8 @@ if {$step eq "netlist"} {
 
 # Write the timing model of one corner, and the abstract in the typical session
 # Load one corner only, since with several loaded the fast model takes the slow clock-to-output. Leave clk
-# undriven, every input without its driving cell and load, and scan_en free (view_constraints.tcl).
+# undriven, every input without its driving cell and load, and scan_en free, and take setup at the inputs' slew
+# limit (view_constraints.tcl).
 if {$step eq "liberty"} {
   source flow/scripts/view_constraints.tcl
   set corner $::env(CORNER)
@@ -38,7 +39,7 @@ if {$step eq "liberty"} {
   read_spef $build/$source.spef
   read_view_constraints
   check_constraints
-  write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
+  write_view ${design}_$corner $design $handoff/${design}_$corner.lib
   say "timing model ${design}_$corner.lib written"
   if {$corner eq "tt"} {
     write_abstract_lef -bloat_occupied_layers $handoff/$design.lef

@@ -46,7 +46,8 @@ $(BUILD)/9_eco.gds: private override LEVEL := trig_lane
 ECO_VIEWS := $(BUILD)/views/trig_lane.lef $(foreach corner,ss ff tt,$(BUILD)/views/trig_lane_$(corner).lib)
 
 $(BUILD)/eco_views.inputs: $(BUILD)/9_eco.odb FORCE | $(BUILD)/views
-	@python3 scripts/stamp.py $@ $(FLOW_TCL) flow/scripts/abstract.tcl $(SDC) $< $(BUILD)/9_eco.spef \
+	@python3 scripts/stamp.py $@ $(FLOW_TCL) flow/scripts/abstract.tcl flow/scripts/view_constraints.tcl scripts/view_merge.py $(SDC) $< \
+	  $(BUILD)/9_eco.spef \
 	  --config $(SETTINGS)/config.tcl --names "$(COMMON_SETTINGS) clock_rc_layer" --setting "tools $(TOOL_VERSIONS)"
 
 $(BUILD)/views/trig_lane_%.lib: $(BUILD)/eco_views.inputs | $(KIT_LIBS)
