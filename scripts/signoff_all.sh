@@ -54,7 +54,7 @@ step lane-views make views LEVEL=trig_lane ABSTRACT_SOURCE=9_eco
 # The lane ECO level pins its own thread count, so none is passed.
 (
   step lane-signoff signoff run signoff/trig_lane.toml -j "$SIDE_CORES" "${RECORD[@]}"
-  step lane-checks make check-scan check-slvt check-floorplan check-sram-vias check-nco LEVEL=trig_lane
+  step lane-checks make -k check-scan check-slvt check-floorplan check-sram-vias check-nco LEVEL=trig_lane
   step lane-eco-source make eco-source
   step lane-eco-build make eco LEVEL=trig_lane_eco
   step lane-eco-views make eco-views LEVEL=trig_lane_eco
@@ -75,7 +75,7 @@ step top-signoff signoff run signoff/trig_top.toml -j "$CORES" "${RECORD[@]}" &
 top_signoff=$!
 step top-eco-signoff signoff run signoff/trig_top_eco.toml -j "$CORES" "${RECORD[@]}" &
 top_eco_signoff=$!
-step top-checks make check-scan check-slvt check-top-clock check-top-floorplan check-lane-edges check-lane-edges-selftest \
+step top-checks make -k check-scan check-slvt check-top-clock check-top-floorplan check-lane-edges check-lane-edges-selftest \
   LEVEL=trig_top
 step flat-timing make check-flat
 step eco-flat-timing make check-flat FLAT_LANE_LEVEL=trig_lane_eco FLAT_TOP_LEVEL=trig_top_eco
