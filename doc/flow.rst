@@ -13,7 +13,7 @@ results.
    Runs the lane through synthesis, floorplan, power grid and placement; stages are ``synth floorplan pdn place cts grt route finish``
 
 ``make views LEVEL=trig_lane``
-   Writes the lane's LEF and Liberty views for the top, one corner a session
+   Writes the lane's LEF and Liberty views for the top, one corner a session; each Liberty view takes its hold arcs at a sharp edge and its setup arcs at the inputs' 80 ps slew limit
 
 ``make eco LEVEL=trig_lane``
    Runs the lane on to its clock ECO database and GDS

@@ -108,6 +108,21 @@ and the project's constraints with ``clk`` undriven, because a driving cell on
 the clock would add its delay, about 25 ps, to every arc. ``scan_en`` is left
 free, so the models keep the scan arcs.
 
+``write_timing_model`` gives each input's setup and hold as one number, read
+at a single input slew. Each model is therefore merged from two models of its
+corner (``scripts/view_merge.py``): the hold arcs from one written with every
+data input at a 0 ps edge, the setup arcs from one written with every data
+input at 80 ps, and each data input carries ``max_transition`` of 80 ps. The
+model is then safe for setup and for hold at any edge up to that limit, and
+the level above must keep every edge into the block within it: the top's
+repair buffers to it, and sign-off reads it as a Liberty limit. On the lane at
+SS the setup arcs read 25.7 to 28.6 ps later at 80 ps than at a sharp edge
+(run view-slew-1). Views written before this change, release 1.0's among them,
+come from a sharp edge alone: in the top rebuilt at 4f6a4b4 nothing limited
+the edges into the lanes, which reached 534.6 ps at SS, and flat timing read
+scan_in[1] into lane 0 about 50 ps worse than the lane's model did (runs
+view-slew-1 and t36-flat).
+
 The lane's three models and its LEF are the same files as the views that the
 top was built and signed off on. The top's folder carries these files too,
 because its netlist instantiates ``trig_lane`` eight times.
