@@ -429,7 +429,11 @@ Rebuild           ``make signoff`` at 4f6a4b4, in a folder of      t35-grt,
                   fails at SS in mode func: -12.2 ps on
                   scan_in[1] into lane 0's first scan flop, where
                   the lane's model reads about 50 ps better than
-                  the flat session. No run has yet started from
-                  an empty folder at one commit. The released
-                  views come from the databases above.
+                  the flat session. From an empty folder at        r11-signoff,
+                  a35979f, with views that take setup at the       r11-eco
+                  inputs' 80 ps slew limit, both lane levels
+                  passed sign-off and their release runs, and
+                  the top's ECO stopped on pins without access
+                  points, so neither top level was built. The
+                  released views come from the databases above.
 ================= ================================================ ==================

@@ -16,8 +16,10 @@ lane is one hardened partition placed eight times under the top.
 Sign-off: all four levels give SIGNOFF PASS in their release runs on the
 released databases, and flat timing passes across both levels. `make signoff`
 at 4f6a4b4 brought all four levels to SIGNOFF PASS from saved stages, but its
-flat timing fails, so release 1.1 is not declared (t36-signoff, t36-flat;
-open items below).
+flat timing failed (t36-signoff, t36-flat). From an empty folder at a35979f,
+on views that now hold setup at the inputs' slew limit, the lanes passed and
+the top's ECO stopped on pin access (r11-eco), so release 1.1 is not declared
+(open items below).
 
 ## Targets and measured results
 
@@ -56,8 +58,8 @@ SRAMs would no longer fit the lane (runs/trial-sizing.rst).
 
 ## Open items (signoff/pending)
 
-* `top_clock_skew`: at FF the top's flops spread over 46.9 ps and the lanes' over 38.6 ps, against 15 ps for a scan hop without a hold buffer; the lane means meet their bounds (clock-rel-1). The top rebuilt at 4f6a4b4 spreads over 33.5 ps and its lanes over 30.2 ps (t36-clock).
-* `rebuild_release`: `make signoff` does not yet rebuild the design to every own check. At 4f6a4b4, in a folder of saved stages whose stamps match that commit (the top redone from its tree stage in t35), it gave SIGNOFF PASS at all four levels (top setup +11.5 ps at SS, hold +4.5 ps at FF, port skew 24.1 ps against 47.05 ps), and all four levels passed their release runs on those databases (rel-t36-lane, rel-t36-lane-eco, rel-t36-top, rel-t36-top-eco); flat timing fails at SS in the functional mode (-12.2 ps, two scan inputs into the lanes, where the lane's model reads about 50 ps better than the flat session), and check-top-clock fails as `top_clock_skew` says (t36-signoff, runs/top-rebuild-7.rst).
+* `top_clock_skew`: at FF the top's flops spread over 46.9 ps and the lanes' over 38.6 ps, against 15 ps for a scan hop without a hold buffer; the lane means meet their bounds (clock-rel-1). The top rebuilt at 4f6a4b4 spreads over 33.5 ps and its lanes over 30.2 ps (t36-clock); routed at a35979f, before its ECO, over 46.6 ps and 29.6 ps (r11-clock).
+* `rebuild_release`: `make signoff` does not yet rebuild the design to every own check. From an empty folder at a35979f (r11), with the timing views now merged at the 80 ps input slew limit (doc/integration.rst, Timing models), the lane and late-change lane gave SIGNOFF PASS in their record and release runs (rel-r11-lane, rel-r11-lane-eco), and the top routed clean in eight passes, but its ECO stopped three times on pins without access points at u_lane0/cfg_wdata[19] to [21] (r11-eco), so neither top level has a database. At 4f6a4b4 (t36), from saved stages, all four levels gave SIGNOFF PASS, but flat timing failed at SS in the functional mode (-12.2 ps on scan_in[1] into lane 0, where the sharp-edge lane view read about 50 ps better than the flat session; t36-flat). check-top-clock fails as `top_clock_skew` says (runs/top-rebuild-7.rst, runs/top-rebuild-8.rst).
 
 ## Using the repository
 
