@@ -204,6 +204,13 @@ pins, and the same failure moved to a standard cell's pin, which points at the
 router's incremental run beside new cells in general rather than at the
 lanes' pin shapes. The trial's later attempts were not waited for.
 
+The probe's list of changed cells puts the nearest one 4.1 um from that flop
+(a resized INVx1) and 4.7 to 6.5 um from the three lane pins (reach-r11); the
+flop's net was not among the nets routed again either. Freeing by distance
+would take most of the design: 13,017 of the 25,842 nets that the ECO keeps
+have a standard cell within 4 um of a changed cell, and 14,596 within 8 um,
+counted on the finish stage's DEF from cell origins.
+
 State and next
 --------------
 
@@ -212,11 +219,11 @@ r11's folder holds the lane, the lane ECO level and the top up to its finish
 stage, all at a35979f's stamps. Next:
 
 * the top ECO's route: pins of untouched nets beside the new cells lose their
-  access points (eco-probe-r11, eco-free-r11). Count, for each such pin, its
-  distance to the nearest changed cell, and choose between freeing every net
-  with a pin within that reach and a full detailed route from the kept
-  guides; write the failed database whenever the route stops, so that the
-  resume can run;
+  access points (eco-probe-r11, eco-free-r11), 4.1 to 6.5 um from the
+  nearest changed cell, and freeing by that reach would take half the nets
+  (reach-r11). Find what the router's incremental run loses at those pins, or
+  route every net again in detail from the kept guides; write the failed
+  database whenever the route stops, so that the resume can run;
 * the ECO's size (493 cells against 200) and the hold at FF before it
   (-13.0 ps against -5 ps);
 * the finish stage's setup at the clock gate's enable (-74.0 ps), which the
