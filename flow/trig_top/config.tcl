@@ -98,15 +98,14 @@ set finish_hold_repair 0
 set eco_setup_margin 30
 # and its hold target, since one round left 61 sample inputs 1.8 ps short at FF once routed (so_top_eco1)
 set eco_hold_margin 5
-# Passes of each detailed route in the ECO stage, which routes only the nets of the cells that it adds, resizes
-# or moves, keeping every other wire. A route that ends on violations is resumed in a fresh session on the nets
-# of the router's report, with their hold buffers beside their drivers. The routes that rerouted every net stood
-# at 29 violations from the 8th pass to the 11th (e2e-1, e2e-2); a route of the violations' nets alone went from
-# 326 to 0 in 7 passes (top-eco-5-resume).
-set eco_route_passes 12
 # Passes of the top's whole detailed route, after which the violations' nets are routed again in a fresh session:
 # e2e-2's route reached none in its 17th pass, s17's stood at one from its 15th to its 28th
 set route_passes 20
+# Passes of each detailed route in the ECO stage, which routes every net again (timing_eco.tcl), as many as the
+# whole route's. A route that ends on violations is resumed in a fresh session on the nets of the router's report,
+# with their hold buffers beside their drivers: a route of the violations' nets alone went from 326 to 0 in 7
+# passes (top-eco-5-resume).
+set eco_route_passes $route_passes
 # Hold target of the Vt swaps at FF alone on the finished ECO database (hold_swap.tcl)
 set hold_swap_margin 2.0
 set min_clock_layer M4

@@ -22,7 +22,10 @@ for {set attempt 0} {1} {incr attempt} {
   if {[file exists $build/reports/eco_drc.rpt]} {
     file copy -force $build/reports/eco_drc.rpt $build/reports/eco_drc_[expr {$attempt + 1}].rpt
   }
+  # Every stop leaves its database for make's resume, which otherwise fails on a missing file: a route that the
+  # router ends with DRT-1231 writes none of its own (r11's ECO)
   if {$attempt == 2} {
+    write_db $build/9_eco_failed.odb
     return -options $options $message
   }
   set pins [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] { set pin }]
@@ -31,6 +34,7 @@ for {set attempt 0} {1} {incr attempt} {
   # session of the stopped route, global_route stopped with "map::at" (e2e-2), while in a fresh session it ran
   # (top-eco-5-resume, e2e-2-resume). The fresh route converged in top-eco-5-resume but not in e2e-2-resume.
   if {![llength $pins]} {
+    write_db $build/9_eco_failed.odb
     return -options $options $message
   }
   free_pin_nets $pins $report

@@ -1,7 +1,7 @@
 # trig_top timing ECO on the routed database
 #
 # Repairs slew, setup and hold on the extracted wires of 8_final, by sizing and Vt swaps first and buffers last,
-# moves only the new and changed cells, and routes again only the nets whose pins changed.
+# moves only the new and changed cells, and routes every net again in detail on a new global route.
 #
 # A second round (ECO_ROUND=2) repairs the first round's result on its own extracted wires. A net that a repair
 # splits keeps the extracted wire of the whole net until it is routed again, so its driver reads slower than it will
@@ -180,30 +180,37 @@ foreach inst [$block getInsts] {
     }
   }
 }
-report_line $report "[llength $changed] new or resized cells, [dict size $touched] nets to route again"
+report_line $report "[llength $changed] new or resized cells, [dict size $touched] nets on them"
 # A second round that changes nothing leaves the first round's database as it is
 if {$round == 2 && ![llength $changed] && ![dict size $touched]} {
   exit 0
 }
 
-# Route globally with the lanes in their routing view, then in detail only the touched nets
+# Route globally with the lanes in their routing view
 source flow/trig_top/lane_view.tcl
 lane_view_for_routing {ss ff}
 global_route -resistance_aware -congestion_report_file $build/reports/eco_congestion.rpt
 lane_view_restore
 
-# Take the wires off the touched nets, keeping every other wire
-# The fourth pass's ECO routed the touched nets alone around 1,038 new hold buffers and stalled at about 772
-# router violations (top-eco-2b, top-eco-3); routing every net again then took three hours and ended on lane-edge
-# shorts (e2e-2). The ECO now starts from a routed top within a few ps, places every hold buffer on its driver's
-# side of the lanes, and routes with the lane edge bands of lane_view.tcl.
-set rerouted [dict values $touched]
-foreach net $rerouted {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+# Take the wires off every net, and route the whole top again in detail on this global route
+# Routed alone among the kept wires, the touched nets do not converge at this size. In r11's ECO the router's first
+# two passes left the kept wires as they were, except the 68 clock nets whose tree rule had come off, and ended on
+# 6,509 and then 374 violations, every one of them on a touched net, 240 of them against a kept net (trial e1-r11,
+# 948 nets on 9_eco_pre.odb). A third pass, which may rip a kept net up, then stopped on DRT-1231 at the pin of an
+# untouched net, u_lane0/cfg_wdata[19] to [21] in three attempts (r11's ECO), and at a scan flop's pin once the
+# nets of every lane pin near a changed cell were freed (eco-free-r11). Two more capped passes on the first two's
+# result left 349 violations as they were (trial t1b-r11). The whole route of the finished top's placement was
+# clean in its 8th pass (r11-route), and a whole route after the ECO's changes starts from that placement. Before
+# the lane edge bands of lane_view.tcl, a whole route of the ECO took three hours and ended on lane-edge shorts (e2e-2).
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    lappend rerouted $net
   }
 }
-report_line $report "[llength $rerouted] nets routed again in detail"
+report_line $report "[llength $rerouted] nets routed again in detail, every routed net of the top"
 
 # Route the nets in detail, fill, write and extract
 source flow/trig_top/eco_route.tcl
