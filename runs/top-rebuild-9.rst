@@ -82,8 +82,8 @@ its ECO.
   64 more cells and routed all 26,286 nets clean in its 8th pass in
   78.7 min: setup +35.9 ps and hold +4.0 ps in the stage's two-corner session;
   timed alone, hold at FF +4.0 ps (no Vt swap needed) and setup at SS
-  +13.9 ps. The top-build step took 10,133 s. The ECO changed 557 cells in
-  all, against the target of 200.
+  +13.9 ps. The top-build step took 10,133 s. The ECO's rounds changed 493 and 64
+  cells, against the target of 200.
 * **Own checks at the top** (top-checks, on 9_eco): scan shift, SLVT (1.2% of
   24,234 cells), the top floorplan, the lane-edge check (no layer change at a
   lane edge) and its self-test pass; check-top-clock fails at FF, top flops
@@ -92,3 +92,46 @@ its ECO.
   wires): PASS, worst setup +13.8 ps (SS, func) and worst hold +4.0 ps (FF).
   Through lane pins the worst setup is +22.0 ps, into lane 5's first scan
   flop; r11's top before its ECO read +3.2 ps there and t36's -12.2 ps.
+* **Sign-off at the top levels** (top-signoff, top-eco-signoff, 5 cores
+  each): both give SIGNOFF FAIL, on the same two items at both levels.
+
+  - *electrical, pin slew*: 15 pins over 320 ps at SS and TT, 18 at FF, all of
+    them scan-enable pins in the readout FIFO, worst 395.1 ps at SS at
+    u_readout.u_fifo.u_out_gate.gate/SE. These nets are driven by BUFx16f
+    slew buffers with 32 or 33 loads. r11's 8_final already had the same pins
+    over the limit (383.6 ps at worst, with 30-odd more pins), and the ECO's
+    repair at the limit found 3 slew violations in round 1 and 1 in round 2
+    and inserted no buffer for them (r12-slew). So the whole route did not
+    cause these misses; the ECO's repair did not mend them, and why was not
+    found in this run.
+  - *clocks, clock-pin slew at TT*: 67.4 ps against 60 ps at one register,
+    u_readout.u_fifo.read_select[42]/CLK, in both modes. Nothing in the ECO
+    repairs clock nets, and the whole route drew this leaf again.
+
+  Every other applicable item passed: trig_top 27 passed, trig_top_eco 28
+  (the frozen table among them), slack (30 of 30 items) and DRC included; the
+  runs took 4,852 and 4,868 s.
+* **Hand-offs.** The lane's, the late-change lane's and the top's hand-offs
+  passed check-handoff (the top's in 1,487 s); the top ECO level's was still
+  running when this record was written.
+* **runs/signoff.csv.** The run wrote its figures to that file in its clone.
+  They are not committed, since the top levels failed and the file holds the
+  released figures that the README cites.
+
+runs/trig_top_rebuilt_r12.png is the top after this ECO (``make picture-of``
+on the trig_top level's 9_eco.gds).
+
+State and next
+--------------
+
+On main: the ECO's whole route and the failed database on every stop
+(200b30a). r11's folder now holds every level at 200b30a's stamps. Next:
+
+* the scan-enable nets of the readout FIFO that the finish stage leaves over
+  the pin slew limit, and that the ECO's repair leaves as they are (r12-slew);
+* the clock-pin slew at TT at one register after the ECO's whole route;
+* then the same command at the commit with those fixes, which resumes at the
+  top's ECO (or earlier, if the fix is in an earlier stage), and the release
+  runs at the top levels;
+* still open: the ECO's size (493 and 64 cells in its rounds, against 200), hold at FF before it
+  (-13.0 ps against -5 ps), and top_clock_skew.

@@ -16,9 +16,11 @@ lane is one hardened partition placed eight times under the top.
 Sign-off: all four levels give SIGNOFF PASS in their release runs on the
 released databases, and flat timing passes across both levels. `make signoff`
 at 4f6a4b4 brought all four levels to SIGNOFF PASS from saved stages, but its
-flat timing failed (t36-signoff, t36-flat). From an empty folder at a35979f,
-on views that now hold setup at the inputs' slew limit, the lanes passed and
-the top's ECO stopped on pin access (r11-eco), so release 1.1 is not declared
+flat timing failed (t36-signoff, t36-flat). At 200b30a, resumed in r11's
+folder (an empty folder at a35979f, whose stages up to the top's finish kept
+their stamps), the lanes passed, the top's ECO routed clean and flat timing
+passed at both top levels, but both top levels give SIGNOFF FAIL on pin slew
+and one clock pin's slew at TT (r12-signoff), so release 1.1 is not declared
 (open items below).
 
 ## Targets and measured results
@@ -58,8 +60,8 @@ SRAMs would no longer fit the lane (runs/trial-sizing.rst).
 
 ## Open items (signoff/pending)
 
-* `top_clock_skew`: at FF the top's flops spread over 46.9 ps and the lanes' over 38.6 ps, against 15 ps for a scan hop without a hold buffer; the lane means meet their bounds (clock-rel-1). The top rebuilt at 4f6a4b4 spreads over 33.5 ps and its lanes over 30.2 ps (t36-clock); routed at a35979f, before its ECO, over 46.6 ps and 29.6 ps (r11-clock).
-* `rebuild_release`: `make signoff` does not yet rebuild the design to every own check. From an empty folder at a35979f (r11), with the timing views now merged at the 80 ps input slew limit (doc/integration.rst, Timing models), the lane and late-change lane gave SIGNOFF PASS in their record and release runs (rel-r11-lane, rel-r11-lane-eco), and the top routed clean in eight passes, but its ECO stopped three times on pins without access points at u_lane0/cfg_wdata[19] to [21] (r11-eco), so neither top level has a database. At 4f6a4b4 (t36), from saved stages, all four levels gave SIGNOFF PASS, but flat timing failed at SS in the functional mode (-12.2 ps on scan_in[1] into lane 0, where the sharp-edge lane view read about 50 ps better than the flat session; t36-flat). check-top-clock fails as `top_clock_skew` says (runs/top-rebuild-7.rst, runs/top-rebuild-8.rst).
+* `top_clock_skew`: at FF the top's flops spread over 46.9 ps and the lanes' over 38.6 ps, against 15 ps for a scan hop without a hold buffer; the lane means meet their bounds (clock-rel-1). The top rebuilt at 4f6a4b4 spreads over 33.5 ps and its lanes over 30.2 ps (t36-clock); routed at a35979f, before its ECO, over 46.6 ps and 29.6 ps (r11-clock); after its ECO at 200b30a, over 46.7 ps and 29.7 ps (r12-signoff).
+* `rebuild_release`: `make signoff` does not yet rebuild the design to every own check. At 200b30a, resumed on r11's folder (an empty folder at a35979f; runs/top-rebuild-9.rst), the lane levels gave SIGNOFF PASS, the top's ECO now routes every net again and was clean in its 7th and 8th passes (r12-eco-1, r12-eco-2), and flat timing passed at both top levels (+13.8 ps setup, +4.0 ps hold). Both top levels give SIGNOFF FAIL on two items: pin slew, 15 to 18 scan-enable pins in the readout FIFO over 320 ps (worst 395.1 ps at u_readout.u_fifo.u_out_gate.gate/SE, on nets that the finish stage already left over the limit and the ECO's repair did not mend), and clock-pin slew at TT, 67.4 ps against 60 ps at one register (u_readout.u_fifo.read_select[42]). check-top-clock fails as `top_clock_skew` says. Release 1.0 comes from the databases that earlier commits built (doc/integration.rst, Released databases).
 
 ## Using the repository
 
