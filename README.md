@@ -61,7 +61,7 @@ SRAMs would no longer fit the lane (runs/trial-sizing.rst).
 ## Open items (signoff/pending)
 
 * `top_clock_skew`: at FF the top's flops spread over 46.9 ps and the lanes' over 38.6 ps, against 15 ps for a scan hop without a hold buffer; the lane means meet their bounds (clock-rel-1). The top rebuilt at 4f6a4b4 spreads over 33.5 ps and its lanes over 30.2 ps (t36-clock); routed at a35979f, before its ECO, over 46.6 ps and 29.6 ps (r11-clock); after its ECO at 200b30a, over 46.7 ps and 29.7 ps (r12-signoff).
-* `rebuild_release`: `make signoff` does not yet rebuild the design to every own check. At 200b30a, resumed on r11's folder (an empty folder at a35979f; runs/top-rebuild-9.rst), the lane levels gave SIGNOFF PASS, the top's ECO now routes every net again and was clean in its 7th and 8th passes (r12-eco-1, r12-eco-2), and flat timing passed at both top levels (+13.8 ps setup, +4.0 ps hold). Both top levels give SIGNOFF FAIL on two items: pin slew, 15 to 18 scan-enable pins in the readout FIFO over 320 ps (worst 395.1 ps at u_readout.u_fifo.u_out_gate.gate/SE, on nets that the finish stage already left over the limit and the ECO's repair did not mend), and clock-pin slew at TT, 67.4 ps against 60 ps at one register (u_readout.u_fifo.read_select[42]). check-top-clock fails as `top_clock_skew` says. Release 1.0 comes from the databases that earlier commits built (doc/integration.rst, Released databases).
+* `rebuild_release`: `make signoff` does not yet rebuild the design to every own check. At 200b30a, resumed on r11's folder (an empty folder at a35979f; runs/top-rebuild-9.rst), the lane levels gave SIGNOFF PASS, the top's ECO now routes every net again and was clean in its 7th and 8th passes (r12-eco-1, r12-eco-2), and flat timing passed at both top levels (+13.8 ps setup, +4.0 ps hold; r12-flat). Both top levels give SIGNOFF FAIL on two items: pin slew, 15 to 18 scan-enable pins in the readout FIFO over 320 ps (worst 395.1 ps at u_readout.u_fifo.u_out_gate.gate/SE, on nets that the finish stage already left over the limit and the ECO's repair did not mend), and clock-pin slew at TT, 67.4 ps against 60 ps at one register (u_readout.u_fifo.read_select[42]) (r12-signoff, r12-slew). check-top-clock fails as `top_clock_skew` says. Release 1.0 comes from the databases that earlier commits built (doc/integration.rst, Released databases).
 
 ## Using the repository
 
