@@ -325,9 +325,9 @@ class BackEnd:
                      (KIND_SHORT, edge.short), (KIND_LONG, edge.long)]
             hits = [kind for kind, flag in flags if flag and kinds >> (kind - 1) & 1]
             if hits:
-                return min(hits), signed(edge.position + deskew, 11)
+                return min(hits), edge.position + deskew
         if word.overflow and kinds & ENABLE_OVERFLOW:
-            return KIND_OVERFLOW, signed(1023 + deskew, 11)
+            return KIND_OVERFLOW, 1023 + deskew
         return None
 
 

@@ -38,7 +38,7 @@ module lane_miter (
   logic [31:0]  cfg_rdata [2];
   logic         vio_valid [2];
   logic [2:0]   vio_kind [2];
-  logic [10:0]  vio_pos [2];
+  logic [11:0]  vio_pos [2];
   logic         rdo_valid [2];
   logic         rdo_last [2];
   logic [127:0] rdo_data [2];

@@ -261,7 +261,7 @@ def test_violation_order_and_deskew():
     early = tm.Edge(64, True, early=True)
     short = tm.Edge(900, False, short=True)
     word = tm.Word(0, edges=[early, short])
-    assert back.violation(word) == (tm.KIND_SHORT, 900 + 1000 - 2048)
+    assert back.violation(word) == (tm.KIND_SHORT, 900 + 1000)
 
     back.config = config(kinds=tm.ENABLE_ALL)
     assert back.violation(word) == (tm.KIND_EARLY, 64)
@@ -269,7 +269,7 @@ def test_violation_order_and_deskew():
     assert back.violation(both) == (tm.KIND_LATE, 10)
 
     back.config = config(kinds=tm.ENABLE_OVERFLOW, deskew=30)
-    assert back.violation(tm.Word(0, overflow=True)) == (tm.KIND_OVERFLOW, 1053 - 2048)
+    assert back.violation(tm.Word(0, overflow=True)) == (tm.KIND_OVERFLOW, 1053)
     back.config = config(kinds=0)
     assert back.violation(word) is None
 

@@ -10,13 +10,13 @@ module trig_history (
   input  logic [63:0]  log_word,
   input  logic         violation_valid,
   input  logic [2:0]   violation_kind,
-  input  logic [10:0]  violation_position,
+  input  logic [11:0]  violation_position,
   input  logic         unload_start,
   input  logic         unload_memory,
   input  logic         unload_pull,
   output logic         recorded_violation,
   output logic [2:0]   recorded_kind,
-  output logic [10:0]  recorded_position,
+  output logic [11:0]  recorded_position,
   output logic         read_valid,
   output logic         read_last,
   output logic [127:0] read_data
@@ -31,7 +31,7 @@ module trig_history (
   logic [63:0]  stage_log;
   logic         stage_violation;
   logic [2:0]   stage_kind;
-  logic [10:0]  stage_position;
+  logic [11:0]  stage_position;
 
   logic [1:0]   read_ring;
   logic         read_log;

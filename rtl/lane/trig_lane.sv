@@ -13,7 +13,7 @@ module trig_lane #(parameter int EDGE_SLOTS = trig_pkg::EDGE_SLOTS) (
   output logic [31:0]  cfg_rdata,
   output logic         vio_valid,
   output logic [2:0]   vio_kind,
-  output logic [10:0]  vio_pos,
+  output logic [11:0]  vio_pos,
   input  logic         frz_arm,
   input  logic         frz_freeze,
   input  logic         rdo_start,
@@ -88,10 +88,10 @@ module trig_lane #(parameter int EDGE_SLOTS = trig_pkg::EDGE_SLOTS) (
   logic [127:0] history_word;
   logic         violation_valid;
   logic [2:0]   violation_kind;
-  logic [10:0]  violation_position;
+  logic [11:0]  violation_position;
   logic         recorded_violation;
   logic [2:0]   recorded_kind;
-  logic [10:0]  recorded_position;
+  logic [11:0]  recorded_position;
   logic         unload_valid;
   logic         unload_last;
   logic [127:0] unload_data;

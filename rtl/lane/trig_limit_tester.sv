@@ -19,7 +19,7 @@ module trig_limit_tester #(parameter int EDGE_SLOTS = 4) (
   output logic [127:0]                history_word,
   output logic                        violation_valid,
   output logic [2:0]                  violation_kind,
-  output logic [10:0]                 violation_position
+  output logic [11:0]                 violation_position
 );
 
   localparam logic [1:0] STATUS_EDGE = 2'd1;
@@ -132,7 +132,8 @@ module trig_limit_tester #(parameter int EDGE_SLOTS = 4) (
   always_ff @(posedge clk) begin
     violation_valid <= found | (overflow_stage & kind_enable[4]);
     violation_kind <= pick_kind[0];
-    violation_position <= pick_position[0] + deskew;
+    // 12 bits signed: a position and a DESKEW of 11 bits each add up without wrapping
+    violation_position <= {pick_position[0][10], pick_position[0]} + {deskew[10], deskew};
     history_word <= 128'(record_stage);
   end
 

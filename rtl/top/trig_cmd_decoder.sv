@@ -3,6 +3,7 @@
 module trig_cmd_decoder (
   input  logic        clk,
   input  logic        reset,
+  input  logic        reset_next,
   input  logic        lanes_ready,
 
   input  logic [31:0] cmd_data,
@@ -168,14 +169,19 @@ module trig_cmd_decoder (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       state <= HEADER;
-      cmd_ready <= 1'b0;
-    end else begin
+    else
       state <= state_next;
+  end
+
+  // Low from the first cycle of reset, so that no word is taken by a decoder in reset
+  always_ff @(posedge clk) begin
+    if (reset || reset_next)
+      cmd_ready <= 1'b0;
+    else
       cmd_ready <= lanes_ready & ~blocking_accept
                  & state_next != PENDING & state_next != HOLD;
-    end
   end
 
   // Keep the packet fields

@@ -3,6 +3,7 @@
 module trig_readout_arbiter (
   input  logic             clk,
   input  logic             reset,
+  input  logic             reset_next,
   input  logic             scan_en,
 
   input  logic             req_valid,
@@ -218,6 +219,7 @@ module trig_readout_arbiter (
   trig_readout_fifo #(.POINTER(4), .WIDTH(135)) u_fifo (
     .clk       (clk),
     .reset     (reset),
+    .reset_next(reset_next),
     .scan_en   (scan_en),
     .write     (write),
     .write_data({write_tag, write_last, write_data}),

@@ -6,6 +6,7 @@ module trig_readout_fifo #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             reset_next,
   input  logic             scan_en,
 
   input  logic             write,
@@ -65,8 +66,9 @@ module trig_readout_fifo #(
   assign head_ready = ~hold_valid;
   assign load = stored & (~head_valid | head_ready);
 
+  // The valid state clears from the first cycle of reset, so that no word is taken from a readout path in reset
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || reset_next) begin
       write_pointer <= '0;
       read_pointer <= '0;
       read_select <= {COPIES{DEPTH'(1)}};
@@ -118,7 +120,7 @@ module trig_readout_fifo #(
   // out_ready arrives late in the cycle, so it reaches only hold_valid; hold_data copies the head every cycle
   // in which the skid register is empty, and the head's own load waits on hold_valid alone.
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset || reset_next)
       hold_valid <= 1'b0;
     else if (!hold_valid)
       hold_valid <= head_valid & ~out_ready;
@@ -130,7 +132,7 @@ module trig_readout_fifo #(
   // hold_valid alone drove the 135 output selects and missed setup at the readout pins by 2.4 ps once routed.
   // Each copy follows its own state, as hold_valid does, so that synthesis cannot merge the copies.
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset || reset_next)
       hold_select <= '0;
     else
       for (int c = 0; c < COPIES; c++)

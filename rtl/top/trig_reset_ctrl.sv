@@ -5,6 +5,7 @@ module trig_reset_ctrl (
   input  logic       rst_n,
   output logic [7:0] lane_rst_n,
   output logic       reset,
+  output logic       reset_next,
   output logic       lanes_ready
 );
 
@@ -29,6 +30,10 @@ module trig_reset_ctrl (
       lane_rst_n[lane] <= row_rst_n[lane / 4];
     reset <= ~top_rst_n;
   end
+
+  // reset as it will be in the next cycle, so that the port valid and ready registers are low in the first cycle
+  // of reset
+  assign reset_next = ~top_rst_n;
 
   // Flag the lanes ready a cycle after release; the decoder adds one more for the lane's own reset stage
   always_ff @(posedge clk) begin

@@ -40,6 +40,7 @@ module trig_top (
 
   logic [7:0]       lane_rst_n;
   logic             reset;
+  logic             reset_next;
   logic             lanes_ready;
 
   logic [8*128-1:0] lane_smp_data;
@@ -74,7 +75,7 @@ module trig_top (
 
   logic [7:0]       lane_vio_valid;
   logic [8*3-1:0]   lane_vio_kind;
-  logic [8*11-1:0]  lane_vio_pos;
+  logic [8*12-1:0]  lane_vio_pos;
   logic             triggered;
   logic             force_busy;
   logic [47:0]      word_index;
@@ -104,6 +105,7 @@ module trig_top (
     .rst_n      (rst_n),
     .lane_rst_n (lane_rst_n),
     .reset      (reset),
+    .reset_next (reset_next),
     .lanes_ready(lanes_ready)
   );
 
@@ -118,6 +120,7 @@ module trig_top (
   trig_cmd_decoder u_decoder (
     .clk          (clk),
     .reset        (reset),
+    .reset_next   (reset_next),
     .lanes_ready  (lanes_ready),
     .cmd_data     (cmd_data),
     .cmd_valid    (cmd_valid),
@@ -183,6 +186,7 @@ module trig_top (
   trig_trigger_merge u_merge (
     .clk          (clk),
     .reset        (reset),
+    .reset_next   (reset_next),
     .lanes_ready  (lanes_ready),
     .vio_valid    (lane_vio_valid),
     .vio_kind     (lane_vio_kind),
@@ -217,6 +221,7 @@ module trig_top (
   trig_readout_arbiter u_readout (
     .clk           (clk),
     .reset         (reset),
+    .reset_next    (reset_next),
     .scan_en       (scan_en),
     .req_valid     (req_valid),
     .req_write     (req_write),
@@ -260,7 +265,7 @@ module trig_top (
     .cfg_rdata (lane_cfg_rdata[32*0 +: 32]),
     .vio_valid (lane_vio_valid[0]),
     .vio_kind  (lane_vio_kind[3*0 +: 3]),
-    .vio_pos   (lane_vio_pos[11*0 +: 11]),
+    .vio_pos   (lane_vio_pos[12*0 +: 12]),
     .frz_arm   (lane_frz_arm[0]),
     .frz_freeze(lane_frz_freeze[0]),
     .rdo_start (lane_rdo_start[0]),
@@ -287,7 +292,7 @@ module trig_top (
     .cfg_rdata (lane_cfg_rdata[32*1 +: 32]),
     .vio_valid (lane_vio_valid[1]),
     .vio_kind  (lane_vio_kind[3*1 +: 3]),
-    .vio_pos   (lane_vio_pos[11*1 +: 11]),
+    .vio_pos   (lane_vio_pos[12*1 +: 12]),
     .frz_arm   (lane_frz_arm[1]),
     .frz_freeze(lane_frz_freeze[1]),
     .rdo_start (lane_rdo_start[1]),
@@ -314,7 +319,7 @@ module trig_top (
     .cfg_rdata (lane_cfg_rdata[32*2 +: 32]),
     .vio_valid (lane_vio_valid[2]),
     .vio_kind  (lane_vio_kind[3*2 +: 3]),
-    .vio_pos   (lane_vio_pos[11*2 +: 11]),
+    .vio_pos   (lane_vio_pos[12*2 +: 12]),
     .frz_arm   (lane_frz_arm[2]),
     .frz_freeze(lane_frz_freeze[2]),
     .rdo_start (lane_rdo_start[2]),
@@ -341,7 +346,7 @@ module trig_top (
     .cfg_rdata (lane_cfg_rdata[32*3 +: 32]),
     .vio_valid (lane_vio_valid[3]),
     .vio_kind  (lane_vio_kind[3*3 +: 3]),
-    .vio_pos   (lane_vio_pos[11*3 +: 11]),
+    .vio_pos   (lane_vio_pos[12*3 +: 12]),
     .frz_arm   (lane_frz_arm[3]),
     .frz_freeze(lane_frz_freeze[3]),
     .rdo_start (lane_rdo_start[3]),
@@ -368,7 +373,7 @@ module trig_top (
     .cfg_rdata (lane_cfg_rdata[32*4 +: 32]),
     .vio_valid (lane_vio_valid[4]),
     .vio_kind  (lane_vio_kind[3*4 +: 3]),
-    .vio_pos   (lane_vio_pos[11*4 +: 11]),
+    .vio_pos   (lane_vio_pos[12*4 +: 12]),
     .frz_arm   (lane_frz_arm[4]),
     .frz_freeze(lane_frz_freeze[4]),
     .rdo_start (lane_rdo_start[4]),
@@ -395,7 +400,7 @@ module trig_top (
     .cfg_rdata (lane_cfg_rdata[32*5 +: 32]),
     .vio_valid (lane_vio_valid[5]),
     .vio_kind  (lane_vio_kind[3*5 +: 3]),
-    .vio_pos   (lane_vio_pos[11*5 +: 11]),
+    .vio_pos   (lane_vio_pos[12*5 +: 12]),
     .frz_arm   (lane_frz_arm[5]),
     .frz_freeze(lane_frz_freeze[5]),
     .rdo_start (lane_rdo_start[5]),
@@ -422,7 +427,7 @@ module trig_top (
     .cfg_rdata (lane_cfg_rdata[32*6 +: 32]),
     .vio_valid (lane_vio_valid[6]),
     .vio_kind  (lane_vio_kind[3*6 +: 3]),
-    .vio_pos   (lane_vio_pos[11*6 +: 11]),
+    .vio_pos   (lane_vio_pos[12*6 +: 12]),
     .frz_arm   (lane_frz_arm[6]),
     .frz_freeze(lane_frz_freeze[6]),
     .rdo_start (lane_rdo_start[6]),
@@ -449,7 +454,7 @@ module trig_top (
     .cfg_rdata (lane_cfg_rdata[32*7 +: 32]),
     .vio_valid (lane_vio_valid[7]),
     .vio_kind  (lane_vio_kind[3*7 +: 3]),
-    .vio_pos   (lane_vio_pos[11*7 +: 11]),
+    .vio_pos   (lane_vio_pos[12*7 +: 12]),
     .frz_arm   (lane_frz_arm[7]),
     .frz_freeze(lane_frz_freeze[7]),
     .rdo_start (lane_rdo_start[7]),

@@ -3,11 +3,12 @@
 module trig_trigger_merge (
   input  logic            clk,
   input  logic            reset,
+  input  logic            reset_next,
   input  logic            lanes_ready,
 
   input  logic [7:0]      vio_valid,
   input  logic [8*3-1:0]  vio_kind,
-  input  logic [8*11-1:0] vio_pos,
+  input  logic [8*12-1:0] vio_pos,
   input  logic [7:0]      lane_mask,
 
   input  logic            force_trigger,
@@ -31,15 +32,15 @@ module trig_trigger_merge (
   typedef struct packed {
     logic        valid;
     logic [2:0]  kind;
-    logic [10:0] position;
+    logic [11:0] position;
   } candidate_t;
 
   // Compare signed positions as offset binary
   function automatic candidate_t earliest(candidate_t first, candidate_t second);
-    logic [10:0] first_offset;
-    logic [10:0] second_offset;
-    first_offset = {~first.position[10], first.position[9:0]};
-    second_offset = {~second.position[10], second.position[9:0]};
+    logic [11:0] first_offset;
+    logic [11:0] second_offset;
+    first_offset = {~first.position[11], first.position[10:0]};
+    second_offset = {~second.position[11], second.position[10:0]};
     if (second.valid && (!first.valid || second_offset < first_offset))
       return second;
     return first;
@@ -59,11 +60,11 @@ module trig_trigger_merge (
   logic                   open_now;
   logic                   fire_lane;
   logic                   fire_force;
-  logic                   negative;
+  logic [1:0]             word_step;
 
   // Mask the lanes
   for (genvar lane = 0; lane < 8; lane++) begin : mask
-    assign lane_candidate[lane] = {vio_valid[lane] & lane_mask[lane], vio_kind[3*lane +: 3], vio_pos[11*lane +: 11]};
+    assign lane_candidate[lane] = {vio_valid[lane] & lane_mask[lane], vio_kind[3*lane +: 3], vio_pos[12*lane +: 12]};
   end
 
   // Compare pairs, then rows, then the two rows; ties keep the lower lane
@@ -124,7 +125,8 @@ module trig_trigger_merge (
   assign open_now = capture_open | arm_mark;
   assign fire_lane = open_now & ~arm & best.valid;
   assign fire_force = open_now & ~arm & ~best.valid & force_delay[FORCE_DELAY-1];
-  assign negative = fire_lane & best.position[10];
+  // The position's bits 11:10, signed, are whole words from the decided word: -2 to +1
+  assign word_step = fire_lane ? best.position[11:10] : 2'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -136,7 +138,8 @@ module trig_trigger_merge (
       trg_time <= 48'd0;
     end else begin
       capture_open <= open_now & ~arm & ~fire_lane & ~fire_force;
-      trg_valid <= fire_lane | fire_force;
+      // Low from the first cycle of reset
+      trg_valid <= (fire_lane | fire_force) & ~reset_next;
       if (arm)
         triggered <= 1'b0;
       else if (fire_lane || fire_force)
@@ -144,7 +147,7 @@ module trig_trigger_merge (
       if (fire_lane || fire_force) begin
         trg_lanes <= fire_lane ? best_lanes : 8'd0;
         trg_kind <= fire_lane ? best.kind : 3'd0;
-        trg_time <= {word_index[37:0] - {37'd0, negative}, fire_lane ? best.position[9:0] : 10'd0};
+        trg_time <= {word_index[37:0] + {{36{word_step[1]}}, word_step}, fire_lane ? best.position[9:0] : 10'd0};
       end
     end
   end
