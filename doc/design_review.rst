@@ -33,7 +33,10 @@ late change's bench and its ECO database.
        edge's width and run length were taken from the wrong edge.
      - serious
      - Overflow is a violation kind and is flagged in the history word. The
-       first edge after an overflow word is unmeasured.
+       first edge after an overflow word is unmeasured. With the carry of S1,
+       only data with more than four edges a word on average overflows, such
+       as a clock pattern above 4.25 Gb/s (about every 2,500 words at 100 ppm
+       with jitter).
      - bench runs overflow and workload
      - passes on the RTL
    * - R2
@@ -80,8 +83,8 @@ late change's bench and its ECO database.
        return wrong words or writes are lost. An UNLOAD of an armed lane
        blocked every later register read.
      - serious
-     - ARM and FORCE wait until every earlier unload has sent its last word.
-       An UNLOAD of an armed lane is answered by one error word.
+     - ARM waits until every earlier unload has sent its last word. An
+       UNLOAD of an armed lane is answered by one error word.
      - unload
      - passes on the RTL
    * - R7
@@ -277,9 +280,9 @@ late change's bench and its ECO database.
        gated, and a host that takes that slot finds the wrong edge.
      - serious
      - N is read in the select logic beside the kind enables, so a write
-       applies from the same word as a write of ``CTRL``. N = 0, the reset
-       value, leaves the lane exactly as the closed design. The host finds
-       the trigger edge in the history by its position.
+       applies from the same word as a write of the kind enables. N = 0, the
+       reset value, leaves the lane exactly as the closed design. The host
+       finds the trigger edge in the history by its position.
      - gate (the first word after a ``RUN_CTRL`` write), and the ten existing
        runs at N = 0
      - fixed in the change; its bench runs pass on the patched copy

@@ -172,6 +172,13 @@ cleanly in a fresh ``sta`` session with the folder's netlist and the kit's
 Liberty. ``make check-handoff-selftest`` runs it on a bad folder, which it must
 fail.
 
+With the kit's Liberty, OpenSTA passes no clock edge through
+``ICGx1_ASAP7_75t_R`` while ``scan_en`` is held at 1, as the shift SDCs hold
+it, so every scan hop into or out of a gated bank is left untimed. If you time
+the shift SDCs with that Liberty, first remove the ``when`` condition of the
+gate's ``combinational_fall`` arc from CLK to GCLK, as sign-off does, or leave
+``scan_en`` free in shift.
+
 ECO design
 ^^^^^^^^^^
 

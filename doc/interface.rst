@@ -146,9 +146,11 @@ Framing rules:
   register ``DROPPED``, which saturates at 65535.
 
 Commands execute in link order. READ and UNLOAD replies leave the readout bus in
-the order of their headers. ARM and FORCE wait until every earlier READ and
-UNLOAD has sent its last readout word, and ARM also waits until every earlier
-WRITE has reached the lanes. ``cmd_ready`` is low while a command waits.
+the order of their headers. ARM waits until every earlier READ and UNLOAD has
+sent its last readout word and every earlier WRITE has reached the lanes. A
+FORCE triggers and freezes from its header at once, and only the link waits
+behind it until those earlier replies are out. ``cmd_ready`` is low while a
+command waits.
 
 Requests that meet
 ------------------
@@ -161,14 +163,27 @@ Case                                        Outcome
 =========================================== ======================================================
 ARM after an UNLOAD whose words wait on     ARM waits, with ``cmd_ready`` low, until the unload's
 ``rdo_ready``                               last word has been taken. Nothing is lost.
-UNLOAD while armed, or between a trigger    One error word. The memories are not touched.
-and its freeze
+UNLOAD while armed                          One error word. The memories are not touched.
+UNLOAD after a trigger, near its freeze     With stamp the capture's freeze stamp, an UNLOAD
+                                            accepted in cycle stamp + 16 or later returns the
+                                            capture. One accepted earlier gets the error word
+                                            when no earlier reply is pending.
 UNLOAD after an UNLOAD or READ              Replies leave in command order. ``cmd_ready`` may be
                                             low while the earlier reply is pending.
 WRITE while an unload is pending            Executed in link order. It does not change the unload,
                                             which reads the memories, not the registers.
 WRITE and READ of one register              Link order: a READ after a WRITE returns the new value.
 A violation while frozen or triggered       No trigger until the next ARM.
+ARM with a trigger still in flight          With h the cycle of the ARM's header and no earlier
+                                            reply pending, no trigger of the earlier capture
+                                            comes out from cycle h + 4 on.
+WRITE of ``POST_COUNT`` during a capture    ``POST_COUNT`` is read in the cycle in which
+                                            ``trg_valid`` is high, from the last WRITE whose
+                                            second payload word was accepted at least three
+                                            cycles earlier. A later WRITE applies to the next
+                                            capture.
+WRITE of ``LANE_MASK`` during a capture     A WRITE whose second payload word is accepted in
+                                            cycle t masks the words from cycle index t - 11 on.
 FORCE and a violation in one word           The trigger is taken in cycle-index order. A violation
                                             of the FORCE's own cycle index wins.
 Two lanes violating in one word             One trigger. ``trg_lanes`` has both, kind and time come
@@ -184,9 +199,10 @@ Readout
 -------
 
 A readout word is transferred in a cycle in which ``rdo_valid`` and
-``rdo_ready`` are both high. ``rdo_ready`` may stay low for any time. Nothing
-is lost while it is low, and every reply's words are sent in order, back to back
-when ``rdo_ready`` allows.
+``rdo_ready`` are both high. A word stays on the ``rdo_*`` outputs unchanged
+until it is taken. ``rdo_ready`` may stay low for any time. Nothing is lost
+while it is low, and every reply's words are sent in order, back to back when
+``rdo_ready`` allows.
 
 ``rdo_tag``:
 
@@ -195,7 +211,7 @@ Bits  Meaning
 ===== =========================================================================
 5:4   0 register reply, 1 unload header, 2 unload entry, 3 error word
 3     1 when the source is the top (register reply only)
-2:0   lane
+2:0   lane, 0 when the source is the top
 ===== =========================================================================
 
 A register reply is one word with the register value in bits 31:0 and zero
@@ -220,7 +236,7 @@ Bits      Field
 An UNLOAD while the lanes are armed is answered by one error word: tag 3, the
 lane in ``rdo_tag[2:0]``, data 0, ``rdo_last`` high. The lane's memories are not
 touched. An UNLOAD after a reset and before any ARM returns a header with 0
-entries.
+entries and stamp 0.
 
 History ring entries carry the 128-bit history word of the section
 `History word`_. NCO log entries carry ``{frequency, phase}``: bits 63:32 hold
@@ -303,7 +319,8 @@ Address Name           Reset Content
 3       ``STATUS``     0     bit 0 armed, bit 1 triggered (read-only)
 4       ``DROPPED``    0     bits 15:0, dropped link words (read-only, saturating)
 5       ``TRIG_LOW``   0     bits 31:0 of the last trigger's time stamp (read-only)
-6       ``TRIG_HIGH``  0     bits 15:0 time stamp bits 47:32, 18:16 kind, 31:24 lanes
+6       ``TRIG_HIGH``  0     bits 15:0 time stamp bits 47:32, 18:16 kind and 31:24
+                             lanes of the last trigger (read-only)
 ======= ============== ===== ======================================================
 
 Unlisted bits read 0. ARM clears ``STATUS.triggered``. Writing any value to
@@ -346,14 +363,12 @@ Address Name             Bits     Field
 10-15   ``SCRATCH0-5``   31:0     stored for software
 ======= ================ ======== ==================================================
 
-A write reaches the lane's pipeline in one cycle of the lane. Words already in
-the pipeline are judged with whatever value each stage sees. The host writes the
-configuration before ARM, and the link's ordering makes that safe.
-
-The kind enables and N are read in the same stage, so a write of either applies
-from the same word. A word with cycle index i is judged with the kind enables
-and N of the last WRITE whose second payload word was accepted in cycle i + 5 or
-earlier.
+A WRITE whose second payload word is accepted in cycle t is on the lanes'
+``cfg_*`` pins in cycle t + 4, and the word with cycle index i is on the lanes'
+sample pins in cycle i + 1. The first word that each field applies to then
+follows from the table in `Lane ports`_ with x = t + 4 and c = i + 1. The kind
+enables and N, for example, apply from the word with cycle index t - 5. The host
+writes the configuration before ARM, and the link's ordering makes that safe.
 
 Lane processing
 ---------------
@@ -446,14 +461,15 @@ from ``LOOP_GAIN``:
   without wrap and clamped to the range from -R to R, where R is ``FREQ_RANGE``
   limited to 2^31 - 1. I is a 32-bit signed register, 0 after reset;
 * the NCO phase becomes ``P + 16*F - prop`` (mod 2^40), and ``P + 16*F`` when
-  ``loop_enable`` is clear;
+  ``loop_enable`` is clear. P is 0 after reset;
 * while ``loop_hold`` is set, P becomes ``{8'h00, NCO_PHASE}`` and I becomes 0.
 
-F is not a register of its own. In every cycle ``F = (F0 + I) mod 2^32`` with
-the I and ``NCO_FREQ`` of that cycle. P and I update together at the end of each
-cycle, so the log's pairs (P_w, F_w) obey ``P_(w+1) = P_w + 16*F_w - prop`` and
-``F_(w+1) = F_w - integ`` (unless the clamp or a change of ``NCO_FREQ`` acts),
-with the corrections of word w - 11.
+F is not a register of its own. In every cycle c, ``F = (F0 + I) mod 2^32``
+with the I of that cycle and the ``NCO_FREQ`` that applies to word c (see `Lane
+ports`_). P and I update together at the end of each cycle, so the log's pairs
+(P_w, F_w) obey ``P_(w+1) = P_w + 16*F_w - prop`` and ``F_(w+1) = F_w - integ``
+(unless the clamp or a change of ``NCO_FREQ`` acts), with the corrections of
+word w - 11.
 
 Loop latency: the correction from word w, which was at the lane's sample pins in
 cycle c, changes the NCO phase that is present in cycle c + 12 and no earlier one.
@@ -475,7 +491,9 @@ earlier word:
   also counts as 31 wherever it is compared.
 
 The 63-cycle rule keeps the 8-bit UI count from wrapping while F is at most
-2^30 (four UI a word, 4.25 Gb/s). Faster data is outside the lane's range.
+2^30 (four UI a word, 4.25 Gb/s). Faster data is outside the lane's range, and
+so is data with more than S edges a word on average, such as a clock pattern
+faster than S x 1.0625 Gb/s, which gives overflow words.
 
 An edge is unmeasured when it is the first edge after a reset, after a lost word
 or after an overflow word. It has no width or run length: W and r are 0, and it
@@ -586,19 +604,46 @@ word at ``smp_data`` to its NCO correction      12
 ``cfg_valid`` read to ``cfg_rvalid``            3
 ``rdo_pull`` to ``rdo_valid``                   5
 ``rst_n`` low to every lane output idle         2
+``rst_n`` low, shortest pulse                   5
 =============================================== ===========
 
 A read returns the register value as it stands after any write accepted in an
-earlier cycle. A word that is on ``smp_data`` in cycle c is in the lane's history
-stage in cycle c + 12. An arm or freeze on the lane's pins in cycle a applies to
-the words in the history stage from cycle a + 2 on, so the word is recorded when
-the last ``frz_arm`` or ``frz_freeze`` on the pins up to cycle c + 10 was an arm.
-The word is judged with the kind enables and N of the last write on the ``cfg_*``
-pins up to cycle c + 8.
-``vio_valid`` for a word is high only if the word is recorded.
+earlier cycle. A write on the ``cfg_*`` pins in cycle x applies from the word
+that is on ``smp_data`` in cycle c:
 
-An unload starts with ``rdo_start`` (lane frozen). Each ``rdo_pull`` then returns
-one word: first a lane header with the entry count in bits 9:0 and the memory in
-bit 12, then the entries oldest first, ``rdo_last`` on the final one. A pull
-after the last word returns nothing. ``frz_arm`` ends an unload. The top never
-pulls more than its free readout buffer space.
+===================================================================== ==========
+Field                                                                 First word
+===================================================================== ==========
+``CTRL.enable``, ``LEVELS``                                           c = x + 1
+``NCO_FREQ``, ``NCO_PHASE``, ``CTRL.loop_enable``, ``CTRL.loop_hold`` c = x + 2
+``FREQ_RANGE``                                                        c = x + 4
+``PHASE_LIMIT``, ``WIDTH_LIMIT``, ``LOOP_GAIN.KI``                    c = x - 7
+Kind enables in ``CTRL``, ``RUN_CTRL``, ``LOOP_GAIN.KP``, ``DESKEW``  c = x - 8
+===================================================================== ==========
+
+An NCO field applies to word c when it acts on F_c or on the NCO update at the
+end of cycle c, and a loop gain when it scales the correction from word c.
+Around a ``LEVELS`` write, word x finds its crossings with the old T and
+interpolates them with the new one, and word x + 1 compares sample 15 of word x
+with the old T when it looks for a crossing at its sample 0.
+
+A word that is on ``smp_data`` in cycle c is in the lane's history stage in
+cycle c + 12. An arm or freeze on the lane's pins in cycle a applies to the
+words in the history stage from cycle a + 2 on, so the word is recorded when the
+last ``frz_arm`` or ``frz_freeze`` on the pins up to cycle c + 10 was an arm.
+``vio_valid`` for a word is high only if the word is recorded. An arm soon
+after a reset records the words that were on ``smp_data`` during the reset, or
+in the pipeline when it came, as lost-word entries, each with the P and F of
+its own cycle in the NCO log, which may date from before the reset.
+
+An unload starts with ``rdo_start``, which may come from the cycle after
+``frz_freeze``. Each ``rdo_pull`` then returns one word: first a lane header
+with the entry count in bits 9:0, the memory in bit 12 and all other bits 0,
+then the entries oldest first, ``rdo_last`` on the final one. A pull after the
+last word returns nothing. ``frz_arm`` in cycle a ends an unload. A pull up to
+cycle a - 2 still returns the word that is due, and a later pull returns
+nothing. The top never pulls more than its free readout buffer space.
+
+These inputs are not allowed, and the top never drives them: ``frz_arm`` and
+``frz_freeze`` in one cycle, ``rdo_start`` from a ``frz_arm`` up to its
+``frz_freeze``, and ``rdo_pull`` in the cycle of ``rdo_start``.

@@ -50,8 +50,10 @@ against the early and late phase limits and the pulse-width limits, forms a
 cycle the lane writes the word's records into the history ring and the NCO's
 phase and frequency into the NCO log, while it is armed.
 
-A lane tracks data up to S x 1.0625 Gb/s, which is 4.25 Gb/s at four slots. At
-that rate a UI is four samples and a word spans exactly 4 UI.
+A lane tracks data up to S x 1.0625 Gb/s, which is 4.25 Gb/s at four slots,
+while the data has at most S edges a word on average. At that rate a UI is four
+samples and a word spans exactly 4 UI. A clock pattern faster than
+S x 1.0625 Gb/s has more edges and gives overflow words (see `Arithmetic`_).
 
 Pipeline
 ^^^^^^^^
@@ -137,11 +139,15 @@ start of the previous word are clamped at -1024, the edge of the 11-bit range.
 
 The carry exists because the rated rate leaves no spare slot. At 4.25 Gb/s a
 word spans exactly 4 UI, so a word with edges near samples 0, 4, 8 and 12 gets
-a fifth crossing whenever the next edge comes a fraction of a sample early.
-With a positive frequency offset of 100 ppm that happens about every 2,500
-words. The following word then has at most three of its own edges, so the
-surplus edge is carried into its slot 0. Only when two or more edges are left
-over is the word an overflow word.
+a fifth crossing whenever the next edge comes a fraction of a sample early. The
+surplus edge is carried into slot 0 of the following word, and only when two or
+more edges are left over is the word an overflow word. The carry absorbs jitter
+while the data has at most S edges a word on average, which is as many as S
+slots can judge. Denser data, such as a clock pattern faster than
+S x 1.0625 Gb/s, gains one surplus edge every 1/(S x offset) words, which the
+carry cannot drain, so the next one gives an overflow word. Its edges go
+unjudged and its next edge is unmeasured. At four slots and 100 ppm that
+happens about every 2,500 words with jitter and every 5,000 words without.
 
 The run length is ``(u - u_prev) mod 256``. At 4.25 Gb/s 63 words span 252 UI,
 so the 8-bit count cannot wrap between two edges less than 63 cycles apart. The
@@ -177,7 +183,8 @@ KP = 6 still leaves 49 degrees, and KP = 5 only 8 degrees, so you should never
 set KP below 6. The integral term adds phase lag, so keep KI at least KP + 11.
 Fewer edges per word lower the gain in proportion, which only raises the
 margins. The integral limit R must exceed the largest frequency offset to be
-tracked (2^30 x 10^-4 = 107,374 for 100 ppm at 4.25 Gb/s).
+tracked (2^30 x 10^-4 = 107,374 for 100 ppm at 4.25 Gb/s, with data of at most
+four edges a word on average).
 
 Memories
 ^^^^^^^^
@@ -454,7 +461,7 @@ Aspect ratio 720 / 206                            3.50 : 1
 
 With the lane as built, 171.072 x 86.940 um, and columns stepped on the
 0.432 um grid that the site and the M5 pitch share, the column pitch is
-183.168 um, the plain channels are 11.664 um wide, the spine is 26.340 um and
+182.736 um, the plain channels are 11.664 um wide, the spine is 26.340 um and
 the die is 731.376 x 212.220 um (155,212 um2, 3.45:1). The outline is frozen
 at these numbers with the RTL. The figures below are the plan's.
 
@@ -703,10 +710,11 @@ instead, and a lane with an earlier violation in that word then wins the
 merge.
 
 N is read by the same select logic as the kind enables, so a write of
-``RUN_CTRL`` applies from the same word as a write of ``CTRL``. The record's
-flags in the history stay as measured. A history word can thus show a flagged
-slot ahead of the trigger edge whose violation N gated, and the host finds the
-trigger edge by its position, as the interface's section Trigger describes.
+``RUN_CTRL`` applies from the same word as a write of the kind enables. The
+record's flags in the history stay as measured. A history word can thus show a
+flagged slot ahead of the trigger edge whose violation N gated, and the host
+finds the trigger edge by its position, as the interface's section Trigger
+describes.
 
 Each slot's four flags, masked by the kind enables, feed the kind priority,
 the word's found bit and the position select. This logic lies between the
