@@ -77,9 +77,9 @@ Reset
 Shorter pulses are not allowed. The assertion may be asynchronous. The top
 synchronises the release in two flip-flops and passes the reset to the lanes
 through a register tree of equal depth, so the assertion is synchronised too.
-From the seventh cycle in which ``rst_n`` is low, and until every lane has left
+From the sixth cycle in which ``rst_n`` is low, and until every lane has left
 reset, ``cmd_ready``, ``rdo_valid`` and ``trg_valid`` are low. A transfer in the
-first six cycles completes at the port but is lost with the reset. After reset:
+first five cycles completes at the port but is lost with the reset. After reset:
 
 * every lane register is 0, the lanes are not armed, their entry counts are 0;
 * the top registers hold the values in `Top registers`_;
@@ -272,9 +272,10 @@ edge that triggered. You therefore find that edge by its position. For a
 trigger of kind 1 to 4, the trigger word has cycle index
 ``n = stamp - POST_COUNT - 16``, with the freeze stamp of the unload header.
 The lanes of ``trg_lanes`` each violated in that word, and in the entry of one
-of them the trigger's edge is the slot whose position field equals bits 10:0 of
-``trg_time - 1024 * n - DESKEW``, with that lane's ``DESKEW``. A trigger of kind
-5 has position ``1023 + DESKEW`` and no slot.
+of them the trigger's edge is the slot whose signed position p equals
+``trg_time - 1024 * n - DESKEW``, with that lane's ``DESKEW``. The difference
+is taken whole, without slicing bits, and lies in -1024 to 1023 for a slot. A
+trigger of kind 5 has position ``1023 + DESKEW`` and no slot.
 
 After a trigger with index n (for FORCE, the header's cycle), the lanes record up
 to and including the word with cycle index ``n + POST_COUNT + 16`` and then
@@ -546,10 +547,11 @@ Lane violation
 An edge violates when one of its flags is set, passes the gate by N and has its
 kind enabled in ``CTRL``. The word's violation is its first violating edge in
 slot order, with the lowest kind code among that edge's passing enabled flags,
-and position ``p + DESKEW`` (11-bit signed, wrapping). When no edge violates,
-an overflow word with the overflow kind enabled reports kind 5 at position
-1023 + ``DESKEW``. This includes an overflow word whose flagged edges are all
-gated by N. Only a word recorded since the ARM reports a violation.
+and position ``p + DESKEW``, a 12-bit signed sum that does not wrap. When no
+edge violates, an overflow word with the overflow kind enabled reports kind 5 at
+position ``1023 + DESKEW``, also 12-bit signed. This includes an overflow word
+whose flagged edges are all gated by N. Only a word recorded since the ARM
+reports a violation.
 
 Lost words
 ^^^^^^^^^^
@@ -580,7 +582,7 @@ Port              Dir   Width  Function
 ``cfg_rdata``     out   32     Read data
 ``vio_valid``     out   1      The word has a violation
 ``vio_kind``      out   3      Kind code
-``vio_pos``       out   11     Position, signed, with ``DESKEW`` added
+``vio_pos``       out   12     Position, signed, with ``DESKEW`` added, -2048 to 2046
 ``frz_arm``       in    1      Arm: reset the entry counts and start recording
 ``frz_freeze``    in    1      Freeze: stop recording
 ``rdo_start``     in    1      Start an unload

@@ -122,6 +122,7 @@ Detector product    p x F, signed                               43 bits
 Phase error e16     signed, 2^-16 UI                            16 bits
 UI index u          whole UI, rounded to nearest                8 bits
 Integral I          signed, clamped to -R..R                    32 bits
+Violation position  p + ``DESKEW``, signed, not wrapped         12 bits
 =================== =========================================== ==============
 
 The detector computes ``(p x F) >>> 6``, which is the distance in UI from
