@@ -3,7 +3,8 @@ Boracite-TRIG design review
 
 Each row below is a concrete case in which the design, as first planned,
 fails. The rows give the case, its severity, the fix that is now part of the
-specification (doc/specification.rst) and of doc/interface.rst, and the run or
+specification and of the interface (Boracite-TRIG specification, Boracite-TRIG
+interface), and the run or
 check that covers it. No target was relaxed to close a row. Rows R1 to R15
 concern the architecture, the floorplan and the budgets. Rows S1 to S6 concern
 the detail of the lane processing and the command link. Rows L1 to L5 concern

@@ -11,7 +11,7 @@ captured history on the readout bus.
 This page gives everything that is seen at the ports and in the registers, to
 the bit and to the cycle where it matters. A testbench or a model can be written
 from it alone. The implementation, floorplan and clocking are in the
-specification (``doc/specification.rst``).
+specification (Boracite-TRIG specification).
 
 Conventions
 -----------

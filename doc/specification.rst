@@ -11,7 +11,8 @@ trigger, carries the sample buses to the lanes and serves register reads and
 memory unloads on the readout bus.
 
 Everything that is visible at the ports and in the registers, with the record
-formats and the cycle timing of the ports, is defined in doc/interface.rst.
+formats and the cycle timing of the ports, is defined in the Boracite-TRIG
+interface.
 This page describes how the design meets that interface, from the pipeline
 and its arithmetic to the floorplans and budgets. It is written for the
 engineers who build and verify the block.
@@ -264,7 +265,7 @@ Total                                                     8
 The assertion passes the same registers as the release, so the outputs go
 idle a few cycles after ``rst_n`` falls, within the 8-cycle minimum, and not at
 once. Because the design has one clock domain, this reset is the whole design's
-reset, and its effect is listed in doc/interface.rst. ``cmd_ready`` stays low
+reset, and its effect is listed in the interface, section Reset. ``cmd_ready`` stays low
 until every lane has left reset, so no command can reach a lane that is still
 in reset.
 
@@ -298,7 +299,7 @@ Unit                Work
 =================== ============================================================
 Sample pipeline     one register per bus in the spine, then the lane pins
 Command decoder     checks headers, frames packets, drops and counts bad words,
-                    orders commands as doc/interface.rst requires
+                    orders commands as the interface requires
 Configuration       pipelined register writes and reads along the spine
 fan-out
 Trigger merge       gathers the eight ``vio_*`` under ``LANE_MASK``, stamps the
@@ -644,7 +645,8 @@ input crosses about 100 um of M7 to its spine register in that time.
 Reviewed risks
 --------------
 
-The failing cases, severities and covering runs are in doc/design_review.rst.
+The failing cases, severities and covering runs are in the Boracite-TRIG
+design review.
 This table names where the design answers each one.
 
 ===== ============================================== ============================
@@ -750,11 +752,11 @@ Verification
 ------------
 
 The verification starts from a bit-exact Python reference model,
-model/trig_model.py, which follows the lane processing of doc/interface.rst
+model/trig_model.py, which follows the lane processing of the interface
 step by step. The case generator tests/gen_cases.py writes stimulus and
 expected results into tests/cases/. The self-checking SystemVerilog testbench
 drives the top with all eight lanes in place and compares every trigger,
-register reply and unload with the model. It is written from doc/interface.rst,
+register reply and unload with the model. It is written from the interface,
 independently of the RTL.
 
 The testbench has ten runs, within sign-off's limit of 12 runs of 40 seconds
