@@ -85,10 +85,11 @@ module trig_tb;
     logic [31:0] word;
   } accepted_t;
 
+  // pos is 12 bits signed: p + DESKEW, each 11 bits signed, added without wrapping
   typedef struct packed {
     logic        valid;
     logic [2:0]  kind;
-    logic [10:0] pos;
+    logic [11:0] pos;
   } violation_t;
 
   // Ports
@@ -177,6 +178,22 @@ module trig_tb;
   bit in_reset = 1'b1;
   int reset_age = 0;
   logic rst_level = 1'b0;
+  bit early_fall = 1'b0;
+
+  // No port may take a transfer while the logic behind it is in reset. That logic, the top's, is in
+  // reset from the sixth cycle in which rst_n is low, and until the release has passed the same
+  // stages: two synchroniser flip-flops, the reset tree's centre and top stages and the top's reset
+  // register, five rising edges in all, so a transfer in the first five cycles of rst_n low still
+  // completes at the port. The bench may not reach inside the design, so it keeps rst_n as the last
+  // rising edges sampled it; before the first reset nothing is known, which counts as out of reset.
+  localparam int RESET_DEPTH = 5;
+  logic [RESET_DEPTH:0] rst_history = '1;
+  bit top_reset = 1'b0;
+  int fall_cmd_taken = 0;
+  int fall_cmd_last_age = -1;
+  int fall_rdo_taken = 0;
+  int fall_rdo_last_age = -1;
+  int fall_trg_age = -1;
   bit hold_cmd_in_reset = 1'b0;
   bit origin_set = 1'b0;
   longint origin_cycle = 0;
@@ -476,11 +493,17 @@ module trig_tb;
       longint i;
       logic [131:0] line;
 
-      if (rst_n && !rst_level) begin
+      // next_rst_n still holds the last value driven: rst_n itself may have fallen after an edge
+      if (next_rst_n && !rst_level) begin
         reset_models();
         in_reset = 1'b1;
         reset_age = 0;
         origin_set = 1'b0;
+        fall_cmd_taken = 0;
+        fall_cmd_last_age = -1;
+        fall_rdo_taken = 0;
+        fall_rdo_last_age = -1;
+        fall_trg_age = -1;
         if (!hold_cmd_in_reset) cmd_q.delete();
       end
       next_rst_n = rst_level;
@@ -526,12 +549,34 @@ module trig_tb;
       rdo_word_t w;
       trigger_t tr;
 
+      // In every test: no transfer at cmd_* or rdo_*, no trg_valid, and neither ready nor valid
+      // high, in a cycle in which the logic behind the port is in reset
+      rst_history = {rst_history[RESET_DEPTH-1:0], rst_n};
+      top_reset = !rst_history[RESET_DEPTH];
+      if (top_reset) begin
+        if (cmd_valid && cmd_ready)
+          check_fail($sformatf("command word %h taken at an edge at which the top is in reset (rst_n low in %0d cycles)",
+                               cmd_data, reset_age + 1));
+        else if (cmd_ready) check_fail("cmd_ready high while the top is in reset");
+        if (rdo_valid && rdo_ready)
+          check_fail($sformatf("readout word taken (tag %h, rdo_last %0d) at an edge at which the top is in reset (rst_n low in %0d cycles)",
+                               rdo_tag, rdo_last, reset_age + 1));
+        else if (rdo_valid) check_fail("rdo_valid high while the top is in reset");
+        if (trg_valid) check_fail("trg_valid high while the top is in reset");
+      end
+
       if (in_reset) begin
-        // The assertion is synchronised too, so the outputs are idle from the seventh cycle of rst_n low
-        if (reset_age >= 6) begin
-          if (!rst_n && cmd_ready) check_fail("cmd_ready high during reset");
-          if (rdo_valid) check_fail("rdo_valid high during reset");
-          if (trg_valid) check_fail("trg_valid high during reset");
+        // What still completes at the ports after rst_n falls, for the reset test's report
+        if (!rst_n) begin
+          if (cmd_valid && cmd_ready) begin
+            fall_cmd_taken++;
+            fall_cmd_last_age = reset_age;
+          end
+          if (rdo_valid && rdo_ready) begin
+            fall_rdo_taken++;
+            fall_rdo_last_age = reset_age;
+          end
+          if (trg_valid) fall_trg_age = reset_age;
         end
         if (rst_n && cmd_ready) begin
           in_reset = 1'b0;
@@ -877,6 +922,8 @@ module trig_tb;
       return ring_data[lane][j];
     endfunction
 
+    // A word's violation: the first violating edge in slot order, at position p + DESKEW, else an
+    // enabled overflow at 1023 + DESKEW, both 12 bits signed, without wrapping
     static function automatic violation_t word_violation(logic [127:0] w, logic [31:0] ctrl, logic [31:0] deskew);
       violation_t v;
       logic [31:0] rec;
@@ -889,7 +936,7 @@ module trig_tb;
         if (flags != '0) begin
           v.valid = 1'b1;
           v.kind = flags[0] ? 3'd1 : flags[1] ? 3'd2 : flags[2] ? 3'd3 : 3'd4;
-          v.pos = rec[10:0] + deskew[10:0];
+          v.pos = {rec[10], rec[10:0]} + {deskew[10], deskew[10:0]};
           return v;
         end
       end
@@ -898,7 +945,7 @@ module trig_tb;
           if (w[32 * j + 12 +: 2] == 2'd3) begin
             v.valid = 1'b1;
             v.kind = 3'd5;
-            v.pos = 11'd1023 + deskew[10:0];
+            v.pos = 12'd1023 + {deskew[10], deskew[10:0]};
             return v;
           end
       return v;
@@ -1151,7 +1198,9 @@ module trig_tb;
       end
     endtask
 
-    // The first violation in the recorded window, merged over the masked lanes
+    // The first violation in the recorded window, merged over the masked lanes: kind and time from
+    // the smallest position (p + DESKEW, signed, not wrapped), then the lowest lane, and the time
+    // 1024 * index + position modulo 2^48
     static task automatic expected_trigger(logic [7:0] mask, longint first, longint last,
                                     output bit hit, output longint index, output logic [7:0] lanes,
                                     output logic [2:0] kind, output logic [47:0] stamp);
@@ -1159,7 +1208,7 @@ module trig_tb;
       violation_t v;
       bit found;
       bit best;
-      logic [10:0] best_pos;
+      logic [11:0] best_pos;
       hit = 1'b0;
       index = 0;
       lanes = '0;
@@ -1591,8 +1640,161 @@ module trig_tb;
       run_case("overflow", 8'hFB, 200, 8'hFF, 8'h00, -1, seen);
     endtask
 
+    // Bench-made words of flat levels and single steps, from cycle index 'from' to the end of the
+    // stimulus. The expected history keeps position, polarity, status and the late flag.
+
+    static function automatic int step_position(int k, int from_level, int to_level, int threshold);
+      int m;
+      int d;
+      m = to_level > from_level ? 2 * (threshold - from_level) - 1 : 2 * (from_level - threshold) + 1;
+      d = to_level > from_level ? to_level - from_level : from_level - to_level;
+      return 64 * (k - 1) + (32 * m) / d;
+    endfunction
+
+    static function automatic void level_words(int lane, longint from, logic [7:0] level);
+      for (longint i = from - stim_start; i < stim_len; i++) begin
+        smp_mem[i * LANES + lane] = {4'b0001, {16{level}}};
+        front_mem[i * LANES + lane] = '0;
+      end
+    endfunction
+
+    static function automatic void step_words(int lane, longint index, int k, logic [7:0] from_level, logic [7:0] to_level,
+                                              int threshold, bit unmeasured);
+      logic [127:0] data;
+      logic [31:0] rec;
+      level_words(lane, index + 1, to_level);
+      for (int s = 0; s < 16; s++) data[8 * s +: 8] = s < k ? from_level : to_level;
+      rec = '0;
+      rec[10:0] = 11'(step_position(k, int'(from_level), int'(to_level), threshold));
+      rec[11] = to_level > from_level;
+      rec[13:12] = 2'd1;
+      rec[23] = 1'b1;
+      rec[26] = unmeasured;
+      smp_mem[(index - stim_start) * LANES + lane] = {4'b0001, data};
+      front_mem[(index - stim_start) * LANES + lane] = {96'b0, rec};
+    endfunction
+
+    // Slot 0 of a lane's recorded word: a rising, late edge at the given position
+    static function automatic void expect_late_edge(int lane, longint index, int pos, string what);
+      logic [127:0] w;
+      logic [31:0] rec;
+      bit found;
+      w = ring_at(lane, index, found);
+      rec = w[31:0];
+      if (!found) check_fail($sformatf("%s: word %0d is not in lane %0d's history", what, index, lane));
+      else if (rec[10:0] != 11'(pos) || !rec[11] || rec[13:12] != 2'd1 || !rec[23] || w[63:32] != '0)
+        check_fail($sformatf("%s: lane %0d word %0d records %h, expected one rising late edge at %0d",
+                             what, lane, index, w, pos));
+    endfunction
+
+    // Wait for the trigger of a capture and check kind, time and lanes at the port
+    static task automatic expect_port_trigger(longint index, logic [7:0] lanes, logic [2:0] kind, longint position,
+                                              string what);
+      logic [47:0] stamp;
+      stamp = 48'(1024 * index + position);
+      while (trg_q.size() == 0 && now() <= index + 45) step(1);
+      if (trg_q.size() == 0) begin
+        check_fail($sformatf("%s: no trigger for the word of cycle index %0d", what, index));
+        return;
+      end
+      $display("[%s] %s: trigger lanes %h kind %0d time %0d at cycle index %0d; expected lanes %h kind %0d time %0d (1024 * %0d %s %0d)",
+               test_name, what, trg_q[0].lanes, trg_q[0].kind, trg_q[0].stamp, trg_q[0].t, lanes, kind, stamp,
+               index, position < 0 ? "-" : "+", position < 0 ? -position : position);
+      if (trg_q[0].kind != kind) check_fail($sformatf("%s: trg_kind %0d, expected %0d", what, trg_q[0].kind, kind));
+      if (trg_q[0].stamp != stamp) check_fail($sformatf("%s: trg_time %0d, expected %0d", what, trg_q[0].stamp, stamp));
+      if (trg_q[0].lanes != lanes) check_fail($sformatf("%s: trg_lanes %h, expected %h", what, trg_q[0].lanes, lanes));
+    endtask
+
+    // DESKEW carries a violation position past the word without wrapping it. Lanes 0 and 1 see
+    // a late edge in one word, lane 0 at p = 863 with DESKEW +200 (position 1063), lane 1 at p = 95:
+    // lane 1's is the smaller position, so the trigger takes its kind and time. Then lane 0's
+    // overflow word, at 1023 + DESKEW = 1024 with DESKEW +1, loses to lane 1's late edge at 95.
+    // The NCO is held at phase 1/8 UI with frequency 0, so every edge is 1/8 UI late, above a
+    // LATE_LIMIT of 0.
+    static task automatic deskew_positions();
+      localparam int POST = 8;
+      localparam longint WORD_N = 140;
+      localparam logic [7:0] LOW = 8'd30;
+      localparam logic [7:0] HIGH = 8'd200;
+      localparam int T = 115;
+      longint arm_t;
+      longint n;
+      longint m;
+      longint trigger_index;
+      logic [7:0] trigger_lanes;
+      logic [127:0] data;
+      logic [127:0] w;
+      bit found;
+
+      $display("[%s] DESKEW +200: a late edge at 863 + 200 against one at 95, and an overflow at 1023 + 1", test_name);
+      read_id();
+      clear_captures();
+      stim_len = MAX_CYCLES;
+      start_stimulus(now() + 1);
+      for (int l = 0; l < LANES; l++) level_words(l, stim_start, LOW);
+      write_reg(TARGET_ALL, LEVELS, {8'd0, 8'd114, 8'd115, 8'(T)});
+      write_reg(TARGET_ALL, PHASE_LIMIT, 32'h0000_0000);
+      write_reg(TARGET_ALL, NCO_FREQ, 32'h0000_0000);
+      write_reg(TARGET_ALL, NCO_PHASE, 32'h2000_0000);
+      write_reg(0, DESKEW, 32'd200);
+      write_reg(1, DESKEW, 32'd0);
+      write_reg(0, CTRL, 32'h0000_0035);
+      write_reg(1, CTRL, 32'h0000_0035);
+      write_reg(0, CTRL, 32'h0000_0031);
+      write_reg(1, CTRL, 32'h0000_0031);
+      write_reg(TARGET_TOP, LANE_MASK, 32'h0000_0003);
+      write_reg(TARGET_TOP, POST_COUNT, POST);
+      wait_link_idle();
+      arm(arm_t);
+
+      // The word of cycle index 140, or later where the ARM came too late to record it
+      n = WORD_N;
+      if (n < arm_t + ARM_LEAD) begin
+        n = arm_t + ARM_LEAD;
+        $display("[%s] note: ARM accepted at cycle index %0d, the edges move to cycle index %0d", test_name, arm_t, n);
+      end
+      step_words(0, n, 14, LOW, HIGH, T, 1'b1);
+      step_words(1, n, 2, LOW, HIGH, T, 1'b1);
+      expect_port_trigger(n, 8'h03, 3'd2, 95, "lane 1's late edge at 95 before lane 0's at 863 + 200");
+      wait_frozen();
+      unload_capture(0, 1'b0);
+      unload_capture(1, 1'b0);
+      expect_late_edge(0, n, 863, "DESKEW +200");
+      expect_late_edge(1, n, 95, "DESKEW +200");
+      check_trigger(8'h03, 1'b0, 0, ring_stamp[1] - ring_count[1] + 1, ring_stamp[1], trigger_index, trigger_lanes);
+      check_window(arm_t, arm_t, trigger_index + POST + 16);
+
+      // Both lanes back to 30 while frozen, then lane 0 reports overflow words alone with DESKEW +1
+      level_words(0, now() + 3, LOW);
+      level_words(1, now() + 3, LOW);
+      step(6);
+      write_reg(0, CTRL, 32'h0000_0101);
+      write_reg(0, DESKEW, 32'd1);
+      wait_link_idle();
+      clear_captures();
+      arm(arm_t);
+      m = arm_t + ARM_LEAD + 16;
+      for (int s = 0; s < 16; s++) data[8 * s +: 8] = s % 2 ? HIGH : LOW;
+      smp_mem[(m - stim_start) * LANES] = {4'b0001, data};
+      for (int j = 0; j < 4; j++) front_mem[(m - stim_start) * LANES][32 * j +: 32] = 32'h0000_3000;
+      step_words(1, m, 2, LOW, HIGH, T, 1'b0);
+      expect_port_trigger(m, 8'h03, 3'd2, 95, "lane 1's late edge at 95 before lane 0's overflow at 1023 + 1");
+      wait_frozen();
+      unload_capture(0, 1'b0);
+      unload_capture(1, 1'b0);
+      w = ring_at(0, m, found);
+      if (!found || w[13:12] != 2'd3)
+        check_fail($sformatf("lane 0 word %0d records %h, not an overflow word", m, w));
+      expect_late_edge(1, m, 95, "overflow at 1023 + 1");
+      check_trigger(8'h03, 1'b0, 0, ring_stamp[1] - ring_count[1] + 1, ring_stamp[1], trigger_index, trigger_lanes);
+      check_window(arm_t, arm_t, trigger_index + POST + 16);
+      stim_on = 1'b0;
+    endtask
+
     static task automatic test_kinds();
       logic [7:0] seen;
+      deskew_positions();
+      reset_dut(8);
       read_id();
       $display("[%s] pass 1: every lane may trigger", test_name);
       run_case("kinds", 8'hFF, 110, 8'hFF, 8'h00, -1, seen);
@@ -1801,6 +2003,104 @@ module trig_tb;
       $display("[%s] frozen at cycle index %0d, %0d after the FORCE", test_name, log_stamp[0], log_stamp[0] - force_t);
     endtask
 
+    // rst_n falls 0.2 ns after the next rising edge, with the other inputs as they are
+    static task automatic fall_after_edge();
+      rst_level = 1'b0;
+      early_fall = 1'b1;
+    endtask
+
+    // Hold rst_n low for the rest of at least 12 cycles, release it and wait for cmd_ready
+    static task automatic finish_reset();
+      int waited;
+      step(12);
+      cmd_q.delete();
+      hold_cmd_in_reset = 1'b0;
+      rst_level = 1'b1;
+      waited = 0;
+      while (!origin_set) begin
+        step(1);
+        waited++;
+        if (waited > 200) fatal("cmd_ready never rises after reset");
+      end
+    endtask
+
+    // Transfers as rst_n falls, at several phases: a WRITE header held valid on the command link,
+    // READ replies streaming with rdo_ready high, and a FORCE's trigger. The assertion in
+    // sample_outputs fails any of them in a cycle in which the top is in reset; this reports what
+    // still completes in the first cycles of rst_n low.
+    static task automatic reset_ports();
+      int cmd_min;
+      int cmd_max;
+      int cmd_age;
+      int rdo_resets;
+      int rdo_last_resets;
+      int rdo_age;
+      int sent;
+      longint force_t;
+      longint latency;
+      longint arm_t;
+      trigger_t tr;
+
+      $display("[%s] command link: a WRITE header held valid as rst_n falls 0.2 ns after an edge", test_name);
+      ready_mode = READY_HIGH;
+      cmd_min = 1000;
+      cmd_max = -1;
+      cmd_age = -1;
+      for (int phase = 0; phase < 6; phase++) begin
+        hold_cmd_in_reset = 1'b1;
+        for (int i = 0; i < 40; i++) send(header(OP_WRITE, phase, SCRATCH0 + 1));
+        step(3 + phase);
+        fall_after_edge();
+        finish_reset();
+        $display("[%s] phase %0d: %0d command words taken after rst_n fell, the last in cycle %0d of rst_n low",
+                 test_name, phase, fall_cmd_taken, fall_cmd_last_age + 1);
+        if (fall_cmd_taken < cmd_min) cmd_min = fall_cmd_taken;
+        if (fall_cmd_taken > cmd_max) cmd_max = fall_cmd_taken;
+        if (fall_cmd_last_age > cmd_age) cmd_age = fall_cmd_last_age;
+      end
+      $display("[%s] command transfers still complete in the first %0d to %0d cycles of rst_n low (latest in cycle %0d)",
+               test_name, cmd_min, cmd_max, cmd_age + 1);
+
+      $display("[%s] readout: READ replies streaming, rdo_ready high, rst_n falling 20 to 43 cycles after the first READ", test_name);
+      rdo_resets = 0;
+      rdo_last_resets = 0;
+      rdo_age = -1;
+      for (int offset = 20; offset < 44; offset++) begin
+        sent = accepted.size();
+        for (int i = 0; i < 48; i++) send(header(OP_READ, i % LANES, SCRATCH0 + i % 6));
+        while (accepted.size() == sent) step(1);
+        step(offset - 1);
+        fall_after_edge();
+        finish_reset();
+        if (fall_rdo_taken > 0) rdo_resets++;
+        if (fall_rdo_last_age > rdo_age) rdo_age = fall_rdo_last_age;
+      end
+      $display("[%s] readout words still taken after rst_n fell in %0d of 24 resets, the latest in cycle %0d of rst_n low",
+               test_name, rdo_resets, rdo_age + 1);
+
+      $display("[%s] trigger: a FORCE whose trg_valid falls around the sixth cycle of rst_n low", test_name);
+      arm(arm_t);
+      step(40);
+      force_trigger(force_t);
+      while (trg_q.size() == 0 && now() < force_t + 60) step(1);
+      if (trg_q.size() == 0) fatal("no trigger from a FORCE");
+      tr = trg_q.pop_front();
+      latency = longint'(tr.t) - force_t;
+      wait_frozen();
+      for (int age = 3; age <= 7; age++) begin
+        if (latency - age - 1 < 0) continue;
+        arm(arm_t);
+        step(40);
+        force_trigger(force_t);
+        step(int'(latency - age - 1));
+        fall_after_edge();
+        finish_reset();
+        $display("[%s] FORCE %0d cycles before rst_n fell: trg_valid %s", test_name, latency - age,
+                 fall_trg_age >= 0 ? $sformatf("in cycle %0d of rst_n low", fall_trg_age + 1) : "not seen in reset");
+      end
+      ready_mode = READY_HIGH;
+    endtask
+
     static task automatic test_reset();
       longint arm_t;
       longint force_t;
@@ -1881,6 +2181,8 @@ module trig_tb;
                                l, log_data[l][0][63:32]));
       stim_on = 1'b0;
       ready_mode = READY_HIGH;
+
+      reset_ports();
     endtask
 
     static task automatic test_unload();
@@ -2161,6 +2463,15 @@ module trig_tb;
     endtask
 
   endclass
+
+  // rst_n falling 0.2 ns after a rising edge of clk, as an asynchronous assertion may; the cycle loop
+  // then holds it low at the falling edge
+  always @(posedge clk)
+    if (early_fall) begin
+      #0.2;
+      rst_n = 1'b0;
+      early_fall = 1'b0;
+    end
 
   // Watchdog
   always @(cycle_done)
