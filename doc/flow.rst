@@ -66,6 +66,9 @@ results.
 ``make check-lane-edges LEVEL=trig_top``
    Layer changes of the top's global route in the routing cells at the lanes' edges (``check-lane-edges-selftest`` routes without the lane edge bands and sees it fail)
 
+``make check-lane-pin-slew LEVEL=trig_top`` (or ``trig_top_eco``)
+   Slew at every data input pin of the eight lanes at SS, on 9_eco with its SPEF, against each pin's max_transition in the lane's SS view; it fails on any pin over, and when it does not find 8 times the abstract's data inputs. ``STAGE=4_place`` (or another database) takes that stage's estimated wires before 8_final. The report is reports/lane_pin_slew_STAGE.rpt (``check-lane-pin-slew-selftest`` checks the placed top against a view with the limit cut to 1 ps and sees it fail)
+
 ``make top-layer-rc LEVEL=trig_top LAYER_RC_RUN=NAME``
    Fits the global route's layer RC to the routed top's extraction and writes flow/trig_top/layer_rc.tcl, printing the clock nets' own ratios (the stage estimates the clock nets at the kit's RC) (``check-layer-rc-selftest`` sees the fit fail on an estimate read as the extraction)
 

@@ -124,3 +124,24 @@ check-nco-selftest:
 
 checks-selftest: check-scan-selftest check-xprop-selftest check-slvt-selftest check-flat-selftest check-nco-selftest \
   check-budgets-selftest
+
+# Slew at every lane input pin at SS against the lane view's max_transition, at a top level (trig_top or trig_top_eco)
+# The level's 9_eco database is read with its extraction. STAGE names another database, such as 4_place, whose wires
+# are estimated as the flow estimates them until 8_final, from which the SPEF is read.
+LANE_PIN_SLEW = python3 scripts/lane_pin_slew.py --level $(LEVEL) --build-root $(BUILD_ROOT) --threads $(THREADS)
+.PHONY: check-lane-pin-slew check-lane-pin-slew-selftest
+check-lane-pin-slew: | $(KIT_LIBS)
+	$(LANE_PIN_SLEW) --stage $(or $(STAGE),9_eco)
+
+# The same check on the top's placed database against a copy of the lane's SS view with every limit cut to 1 ps
+PIN_SLEW_SELFTEST := $(BUILD_ROOT)/trig_top_selftest/lane_pin_slew
+check-lane-pin-slew-selftest: | $(KIT_LIBS)
+	mkdir -p $(PIN_SLEW_SELFTEST)
+	@echo "selftest: lane pin slew against a lane view whose max_transition is cut to 1 ps"
+	sed -f tests/cases/lane_pin_slew_cut.sed $(BUILD_ROOT)/trig_lane/views/trig_lane_ss.lib > $(PIN_SLEW_SELFTEST)/trig_lane_ss.lib
+	! cmp -s $(PIN_SLEW_SELFTEST)/trig_lane_ss.lib $(BUILD_ROOT)/trig_lane/views/trig_lane_ss.lib
+	python3 scripts/expect_failure.py --says tests/cases/lane_pin_slew_cut.says -- \
+	  python3 scripts/lane_pin_slew.py --level trig_top --build-root $(BUILD_ROOT) --threads $(THREADS) --stage 4_place \
+	  --view $(PIN_SLEW_SELFTEST)/trig_lane_ss.lib --report $(PIN_SLEW_SELFTEST)/lane_pin_slew.rpt \
+	  > $(PIN_SLEW_SELFTEST)/check.log 2>&1 || { tail -20 $(PIN_SLEW_SELFTEST)/check.log; exit 1; }
+	grep -E "FAIL|^expect_failure" $(PIN_SLEW_SELFTEST)/check.log

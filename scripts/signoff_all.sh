@@ -69,14 +69,22 @@ wait "$lane_side"
 # Take the closed top with the ECO lane's views and layout
 step top-eco-build make eco LEVEL=trig_top_eco
 
+# Run the project's checks at the top, and the slew at the lanes' input pins at both top levels
+top_checks() {
+  local status=0
+  make -k check-scan check-slvt check-top-clock check-top-floorplan check-lane-edges check-lane-edges-selftest \
+    check-lane-pin-slew check-lane-pin-slew-selftest LEVEL=trig_top || status=1
+  make check-lane-pin-slew LEVEL=trig_top_eco || status=1
+  return "$status"
+}
+
 # Run the sign-off command at the two top levels side by side, and beside them the project's own checks at the
 # top, flat timing across both levels, and the top levels' hand-off views
 step top-signoff signoff run signoff/trig_top.toml -j "$CORES" "${RECORD[@]}" &
 top_signoff=$!
 step top-eco-signoff signoff run signoff/trig_top_eco.toml -j "$CORES" "${RECORD[@]}" &
 top_eco_signoff=$!
-step top-checks make -k check-scan check-slvt check-top-clock check-top-floorplan check-lane-edges check-lane-edges-selftest \
-  LEVEL=trig_top
+step top-checks top_checks
 step flat-timing make check-flat
 step eco-flat-timing make check-flat FLAT_LANE_LEVEL=trig_lane_eco FLAT_TOP_LEVEL=trig_top_eco
 # A lane's budgets hand-off reads its top's clock tree report (flow/handoff.mk), so the lanes' hand-offs wait for
