@@ -29,12 +29,20 @@ read_constraints [expr {[string index $stage 0] >= 5}]
 # Note the drivers whose nets the extraction misses in whole or in part
 set unannotated {}
 if {[string match *.spef $parasitics]} {
-  utl::teeStringBegin
+  sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
-  foreach line [split [utl::teeStringEnd] \n] {
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "lane pin slew: the annotation report does not give its counts"
+  }
+  foreach line [split $annotation \n] {
     if {[regexp {^\s+(\S+)$} $line -> name]} {
       dict set unannotated $name 1
     }
+  }
+  if {[dict size $unannotated] != $missing + $partial} {
+    error "lane pin slew: the annotation report lists [dict size $unannotated] drivers, not [expr {$missing + $partial}]"
   }
 }
 
@@ -53,8 +61,9 @@ foreach lane [get_cells -filter "ref_name==trig_lane"] {
   foreach pin [get_pins -of_objects $lane -filter "direction==input"] {
     set name [get_full_name $pin]
     incr count
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
+    # get_nets names an unconnected pin's net NULL
+    set net [lsearch -all -inline -not -exact [get_nets -quiet -of_objects $pin] NULL]
+    if {![llength $net]} {
       puts $channel "open $name"
       continue
     }
