@@ -115,9 +115,10 @@ data input at a 0 ps edge, the setup arcs from one written with every data
 input at 80 ps, and each data input carries ``max_transition`` of 80 ps. The
 model is then safe for setup and for hold at any edge up to that limit, and
 the level above must keep every edge into the block within it: the top's
-repair buffers to it, and sign-off reads it as a Liberty limit. On the lane at
-SS the setup arcs read 25.7 to 28.6 ps later at 80 ps than at a sharp edge
-(run view-slew-1). Views written before this change, release 1.0's among them,
+repair buffers to it, and ``make check-lane-pin-slew`` measures every lane
+input pin of the extracted top against it at SS. On the lane at SS the setup
+arcs read 25.7 to 28.6 ps later at 80 ps than at a sharp edge (run
+view-slew-1). Views written before this change, release 1.0's among them,
 come from a sharp edge alone: in the top rebuilt at 4f6a4b4 nothing limited
 the edges into the lanes, which reached 534.6 ps at SS, and flat timing read
 scan_in[1] into lane 0 about 50 ps worse than the lane's model did (runs

@@ -77,6 +77,7 @@ Python 3, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make eco LEVEL=trig_top` | Builds a level to its final database (`trig_lane`, `trig_lane_eco`, `trig_top`, `trig_top_eco`) |
 | `make handoff check-handoff LEVEL=...` | Writes and checks the hand-off views of a level |
 | `make check-budgets check-top-clock LEVEL=trig_top` | Lane budget split and clock bounds on the databases in build/ |
+| `make check-lane-pin-slew LEVEL=trig_top` | Slew at every lane input pin at SS against the lane view's limit, on 9_eco and its SPEF (`STAGE=4_place` for an earlier database) |
 
 doc/flow.rst lists every flow command. Results go to build/, which can be a
 link to a cache folder; stages are redone when their inputs' content changes.
