@@ -142,6 +142,41 @@ foreach net $crossing {
 }
 repair_design
 report_line $report "[llength $crossing] nets that cross a lane held through the slew margin's repair"
+
+# Buffer the loads that the extracted wires still leave over their slew limit
+# repair_design finds these violations on the extracted wires but rebuffers by its own wire estimate, which shows
+# none, so it left the readout FIFO's scan-enable pins at up to 395 ps against 320 (r12-slew) and lane pins over
+# the lane view's limit as they were (pin-slew-spef). A buffer at the centroid of a net's slow loads drives them
+# alone. Clock pins are left to the tree.
+set slow_report $build/reports/eco_slow_loads_$round.rpt
+report_check_types -max_slew -violators > $slow_report
+set slow_loads [dict create]
+set channel [open $slow_report]
+foreach line [split [read $channel] \n] {
+  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
+  dict lappend slow_loads [get_full_name [get_nets -of_objects $pin]] $pin
+}
+close $channel
+set slow_buffer BUFx8_ASAP7_75t_[dict get $vt_suffix [lindex $vts 0]]
+set slow_count 0
+dict for {net_name pins} $slow_loads {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+  insert_buffer -buffer_cell $slow_buffer -net [get_nets $net_name] -load_pins $pins -location [list $x $y] \
+    -buffer_name eco${round}_slow_$slow_count -net_name eco${round}_slow_net_$slow_count
+  incr slow_count
+}
+report_line $report "$slow_count buffers for [dict size $slow_loads] nets whose loads are over their slew limit"
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap
 report_slack $report "sized"
 repair_timing -setup -setup_margin $eco_setup_margin
