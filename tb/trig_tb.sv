@@ -649,18 +649,23 @@ module trig_tb;
       end
     endtask
 
-    static task automatic reset_dut(int low_cycles);
+    // Wait for cmd_ready after a release of rst_n
+    static task automatic wait_ready_after_reset();
       int waited;
-      $display("[%s] reset: rst_n low for %0d cycles", test_name, low_cycles);
-      rst_level = 1'b0;
-      step(low_cycles);
-      rst_level = 1'b1;
       waited = 0;
       while (!origin_set) begin
         step(1);
         waited++;
         if (waited > 200) fatal("cmd_ready never rises after reset");
       end
+    endtask
+
+    static task automatic reset_dut(int low_cycles);
+      $display("[%s] reset: rst_n low for %0d cycles", test_name, low_cycles);
+      rst_level = 1'b0;
+      step(low_cycles);
+      rst_level = 1'b1;
+      wait_ready_after_reset();
     endtask
 
     static task automatic send(logic [31:0] word);
@@ -2011,17 +2016,11 @@ module trig_tb;
 
     // Hold rst_n low for the rest of at least 12 cycles, release it and wait for cmd_ready
     static task automatic finish_reset();
-      int waited;
       step(12);
       cmd_q.delete();
       hold_cmd_in_reset = 1'b0;
       rst_level = 1'b1;
-      waited = 0;
-      while (!origin_set) begin
-        step(1);
-        waited++;
-        if (waited > 200) fatal("cmd_ready never rises after reset");
-      end
+      wait_ready_after_reset();
     endtask
 
     // Transfers as rst_n falls, at several phases: a WRITE header held valid on the command link,
