@@ -78,6 +78,11 @@ for {set round 1} {$round <= $grt_repair_rounds} {incr round} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   report_line $build/reports/grt_repair.rpt \
     "[llength [hold_buffers_to_driver_side $build/reports/grt_repair.rpt]] hold buffers moved to their drivers' side of a lane"
+  # Repair slew again behind the hold buffers, whose delay cells drive lane pins from their drivers' side. Without it
+  # r13's stage left lane inputs up to 71.9 ps on its own estimate against the margin's 64 ps, and 80.7 ps against
+  # the view's 80 ps on the lane pin check's estimate (pin-slew-r13-grt); a repair_design on that result added 24
+  # buffers on 21 nets and left the worst lane input at 63.7 ps (grt-slew-r13).
+  repair_design -slew_margin $slew_margin
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/grt_congestion_repaired.rpt
 }
