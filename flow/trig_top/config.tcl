@@ -108,6 +108,13 @@ set route_passes 20
 set eco_route_passes $route_passes
 # Hold target of the Vt swaps at FF alone on the finished ECO database (hold_swap.tcl)
 set hold_swap_margin 2.0
+# Register clock pins that the ECO moves onto a nearer leaf (clock_sinks.tcl): slew at SS over this, in ps. Sign-off
+# holds clock pins to 60 ps at TT; on r13's global route the slew at SS was 1.34 to 1.42 times that at TT over the
+# slowest 20 register clock pins (98.6 against 73.8 ps at the slowest), so 72 ps at SS stands for about 51 to 54 ps
+# at TT.
+set clock_pin_slew_eco 72
+# and how far, in ps at SS, the mean arrival of the leaf that takes such a pin may lie from the pin's own
+set clock_sink_tolerance 8
 set min_clock_layer M4
 set clock_rc_layer M5
 set clock_buffers {8 12}

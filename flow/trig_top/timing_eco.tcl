@@ -68,6 +68,12 @@ check_constraints
 source flow/trig_top/lane_hold.tcl
 report_slack $report before
 
+# Move each register clock pin over the clock slew limit onto a leaf nearer to it (clock_sinks.tcl)
+source flow/trig_top/clock_sinks.tcl
+foreach line [move_slow_clock_pins $clock_pin_slew_eco $clock_sink_tolerance] {
+  report_line $report $line
+}
+
 # Note each cell's master and place, to find what the repair changes
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -215,7 +221,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-report_line $report "[llength $changed] new or resized cells, [dict size $touched] nets on them"
+foreach net $::clock_sink_nets {
+  dict set touched [$net getName] $net
+}
+report_line $report "[llength $changed] new or resized cells, [dict size $touched] nets on them or on a moved clock pin"
 # A second round that changes nothing leaves the first round's database as it is
 if {$round == 2 && ![llength $changed] && ![dict size $touched]} {
   exit 0

@@ -98,9 +98,11 @@ eco_round_command = { $(OPENROAD) flow/trig_top/timing_eco.tcl || $(eco_resume_c
 eco_command = { $(eco_round_command) && { export ECO_ROUND=2; $(eco_round_command); } \
   && SWAP_CORNER=ff $(OPENROAD) flow/trig_top/hold_swap.tcl && SWAP_CORNER=ss $(OPENROAD) flow/trig_top/hold_swap.tcl; }
 eco_inputs += flow/trig_top/timing_eco.tcl flow/trig_top/eco_route.tcl flow/trig_top/lane_view.tcl flow/trig_top/lane_hold.tcl \
-  flow/trig_top/finish.tcl flow/trig_top/net_names.tcl flow/trig_top/hold_sides.tcl flow/trig_top/hold_swap.tcl
+  flow/trig_top/finish.tcl flow/trig_top/net_names.tcl flow/trig_top/hold_sides.tcl flow/trig_top/hold_swap.tcl \
+  flow/trig_top/clock_sinks.tcl
 eco_settings += hold_uncertainty lane_hold_margin hold_buffer_percent dont_use eco_setup_margin eco_hold_margin \
-  eco_route_passes hold_swap_margin lane_band_cell pin_edge_layers strap_spacing_layers
+  eco_route_passes hold_swap_margin lane_band_cell pin_edge_layers strap_spacing_layers clock_pin_slew_eco \
+  clock_sink_tolerance
 
 # Lane rows, plain channels and aspect ratio of the floorplan
 .PHONY: check-top-floorplan check-top-floorplan-selftest
