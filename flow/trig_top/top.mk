@@ -139,10 +139,12 @@ eco-resume: | $(KIT_LIBS)
 	rm -f $(BUILD)/9_eco.gds
 	$(MAKE) -o $(BUILD)/9_eco.odb $(BUILD)/9_eco.gds
 
-# Threads of the top's detailed routes, pinned so that they repeat: most of the machine's 15 cores, beside the
-# lane's sign-off and late change, which run at four to eight threads while the top routes (scripts/signoff_all.sh)
-route_threads := 10
-eco_threads := 10
+# Threads of the top's detailed routes, pinned so that they repeat. The route takes the machine's 15 cores but the
+# four of the lane's sign-off and late change, which run one at a time beside it (scripts/signoff_all.sh); the ECO
+# stage runs alone and leaves one core. The route's passes kept 9.6 threads of 10 busy in r13 (7 h 39 min of cpu in
+# a first pass of 48 min).
+route_threads := 11
+eco_threads := 14
 
 # Fit the global router's layer RC to the routed top's extraction (flow/trig_top/layer_rc.tcl is this target's
 # output, committed with it; the clock nets' fit is only printed, as the stage estimates them at the kit's RC), and
