@@ -180,7 +180,8 @@ picture-of:
 gds: $(BUILD)/final.gds
 picture: $(BUILD)/reports/$(LEVEL).png
 
-# ECO on the routed database, outside the stage chain
+# ECO on the routed database, outside the stage chain, after any ECO stages of the level's own (ECO_STAGES)
+$(foreach stage,$(ECO_STAGES),$(eval $(call stage_rules,$(stage))))
 $(eval $(call stage_rules,eco))
 
 $(BUILD)/9_eco.gds: $(BUILD)/9_eco.odb flow/scripts/stream.py $(STREAM_BLOCK_LEFS) $(STREAM_BLOCK_GDS)

@@ -43,9 +43,9 @@ for {set attempt 0} {1} {incr attempt} {
 # Fill, write and extract
 fill_rows 9_eco_failed.odb
 source flow/trig_top/finish.tcl
-write_routed 9_eco
+write_routed $output
 define_process_corner -ext_model_index 0 X
-extract_wires $build/9_eco.spef
+extract_wires $build/$output.spef
 
 # Time the final wires
 read_constraints 1

@@ -3,7 +3,8 @@
 # Repairs slew, setup and hold on the extracted wires of 8_final, by sizing and Vt swaps first and buffers last,
 # moves only the new and changed cells, and routes every net again in detail on a new global route.
 #
-# A second round (ECO_ROUND=2) repairs the first round's result on its own extracted wires. A net that a repair
+# The first round writes 9_eco1 and a second round (ECO_ROUND=2), a make stage of its own, repairs that result on its
+# own extracted wires and writes 9_eco. A net that a repair
 # splits keeps the extracted wire of the whole net until it is routed again, so its driver reads slower than it will
 # be: in rel11-3's ECO a scan hop's launching register lost a 21 fF load to the slew repair and a hold buffer, and
 # its clock-to-output fell from 60.5 ps to 30.8 ps once routed, which left the hop 5.6 ps short at FF where the
@@ -14,7 +15,8 @@ source flow/scripts/load.tcl
 # Start from the routed top, or with ECO_RESUME from a detailed route that stopped on violations
 set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)}]
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set source [expr {$round == 1 ? "8_final" : "9_eco"}]
+set source [expr {$round == 1 ? "8_final" : "9_eco1"}]
+set output [expr {$round == 1 ? "9_eco1" : "9_eco"}]
 # A fresh ECO removes an earlier build's stopped route, so that a resume can only take this run's
 if {!$resume} {
   file delete $::env(BUILD)/9_eco_failed.odb
@@ -225,8 +227,13 @@ foreach net $::clock_sink_nets {
   dict set touched [$net getName] $net
 }
 report_line $report "[llength $changed] new or resized cells, [dict size $touched] nets on them or on a moved clock pin"
-# A second round that changes nothing leaves the first round's database as it is
+# A second round that changes nothing takes the first round's database as it is
 if {$round == 2 && ![llength $changed] && ![dict size $touched]} {
+  foreach suffix {odb def spef} {
+    file copy -force $build/$source.$suffix $build/$output.$suffix.tmp
+    file rename -force $build/$output.$suffix.tmp $build/$output.$suffix
+  }
+  report_line $report "round 2 changed nothing: $output is $source"
   exit 0
 }
 

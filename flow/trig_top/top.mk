@@ -87,15 +87,21 @@ finish_settings += hold_uncertainty lane_hold_margin finish_hold_repair
 STREAM_BLOCK_LEFS := $(abspath $(LANE_VIEWS)/trig_lane.lef)
 STREAM_BLOCK_GDS := $(abspath $(BUILD_ROOT)/trig_lane/9_eco.gds)
 
-# Repair the routed top on its extracted wires with the top's own ECO stage
-# The finish stage leaves hold to it (finish_hold_repair), and it repairs slew and setup as well.
-# A detailed route that ends on violations is resumed twice at most, each time in a fresh session from
-# 9_eco_failed.odb, which reroutes the violations' nets (eco_route.tcl). A second round repairs the first round's
-# extracted wires (timing_eco.tcl). The stage ends with the Vt swaps that mend hold at FF timed alone, as sign-off
-# times it (hold_swap.tcl).
+# Repair the routed top on its extracted wires with the top's own ECO, in two stages of one round each
+# The finish stage leaves hold to it (finish_hold_repair), and it repairs slew and setup as well. Each round routes
+# the whole top again in detail, about three hours on this machine's cores in r13, so each is a stage of its own,
+# which a later run takes as built. The first round (eco1) writes 9_eco1, the second repairs that round's extracted
+# wires (timing_eco.tcl) and writes 9_eco. A detailed route that ends on violations is resumed twice at most, each
+# time in a fresh session from 9_eco_failed.odb, which reroutes the violations' nets (eco_route.tcl). The second
+# stage ends with the Vt swaps that mend hold at FF timed alone, as sign-off times it (hold_swap.tcl).
+ECO_STAGES := eco1
 eco_resume_command = ECO_RESUME=1 $(OPENROAD) flow/trig_top/timing_eco.tcl
 eco_round_command = { $(OPENROAD) flow/trig_top/timing_eco.tcl || $(eco_resume_command) || $(eco_resume_command); }
-eco_command = { $(eco_round_command) && { export ECO_ROUND=2; $(eco_round_command); } \
+eco1_output := 9_eco1.odb
+eco1_previous := 8_final.odb
+eco1_command = { export ECO_ROUND=1; $(eco_round_command); }
+eco_previous := 9_eco1.odb
+eco_command = { export ECO_ROUND=2; $(eco_round_command) \
   && SWAP_CORNER=ff $(OPENROAD) flow/trig_top/hold_swap.tcl && SWAP_CORNER=ss $(OPENROAD) flow/trig_top/hold_swap.tcl; }
 eco_inputs += flow/trig_top/timing_eco.tcl flow/trig_top/eco_route.tcl flow/trig_top/lane_view.tcl flow/trig_top/lane_hold.tcl \
   flow/trig_top/finish.tcl flow/trig_top/net_names.tcl flow/trig_top/hold_sides.tcl flow/trig_top/hold_swap.tcl \
@@ -103,6 +109,9 @@ eco_inputs += flow/trig_top/timing_eco.tcl flow/trig_top/eco_route.tcl flow/trig
 eco_settings += hold_uncertainty lane_hold_margin hold_buffer_percent dont_use eco_setup_margin eco_hold_margin \
   eco_route_passes hold_swap_margin lane_band_cell pin_edge_layers strap_spacing_layers clock_pin_slew_eco \
   clock_sink_tolerance
+eco1_inputs = $(eco_inputs)
+eco1_settings = $(eco_settings)
+eco1_threads = $(eco_threads)
 
 # Lane rows, plain channels and aspect ratio of the floorplan
 .PHONY: check-top-floorplan check-top-floorplan-selftest
@@ -129,12 +138,13 @@ eco-hold-swap: | $(KIT_LIBS)
 	rm -f $(BUILD)/9_eco.gds
 	$(MAKE) -o $(BUILD)/9_eco.odb $(BUILD)/9_eco.gds
 
-# Resume the ECO from a detailed route that stopped on violations, keeping its wires
+# Resume the ECO's second round from a detailed route that stopped on violations, keeping its wires
 # The layout is streamed from the resumed database alone, since the stage's own stamp still names the stopped run.
+# A first round that stopped is taken again by make eco.
 .PHONY: eco-resume
 eco-resume: | $(KIT_LIBS)
 	test -f $(BUILD)/9_eco_failed.odb
-	ECO_RESUME=1 $(OPENROAD) flow/trig_top/timing_eco.tcl > $(BUILD)/logs/eco_resume.log 2>&1 \
+	ECO_RESUME=1 ECO_ROUND=2 $(OPENROAD) flow/trig_top/timing_eco.tcl > $(BUILD)/logs/eco_resume.log 2>&1 \
 	  || { tail -30 $(BUILD)/logs/eco_resume.log; exit 1; }
 	rm -f $(BUILD)/9_eco.gds
 	$(MAKE) -o $(BUILD)/9_eco.odb $(BUILD)/9_eco.gds
