@@ -42,22 +42,31 @@ proc clock_sink_arrival {pin} {
   error "clock_sinks: no arrival at SS at [get_full_name $pin]"
 }
 
+# The top's own register clock pins
+proc register_clock_pins {} {
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "trig_lane"} { lappend pins $pin }
+  }
+  return $pins
+}
+
+# Those whose slew at SS is over the limit (ps)
+proc slow_clock_pins {limit} {
+  sta::worst_slack_cmd max
+  return [lmap pin [register_clock_pins] { expr {[get_property $pin slew_max] > $limit ? $pin : [continue]} }]
+}
+
 # Move every register clock pin whose slew at SS is over the limit (ps); return the lines for the report, and
 # leave the nets that lost or gained a pin in ::clock_sink_nets
 proc move_slow_clock_pins {limit tolerance} {
   set ::clock_sink_nets {}
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  sta::worst_slack_cmd max
+  set slow [slow_clock_pins $limit]
   set leaves [dict create]
-  set slow {}
-  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq "trig_lane"} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    dict lappend leaves [[$iterm getNet] getName] $pin
-    if {[get_property $pin slew_max] > $limit} {
-      lappend slow $pin
-    }
+  foreach pin [register_clock_pins] {
+    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
   }
   set lines [list "[llength $slow] register clock pins over $limit ps at SS"]
   if {![llength $slow]} {

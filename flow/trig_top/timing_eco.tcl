@@ -69,9 +69,43 @@ read_constraints 1
 check_constraints
 source flow/trig_top/lane_hold.tcl
 report_slack $report before
+source flow/trig_top/clock_sinks.tcl
+
+# Take the first round's database as the second round's result
+proc take_first_round {why} {
+  foreach suffix {odb def spef} {
+    file copy -force $::build/$::source.$suffix $::build/$::output.$suffix.tmp
+    file rename -force $::build/$::output.$suffix.tmp $::build/$::output.$suffix
+  }
+  report_line $::report "round 2 $why: $::output is $::source"
+  exit 0
+}
+
+# A second round repairs only a first round that misses: each round routes the whole top again (r13's route of the
+# top took over three hours on this machine), and the Vt swaps that end the stage mend hold at FF without routing
+# (sta::max_slew_violation_count crashed OpenROAD on r13's top, so the limits are counted from the report)
+if {$round == 2} {
+  set limits_report $build/reports/eco_limits_2.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits_report
+  set channel [open $limits_report]
+  set violated [regexp -all {VIOLATED} [read $channel]]
+  close $channel
+  set misses [list \
+    [expr {[sta::worst_slack_scene [sta::find_scene ss] max] < 0}] "setup at SS below zero" \
+    [expr {[sta::worst_slack_scene [sta::find_scene ff] min] < 0}] "hold at FF below zero" \
+    $violated "slew, capacitance or fanout violations" \
+    [llength [slow_clock_pins $clock_pin_slew_eco]] "register clock pins over $clock_pin_slew_eco ps"]
+  set found 0
+  foreach {count what} $misses {
+    report_line $report "round 2: $count $what"
+    incr found $count
+  }
+  if {!$found} {
+    take_first_round "found nothing to repair"
+  }
+}
 
 # Move each register clock pin over the clock slew limit onto a leaf nearer to it (clock_sinks.tcl)
-source flow/trig_top/clock_sinks.tcl
 foreach line [move_slow_clock_pins $clock_pin_slew_eco $clock_sink_tolerance] {
   report_line $report $line
 }
@@ -229,12 +263,7 @@ foreach net $::clock_sink_nets {
 report_line $report "[llength $changed] new or resized cells, [dict size $touched] nets on them or on a moved clock pin"
 # A second round that changes nothing takes the first round's database as it is
 if {$round == 2 && ![llength $changed] && ![dict size $touched]} {
-  foreach suffix {odb def spef} {
-    file copy -force $build/$source.$suffix $build/$output.$suffix.tmp
-    file rename -force $build/$output.$suffix.tmp $build/$output.$suffix
-  }
-  report_line $report "round 2 changed nothing: $output is $source"
-  exit 0
+  take_first_round "changed nothing"
 }
 
 # Route globally with the lanes in their routing view
