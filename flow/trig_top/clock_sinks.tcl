@@ -4,7 +4,10 @@
 # 73.8 ps at TT against sign-off's 60 ps (98.6 ps at SS); the top finished at 200b30a had one register at 67.4 ps
 # (u_readout.u_fifo.read_select[42]). Each register clock pin over the limit at SS moves onto the leaf net nearest
 # to it that the same clock gate (or the clock port) heads through buffers of the same polarity, and whose
-# registers' mean arrival at SS lies within the tolerance of the pin's own, so that its clock keeps its time.
+# registers' mean arrival at SS lies within the tolerance of the arrival at the pin's own leaf driver, so that its
+# clock keeps the time it would have without its long wire. On r14's finished top that pin read 616.7 ps, its
+# driver 589.3 ps and the neighbour's leaf 591.4 ps 0.7 um away; matched against the pin's own arrival, the step
+# had taken a leaf 76.1 um away (r14-eco1, clock-cand-r14).
 
 # The clock gate, port or other cell that heads a clock net through buffers and inverters, and the polarity
 proc clock_net_head {net} {
@@ -33,7 +36,7 @@ proc clock_net_head {net} {
   error "clock_sinks: no head within 64 stages of net [$net getName]"
 }
 
-# Rise arrival of a register's clock at SS, in ps
+# Rise arrival of the clock at SS at a pin, in ps
 proc clock_sink_arrival {pin} {
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   dict for {clock corners} $found {
@@ -49,6 +52,16 @@ proc register_clock_pins {} {
     if {[get_property [get_cells -of_objects $pin] ref_name] ne "trig_lane"} { lappend pins $pin }
   }
   return $pins
+}
+
+# The output pin that drives a net, or none where a port drives it
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    }
+  }
+  return ""
 }
 
 # Those whose slew at SS is over the limit (ps)
@@ -95,6 +108,10 @@ proc move_slow_clock_pins {limit tolerance} {
     set iterm [sta::sta_to_db_pin $pin]
     set own [[$iterm getNet] getName]
     set arrival [clock_sink_arrival $pin]
+    set driver [clock_net_driver [$iterm getNet]]
+    if {$driver ne ""} {
+      set arrival [clock_sink_arrival $driver]
+    }
     lassign [$iterm getAvgXY] found px py
     set best ""
     set best_distance 1e30
@@ -112,14 +129,14 @@ proc move_slow_clock_pins {limit tolerance} {
     }
     set slew [get_property $pin slew_max]
     if {$best eq ""} {
-      lappend lines [format "%s: %.1f ps, arrival %.1f ps, no leaf of its head within %.1f ps, left" \
+      lappend lines [format "%s: %.1f ps, leaf driver's arrival %.1f ps, no leaf of its head within %.1f ps, left" \
         [get_full_name $pin] $slew $arrival $tolerance]
       continue
     }
     $iterm disconnect
     $iterm connect [$block findNet $best]
     lappend ::clock_sink_nets [$block findNet $own] [$block findNet $best]
-    lappend lines [format "%s: %.1f ps, arrival %.1f ps, moved from %s to %s (mean %.1f ps, %.1f um away)" \
+    lappend lines [format "%s: %.1f ps, leaf driver's arrival %.1f ps, moved from %s to %s (mean %.1f ps, %.1f um away)" \
       [get_full_name $pin] $slew $arrival $own $best [dict get $means $best] [expr {$best_distance / double($dbu)}]]
   }
   return $lines
