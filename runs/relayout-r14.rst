@@ -92,6 +92,18 @@ The pin's leaf driver arrives at 589.3 ps, and its neighbour's leaf, 0.7 um
 away, at a mean of 591.4 ps (clock-cand-r14). The step now matches against
 the driver's arrival (aad853d) and takes that neighbour (sinks-r14-final).
 
+A route of the touched nets alone
+---------------------------------
+
+Since a whole route costs each round over three hours here, a trial took
+round 1's repair as above and took the wires off only the 469 touched nets
+that had them, keeping every other wire (eco-incr-r14). The detailed route
+went 6,337 violations in its first pass (26.7 min) and 421 in its second
+(24.0 min), and its third pass stopped on DRT-1231 at u_lane6/cfg_wdata[24],
+a lane pin on a net that the repair had not touched: the stop that r11's
+trials of the same kind met (e1-r11, eco-free-r11). The ECO keeps its whole
+route.
+
 Open
 ----
 
