@@ -150,8 +150,9 @@ eco-resume: | $(KIT_LIBS)
 	$(MAKE) -o $(BUILD)/9_eco.odb $(BUILD)/9_eco.gds
 
 # Threads of the top's detailed routes, pinned so that they repeat. The route takes the machine's 15 cores but the
-# four of the lane's sign-off and late change, which run one at a time beside it (scripts/signoff_all.sh); the ECO
-# stage runs alone and leaves one core. The route's passes kept 9.6 threads of 10 busy in r13 (7 h 39 min of cpu in
+# four of the lane's sign-off and late change, which run one at a time beside it (scripts/signoff_all.sh). The ECO
+# stages leave one core: from an empty folder they begin after the lane's steps have ended, while a run that
+# resumes at the ECO has the lane's steps beside it, and is best begun with make eco LEVEL=trig_top alone. The route's passes kept 9.6 threads of 10 busy in r13 (7 h 39 min of cpu in
 # a first pass of 48 min).
 route_threads := 11
 eco_threads := 14
