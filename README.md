@@ -18,15 +18,18 @@ position outside -1024 to 1023 wrapped, so the trigger could take the wrong
 edge and give a time stamp 2,048 units off, and `cmd_ready`, `rdo_valid` and
 `trg_valid` could complete a transfer in the first cycle of reset. The lane's
 `vio_pos` pins are now 12 bits wide, so every level is laid out again
-(runs/relayout-r13.rst, runs/relayout-r14.rst). In r13, `make signoff` from
-an empty folder at f17d5ce, the lane and the late-change lane give SIGNOFF
-PASS (r13-lane-signoff, r13-lane-eco-signoff). r14 went on in r13's folder
-and finished the top's route, clean in its ninth pass (r14-route). Before its
-ECO the finished top misses setup by 104.5 ps at SS and hold by 8.2 ps at FF
-(r14-finish), eight lane inputs read up to 88.6 ps against the views' 80 ps
-(pin-slew-r14-final), and one register clock pin reads 104.9 ps at TT against
-60 ps (tt-clock-r14-final). The top's ECO, the top levels' sign-off and flat
-timing have not run on the mended RTL, so no top layout of it is signed off.
+(runs/relayout-r13.rst, runs/relayout-r14.rst, runs/relayout-r15.rst). The
+lane and the late-change lane give SIGNOFF PASS (r13-lane-signoff,
+r13-lane-eco-signoff, and again r15-lane-signoff, r15-lane-eco-signoff). The
+top's route was clean in its ninth pass (r14-route), and the first round of
+its ECO routed clean again (r15-eco1): on its extracted wires, setup is
++15.8 ps at SS and hold -3.1 ps at FF, every lane input is within the views'
+80 ps (worst 75.6 ps, pin-slew-r15-eco1) and every register clock pin within
+60 ps at TT (worst 52.4 ps, tt-clock-r15-eco1), but three pins read up to
+344.3 ps against sign-off's 320 ps (slew-r15-eco1). The ECO's second round,
+which repairs these, has not finished its route, and the top levels'
+sign-off and flat timing have not run on the mended RTL, so no top layout of
+it is signed off.
 
 Sign-off of release 1.0: all four levels give SIGNOFF PASS in their release
 runs on the released databases, and flat timing passes across both levels.
@@ -38,13 +41,13 @@ release 1.1 was not declared (open items below).
 
 The figures are from release 1.0's databases (doc/integration.rst, Released
 databases), built from the RTL before 9bce47a, except in the rows that name an
-r13 or r14 run, which come from the layout of the mended RTL. runs/signoff.csv holds
+r13, r14 or r15 run, which come from the layout of the mended RTL. runs/signoff.csv holds
 the recorded figures, and runs/runs.csv names every run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, lane / late-change lane | SIGNOFF PASS | PASS, release runs too | rec-lane-split, rel-lane-split, rec-lane-eco-split, rel-lane-eco-split |
-| Sign-off of the mended RTL, lane | SIGNOFF PASS | PASS, +10.3 / +4.9 ps, 30.7 mW | r13-lane-signoff |
+| Sign-off of the mended RTL, lane / late-change lane | SIGNOFF PASS | PASS, +10.3 / +4.9 ps, 30.7 mW; PASS, +9.8 / +4.5 ps, 245 ECO cells | r13-lane-signoff, r15-lane-signoff, r13-lane-eco-signoff, r15-lane-eco-signoff |
 | Sign-off, top / top with the late change | SIGNOFF PASS | PASS, release runs too | rec-top-p4swap, rel-top-p4, rec-top-eco-p4swap2, rel-top-eco-p4 |
 | Clock, functional mode | 941 ps | 941 ps | rec-lane-split, rec-lane-eco-split, rec-top-p4swap, rec-top-eco-p4swap2 |
 | Setup at SS / hold at FF, extracted: lane, late-change lane | 0 | +2.3 / +4.8 ps, +3.3 / +3.9 ps | rec-lane-split, rec-lane-eco-split |
@@ -56,9 +59,9 @@ the recorded figures, and runs/runs.csv names every run.
 | Spread of one level's flops, FF | 15 ps | top 46.9 ps, open | clock-rel-1 |
 | Late change, new or resized cells | at most 622 | 239 | rec-lane-eco-split |
 | Static IR drop, lane / top | 1% / 2% | 0.35% / 1.42% | rec-lane-split, rec-top-p4swap |
-| Clock-pin slew at TT | 60 ps | lane 47.0 ps, top passes | rec-lane-split, rec-top-p4swap |
+| Clock-pin slew at TT | 60 ps | lane 47.0 ps, top passes; mended RTL after the top ECO's first round: top 52.4 ps | rec-lane-split, rec-top-p4swap, tt-clock-r15-eco1 |
 | Pin slew at SS | 320 ps | passes at both levels in sign-off, which does not judge the lanes' input pins | rec-lane-split, rec-top-p4swap |
-| Edges into the lanes at SS, each lane input against its view | 80 ps | release 1.0: not measured; mended RTL before the top's ECO: 8 of 1,408 over, worst 88.6 ps, on the finished top's extracted wires; after the ECO: not yet measured | pin-slew-r14-final |
+| Edges into the lanes at SS, each lane input against its view | 80 ps | release 1.0: not measured; mended RTL before the top's ECO: 8 of 1,408 over, worst 88.6 ps; after its first round: 0 over, worst 75.6 ps; after its last round: not yet measured | pin-slew-r14-final, pin-slew-r15-eco1 |
 | Router violations, DRC, LVS | none | 0, pass, pass at every level | rel-lane-split, rel-lane-eco-split, rel-top-p4, rel-top-eco-p4 |
 | Power (workload) | none | lane 30.6 mW, top with lanes 260.7 mW | rec-lane-split, rec-top-p4swap |
 | Cells, whole design | about 239,000 | 235,420 placed (8 x 27,560 + 14,940); top 18,837 routed | lane-unrotated, top-place-5, top-eco-5-resume |
@@ -75,9 +78,9 @@ SRAMs would no longer fit the lane (runs/trial-sizing.rst).
 
 ## Open items (signoff/pending)
 
-* `mended_rtl_layout`: the RTL mended at 9bce47a is laid out again by `make signoff` (runs/relayout-r13.rst, runs/relayout-r14.rst). In r13, from an empty folder at f17d5ce, the lane gave SIGNOFF PASS (r13-lane-signoff) and the late-change lane gave SIGNOFF PASS with 245 new or resized cells (r13-lane-eco-signoff); both lane hand-offs pass check-handoff (r13-handoffs). r14 went on in r13's folder and finished the top: its route was clean in its ninth pass (r14-route), and before its ECO the finished top reads setup -104.5 ps at SS and hold -8.2 ps at FF (r14-finish), 8 lane inputs over the views' 80 ps, worst 88.6 ps (pin-slew-r14-final), 26 pins over 320 ps (slew-r14-final) and one register clock pin at 104.9 ps at TT (tt-clock-r14-final). The top's ECO was stopped in its first round's detailed route (r14-eco1), so neither top level has been signed off on the mended RTL, flat timing and the top's own checks have not run on it, and no lane input has been measured after an ECO.
+* `mended_rtl_layout`: the RTL mended at 9bce47a is laid out again by `make signoff` (runs/relayout-r13.rst, runs/relayout-r14.rst, runs/relayout-r15.rst). The lane and the late-change lane give SIGNOFF PASS (r13-lane-signoff, r13-lane-eco-signoff, from an empty folder at f17d5ce; again r15-lane-signoff, r15-lane-eco-signoff), with 245 new or resized cells in the late change, and both lane hand-offs pass check-handoff (r13-handoffs, r15-lane-steps). The top's route was clean in its ninth pass (r14-route); its finish read setup -104.5 ps at SS and hold -8.2 ps at FF (r14-finish). The first round of its ECO routed clean (r15-eco1) and reads setup +15.8 ps and hold -3.1 ps, 0 of 1,408 lane inputs over the views' 80 ps (worst 75.6 ps, pin-slew-r15-eco1), no register clock pin over 60 ps at TT (worst 52.4 ps, tt-clock-r15-eco1) and 3 pins over 320 ps, worst 344.3 ps (slew-r15-eco1). The second round was stopped in its detailed route (r15-eco2), so neither top level has been signed off on the mended RTL, and flat timing, the top's own checks and the top hand-offs have not run on it.
 * `top_clock_skew`: at FF the top's flops spread over 46.9 ps and the lanes' over 38.6 ps, against 15 ps for a scan hop without a hold buffer; the lane means meet their bounds (clock-rel-1). The top rebuilt at 4f6a4b4 spreads over 33.5 ps and its lanes over 30.2 ps (t36-clock); routed at a35979f, before its ECO, over 46.6 ps and 29.6 ps (r11-clock); after its ECO at 200b30a, over 46.7 ps and 29.7 ps (r12-signoff).
-* `rebuild_release`: `make signoff` does not yet rebuild the design to every own check. At 200b30a (the RTL before 9bce47a), resumed on r11's folder (an empty folder at a35979f; runs/top-rebuild-9.rst), the lane levels gave SIGNOFF PASS, the top's ECO now routes every net again and was clean in its 7th and 8th passes (r12-eco-1, r12-eco-2), and flat timing passed at both top levels (+13.8 ps setup, +4.0 ps hold; r12-flat). Both top levels give SIGNOFF FAIL on two items: pin slew, 15 to 18 scan-enable pins in the readout FIFO over 320 ps (worst 395.1 ps at u_readout.u_fifo.u_out_gate.gate/SE, on nets that the finish stage already left over the limit and the ECO's repair did not mend), and clock-pin slew at TT, 67.4 ps against 60 ps at one register (u_readout.u_fifo.read_select[42]) (r12-signoff, r12-slew). check-top-clock fails as `top_clock_skew` says. The top's ECO now buffers the loads that its repair leaves over their slew limit on the extracted wires (c9b6f31) and moves a register clock pin over 72 ps at SS onto a nearer leaf (9c5a8bb, aad853d); neither has yet been followed by a routed ECO. Release 1.0 comes from the databases that earlier commits built (doc/integration.rst, Released databases).
+* `rebuild_release`: `make signoff` does not yet rebuild the design to every own check. At 200b30a (the RTL before 9bce47a), resumed on r11's folder (an empty folder at a35979f; runs/top-rebuild-9.rst), the lane levels gave SIGNOFF PASS, the top's ECO now routes every net again and was clean in its 7th and 8th passes (r12-eco-1, r12-eco-2), and flat timing passed at both top levels (+13.8 ps setup, +4.0 ps hold; r12-flat). Both top levels give SIGNOFF FAIL on two items: pin slew, 15 to 18 scan-enable pins in the readout FIFO over 320 ps (worst 395.1 ps at u_readout.u_fifo.u_out_gate.gate/SE, on nets that the finish stage already left over the limit and the ECO's repair did not mend), and clock-pin slew at TT, 67.4 ps against 60 ps at one register (u_readout.u_fifo.read_select[42]) (r12-signoff, r12-slew). check-top-clock fails as `top_clock_skew` says. The top's ECO now buffers the loads that its repair leaves over their slew limit on the extracted wires (c9b6f31) and moves a register clock pin over 72 ps at SS onto a nearer leaf (9c5a8bb, aad853d); the first round of r15's ECO routed with both, and its extracted wires keep every register clock pin within 60 ps at TT but leave three pins over 320 ps, which the second round repairs (r15-eco1, slew-r15-eco1). Release 1.0 comes from the databases that earlier commits built (doc/integration.rst, Released databases).
 
 ## Using the repository
 
