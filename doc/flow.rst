@@ -22,10 +22,10 @@ results.
    Runs the top to its routed database and GDS on the lane's views
 
 ``make eco LEVEL=trig_top``
-   Repairs the routed top on its extracted wires in two rounds, each a stage of its own (eco1 writes 9_eco1; the eco stage repairs 9_eco1 on its own extracted wires where it leaves setup at SS or hold at FF below zero, a slew, capacitance or fanout violation or a register clock pin over 72 ps at SS, and otherwise takes it as it is, and writes 9_eco): moves each register clock pin over the clock slew limit onto the nearest leaf of its own clock gate whose registers arrive within 8 ps of it, repairs by sizing and Vt swaps before buffers, puts a buffer beside each net's loads that are still over their slew limit, moves hold buffers that stand across a lane from their drivers beside them, routes every net again in detail on a new global route for at most 20 passes, as the route stage does (then, twice at most in a fresh session, the nets of any violations left, with their hold buffers beside their drivers); the second round, which routes again only if it changed something, ends with Vt swaps where hold misses at FF timed alone, and the stage writes 9_eco and its GDS, which sign-off reads
+   Repairs the routed top on its extracted wires in two rounds, each a stage of its own (eco1 writes 9_eco1; the eco stage repairs 9_eco1 on its own extracted wires where it leaves setup at SS or hold at FF below zero, a slew, capacitance or fanout violation or a register clock pin over 72 ps at SS, and otherwise takes it as it is, and writes 9_eco): moves each register clock pin over the clock slew limit onto the nearest leaf of its own clock gate whose registers arrive within 8 ps of it, repairs by sizing and Vt swaps before buffers, puts a buffer beside each net's loads that are still over their slew limit, moves hold buffers that stand across a lane from their drivers beside them, routes every net again in detail on a new global route for at most 20 passes, as the route stage does (then, twice at most in a fresh session, the nets of any violations left, with their hold buffers beside their drivers); the second round, which routes again only if it changed something, ends with Vt swaps, each corner timed alone as sign-off times it: the driver of each load over its slew limit at SS for its SLVT twin, then buffers on paths that miss hold at FF for their RVT twins, and fails where a load stays over its slew limit, before or after the hold swaps; the stage writes 9_eco and its GDS, which sign-off reads
 
 ``make eco-hold-swap LEVEL=trig_top``
-   The ECO stage's last step alone, for a database that eco-resume finished: mends hold misses at FF, timed alone as sign-off times it, by Vt swaps of the same footprint, checks setup at SS alone, and streams the GDS again
+   The ECO stage's last steps alone, for a database that eco-resume finished: mends loads over their slew limit at SS and hold misses at FF, each corner timed alone as sign-off times it, by Vt swaps of the same footprint, checks setup and slew at SS alone, and streams the GDS again
 
 ``make eco-resume LEVEL=trig_top``
    Continues the ECO's second round where its detailed route stopped on violations, from 9_eco_failed.odb: moves the hold buffers of the report's nets beside their drivers, routes those nets globally and in detail again, keeping every other wire

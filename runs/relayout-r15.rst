@@ -95,6 +95,12 @@ Open
   route of the top takes about three and a half hours here. The next
   ``make eco LEVEL=trig_top`` in this folder begins at round 2 on 9_eco1.
 * Whether round 2's route leaves any long net over 320 ps is known only once
-  it has routed: the stage has no step after its route that mends slew.
+  it has routed. The stage now ends with Vt swaps for slew (slew_swap.tcl):
+  the driver of each load over its limit at SS, timed alone, takes its SLVT
+  twin, which keeps every wire, and the stage fails where a load stays over
+  its limit, before or after the hold swaps. On a copy of 9_eco1 the swaps
+  mended two of the three pins and the step failed on the third, _10826_/C1
+  at 332.8 ps, and its check alone failed on all three (slew-swap-r15-eco1).
+  A load as far over as that one still needs a buffer and a routed round.
 * Sign-off at both top levels, flat timing, the top's own checks and the top
   hand-offs on the mended RTL.

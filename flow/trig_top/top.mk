@@ -93,7 +93,8 @@ STREAM_BLOCK_GDS := $(abspath $(BUILD_ROOT)/trig_lane/9_eco.gds)
 # which a later run takes as built. The first round (eco1) writes 9_eco1, the second repairs that round's extracted
 # wires (timing_eco.tcl) and writes 9_eco. A detailed route that ends on violations is resumed twice at most, each
 # time in a fresh session from 9_eco_failed.odb, which reroutes the violations' nets (eco_route.tcl). The second
-# stage ends with the Vt swaps that mend hold at FF timed alone, as sign-off times it (hold_swap.tcl).
+# stage ends with the Vt swaps that mend slew at SS and hold at FF, each corner timed alone as sign-off times it
+# (slew_swap.tcl, hold_swap.tcl), and a check of slew after the hold swaps.
 ECO_STAGES := eco1
 eco_resume_command = ECO_RESUME=1 $(OPENROAD) flow/trig_top/timing_eco.tcl
 eco_round_command = { $(OPENROAD) flow/trig_top/timing_eco.tcl || $(eco_resume_command) || $(eco_resume_command); }
@@ -101,8 +102,9 @@ eco1_output := 9_eco1.odb
 eco1_previous := 8_final.odb
 eco1_command = { export ECO_ROUND=1; $(eco_round_command); }
 eco_previous := 9_eco1.odb
-eco_command = { export ECO_ROUND=2; $(eco_round_command) \
-  && SWAP_CORNER=ff $(OPENROAD) flow/trig_top/hold_swap.tcl && SWAP_CORNER=ss $(OPENROAD) flow/trig_top/hold_swap.tcl; }
+eco_command = { export ECO_ROUND=2; $(eco_round_command) && $(OPENROAD) flow/trig_top/slew_swap.tcl \
+  && SWAP_CORNER=ff $(OPENROAD) flow/trig_top/hold_swap.tcl && SWAP_CORNER=ss $(OPENROAD) flow/trig_top/hold_swap.tcl \
+  && SLEW_CHECK=1 $(OPENROAD) flow/trig_top/slew_swap.tcl; }
 eco_inputs += flow/trig_top/timing_eco.tcl flow/trig_top/eco_route.tcl flow/trig_top/lane_view.tcl flow/trig_top/lane_hold.tcl \
   flow/trig_top/finish.tcl flow/trig_top/net_names.tcl flow/trig_top/hold_sides.tcl flow/trig_top/hold_swap.tcl \
   flow/trig_top/clock_sinks.tcl
@@ -126,15 +128,20 @@ check-top-floorplan-selftest: $(BUILD)/2_floorplan.odb
 	python3 scripts/expect_failure.py --says tests/cases/top_floorplan_bad.says -- \
 	  $(OPENROAD_PYTHON) scripts/check_top_floorplan.py --odb $(SELFTEST)/floorplan_bad.odb
 
-# Mend hold misses at FF by Vt swaps on a finished ECO database, check setup at SS, and stream the GDS again
+# Mend slew at SS and hold misses at FF by Vt swaps on a finished ECO database, check setup and slew at SS, and
+# stream the GDS again
 # The ECO stage ends with the same swaps; this target serves a database that the resume below finished.
 .PHONY: eco-hold-swap
 eco-hold-swap: | $(KIT_LIBS)
 	test -f $(BUILD)/9_eco.odb
+	$(OPENROAD) flow/trig_top/slew_swap.tcl > $(BUILD)/logs/slew_swap.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/slew_swap.log; exit 1; }
 	SWAP_CORNER=ff $(OPENROAD) flow/trig_top/hold_swap.tcl > $(BUILD)/logs/hold_swap_ff.log 2>&1 \
 	  || { tail -30 $(BUILD)/logs/hold_swap_ff.log; exit 1; }
 	SWAP_CORNER=ss $(OPENROAD) flow/trig_top/hold_swap.tcl > $(BUILD)/logs/hold_swap_ss.log 2>&1 \
 	  || { tail -30 $(BUILD)/logs/hold_swap_ss.log; exit 1; }
+	SLEW_CHECK=1 $(OPENROAD) flow/trig_top/slew_swap.tcl > $(BUILD)/logs/slew_check.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/slew_check.log; exit 1; }
 	rm -f $(BUILD)/9_eco.gds
 	$(MAKE) -o $(BUILD)/9_eco.odb $(BUILD)/9_eco.gds
 
@@ -196,3 +203,7 @@ route_command = { $(OPENROAD) flow/scripts/route.tcl || $(OPENROAD) flow/trig_to
 route_inputs += flow/trig_top/route_resume.tcl flow/trig_top/reroute.tcl flow/trig_top/lane_view.tcl
 route_settings += route_passes lane_band_cell pin_edge_layers strap_spacing_layers
 eco_inputs += flow/trig_top/reroute.tcl
+
+# The first ECO stage takes the inputs named above; the Vt swaps for slew end the second stage alone
+eco1_inputs := $(eco_inputs)
+eco_inputs += flow/trig_top/slew_swap.tcl
