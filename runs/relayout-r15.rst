@@ -23,7 +23,7 @@ The steps
    lane hand-offs        check_handoff PASS at both lane levels, 22 views and 8 SDCs each
    lane mutant proofs    passed, 1,393 s; reset check passed
    top ECO, round 1      12,821 s on 14 threads; routed clean (r15-eco1)
-   top ECO, round 2      begun at 18:31, stopped in its detailed route (r15-eco2)
+   top ECO, round 2      begun at 18:31, stopped at 19:17 in its route's second pass (r15-eco2)
 
 The lane sign-off gave the figures of r13 on the same databases: setup
 +10.3 ps at SS, hold +4.9 ps at FF and 30.7 mW at the lane, and +9.8 ps,
