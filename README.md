@@ -78,7 +78,7 @@ SRAMs would no longer fit the lane (runs/trial-sizing.rst).
 
 ## Open items (signoff/pending)
 
-* `mended_rtl_layout`: the RTL mended at 9bce47a is laid out again by `make signoff` (runs/relayout-r13.rst, runs/relayout-r14.rst, runs/relayout-r15.rst). The lane and the late-change lane give SIGNOFF PASS (r13-lane-signoff, r13-lane-eco-signoff, from an empty folder at f17d5ce; again r15-lane-signoff, r15-lane-eco-signoff), with 245 new or resized cells in the late change, and both lane hand-offs pass check-handoff (r13-handoffs, r15-lane-steps). The top's route was clean in its ninth pass (r14-route); its finish read setup -104.5 ps at SS and hold -8.2 ps at FF (r14-finish). The first round of its ECO routed clean (r15-eco1) and reads setup +15.8 ps and hold -3.1 ps, 0 of 1,408 lane inputs over the views' 80 ps (worst 75.6 ps, pin-slew-r15-eco1), no register clock pin over 60 ps at TT (worst 52.4 ps, tt-clock-r15-eco1) and 3 pins over 320 ps, worst 344.3 ps (slew-r15-eco1). The second round was stopped in its detailed route (r15-eco2), so neither top level has been signed off on the mended RTL, and flat timing, the top's own checks and the top hand-offs have not run on it.
+* `mended_rtl_layout`: the RTL mended at 9bce47a is laid out again by `make signoff` (runs/relayout-r13.rst, runs/relayout-r14.rst, runs/relayout-r15.rst). The lane and the late-change lane give SIGNOFF PASS (r13-lane-signoff, r13-lane-eco-signoff, from an empty folder at f17d5ce; again r15-lane-signoff, r15-lane-eco-signoff), with 245 new or resized cells in the late change, and both lane hand-offs pass check-handoff (r13-handoffs, r15-lane-steps). The top's route was clean in its ninth pass (r14-route); its finish read setup -104.5 ps at SS and hold -8.2 ps at FF (r14-finish). The first round of its ECO routed clean (r15-eco1) and reads setup +15.8 ps and hold -3.1 ps, 0 of 1,408 lane inputs over the views' 80 ps (worst 75.6 ps, pin-slew-r15-eco1), no register clock pin over 60 ps at TT (worst 52.4 ps, tt-clock-r15-eco1) and 3 pins over 320 ps, worst 344.3 ps (slew-r15-eco1). The second round was stopped in its detailed route (r15-eco2); the stage now ends with Vt swaps of the drivers of loads over their slew limit (982a73b), which on a copy of 9_eco1 mended two of the three pins and failed on the third, 332.8 ps after its swap (slew-swap-r15-eco1). Neither top level has been signed off on the mended RTL, and flat timing, the top's own checks and the top hand-offs have not run on it.
 * `top_clock_skew`: at FF the top's flops spread over 46.9 ps and the lanes' over 38.6 ps, against 15 ps for a scan hop without a hold buffer; the lane means meet their bounds (clock-rel-1). The top rebuilt at 4f6a4b4 spreads over 33.5 ps and its lanes over 30.2 ps (t36-clock); routed at a35979f, before its ECO, over 46.6 ps and 29.6 ps (r11-clock); after its ECO at 200b30a, over 46.7 ps and 29.7 ps (r12-signoff).
 * `rebuild_release`: `make signoff` does not yet rebuild the design to every own check. At 200b30a (the RTL before 9bce47a), resumed on r11's folder (an empty folder at a35979f; runs/top-rebuild-9.rst), the lane levels gave SIGNOFF PASS, the top's ECO now routes every net again and was clean in its 7th and 8th passes (r12-eco-1, r12-eco-2), and flat timing passed at both top levels (+13.8 ps setup, +4.0 ps hold; r12-flat). Both top levels give SIGNOFF FAIL on two items: pin slew, 15 to 18 scan-enable pins in the readout FIFO over 320 ps (worst 395.1 ps at u_readout.u_fifo.u_out_gate.gate/SE, on nets that the finish stage already left over the limit and the ECO's repair did not mend), and clock-pin slew at TT, 67.4 ps against 60 ps at one register (u_readout.u_fifo.read_select[42]) (r12-signoff, r12-slew). check-top-clock fails as `top_clock_skew` says. The top's ECO now buffers the loads that its repair leaves over their slew limit on the extracted wires (c9b6f31) and moves a register clock pin over 72 ps at SS onto a nearer leaf (9c5a8bb, aad853d); the first round of r15's ECO routed with both, and its extracted wires keep every register clock pin within 60 ps at TT but leave three pins over 320 ps, which the second round repairs (r15-eco1, slew-r15-eco1). Release 1.0 comes from the databases that earlier commits built (doc/integration.rst, Released databases).
 
