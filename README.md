@@ -27,7 +27,8 @@ the views' 80 ps at SS (worst 70.0 ps, pin-slew-r16), and all four levels'
 hand-off views pass check-handoff (r15-lane-steps, r16-handoffs). Its
 databases were built in pieces, resumed from stage to stage over four runs,
 and check-top-clock still fails on the spread of the flops' clock arrivals at
-FF (open items below).
+FF (open items below). The mended layout is not declared a release: doc/integration.rst
+lists release 1.0's databases.
 
 Sign-off of release 1.0: all four levels give SIGNOFF PASS in their release
 runs on the released databases, and flat timing passes across both levels.
